@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+by reading it through concrete cases. Each finding below was shown with a
+failing case, and the plan was fixed before the RTL was written. A later
+review added the case at the end of the table. The last column names the test
+or run that covers each finding; a run named there that has not been made yet
+is marked "open", and the README lists it under open items.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - A fully dirty band is 23,069 bytes, so a burst ends inside a 64-bit word
+       and the host would send three undefined bytes to the panel. Running
+       packets on across bands instead would leave the last bytes waiting for
+       the next dirty band.
+     - Each band's burst starts at lane 0 and ends with dsi_word_last, and
+       dsi_word_bytes gives the valid bytes of the last word.
+     - Bench runs ``workload`` and ``static`` (byte count and framing of every
+       burst against the model, nothing pending after a static frame).
+   * - R2
+     - With four slots, dirty columns 0, 2, 4, 6, 8 put clean column 1 in a
+       window. If the host stalls and a later band overwrites the buffer, the
+       packet in flight carries new pixels into column 1, whose stored CRC
+       is still right, so it is never resent. A, B, A content over three
+       frames with the B band dropped fails the same way.
+     - A dropped band is marked invalid and sent whole in the next frame.
+     - Bench run ``drop`` (forced drop in mid-window with a merged clean
+       tile, a static frame and A-B-A content; the panel image rebuilt from
+       the DSI stream is compared with the frame).
+   * - R3
+     - A macro clock pin on the gated leaf of its own input registers samples
+       access k-1 on the edge that loads access k.
+     - A macro's clock pin is never gated; ce_in, registered beside the macro,
+       enables the access.
+     - Bench run ``isolated`` (single writes and reads far apart); gate-level
+       simulation by ``signoff run`` (gatesim) on the synthesised and final
+       netlists (open until the first full run).
+   * - R4
+     - A band's last words sit in the egress FIFO when dsi_rst_n flushes it,
+       but the band was already written back, so the store vouches for
+       tiles that the panel never received.
+     - Write-back waits for the DSI side's report that the host took the
+       band's last word; a DSI reset before that marks the band invalid.
+     - Bench run ``resets`` (dsi_rst_n in the last word cycles of a band,
+       then a static frame that must resend the band whole).
+   * - R5
+     - A core reset mid-payload with dsi_word_ready low asked at once for a
+       FIFO reset, a closing dsi_word_last held until taken, and no transfer
+       in reset.
+     - A core reset does not reset the DSI side, which closes the burst with
+       a filler word and then acknowledges; the core writes nothing until the
+       acknowledge arrives.
+     - Bench run ``resets`` (core_rst_n at its minimum length mid-payload,
+       with ready high and with ready low).
+   * - R6
+     - At width 1000 a line is 3,000 bytes and its last band word holds 24
+       bytes, so lines 1 to 3 of a window land late and the packet overruns
+       its word count.
+     - Widths are multiples of 4 pixels; the aligner uses a per-word
+       valid-byte count and a carry register.
+     - Bench run ``widths`` (1000, 1080, 1916 and 32 pixels, full and partial
+       windows) against the model.
+   * - R7
+     - TE set irq every frame and the only clear was an acknowledge in
+       blanking, so other events were invisible.
+     - Four sticky causes on irq_cause, each cleared by its own bit of the
+       clear mask; irq is the OR of enabled causes; enables off after reset.
+     - Bench run ``interrupts``.
+   * - R8
+     - A flow SDC that holds scan_en at 1 holds every clock gate's SE at 1,
+       so OpenSTA passes no edge and shift hold on gated registers goes
+       unrepaired.
+     - The flow SDC holds only scan_mode and leaves scan_en free; the
+       sign-off shift SDC holds both.
+     - ``signoff run``, mode shift, hold at FF (open until the first full
+       run).
+   * - R9
+     - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
+       with stock settings.
+     - Stage budget, LVT clock cells, upper-layer clock nets, gates sized for
+       their fanout, macro clock pins on their own leaf buffers, a trial tree
+       after the first placement.
+     - ``scripts/clock_tree_report.tcl`` on the trial tree and at every full
+       run.
+   * - R10
+     - The egress storage (core_clk) read into dsi_clk registers was not in
+       the crossing list; timed as synchronous it fails by about 0.45 ns on
+       64 endpoints.
+     - Listed as a crossing with set_max_delay -ignore_clock_latency of one
+       dsi_clk period and set_false_path -hold; each word is written a core
+       cycle before its pointer advances.
+     - ``signoff run`` checks crossings and constrained; bench run ``ratios``
+       (random clock phases and ready patterns).
+   * - R11
+     - A 330 x 165 um core holds 22,812 um2 of macros and, at 53%, only
+       5,840 um2 of cells and taps, against over 7,000 flops.
+     - The core is sized from the first scan netlist's area times 1.15 plus
+       taps.
+     - ``scripts/check_floorplan.tcl`` on the placed and final layouts.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 48 48
+
+   * - #
+     - finding
+     - fix and cover
+   * - m1
+     - The drain limit leaves 35 core cycles, about four link words.
+     - The bench fails on any cycle inside a burst without a word while
+       dsi_word_ready is high (every run).
+   * - m2
+     - The core's bandwidth margin was stated as 28 times; it is 40.
+     - Corrected in the plan.
+   * - m3
+     - A size change while the host holds off lets a late write-back from
+       the old size mark a band valid.
+     - Each band carries its configuration number; bench run ``sizes``.
+   * - m4
+     - te_in high when core reset ends reads as a TE edge.
+     - The edge detector starts from the synchronised level; bench run
+       ``interrupts``.
+   * - m5
+     - A FIFO side returning its Gray pointer to zero changes several bits
+       while the reset request is still crossing.
+     - Each side holds its pointer until the other acknowledges; bench run
+       ``resets``.
+   * - m6
+     - One clock leaf cannot serve a macro and all its channel registers.
+     - The hold estimate allows 20 ps of macro-to-register skew at FF; the
+       hold-cell area script reports the result.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - The sign-off shift mode holds scan_en at 1, so OpenSTA passes no edge
+       through the clock gates and registers behind them are not timed in
+       shift. Capture (scan_mode 1, scan_en 0), where the three trees
+       exchange data on one clock, is not timed either.
+     - An own timing run with scan_mode 1 and scan_en free on the final
+       netlist and parasitics at SS, TT and FF, which fails on any setup or
+       hold violation or unclocked register.
+     - Open: needs the first routed database.

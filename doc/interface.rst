@@ -1,0 +1,517 @@
+Daydream-BRG interface
+======================
+
+Daydream-BRG takes a 1080p120 video stream on its pixel port, keeps the
+previous frame's signature of every tile of 128 pixels by 4 lines, and writes
+only the changed tiles of each frame to a command-mode panel over its DSI word
+port. This document gives what is seen at the ports, fully enough to verify
+from. The level is ``brg``, flat, with one top module of the same name.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - pix_clk
+     - in
+     - 1
+     -
+     - west
+     - pixel clock, 74.25 MHz, asynchronous to the others
+   * - pix_rst_n
+     - in
+     - 1
+     - async
+     - west
+     - pixel-side reset, active low
+   * - pixel_valid
+     - in
+     - 1
+     - pix_clk
+     - west
+     - a word is present; it can never be held off
+   * - pixel_data
+     - in
+     - 96
+     - pix_clk
+     - west
+     - four pixels, or a configuration word
+   * - pixel_sof
+     - in
+     - 1
+     - pix_clk
+     - west
+     - first word of a frame (line 0, word 0)
+   * - pixel_eol
+     - in
+     - 1
+     - pix_clk
+     - west
+     - last word of a line
+   * - pixel_cfg
+     - in
+     - 1
+     - pix_clk
+     - west
+     - the word is a configuration word
+   * - dsi_clk
+     - in
+     - 1
+     -
+     - east
+     - DSI host word clock, 125 MHz, asynchronous to the others
+   * - dsi_rst_n
+     - in
+     - 1
+     - async
+     - east
+     - DSI-side reset, active low
+   * - dsi_word_data
+     - out
+     - 64
+     - dsi_clk
+     - east
+     - eight link bytes, byte 0 in bits 7:0
+   * - dsi_word_valid
+     - out
+     - 1
+     - dsi_clk
+     - east
+     - a word is presented
+   * - dsi_word_last
+     - out
+     - 1
+     - dsi_clk
+     - east
+     - last word of a burst
+   * - dsi_word_bytes
+     - out
+     - 3
+     - dsi_clk
+     - east
+     - valid bytes of the last word, 0 meaning eight; 0 on other words
+   * - dsi_word_ready
+     - in
+     - 1
+     - dsi_clk
+     - east
+     - the host takes the word
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.11 GHz (0.900 ns)
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - irq
+     - out
+     - 1
+     - core_clk
+     - north
+     - OR of the enabled causes
+   * - irq_cause
+     - out
+     - 4
+     - core_clk
+     - north
+     - sticky interrupt causes
+   * - te_in
+     - in
+     - 1
+     - async
+     - north
+     - tearing-effect signal from the panel
+   * - scan_clk
+     - in
+     - 1
+     -
+     - north
+     - scan clock, 100 MHz, replaces the three clocks when scan_mode is high
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - north
+     - 1 selects scan_clk in every domain
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - north
+     - 1 shifts the chains; also enables every clock gate
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - north
+     - chain inputs (connected at scan insertion)
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - north
+     - chain outputs (tied low in the RTL, connected at scan insertion)
+
+The three functional clocks must run while their resets are asserted.
+In functional use scan_mode and scan_en are held low.
+
+Port timing
+-----------
+
+Times are from the clock edge at the port, at the slow corner, as the
+integration budget for the surrounding logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - budget
+   * - pixel_* inputs
+     - pix_clk
+     - valid 6.100 ns after the edge (max), held 0.150 ns (min)
+   * - dsi_word_ready input
+     - dsi_clk
+     - valid 4.000 ns after the edge, held 0.100 ns
+   * - dsi_word_* outputs
+     - dsi_clk
+     - output delay 4.000 ns (host setup), host hold 0.100 ns
+   * - irq, irq_cause
+     - core_clk
+     - output delay 0.405 ns
+   * - te_in, *_rst_n
+     - none
+     - asynchronous, each through its own synchroniser
+   * - every port in scan shift
+     - scan_clk
+     - 4.000 ns in and out
+
+The constraints assume each input is driven by a BUFx4_ASAP7_75t_R and each
+output drives 4 fF. These are stated in the constraint files as well.
+
+Pixel port
+----------
+
+A word is taken on each rising edge of pix_clk with pixel_valid high. There is
+no ready signal, so the bridge takes every word that the stream sends once its
+pixel side is out of reset.
+
+A pixel word carries four pixels in link order. Byte j of the word, in
+pixel_data[8j+7:8j], is byte j of the twelve that the word adds to the line,
+so pixel 0 (the leftmost) is bytes 0 to 2 as R, G, B, and pixel 3 is bytes 9 to
+11. A line of width W pixels is W/4 words and 3W bytes.
+
+pixel_sof marks word 0 of line 0 of a frame. pixel_eol marks the last word of
+each line. pixel_sof and pixel_eol are ignored on configuration words.
+
+* A pixel word with pixel_sof starts a new frame. A frame that was still in
+  progress is abandoned: its band in progress is never sent, and no band
+  state changes because of it.
+* Lines are counted from pixel_eol. Words past W/4 in a line are ignored. A
+  line that ends early leaves the rest of its band-buffer words as they were
+  and out of the tile signature. The reference model and the testbench use
+  well-formed lines only.
+* After the last line of the configured height the frame is complete, and
+  pixel words are ignored until the next pixel_sof. Pixel words before the
+  first pixel_sof after reset are ignored too.
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+A word with pixel_valid and pixel_cfg both high is a configuration word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - width
+     - active width in pixels
+   * - 23:12
+     - height
+     - active height in lines
+   * - 24
+     - size_write
+     - 1 loads width and height for the next frame start
+   * - 28:25
+     - irq_enable
+     - enable mask for irq_cause, loaded when enable_write is 1
+   * - 29
+     - enable_write
+     - 1 loads irq_enable
+   * - 33:30
+     - irq_clear
+     - 1 clears that bit of irq_cause
+   * - 95:34
+     - reserved
+     - must be 0
+
+Legal sizes are widths that are multiples of 4 pixels from 32 to 1920, and
+heights that are multiples of 4 lines from 4 to 1080.
+
+A configuration word is rejected when a reserved bit is set, when size_write is
+1 with an illegal width or height, or when it arrives while a frame is in
+progress (after a pixel_sof and before the frame's last line is complete). A
+rejected word changes nothing, and raises irq_cause[2].
+
+An accepted word with size_write takes effect at the next pixel_sof. Several
+size writes in one blanking interval leave the last one. At that frame start
+the configuration number advances and every band becomes invalid, even when
+the size is unchanged, so the next frame is sent whole.
+
+After a core reset the size is 1920 x 1080, irq_enable is 0000, irq_cause is
+0000, and every band is invalid.
+
+Tiles, bands and signatures
+---------------------------
+
+A band is four lines, starting at line 4b for band b (0 to 269). The band
+buffer holds a line as 256-bit words of 32 bytes: word w of a line holds line
+bytes 32w to 32w+31, byte k in bits 8k+7:8k. A line of width W fills
+ceil(3W/32) words; bytes past 3W in its last word are zero.
+
+A tile is 128 pixels by the four lines of a band. Tile column c covers pixels
+128c to 128c+127, which is band words 12c to 12c+11 of each line, so a line
+of 1920 pixels has 15 tile columns. A width that is not a multiple of 128
+leaves a narrower last column. The number of columns is ncols = ceil(W/128).
+Tile index t = 15b + c, whatever the width.
+
+Each tile's signature is a CRC-32 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final complement) of its band words in write order: line 0's
+words of the tile, then line 1, 2 and 3, each word's bytes 0 to 31. The
+signature is only compared, never sent, so any exact change of a tile's bytes
+is taken as a change. The reference model compares the bytes themselves.
+
+Each band has a valid bit. When a band's last word has been written, each of
+its tile columns is dirty if the band is invalid, or its new signature differs
+from the one stored for the same tile in the previous frame.
+
+Windows
+-------
+
+A band's dirty columns are sent as at most WINDOW_SLOTS windows (a parameter
+of the top, 4 as delivered, legal 2 to 8). A run is a maximal group of adjacent
+dirty columns, and a gap is the clean columns between two runs. While there
+are more runs than WINDOW_SLOTS, the two runs with the smallest gap between
+them are merged into one run, together with the clean columns between them.
+Among equal gaps the leftmost is merged first. Each remaining run is a window.
+
+For example, with four slots and dirty columns 0, 2, 4, 6 and 8 (five runs,
+four gaps of one column each), columns 0 to 2 become one window, and the
+windows are 0-2, 4, 6 and 8.
+
+A window over columns c0 to c1 of band b covers pixels x0 = 128 c0 to
+x1 = min(128 (c1+1), W) - 1 and lines y0 = 4b to y1 = 4b + 3. A band with no
+dirty column sends nothing.
+
+DSI packets and bursts
+----------------------
+
+Each window is sent as three DSI long packets on virtual channel 0, in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - data type
+     - payload
+     - bytes in all
+   * - CASET
+     - 0x39
+     - 0x2A, x0[15:8], x0[7:0], x1[15:8], x1[7:0]
+     - 11
+   * - PASET
+     - 0x39
+     - 0x2B, y0[15:8], y0[7:0], y1[15:8], y1[7:0]
+     - 11
+   * - memory write
+     - 0x39
+     - 0x2C, then the window's pixel bytes, line y0 first
+     - 7 + 12 (x1 - x0 + 1)
+
+A long packet is a four-byte header, the payload and a two-byte checksum. The
+header is the data identifier (0x39), the word count (the payload length,
+least significant byte first) and the ECC byte. Each line of the memory write
+contributes bytes 3 x0 to 3 x1 + 2 of that line.
+
+The ECC byte is the DSI header ECC over the 24 bits D[23:0] = {word count
+high byte, word count low byte, data identifier}, with bits 7:6 zero::
+
+   P0 = D0^D1^D2^D4^D5^D7^D10^D11^D13^D16^D20^D21^D22^D23
+   P1 = D0^D1^D3^D4^D6^D8^D10^D12^D14^D17^D20^D21^D22^D23
+   P2 = D0^D2^D3^D5^D6^D9^D11^D12^D15^D18^D20^D21^D22
+   P3 = D1^D2^D3^D7^D8^D9^D13^D14^D15^D19^D20^D21^D23
+   P4 = D4^D5^D6^D7^D8^D9^D16^D17^D18^D19^D20^D22^D23
+   P5 = D10^D11^D12^D13^D14^D15^D16^D17^D18^D19^D21^D22^D23
+
+The checksum is the CRC-16 with polynomial x^16 + x^12 + x^5 + 1, taken least
+significant bit first (0x8408 reflected), initial value 0xFFFF and no final
+complement, over the payload bytes, the command byte included. It is sent
+least significant byte first.
+
+All packets of one band form one burst. The burst starts at byte 0 of a word,
+its packets follow each other with no gap, and its last word has
+dsi_word_last high with dsi_word_bytes giving the count of valid bytes (1 to
+7, or 0 for eight). Bytes past the count in the last word are zero. Bursts go
+out in band order. A fully dirty band at 1920 pixels is 23,069 bytes, so its
+burst is 2,884 words and its last word holds 5 bytes.
+
+DSI word port
+-------------
+
+A word transfers on a rising edge of dsi_clk with dsi_word_valid and
+dsi_word_ready both high. While dsi_word_valid is high, the word and its flags
+hold until they transfer. Within a burst, while dsi_word_ready is high, a word
+is presented on every cycle, so a burst moves at the full link rate of 64 bits
+per dsi_clk. Between bursts dsi_word_valid may be low for any number of cycles.
+
+A burst is reported done to the core when its last word transfers. Only then
+are the band's new signatures stored and the band marked valid.
+
+Band buffer and drops
+---------------------
+
+Bands are written alternately into two buffers, in stream order: each band
+that completes moves the next band to the other buffer, so the buffer does not
+follow the band's row, and a band abandoned by a new pixel_sof or a reset
+leaves its buffer to the next band. After a core reset the first band goes to
+buffer 0. The pixel stream cannot be
+held, so when the first word of a band is written into a buffer whose previous
+band still has a window not fully passed to the egress FIFO, that previous
+band is dropped:
+
+* its windows not yet started are discarded;
+* a packet already started is completed, from the buffer as it then stands;
+* the burst then ends with dsi_word_last on the word that holds its last byte;
+* the band is marked invalid, so it is sent whole in the next frame;
+* irq_cause[1] is set.
+
+Without backpressure the formatter drains a fully dirty band in 78% of a band
+time, so drops happen only when the host holds dsi_word_ready low for a long
+time.
+
+A band's new signatures wait in one hold register per buffer until its burst is
+reported done. If the next band in the same buffer completes first, the waiting
+band is marked invalid instead. A done report is discarded, and the band marked
+invalid, when the configuration number has changed since the band was written.
+
+Latency
+-------
+
+With dsi_word_ready high and the egress FIFO not full, the egress FIFO write of
+the first payload word of a band's first window comes at most 20 core_clk
+cycles after the band-buffer write of the band's last word. The first payload
+word is the egress word that holds the first pixel byte of the first memory
+write packet; with CASET, PASET, a four-byte header and the command byte ahead
+of it, that is the burst's fourth word.
+
+Interrupts
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - irq_cause bit
+     - event
+   * - 0
+     - rising edge of the synchronised te_in
+   * - 1
+     - a band was dropped
+   * - 2
+     - a configuration word was rejected
+   * - 3
+     - the ingress FIFO was full when a word arrived (the word is lost)
+
+Each bit is sticky, and is cleared only by a configuration word with that bit
+of irq_clear set. An event in the same cycle as its clear leaves the bit set.
+irq is the OR of irq_cause and irq_enable, registered, so it follows
+irq_cause one core_clk cycle later. Both are outputs of core_clk registers.
+
+The TE edge detector starts from the synchronised level when the core reset
+ends, so a te_in that is high through reset raises no event. te_in pulses
+shorter than two core_clk cycles may be missed.
+
+Resets
+------
+
+Each reset input is asynchronous and active low, and is synchronised into its
+own domain by two registers. Each must be held low for at least 16 pix_clk
+cycles (216 ns), with all three clocks running, which covers the flush
+handshakes below. No port takes or presents a transfer while the logic behind
+it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+   * - pix_rst_n
+     - Clears the pixel input registers and flushes the ingress FIFO. The core
+       abandons the frame in progress and waits for the next pixel_sof. The
+       pixel port takes words again from the third rising edge of pix_clk
+       after pix_rst_n rises; words at the first two are ignored.
+   * - core_rst_n
+     - Resets the core: configuration to its reset values, every band invalid,
+       the window queue and the formatter emptied, both FIFOs flushed. The DSI
+       side is not reset. If it is in the middle of a burst, it ends the burst
+       with one filler word (all zero, dsi_word_last high, dsi_word_bytes 0),
+       held until the host takes it, and only then acknowledges the flush. The
+       core writes nothing to the egress FIFO until that acknowledge has
+       reached it. The pixel port ignores words while the ingress FIFO is being
+       flushed, and takes them again no later than the eighth rising edge of
+       pix_clk after core_rst_n rises.
+   * - dsi_rst_n
+     - Resets the DSI side: dsi_word_valid is low from the third rising edge
+       of dsi_clk after dsi_rst_n falls until new data is ready, and the
+       egress FIFO is flushed. The core abandons the band that it is sending,
+       and every band whose burst has not been reported done is marked
+       invalid, so each is sent whole in the next frame.
+
+A two-clock FIFO is flushed as a whole when either of its sides is reset. The
+side in reset sends a flush request to the other, and each side holds its
+pointer at zero until the other has acknowledged, so no Gray pointer is seen
+in mid-change.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - a band-buffer bank
+     - a pixel write and a formatter read in the same cycle
+     - the write goes first, the read a cycle later; only a drop lets them
+       meet
+   * - a signature RAM word
+     - the write-back of band b and the fetch of band b+1's old signatures
+       (a word can hold tiles of two bands)
+     - one at a time; the write-back reads, merges and writes the word as one
+       step, so it never writes back a stale copy, and a fetch sees the word
+       either before or after it, both correct for band b+1
+   * - a band's buffer
+     - the first write of band N and an unsent window of band N-2
+     - the write wins and band N-2 is dropped as above
+   * - irq_cause bit
+     - an event and its clear in the same cycle
+     - the bit stays set
+   * - a band's valid bit
+     - a done report and a drop or DSI reset in the same cycle
+     - the band ends invalid

@@ -1,0 +1,242 @@
+Daydream-BRG verification
+=========================
+
+The top-level testbench ``brg_tb`` (tb/brg_tb.sv) drives the pixel port with
+frames, plays the DSI host on the word port and checks every burst that comes
+out against the reference model (model/brg_model.py). Both were written from
+the interface specification alone. The bench stands the design once as
+``dut``, reads no internal signal and writes no file.
+
+How a run works
+---------------
+
+A run is one case file, ``tests/cases/TEST.hex``, selected with
+``+test=TEST``. The file is written by ``python3 model/gen_cases.py`` and is a
+list of steps. A step holds the configuration words for the blanking before a
+frame, the frame's size and line length, the seed of each tile, a few
+single-byte changes, one scripted action (a reset, a ready hold, a TE edge)
+and the bursts that the model expects from that frame. After the frame the
+bench usually waits until the DSI port has been idle for 64 dsi_clk cycles,
+then compares the panel image and the interrupt outputs.
+
+Pixel content is computed the same way in the bench and the model, so the
+case files carry no pixels. Each tile of 128 pixels by 4 lines has a 32-bit
+seed, and pixel (x, y) of a tile with seed s is
+
+.. code-block:: text
+
+   h = s xor (x * 0x9E3779B1) xor (y * 0x85EBCA77)      (modulo 2^32)
+   h = h xor (h << 13);  h = h xor (h >> 17);  h = h xor (h << 5)
+   R = h[7:0],  G = h[15:8],  B = h[23:16]
+
+A changed tile gets a new seed. A single-byte change is an XOR mask on one
+channel of one pixel, which we use to change a tile in its first or last byte.
+
+For each expected burst the case file gives the band, the byte count, the
+CRC-32 of the burst bytes and the window list. Where a step leaves the state
+of a band open (see Disturbances), the next frame lists every burst that the
+band may bring, and the bench accepts any of them. The bench computes the
+same CRC-32 over the valid bytes it receives and compares the bursts in order.
+
+Checks at the DSI port
+----------------------
+
+The bench samples the port half a dsi_clk cycle before each rising edge and
+drives dsi_word_ready at the same point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - handshake
+     - dsi_word_valid falls, or the data, last or byte count changes, while a
+       word waits for ready
+   * - full rate
+     - a cycle inside a burst has dsi_word_ready high and no word, outside a
+       core or DSI reset
+   * - framing
+     - dsi_word_bytes is not 0 on a word other than the last, or a byte past
+       the count of the last word is not zero
+   * - packets
+     - a header is not 0x39 with the right ECC, a checksum is wrong, the
+       packets are not CASET, PASET and memory write in turn, a window is not
+       tile-aligned or lies outside the frame, or a burst ends inside a packet
+   * - order
+     - a burst is for another band than the next expectation, or differs from
+       every expected alternative
+   * - DSI reset
+     - dsi_word_valid is high from the third rising edge of dsi_clk after
+       dsi_rst_n falls until it rises
+   * - drain
+     - in the workload run, a fully dirty 1920-pixel band takes more than
+       25,662 core_clk cycles from its first to its last word
+
+The panel image is a byte array of 64 lines by 1920 pixels. Every complete
+memory-write packet (right ECC and checksum) is written into it at the
+window's place, and a truncated packet is left out. At a checkpoint the bench
+compares the image with the frame's content over the configured size.
+
+Every step that waits also compares irq_cause and irq with the model. The irq
+run additionally checks on every core_clk cycle that irq equals the OR of the
+enabled causes of the cycle before, except for 400 ns after each
+configuration word, where the enable mask may change.
+
+Disturbances
+------------
+
+Actions that the bench triggers from the DSI stream are placed exactly, so
+the model knows their outcome at band level:
+
+* a ready hold from word K of band R's burst to a given pixel position;
+* dsi_rst_n asserted together with ready low after word K of band R, so
+  exactly K words are taken;
+* core_rst_n asserted after word K of band R, with ready high or held low;
+* pix_rst_n asserted at a given word of a given line.
+
+Each reset is held for 216 ns and released on the next falling edge of
+pix_clk. After core_rst_n rises the bench sends the next configuration word
+on the eighth rising edge of pix_clk, and after pix_rst_n rises it sends
+rejected configuration words on the first two edges and the next frame's
+first word on the third. While core_rst_n or pix_rst_n is low (from the fourth
+edge after the fall), the bench sends rejected configuration words, so a word
+taken in reset shows as irq_cause[2].
+
+A forced drop leaves the content of the dropped burst open, so that burst is
+only parsed and written into the panel. A reset at a random time (reset_random
+run) leaves the frame's stream open, and each band may end invalid, sent, or
+untouched. The model then keeps every state that a band can be in, the frame
+after lists the burst of each, and the panel image is compared after it.
+
+Runs
+----
+
+Sizes are reduced wherever the full size adds nothing, and every run keeps the
+real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
+8.000 ns). The clock phases at start come from ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - finding
+   * - ``+test=workload``
+     - Three fully changing 1920 x 8 frames at 550 pix_clk per line with two
+       lines of vertical blanking and ready high. Prints
+       ``FIGURE drain_cycles``.
+     - R1, m1
+   * - ``+test=static``
+     - 256 x 8: a static frame sends nothing and leaves no burst open, then
+       single-tile and single-byte changes (first and last byte of a tile).
+       The last four frames have 5.4 us of blanking ahead of them, so the
+       reads of each burst are the last accesses for several microseconds,
+       and one of them has 200 idle pixel clocks in every line.
+     - R1, R3
+   * - ``+test=windows``
+     - 1920 x 8 with eight dirty-column patterns: the example of the
+       specification, equal and unequal gaps, eight runs, the last column and
+       fifteen columns.
+     - merge rule
+   * - ``+test=widths``
+     - Widths 1000, 1080, 1916 and 32, each sent whole and then with windows
+       at the first and at the narrow last column, with a change in the last
+       byte of the first and last line. Width 1916 also gets a window in the
+       middle and one that ends at the last column.
+     - R6
+   * - ``+test=config``
+     - Several size writes in one blanking, a rewrite of the same size, twelve
+       rejected words, a rejected word that tries to change the enables and
+       clears, a size write inside a frame, the smallest and largest width,
+       and a burst held across the next frame start with a size write before
+       it.
+     - m3
+   * - ``+test=drop``
+     - A drop inside window 0-2 of dirty columns 0, 2, 4, 6, 8 (clean column 1
+       merged), a tile that goes A, B, A with B dropped, and a band whose
+       burst is still in the egress FIFO when the next band of its buffer
+       completes. Each is followed by a frame that must send the band whole.
+     - R2
+   * - ``+test=dsi_reset``
+     - dsi_rst_n in each of the last 16 words of a band's burst, and at two
+       earlier words, each followed by a static frame that must resend the
+       band whole; a DSI reset with nothing in flight.
+     - R4
+   * - ``+test=resets``
+     - core_rst_n in mid-payload with ready high and with ready low, and
+       after each of words 3 to 10 of a burst (the burst must close with the
+       filler word, and the next burst start with a header), pix_rst_n in
+       mid-band with the next frame on the third edge, core_rst_n with nothing
+       in flight, and the first configuration word on the eighth edge after
+       core_rst_n.
+     - R5
+   * - ``+test=reset_random +seed=3``
+     - Twelve resets at the minimum length at random times in traffic, each
+       reset alone, in pairs and all three together, each followed by a frame
+       that is checked exactly or against every possible band state.
+     - m5
+   * - ``+test=irq``
+     - TE high through the first reset, then each cause alone (TE edge, drop,
+       rejected word) and all together, clearing one at a time, enables one at
+       a time, and TE high through a core reset in mid-run.
+     - R7, m4
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random sizes, tile changes, single-byte changes and dsi_word_ready
+       patterns (50 to 90% high with occasional long low stretches), with
+       random start phases of the three clocks.
+     - R10
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a point open, the bench takes the reading below.
+
+* A drop that comes between the packets of a window ends the burst after the
+  packet in flight, so a dropped burst may end after a CASET or PASET. The bench
+  accepts any dropped burst that ends on a packet boundary.
+* After core_rst_n with ready held low, the word presented at the time is
+  taken and the filler follows at once. The bench allows one word between the
+  reset and the filler with ready low, and 24 with ready high.
+* Words sent on the first three rising edges of pix_clk after a reset input
+  falls may still be taken, because the reset is synchronised in two stages.
+  The bench sends nothing there.
+* The ingress FIFO is taken to be flushed for as long as core_rst_n is low,
+  so words sent from the fourth edge after the fall until the rise must never
+  reach the core.
+* Configuration words are sent in horizontal or vertical blanking only, never
+  between the pixel words of a line.
+* The ingress FIFO cannot fill with the clocks at their stated periods, so
+  irq_cause[3] is only checked to stay low.
+
+Not checked
+-----------
+
+The bench does not check an event and its clear in the same core_clk cycle,
+TE pulses shorter than two core_clk cycles, malformed lines, frames taller than
+64 lines, WINDOW_SLOTS other than 4, or scan. A weaker signature than the
+CRC-32 would pass, because the bench cannot aim at a collision.
+
+Latency
+-------
+
+The latency bound is measured by a separate simulation,
+``tests/latency/run.sh [LIMIT]``, which builds its own top around ``brg`` and
+reads two internal strobes by hierarchical name: the band buffer taking a
+band's last word (``u_band_buffer.write_valid`` with ``u_pack.band_end``) and
+the egress FIFO write (``u_egress.write_enable``). It counts core_clk cycles
+from the first of these to the fourth egress word of the band's burst, which
+is the first payload word, with dsi_word_ready high and every burst drained
+before the next band completes. Ten bands are measured at widths 1920 and 1000, with the first
+window at pixel 0, 384, 896 and 1792. The script fails above LIMIT (20 by
+default), and with a limit of 5 it is seen to fail. The kit cells come from
+the platform's Verilog models and the macros from tb/macros.
+
+Regenerating and self-test
+--------------------------
+
+``python3 model/brg_model.py --selftest`` checks the model's ECC against the
+exit_sleep_mode and display_on headers (05 11 00 36 and 05 29 00 1C), CRC-16
+and CRC-32 against their check values for the string 123456789 (6F91 and
+CBF43926), the merge example of the specification and the byte counts of a
+fully dirty band. ``python3 model/gen_cases.py`` rewrites every case file, and
+``python3 model/gen_cases.py NAME`` one of them.

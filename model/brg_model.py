@@ -1,0 +1,404 @@
+#!/usr/bin/env python3
+"""Reference model of Daydream-BRG, from the pixel port to the DSI word port."""
+
+import argparse
+import sys
+
+MASK32 = 0xFFFFFFFF
+TILE_PIXELS = 128
+COLUMNS = 15
+BAND_LINES = 4
+BANDS = 270
+WINDOW_SLOTS = 4
+DATA_TYPE = 0x39
+CASET, PASET, MEMORY_WRITE = 0x2A, 0x2B, 0x2C
+RESET_SIZE = (1920, 1080)
+
+# expectation kinds, numbered as in the testbench
+EXACT, CUT, FILLER, DROP = 0, 1, 2, 3
+
+
+# checksums
+
+def _crc32_table():
+    table = []
+    for index in range(256):
+        value = index
+        for _ in range(8):
+            value = (value >> 1) ^ 0xEDB88320 if value & 1 else value >> 1
+        table.append(value)
+    return table
+
+
+CRC32_TABLE = _crc32_table()
+
+
+def crc32(data):
+    value = 0xFFFFFFFF
+    for byte in data:
+        value = (value >> 8) ^ CRC32_TABLE[(value ^ byte) & 0xFF]
+    return value ^ 0xFFFFFFFF
+
+
+def crc16(data):
+    value = 0xFFFF
+    for byte in data:
+        value ^= byte
+        for _ in range(8):
+            value = (value >> 1) ^ 0x8408 if value & 1 else value >> 1
+    return value
+
+
+ECC_TERMS = (
+    (0, 1, 2, 4, 5, 7, 10, 11, 13, 16, 20, 21, 22, 23),
+    (0, 1, 3, 4, 6, 8, 10, 12, 14, 17, 20, 21, 22, 23),
+    (0, 2, 3, 5, 6, 9, 11, 12, 15, 18, 20, 21, 22),
+    (1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 20, 21, 23),
+    (4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 20, 22, 23),
+    (10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 21, 22, 23),
+)
+
+
+def dsi_ecc(data_id, word_count):
+    header = data_id | (word_count & 0xFFFF) << 8
+    ecc = 0
+    for parity, terms in enumerate(ECC_TERMS):
+        bit = 0
+        for term in terms:
+            bit ^= header >> term & 1
+        ecc |= bit << parity
+    return ecc
+
+
+def long_packet(payload):
+    count = len(payload)
+    header = bytes([DATA_TYPE, count & 0xFF, count >> 8, dsi_ecc(DATA_TYPE, count)])
+    checksum = crc16(payload)
+    return header + bytes(payload) + bytes([checksum & 0xFF, checksum >> 8])
+
+
+# pixel content
+
+def pixel(seed, x, y):
+    value = (seed ^ (x * 0x9E3779B1) ^ (y * 0x85EBCA77)) & MASK32
+    value ^= (value << 13) & MASK32
+    value ^= value >> 17
+    value ^= (value << 5) & MASK32
+    return value & 0xFF, value >> 8 & 0xFF, value >> 16 & 0xFF
+
+
+class Picture:
+    """One frame's content: a seed per tile and a few single-byte changes."""
+
+    def __init__(self, width, height, seeds, pokes=None):
+        self.width = width
+        self.height = height
+        self.seeds = list(seeds)
+        self.pokes = dict(pokes or {})
+        self._lines = {}
+
+    @property
+    def bands(self):
+        return self.height // BAND_LINES
+
+    @property
+    def columns(self):
+        return -(-self.width // TILE_PIXELS)
+
+    def seed(self, x, y):
+        return self.seeds[(y // BAND_LINES) * COLUMNS + x // TILE_PIXELS]
+
+    def line(self, y):
+        if y not in self._lines:
+            data = bytearray()
+            for x in range(self.width):
+                data += bytes(pixel(self.seed(x, y), x, y))
+            for (x, line, channel), mask in self.pokes.items():
+                if line == y:
+                    data[3 * x + channel] ^= mask
+            self._lines[y] = bytes(data)
+        return self._lines[y]
+
+    def tile(self, band, column):
+        start, end = 3 * TILE_PIXELS * column, min(3 * TILE_PIXELS * (column + 1), 3 * self.width)
+        return b"".join(self.line(BAND_LINES * band + line)[start:end] for line in range(BAND_LINES))
+
+    def same_tile(self, other, band, column):
+        return other.width == self.width and other.tile(band, column) == self.tile(band, column)
+
+
+# windows and bursts
+
+def runs_of(dirty):
+    runs = []
+    for column, flag in enumerate(dirty):
+        if not flag:
+            continue
+        if runs and runs[-1][1] == column - 1:
+            runs[-1][1] = column
+        else:
+            runs.append([column, column])
+    return runs
+
+
+def windows(dirty, slots=WINDOW_SLOTS):
+    runs = runs_of(dirty)
+    while len(runs) > slots:
+        gaps = [runs[i + 1][0] - runs[i][1] - 1 for i in range(len(runs) - 1)]
+        merge = gaps.index(min(gaps))
+        runs[merge:merge + 2] = [[runs[merge][0], runs[merge + 1][1]]]
+    return [tuple(run) for run in runs]
+
+
+def window_pixels(columns, width):
+    first, last = columns
+    return TILE_PIXELS * first, min(TILE_PIXELS * (last + 1), width) - 1
+
+
+def coordinates(command, start, end):
+    return [command, start >> 8, start & 0xFF, end >> 8, end & 0xFF]
+
+
+def burst(picture, band, window_list):
+    data = bytearray()
+    y0 = BAND_LINES * band
+    for columns in window_list:
+        x0, x1 = window_pixels(columns, picture.width)
+        data += long_packet(coordinates(CASET, x0, x1))
+        data += long_packet(coordinates(PASET, y0, y0 + BAND_LINES - 1))
+        payload = bytearray([MEMORY_WRITE])
+        for line in range(BAND_LINES):
+            payload += picture.line(y0 + line)[3 * x0:3 * x1 + 3]
+        data += long_packet(payload)
+    return bytes(data)
+
+
+def words(data):
+    """The burst as DSI port words: (64-bit data, last, bytes field)."""
+    result = []
+    for start in range(0, len(data), 8):
+        chunk = data[start:start + 8]
+        last = start + 8 >= len(data)
+        result.append((int.from_bytes(chunk.ljust(8, b"\0"), "little"), last, len(chunk) % 8 if last else 0))
+    return result
+
+
+class Burst:
+    """What the testbench compares: byte count, CRC-32 of the bytes, and the window list."""
+
+    def __init__(self, picture, band, window_list):
+        data = burst(picture, band, window_list) if window_list else b""
+        self.band = band
+        self.length = len(data)
+        self.crc = crc32(data) if data else 0
+        self.windows = [window_pixels(columns, picture.width) for columns in window_list]
+
+    def key(self):
+        return self.length, self.crc
+
+    def __repr__(self):
+        return f"Burst(band {self.band}, {self.length} bytes, crc {self.crc:08x}, windows {self.windows})"
+
+
+class Expectation:
+    def __init__(self, kind, band, alternatives=()):
+        self.kind = kind
+        self.band = band
+        self.alternatives = list(alternatives)
+
+
+# configuration word
+
+def config_word(width=0, height=0, size_write=False, enable=None, clear=0, reserved=0):
+    word = width & 0xFFF | (height & 0xFFF) << 12 | int(size_write) << 24
+    if enable is not None:
+        word |= (enable & 0xF) << 25 | 1 << 29
+    return word | (clear & 0xF) << 30 | reserved << 34
+
+
+def legal_size(width, height):
+    return 32 <= width <= 1920 and width % 4 == 0 and 4 <= height <= 1080 and height % 4 == 0
+
+
+# the bridge at band level
+
+INVALID = None
+
+
+class Bridge:
+    """Band valid bits and stored content, configuration and interrupt causes.
+
+    Where the testbench disturbs timing, a band's stored state may be one of several. Each band then holds the set
+    of states it can be in, and the next frame accepts the burst of any of them.
+    """
+
+    def __init__(self, slots=WINDOW_SLOTS):
+        self.slots = slots
+        self.core_reset()
+
+    def core_reset(self):
+        self.size = RESET_SIZE
+        self.pending = None
+        self.enable = 0
+        self.cause = 0
+        self.bands = {}
+
+    @property
+    def irq(self):
+        return int(bool(self.cause & self.enable))
+
+    def states(self, band):
+        return self.bands.get(band, {INVALID})
+
+    def config(self, word, in_frame=False):
+        width, height = word & 0xFFF, word >> 12 & 0xFFF
+        size_write, enable_write = word >> 24 & 1, word >> 29 & 1
+        if word >> 34 or in_frame or (size_write and not legal_size(width, height)):
+            self.cause |= 4
+            return False
+        if size_write:
+            self.pending = (width, height)
+        if enable_write:
+            self.enable = word >> 25 & 0xF
+        self.cause &= ~(word >> 30 & 0xF)
+        return True
+
+    def frame_start(self):
+        if self.pending:
+            self.size, self.pending = self.pending, None
+            self.bands = {}
+
+    def band_bursts(self, picture, band):
+        """The distinct bursts that band can bring, one for each state that it can be in."""
+        found = {}
+        for state in self.states(band):
+            dirty = [state is INVALID or not picture.same_tile(state, band, column) for column in range(picture.columns)]
+            candidate = Burst(picture, band, windows(dirty, self.slots))
+            found.setdefault(candidate.key(), candidate)
+        return list(found.values())
+
+    def frame(self, picture, disturbance=None):
+        """Expectations for one frame, in band order, and the band states that it leaves.
+
+        disturbance: {"drop": bands, "hold_replaced": bands, "cut": band, "core_reset": band, "pixel_reset": band,
+        "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
+        """
+        disturbance = disturbance or {}
+        self.frame_start()
+        if (picture.width, picture.height) != self.size:
+            raise ValueError(f"frame {picture.width}x{picture.height} sent while the size is {self.size}")
+        expected = []
+        stop = disturbance.get("core_reset", disturbance.get("pixel_reset", picture.bands))
+        for band in range(picture.bands):
+            if band > stop or (band == stop and "pixel_reset" in disturbance):
+                continue
+            choices = self.band_bursts(picture, band)
+            if band in disturbance.get("drop", ()):
+                expected.append(Expectation(DROP, band))
+                self.bands[band] = {INVALID}
+                self.cause |= 2
+            elif band == disturbance.get("cut"):
+                expected.append(Expectation(CUT, band))
+                self.bands[band] = {INVALID}
+            elif band == disturbance.get("core_reset"):
+                expected.append(Expectation(FILLER, band))
+            else:
+                if any(choice.length for choice in choices):
+                    expected.append(Expectation(EXACT, band, choices))
+                self.bands[band] = {INVALID} if band in disturbance.get("hold_replaced", ()) else {picture}
+        if "core_reset" in disturbance:
+            self.core_reset()
+        return expected
+
+    def loose_frame(self, picture, mask):
+        """A frame whose resets land at a random time: no burst is checked, and each band may end in any state."""
+        self.frame_start()
+        for band in range(picture.bands):
+            states = {INVALID, picture}
+            if mask & 1:
+                states |= self.states(band)
+            self.bands[band] = states
+        if mask & 2:
+            self.core_reset()
+
+    def whole_bursts(self, picture):
+        """The bytes of each band of a frame, sent whole."""
+        return [burst(picture, band, windows([True] * picture.columns, self.slots)) for band in range(picture.bands)]
+
+
+# self-test
+
+def selftest():
+    failures = []
+
+    def check(name, seen, wanted):
+        if seen != wanted:
+            failures.append(f"{name}: {seen!r}, expected {wanted!r}")
+
+    # exit_sleep_mode short packet 05 11 00 36, display_on 05 29 00 1c
+    check("ECC of 05 11 00", dsi_ecc(0x05, 0x0011), 0x36)
+    check("ECC of 05 29 00", dsi_ecc(0x05, 0x0029), 0x1C)
+    check("CRC-16 of 123456789", crc16(b"123456789"), 0x6F91)
+    check("CRC-32 of 123456789", crc32(b"123456789"), 0xCBF43926)
+
+    check("merge example", windows([c in (0, 2, 4, 6, 8) for c in range(15)]), [(0, 2), (4, 4), (6, 6), (8, 8)])
+    check("smallest gap first", windows([c in (0, 3, 5, 8, 10) for c in range(15)]), [(0, 0), (3, 5), (8, 8), (10, 10)])
+    check("eight runs", windows([c % 2 == 0 for c in range(15)]), [(0, 8), (10, 10), (12, 12), (14, 14)])
+    check("two slots", windows([c in (0, 5, 14) for c in range(15)], 2), [(0, 5), (14, 14)])
+
+    full = Picture(1920, 4, [1] * COLUMNS)
+    data = burst(full, 0, windows([True] * COLUMNS))
+    check("full band bytes", len(data), 23069)
+    check("full band words", len(words(data)), 2884)
+    check("full band last word", words(data)[-1][1:], (True, 5))
+    check("full band payload count", data[22 + 1] | data[22 + 2] << 8, 23041)
+
+    narrow = Picture(1000, 4, [7] * COLUMNS)
+    check("width 1000 last window", window_pixels((7, 7), narrow.width), (896, 999))
+    check("width 1000 line bytes", len(narrow.line(0)), 3000)
+    caset = long_packet(coordinates(CASET, 896, 999))
+    check("CASET bytes", caset[:9], bytes([0x39, 5, 0, dsi_ecc(0x39, 5), 0x2A, 0x03, 0x80, 0x03, 0xE7]))
+
+    bridge = Bridge()
+    check("reset size", bridge.size, RESET_SIZE)
+    check("reserved bit rejected", bridge.config(config_word(64, 4, True, reserved=1)), False)
+    check("reject raises cause 2", bridge.cause, 4)
+    check("illegal width rejected", bridge.config(config_word(30, 4, True)), False)
+    check("clear keeps size", bridge.config(config_word(clear=4)), True)
+    check("cause cleared", bridge.cause, 0)
+    bridge.config(config_word(64, 4, True))
+    bridge.config(config_word(32, 8, True))
+    bridge.frame_start()
+    check("last size write wins", bridge.size, (32, 8))
+
+    picture = Picture(32, 8, [3] * 30)
+    first = bridge.frame(picture)
+    check("first frame sends every band", [e.band for e in first], [0, 1])
+    check("static frame sends nothing", bridge.frame(picture), [])
+    changed = Picture(32, 8, [3] * 30, {(31, 7, 2): 1})
+    check("one byte changes one band", [e.band for e in bridge.frame(changed)], [1])
+
+    for failure in failures:
+        print("FAIL", failure)
+    print("selftest", "failed" if failures else "passed")
+    return not failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--selftest", action="store_true", help="check the checksums, ECC and window rule")
+    parser.add_argument("--burst", nargs=3, type=int, metavar=("WIDTH", "BAND", "SEED"),
+                        help="print the words of a fully dirty band")
+    options = parser.parse_args()
+    if options.burst:
+        width, band, seed = options.burst
+        picture = Picture(width, BAND_LINES * (band + 1), [seed] * (COLUMNS * (band + 1)))
+        for data, last, count in words(Bridge().whole_bursts(picture)[band]):
+            print(f"{data:016x} {int(last)} {count}")
+    if options.selftest or not options.burst:
+        return 0 if selftest() else 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
