@@ -32,7 +32,7 @@ module brg_egress (
 
   // Every entry is written from its own gated clock
   /* verilator lint_off MULTIDRIVEN */
-  reg  [67:0] storage_q [0:15];
+  reg  [16*68-1:0] storage_q;
   /* verilator lint_on MULTIDRIVEN */
 
   // Core side state
@@ -185,7 +185,7 @@ module brg_egress (
       );
 
       always @(posedge entry_clk)
-        storage_q[entry] <= {egress_last, egress_bytes, egress_data};
+        storage_q[entry*68 +: 68] <= {egress_last, egress_bytes, egress_data};
     end
   endgenerate
 
@@ -194,7 +194,7 @@ module brg_egress (
   wire slot_free = ~dsi_word_valid | dsi_word_ready;
   wire run = ~dsi_request_q & ~dsi_release_q & ~core_request_sync & ~dsi_acknowledge_q;
   wire [4:0] write_binary = gray_to_binary(write_gray_sync);
-  wire [67:0] entry_word = storage_q[read_index_q[3:0]];
+  wire [67:0] entry_word = storage_q[read_index_q[3:0]*68 +: 68];
   wire load_word = slot_free & run & (write_binary != read_index_q);
   wire load_filler = slot_free & core_request_sync & in_burst_q;
   wire load = load_word | load_filler;

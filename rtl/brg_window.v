@@ -112,7 +112,7 @@ module brg_window #(
 
   // Every entry is written from its own gated clock
   /* verilator lint_off MULTIDRIVEN */
-  reg  [13:0]  list_band_q [0:3];
+  reg  [4*14-1:0] list_band_q;
   /* verilator lint_on MULTIDRIVEN */
   reg  [3:0]   list_live_q;
   reg  [1:0]   list_head_q;
@@ -260,7 +260,7 @@ module brg_window #(
   wire         list_full = list_count_q[2];
   wire [1:0]   list_tail = list_head_q + list_count_q[1:0];
   wire [1:0]   list_youngest = list_tail - 2'd1;
-  wire [13:0]  head_band = list_band_q[list_head_q];
+  wire [13:0]  head_band = list_band_q[list_head_q*14 +: 14];
   wire         head_live = list_live_q[list_head_q];
   wire         done_pop = burst_done & ~list_empty;
 
@@ -405,7 +405,7 @@ module brg_window #(
       );
 
       always @(posedge entry_clk)
-        list_band_q[entry] <= slot0_band_q[13:0];
+        list_band_q[entry*14 +: 14] <= slot0_band_q[13:0];
 
       always @(posedge core_clk) begin
         if (burst_open & (list_tail == entry))
