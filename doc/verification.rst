@@ -14,10 +14,11 @@ A run is one case file, ``tests/cases/TEST.hex``, selected with
 ``+test=TEST``. The file is written by ``python3 model/gen_cases.py`` and is a
 list of steps. A step holds the configuration words for the blanking before a
 frame, the frame's size and line length, the seed of each tile, a few
-single-byte changes, one scripted action (a reset, a ready hold, a TE edge)
-and the bursts that the model expects from that frame. After the frame the
-bench usually waits until the DSI port has been idle for 64 dsi_clk cycles,
-then compares the panel image and the interrupt outputs.
+single-byte changes, one scripted action (a reset, a ready hold, a TE edge or a
+change to the shape of the lines) and the bursts that the model expects from
+that frame. After the frame the bench usually waits until the DSI port has
+been idle for 64 dsi_clk cycles, then compares the panel image and the
+interrupt outputs.
 
 Pixel content is computed the same way in the bench and the model, so the
 case files carry no pixels. Each tile of 128 pixels by 4 lines has a 32-bit
@@ -31,6 +32,14 @@ seed, and pixel (x, y) of a tile with seed s is
 
 A changed tile gets a new seed. A single-byte change is an XOR mask on one
 channel of one pixel, which we use to change a tile in its first or last byte.
+
+Lines normally carry W/4 words with pixel_eol on the last. Three actions change
+that. Over-long lines carry extra words after word W/4 - 1, with pixel_eol on
+the last one, filled from a hash of the line and word number and a per-step
+seed, so that the extra words differ from frame to frame. Short lines end with
+pixel_eol after a given number of words, in every line of one band. An
+abandoned frame stops at a given line and word, and the next step starts a new
+frame with pixel_sof, with no configuration word in between.
 
 For each expected burst the case file gives the band, the byte count, the
 CRC-32 of the burst bytes and the window list. Where a step leaves the state
@@ -72,7 +81,7 @@ drives dsi_word_ready at the same point.
      - in the workload run, a fully dirty 1920-pixel band takes more than
        25,662 core_clk cycles from its first to its last word
 
-The panel image is a byte array of 64 lines by 1920 pixels. Every complete
+The panel image is a byte array of 1080 lines by 1920 pixels. Every complete
 memory-write packet (right ECC and checksum) is written into it at the
 window's place, and a truncated packet is left out. At a checkpoint the bench
 compares the image with the frame's content over the configured size.
@@ -131,25 +140,36 @@ real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
        single-tile and single-byte changes (first and last byte of a tile).
        The last four frames have 5.4 us of blanking ahead of them, so the
        reads of each burst are the last accesses for several microseconds,
-       and one of them has 200 idle pixel clocks in every line.
+       and one of them has 200 idle pixel clocks in every line. Then ten
+       32 x 8 frames change band 0 only, with lines of 36 to 45 pix_clk, so
+       that in some of them band 1 starts its signature fetch while band 0's
+       write-back is still running. Band 1 must stay clean.
      - R1, R3
    * - ``+test=windows``
-     - 1920 x 8 with eight dirty-column patterns: the example of the
-       specification, equal and unequal gaps, eight runs, the last column and
-       fifteen columns.
+     - 1920 x 8 with ten dirty-column patterns: the example of the
+       specification, equal and unequal gaps, eight runs, the last column,
+       a merged window that ends at column 11, column 11 alone, and fifteen
+       columns.
      - merge rule
    * - ``+test=widths``
      - Widths 1000, 1080, 1916 and 32, each sent whole and then with windows
        at the first and at the narrow last column, with a change in the last
        byte of the first and last line. Width 1916 also gets a window in the
-       middle and one that ends at the last column.
+       middle and one that ends at the last column. Then 40 x 8 frames with
+       five and then one extra word in every line, which must change neither
+       pixels nor signatures, and a frame abandoned by a new pixel_sof one
+       word before the end of a line of band 1.
      - R6
    * - ``+test=config``
      - Several size writes in one blanking, a rewrite of the same size, twelve
        rejected words, a rejected word that tries to change the enables and
        clears, a size write inside a frame, the smallest and largest width,
        and a burst held across the next frame start with a size write before
-       it.
+       it. Last come three 32 x 1080 frames with at most one idle pix_clk per
+       line. The first is sent whole, the second changes five tiles in bands
+       137 to 269 and leaves every other band clean, and the third is sent
+       whole again after a rewrite of the same size. Together they set and
+       clear the valid bit of every band.
      - m3
    * - ``+test=drop``
      - A drop inside window 0-2 of dirty columns 0, 2, 4, 6, 8 (clean column 1
@@ -207,14 +227,96 @@ Where the specification leaves a point open, the bench takes the reading below.
   between the pixel words of a line.
 * The ingress FIFO cannot fill with the clocks at their stated periods, so
   irq_cause[3] is only checked to stay low.
+* A tile column that gets no word in a band, because every line of the band
+  ends before it, has the signature of no bytes at all. It is dirty when the
+  tile had words in the frame before, and clean when it had none there either.
+* A done report belongs to the burst that carried it. When the next band of a
+  buffer has completed and taken over the hold register, a late report of the
+  band it replaced stores nothing, and the new band waits for its own report.
 
 Not checked
 -----------
 
 The bench does not check an event and its clear in the same core_clk cycle,
-TE pulses shorter than two core_clk cycles, malformed lines, frames taller than
-64 lines, WINDOW_SLOTS other than 4, or scan. A weaker signature than the
-CRC-32 would pass, because the bench cannot aim at a collision.
+TE pulses shorter than two core_clk cycles, frames taller than 12 lines at
+widths above 32 pixels, WINDOW_SLOTS other than 4, or scan. A weaker signature
+than the CRC-32 would pass, because the bench cannot aim at a collision.
+
+Nor does it place a drop in the same core_clk cycle as a done report or a
+burst start. The bench only sees the ports, and such a meeting depends on the
+synchronisers of both FIFOs, so it happens only by chance.
+
+Runs that fail on the RTL
+-------------------------
+
+Two case files are kept out of the sign-off list because the current RTL fails
+them. Both are written by the generator and run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - what the RTL does
+   * - ``+test=same_row``
+     - 32 x 4 frames, so that every band is row 0 and the buffers alternate
+       frame by frame. The burst of the second frame is held in the egress
+       FIFO until the fourth frame has completed in the same buffer, then all
+       three bursts go out, and the fifth frame repeats the fourth.
+     - The late report of the held burst matches the hold register of the
+       fourth frame's band, because brg_sigstore compares only buffer, row and
+       configuration number. That band's signatures are written back before
+       its burst has been sent, its own report then finds no waiting band, and
+       row 0 is left invalid. The fifth frame sends the band again where it
+       should send nothing.
+   * - ``+test=short_lines``
+     - 256 x 8, then two frames in which every line of band 1 ends after
+       tile column 0. The last frame changes column 1 of band 0 only.
+     - brg_crc keeps the running state of a column that gets no word, so
+       column 1 of band 1 takes the signature of band 0's column 1 instead of
+       the empty one. Band 1 is sent again in the last frame.
+
+Mutants that survive
+--------------------
+
+The sign-off mutation check catches 27 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic. We found no run that would
+catch the other four at an acceptable cost, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+     - why no run catches it
+   * - brg_window.v, drop_pending_q
+     - the drop result is not held while a done report is taken
+     - The result is lost only when a report pops the burst list in the
+       cycle right after a drop. The dropped row then stays valid until the
+       next band of its buffer completes and takes over the hold register.
+       That is the band whose first word caused the drop, so the loss shows
+       only if that band is abandoned and the next band of the buffer is the
+       dropped row itself.
+   * - brg_window.v, list_live_q
+     - burst_open inverted
+     - The entry at the tail of the list is written on every cycle without a
+       burst start. This differs only when a drop meets the burst start in
+       the same cycle, or when four bursts wait so that the tail is the head,
+       which needs three whole bursts inside the 16-word egress FIFO. A dropped
+       burst taken as sent changes a valid bit only through the row match of
+       the same_row run.
+   * - brg_crc.v, update_q
+     - the core reset does not clear it
+     - One extra update lands on the last written column in the first cycle
+       of a reset, and only if that cycle meets a band-buffer write. Every
+       column restarts at its first word of the next band, so the change
+       shows only through the kept state of a column without words, which is
+       the short_lines failure.
+   * - brg_window.v, slot1_fill
+     - slot 1 also loads when both slots are kept
+     - A band is queued when its last word has been written. Its first word
+       has already dropped any waiting band of its buffer, so both slots are
+       never full when a third band arrives, and the change cannot be reached.
 
 Latency
 -------

@@ -275,22 +275,24 @@ class Bridge:
             dirty = [state is INVALID or not picture.same_tile(state, band, column) for column in range(picture.columns)]
             candidate = Burst(picture, band, windows(dirty, self.slots))
             found.setdefault(candidate.key(), candidate)
-        return list(found.values())
+        return sorted(found.values(), key=Burst.key)
 
     def frame(self, picture, disturbance=None):
         """Expectations for one frame, in band order, and the band states that it leaves.
 
         disturbance: {"drop": bands, "hold_replaced": bands, "cut": band, "core_reset": band, "pixel_reset": band,
-        "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
+        "abandon": band, "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
+        A pixel reset or a new pixel_sof in band b leaves band b and the bands after it as they were.
         """
         disturbance = disturbance or {}
         self.frame_start()
         if (picture.width, picture.height) != self.size:
             raise ValueError(f"frame {picture.width}x{picture.height} sent while the size is {self.size}")
         expected = []
-        stop = disturbance.get("core_reset", disturbance.get("pixel_reset", picture.bands))
+        cut_short = "pixel_reset" in disturbance or "abandon" in disturbance
+        stop = disturbance.get("core_reset", disturbance.get("pixel_reset", disturbance.get("abandon", picture.bands)))
         for band in range(picture.bands):
-            if band > stop or (band == stop and "pixel_reset" in disturbance):
+            if band > stop or (band == stop and cut_short):
                 continue
             choices = self.band_bursts(picture, band)
             if band in disturbance.get("drop", ()):

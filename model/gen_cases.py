@@ -8,7 +8,8 @@ import random
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from brg_model import BAND_LINES, COLUMNS, WINDOW_SLOTS, Bridge, Picture, config_word  # noqa: E402
+from brg_model import (BAND_LINES, COLUMNS, EXACT, TILE_PIXELS, WINDOW_SLOTS, Bridge, Burst, Expectation,  # noqa: E402
+                       Picture, config_word)
 
 PIX_NS = 13.468
 DSI_NS = 8.0
@@ -18,7 +19,8 @@ COMMAND = "python3 model/gen_cases.py"
 FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE = 1, 2, 4, 8, 16, 32, 64
 
 # actions
-NONE, TE_SET, HOLD, DSI_CUT, CORE_RESET_BURST, PIXEL_RESET, RANDOM_RESET, CORE_RESET_IDLE, DSI_RESET_IDLE = range(9)
+(NONE, TE_SET, HOLD, DSI_CUT, CORE_RESET_BURST, PIXEL_RESET, RANDOM_RESET, CORE_RESET_IDLE, DSI_RESET_IDLE, ABANDON,
+ LONG_LINES, SHORT_LINES) = range(12)
 
 # case options
 TRACK_IRQ, DRAIN_FIGURE = 1, 2
@@ -211,6 +213,13 @@ def static():
     picture = changed(picture, pokes={(130, 5, 1): 0x10})
     case.step(picture, vblank=400, line=64 + 200)
     case.step(picture, vblank=400)
+
+    # band 0's write-back meets band 1's signature fetch at some of these line lengths
+    picture = Picture(32, 8, seeds_for(rng, 2))
+    case.step(picture, configs=[size_word(32, 8)])
+    for line in range(36, 46):
+        picture = changed(picture, [(0, 0)], rng=rng)
+        case.step(picture, line=line)
     return case
 
 
@@ -219,6 +228,7 @@ WINDOW_PATTERNS = [
     ((0, 3, 5, 8, 10), (0, 1, 2, 3, 5, 6, 7, 8, 9, 11, 13, 14)),
     ((0, 2, 4, 6, 8, 10, 12, 14), (0, 1, 5, 6, 14)),
     ((14,), (0, 2, 5, 9, 14)),
+    ((0, 2, 5, 7, 11), (11,)),
 ]
 
 
@@ -248,6 +258,18 @@ def widths():
         if width == 1916:
             picture = changed(picture, [(0, last // 2), (0, last - 1), (0, last)], rng=rng)
             case.step(picture)
+
+    # over-long lines, whose extra words change neither pixels nor signatures
+    picture = Picture(40, 8, seeds_for(rng, 2))
+    case.step(picture, configs=[size_word(40, 8)], action=LONG_LINES, params=(5, 1))
+    case.step(picture, action=LONG_LINES, params=(5, 2))
+    picture = changed(picture, [(1, 0)], rng=rng)
+    case.step(picture, action=LONG_LINES, params=(1, 3))
+
+    # a frame abandoned one word before the end of a line, then a new pixel_sof
+    picture = changed(picture, [(0, 0), (1, 0)], rng=rng)
+    case.step(picture, action=ABANDON, params=(6, 40 // 4 - 1), disturbance={"abandon": 1})
+    case.step(picture)
     return case
 
 
@@ -287,6 +309,16 @@ def config():
     case.step(picture, action=HOLD, params=(1, 5, 1, 100), wait=False, line=100)
     case.step(picture, configs=[size_word(128, 8)], line=100)
     case.step(picture)
+
+    # full height at the smallest width, then a rewrite of the same size
+    # Nine pix_clk per line still drain a 32-pixel band within its band time. The frame at eight sends only
+    # five bands.
+    size = size_word(32, 1080)
+    picture = Picture(32, 1080, seeds_for(rng, 270))
+    case.step(picture, configs=[size], line=9)
+    picture = changed(picture, [(band, 0) for band in (137, 184, 200, 231, 269)], rng=rng)
+    case.step(picture, line=8)
+    case.step(picture, configs=[size], line=9)
     return case
 
 
@@ -361,6 +393,45 @@ def resets():
     # core reset with nothing in flight
     case.step(None, action=CORE_RESET_IDLE, injects=[size])
     case.step(picture)
+    return case
+
+
+def same_row():
+    """Not in the sign-off runs, because the RTL fails it."""
+    case = Case("same_row")
+    rng = random.Random(12)
+    total = line_total(32)
+    picture = Picture(32, 4, seeds_for(rng, 1))
+    case.step(picture, configs=[size_word(32, 4)])
+
+    # One band per frame, so every band is row 0 and the buffers alternate frame by frame. The burst of the
+    # second frame is held in the egress FIFO until the fourth frame has completed in the same buffer.
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture, action=HOLD, params=(0, 44, 2, 4 * total + 3), disturbance={"hold_replaced": [0]}, wait=False)
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture, wait=False)
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture)
+    case.step(picture)
+    return case
+
+
+def short_lines():
+    """Not in the sign-off runs, because the RTL fails it."""
+    case = Case("short_lines")
+    rng = random.Random(13)
+    picture = Picture(256, 8, seeds_for(rng, 2))
+    case.step(picture, configs=[size_word(256, 8)])
+
+    # Band 1's lines end after tile column 0, so its column 1 gets no word and the empty signature, and is
+    # sent once. Its band buffer still holds column 1 of the frame before, which is the same picture.
+    short = dict(action=SHORT_LINES, params=(1, TILE_PIXELS // 4))
+    expected = case.step(picture, **short)
+    expected.append(Expectation(EXACT, 1, [Burst(picture, 1, [(1, 1)])]))
+
+    # column 1 of band 0 changes, and band 1 stays clean
+    picture = changed(picture, [(0, 1)], rng=rng)
+    case.step(picture, **short)
     return case
 
 
@@ -444,6 +515,7 @@ def random_case():
 CASES = {
     "workload": workload, "static": static, "windows": windows_case, "widths": widths, "config": config, "drop": drop,
     "dsi_reset": dsi_reset, "resets": resets, "reset_random": reset_random, "irq": irq, "random": random_case,
+    "same_row": same_row, "short_lines": short_lines,
 }
 
 

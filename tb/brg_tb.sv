@@ -7,7 +7,7 @@ module brg_tb;
   localparam real DSI_PERIOD = 8.0;
   localparam real RESET_NS = 216.0;
   localparam int CASE_WORDS = 1 << 18;
-  localparam int PANEL_LINES = 64;
+  localparam int PANEL_LINES = 1080;
   localparam int PANEL_STRIDE = 1920 * 3;
   localparam int BURST_BYTES = 32768;
   localparam int DRAIN_LIMIT = 25662;
@@ -18,7 +18,8 @@ module brg_tb;
   // step flags, actions, expectation kinds and options, as in model/gen_cases.py
   localparam int FRAME = 1, WAIT = 2, CHECKPOINT = 4, LOOSE = 8, CHECK_IRQ = 16, START_NOW = 32, TE_PULSE = 64;
   localparam int NONE = 0, TE_SET = 1, HOLD = 2, DSI_CUT = 3, CORE_RESET_BURST = 4, PIXEL_RESET = 5,
-                 RANDOM_RESET = 6, CORE_RESET_IDLE = 7, DSI_RESET_IDLE = 8;
+                 RANDOM_RESET = 6, CORE_RESET_IDLE = 7, DSI_RESET_IDLE = 8, ABANDON = 9, LONG_LINES = 10,
+                 SHORT_LINES = 11;
   localparam int EXACT = 0, CUT = 1, FILLER = 2, DROP = 3;
   localparam int ENDS_LAST = 0, ENDS_CUT = 1, ENDS_FILLER = 2;
   localparam int TRACK_IRQ = 1, DRAIN_FIGURE = 2;
@@ -705,6 +706,15 @@ module brg_tb;
     if (mismatches) fail($sformatf("panel image differs from the frame in %0d pixels", mismatches));
   endtask
 
+  // extra words of an over-long line
+  function automatic logic [95:0] junk_value(int y, int w);
+    logic [31:0] hash = params[1] ^ (y * 32'h85EBCA77) ^ (w * 32'hC2B2AE3D);
+    hash ^= hash << 13;
+    hash ^= hash >> 17;
+    hash ^= hash << 5;
+    return {hash, ~hash, hash ^ 32'h5A5A5A5A};
+  endfunction
+
   // Words on the first edges after the fall may still be taken, because the reset is synchronised in two stages.
   task automatic pixel_reset_here();
     assert_resets(1);
@@ -793,6 +803,7 @@ module brg_tb;
 
   task automatic run_step();
     bit random_done = 1;
+    int line_words;
     load_step();
     frame_pix = -1;
     if (verbose) $display("step %0d at %0.1f ns: %0d x %0d, action %0d", step_index, $realtime, frame_width, frame_height, action);
@@ -846,16 +857,22 @@ module brg_tb;
       end
       frame_pix = 0;
       begin : frame_lines
-        for (int y = 0; y < frame_height; y++)
+        for (int y = 0; y < frame_height; y++) begin
+          line_words = frame_width / 4;
+          if (action == LONG_LINES) line_words += params[0];
+          if (action == SHORT_LINES && y / 4 == params[0]) line_words = params[1];
           for (int w = 0; w < frame_line; w++) begin
             if (action == PIXEL_RESET && y == params[0] && w == params[1]) begin
               pixel_reset_here();
               disable frame_lines;
             end
-            if (w < frame_width / 4) begin
+            if (action == ABANDON && y == params[0] && w == params[1]) disable frame_lines;
+            if (w < frame_width / 4 && w < line_words) begin
               logic [95:0] data;
               for (int pixel = 0; pixel < 4; pixel++) data[24 * pixel +: 24] = pixel_value(4 * w + pixel, y);
-              pix_cycle(1, data, y == 0 && w == 0, w == frame_width / 4 - 1, 0);
+              pix_cycle(1, data, y == 0 && w == 0, w == line_words - 1, 0);
+            end else if (w < line_words) begin
+              pix_cycle(1, junk_value(y, w), 0, w == line_words - 1, 0);
             end else begin
               bit sent = 0;
               foreach (midframe_lines[index])
@@ -866,6 +883,7 @@ module brg_tb;
               if (!sent) pix_idle();
             end
           end
+        end
       end
     end
 

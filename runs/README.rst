@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV unless stated; WNS and TNS are for core_clk in ns. The record
+named in the first column gives the cause, the fix and the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells / std-cell area (um2)
+   * - r01_window_slots
+     - 30a6eff
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,588 / 4,900
