@@ -221,8 +221,8 @@ each line. pixel_sof and pixel_eol are ignored on configuration words.
   state changes because of it.
 * Lines are counted from pixel_eol. Words past W/4 in a line are ignored. A
   line that ends early leaves the rest of its band-buffer words as they were
-  and out of the tile signature. The reference model and the testbench use
-  well-formed lines only.
+  and out of the tile signature, so a tile that gets no word in a band has the
+  signature of no bytes.
 * After the last line of the configured height the frame is complete, and
   pixel words are ignored until the next pixel_sof. Pixel words before the
   first pixel_sof after reset are ignored too.
@@ -291,10 +291,11 @@ leaves a narrower last column. The number of columns is ncols = ceil(W/128).
 Tile index t = 15b + c, whatever the width.
 
 Each tile's signature is a CRC-32 (polynomial 0x04C11DB7, reflected, initial
-value 0xFFFFFFFF, final complement) of its band words in write order: line 0's
-words of the tile, then line 1, 2 and 3, each word's bytes 0 to 31. The
-signature is only compared, never sent, so any exact change of a tile's bytes
-is taken as a change. The reference model compares the bytes themselves.
+value 0xFFFFFFFF, final complement) of the band words written into it in this
+band, in write order: line 0's words of the tile, then line 1, 2 and 3, each
+word's bytes 0 to 31. The signature is only compared, never sent, so any exact
+change of a tile's bytes is taken as a change. The reference model compares the
+bytes themselves.
 
 Each band has a valid bit. When a band's last word has been written, each of
 its tile columns is dirty if the band is invalid, or its new signature differs
@@ -407,8 +408,10 @@ time.
 
 A band's new signatures wait in one hold register per buffer until its burst is
 reported done. If the next band in the same buffer completes first, the waiting
-band is marked invalid instead. A done report is discarded, and the band marked
-invalid, when the configuration number has changed since the band was written.
+band is marked invalid instead, and its report, when it comes, changes nothing:
+a report only ever stores the band whose burst it ends. A done report is
+discarded, and the band marked invalid, when the configuration number has
+changed since the band was written.
 
 Latency
 -------

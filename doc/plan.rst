@@ -140,7 +140,8 @@ All in core_clk, all pulses one cycle.
      - window
      - sigstore
      - a band's burst has ended: sent = 1 when its last word was reported
-       done, 0 when it was dropped or cut by a DSI reset
+       done, 0 when it was dropped or cut by a DSI reset; none for a burst
+       still in the list when a later band of its buffer completes
    * - drop_event
      - window
      - status

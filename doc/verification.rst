@@ -158,7 +158,10 @@ real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
        middle and one that ends at the last column. Then 40 x 8 frames with
        five and then one extra word in every line, which must change neither
        pixels nor signatures, and a frame abandoned by a new pixel_sof one
-       word before the end of a line of band 1.
+       word before the end of a line of band 1. Last, 256 x 8 frames in which
+       every line of band 1 ends after tile column 0. Band 1's column 1 then
+       has the signature of no bytes, is sent once, and must stay clean when
+       only column 1 of band 0 changes.
      - R6
    * - ``+test=config``
      - Several size writes in one blanking, a rewrite of the same size, twelve
@@ -176,6 +179,13 @@ real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
        merged), a tile that goes A, B, A with B dropped, and a band whose
        burst is still in the egress FIFO when the next band of its buffer
        completes. Each is followed by a frame that must send the band whole.
+       Then 32 x 4 frames, so that every band is row 0 and the buffers
+       alternate frame by frame. A burst is held in the egress FIFO until the
+       band two frames later has completed in its buffer, and the late report
+       must not store that band. The same hold is then kept until the sixth
+       frame, so that the two bands in between are dropped and the drop of the
+       one in the held burst's buffer is reported first. In both cases a
+       repeat of the last frame must send nothing.
      - R2
    * - ``+test=dsi_reset``
      - dsi_rst_n in each of the last 16 words of a band's burst, and at two
@@ -227,12 +237,6 @@ Where the specification leaves a point open, the bench takes the reading below.
   between the pixel words of a line.
 * The ingress FIFO cannot fill with the clocks at their stated periods, so
   irq_cause[3] is only checked to stay low.
-* A tile column that gets no word in a band, because every line of the band
-  ends before it, has the signature of no bytes at all. It is dirty when the
-  tile had words in the frame before, and clean when it had none there either.
-* A done report belongs to the burst that carried it. When the next band of a
-  buffer has completed and taken over the hold register, a late report of the
-  band it replaced stores nothing, and the new band waits for its own report.
 
 Not checked
 -----------
@@ -246,42 +250,12 @@ Nor does it place a drop in the same core_clk cycle as a done report or a
 burst start. The bench only sees the ports, and such a meeting depends on the
 synchronisers of both FIFOs, so it happens only by chance.
 
-Runs that fail on the RTL
--------------------------
-
-Two case files are kept out of the sign-off list because the current RTL fails
-them. Both are written by the generator and run with ``+test=NAME``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what it does
-     - what the RTL does
-   * - ``+test=same_row``
-     - 32 x 4 frames, so that every band is row 0 and the buffers alternate
-       frame by frame. The burst of the second frame is held in the egress
-       FIFO until the fourth frame has completed in the same buffer, then all
-       three bursts go out, and the fifth frame repeats the fourth.
-     - The late report of the held burst matches the hold register of the
-       fourth frame's band, because brg_sigstore compares only buffer, row and
-       configuration number. That band's signatures are written back before
-       its burst has been sent, its own report then finds no waiting band, and
-       row 0 is left invalid. The fifth frame sends the band again where it
-       should send nothing.
-   * - ``+test=short_lines``
-     - 256 x 8, then two frames in which every line of band 1 ends after
-       tile column 0. The last frame changes column 1 of band 0 only.
-     - brg_crc keeps the running state of a column that gets no word, so
-       column 1 of band 1 takes the signature of band 0's column 1 instead of
-       the empty one. Band 1 is sent again in the last frame.
-
 Mutants that survive
 --------------------
 
-The sign-off mutation check catches 27 of the 30 mutants drawn over all
+The sign-off mutation check catches 26 of the 30 mutants drawn over all
 modules and 19 of the 20 drawn in control logic. We found no run that would
-catch the other four at an acceptable cost, for the reasons below.
+catch the other five at an acceptable cost, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -303,15 +277,21 @@ catch the other four at an acceptable cost, for the reasons below.
        burst start. This differs only when a drop meets the burst start in
        the same cycle, or when four bursts wait so that the tail is the head,
        which needs three whole bursts inside the 16-word egress FIFO. A dropped
-       burst taken as sent changes a valid bit only through the row match of
-       the same_row run.
+       burst taken as live still reports nothing once a later band of its
+       buffer has completed, so its report can only meet the hold register
+       that its own drop report has already emptied.
    * - brg_crc.v, update_q
      - the core reset does not clear it
      - One extra update lands on the last written column in the first cycle
        of a reset, and only if that cycle meets a band-buffer write. Every
-       column restarts at its first word of the next band, so the change
-       shows only through the kept state of a column without words, which is
-       the short_lines failure.
+       column restarts at its first word of the next band, and a column
+       without words reads as the signature of no bytes, so the extra update
+       cannot reach an output.
+   * - brg_crc.v, crc_state
+     - one bit of one column's state stuck at 1 on its way out
+     - The stored and the new signatures of the column both pass through the
+       same stuck bit, so the column keeps a 31-bit signature. A change is
+       missed only when it flips that bit alone, which a run cannot aim at.
    * - brg_window.v, slot1_fill
      - slot 1 also loads when both slots are kept
      - A band is queued when its last word has been written. Its first word

@@ -270,6 +270,9 @@ def widths():
     picture = changed(picture, [(0, 0), (1, 0)], rng=rng)
     case.step(picture, action=ABANDON, params=(6, 40 // 4 - 1), disturbance={"abandon": 1})
     case.step(picture)
+
+    # lines that end before a tile column
+    short_line_steps(case)
     return case
 
 
@@ -348,6 +351,9 @@ def drop():
     case.step(picture, configs=[config_word(clear=2)], action=HOLD,
               params=(0, words_of(length) - 6, 0, 12 * total + 64), disturbance={"hold_replaced": [0]})
     case.step(picture)
+
+    # late done reports in a buffer whose every band is row 0
+    same_row_steps(case)
     return case
 
 
@@ -396,16 +402,15 @@ def resets():
     return case
 
 
-def same_row():
-    """Not in the sign-off runs, because the RTL fails it."""
-    case = Case("same_row")
+def same_row_steps(case):
+    """One band per frame, so every band is row 0 and the buffers alternate frame by frame."""
     rng = random.Random(12)
     total = line_total(32)
     picture = Picture(32, 4, seeds_for(rng, 1))
     case.step(picture, configs=[size_word(32, 4)])
 
-    # One band per frame, so every band is row 0 and the buffers alternate frame by frame. The burst of the
-    # second frame is held in the egress FIFO until the fourth frame has completed in the same buffer.
+    # The burst of the second frame is held in the egress FIFO until the fourth frame has completed in the same
+    # buffer. Its late report must not store the fourth frame's band, which waits for its own.
     picture = changed(picture, [(0, 0)], rng=rng)
     case.step(picture, action=HOLD, params=(0, 44, 2, 4 * total + 3), disturbance={"hold_replaced": [0]}, wait=False)
     picture = changed(picture, [(0, 0)], rng=rng)
@@ -413,18 +418,32 @@ def same_row():
     picture = changed(picture, [(0, 0)], rng=rng)
     case.step(picture)
     case.step(picture)
-    return case
+
+    # The same hold, released only in the sixth frame. The third frame's band is dropped with its last packet
+    # already started, so its burst still goes out whole, and the fourth is dropped before its burst starts and
+    # sends nothing. That drop is reported ahead of the held burst's done report, in the same buffer.
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture, action=HOLD, params=(0, 44, 4, 2 * total), disturbance={"hold_replaced": [0]}, wait=False)
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture, disturbance={"drop": [0]}, wait=False)
+    picture = changed(picture, [(0, 0)], rng=rng)
+    silent = case.step(picture, disturbance={"drop": [0]}, wait=False)
+    silent.clear()
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture, wait=False)
+    picture = changed(picture, [(0, 0)], rng=rng)
+    case.step(picture)
+    case.step(picture)
 
 
-def short_lines():
-    """Not in the sign-off runs, because the RTL fails it."""
-    case = Case("short_lines")
+def short_line_steps(case):
+    """Band 1's lines end after tile column 0. The model keeps no empty signatures, so these steps end a run."""
     rng = random.Random(13)
     picture = Picture(256, 8, seeds_for(rng, 2))
     case.step(picture, configs=[size_word(256, 8)])
 
-    # Band 1's lines end after tile column 0, so its column 1 gets no word and the empty signature, and is
-    # sent once. Its band buffer still holds column 1 of the frame before, which is the same picture.
+    # Band 1's column 1 gets no word and the empty signature, and is sent once. Its band buffer still holds
+    # column 1 of the frame before, which is the same picture.
     short = dict(action=SHORT_LINES, params=(1, TILE_PIXELS // 4))
     expected = case.step(picture, **short)
     expected.append(Expectation(EXACT, 1, [Burst(picture, 1, [(1, 1)])]))
@@ -432,7 +451,6 @@ def short_lines():
     # column 1 of band 0 changes, and band 1 stays clean
     picture = changed(picture, [(0, 1)], rng=rng)
     case.step(picture, **short)
-    return case
 
 
 def reset_random():
@@ -515,7 +533,6 @@ def random_case():
 CASES = {
     "workload": workload, "static": static, "windows": windows_case, "widths": widths, "config": config, "drop": drop,
     "dsi_reset": dsi_reset, "resets": resets, "reset_random": reset_random, "irq": irq, "random": random_case,
-    "same_row": same_row, "short_lines": short_lines,
 }
 
 

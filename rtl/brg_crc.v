@@ -3,8 +3,9 @@
 // the data's own term is formed and the column's state is picked; in the second
 // the state is advanced and merged with the data term. A column starts from all
 // ones at its first word in the band, so a line that ends early leaves its
-// missing words out. States are kept without the final complement, which
-// changes no comparison.
+// missing words out, and a column that gets no word in the band reads as all
+// ones, the state of no bytes. States are kept without the final complement,
+// which changes no comparison.
 module brg_crc (
   input  wire         core_clk,
   input  wire         core_rst,
@@ -73,8 +74,11 @@ module brg_crc (
   reg  [3:0]   update_column_q;
   reg          end_q;
   reg  [14:0]  started_q;
+  reg  [14:0]  filled_q;
 
   wire         word_clk;
+  wire         update_clk;
+  wire [479:0] column_state;
   wire [31:0]  data_term;
   wire [31:0]  state_term;
   wire [31:0]  state_next;
@@ -101,7 +105,7 @@ module brg_crc (
     end else if (column_follows) begin
       state_pick_q <= state_next;
     end else begin
-      state_pick_q <= crc_state[32 * write_column +: 32];
+      state_pick_q <= column_state[32 * write_column +: 32];
     end
 
     if (band_start) begin
@@ -122,6 +126,20 @@ module brg_crc (
       crc_done <= end_q;
     end
     update_column_q <= write_column;
+  end
+
+  // Columns written in this band, in step with the states. A column without
+  // a word keeps the state of an earlier band, so its output is forced to all
+  // ones instead; the mask comes from a register and stays off the update path.
+  brg_clock_gate u_update_gate (
+    .clk       (core_clk),
+    .enable    (update_q),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always @(posedge update_clk) begin
+    filled_q <= started_q;
   end
 
   // State term and the column update
@@ -154,7 +172,8 @@ module brg_crc (
         state_q <= state_next;
       end
 
-      assign crc_state[32 * column +: 32] = state_q;
+      assign column_state[32 * column +: 32] = state_q;
+      assign crc_state[32 * column +: 32] = filled_q[column] ? state_q : 32'hFFFFFFFF;
     end
   endgenerate
 

@@ -4,7 +4,8 @@
 // gaps, rightmost among equals, as separators, so we rank all gaps against each
 // other at once. Completed bands wait in two slots and go to the formatter a
 // window at a time, and a band whose buffer is being written again is dropped.
-// Each burst then waits in a short list for its done report from the DSI side.
+// Each burst then waits in a short list for its done report from the DSI side,
+// which is passed on only while no later band of its buffer has completed.
 module brg_window #(
   parameter WINDOW_SLOTS = 4
 ) (
@@ -412,6 +413,8 @@ module brg_window #(
           list_live_q[entry] <= ~drop0;
         else if (drop0 & slot0_open_q & (list_youngest == entry))
           list_live_q[entry] <= 1'b0;
+        else if (band_complete & (list_band_q[entry*14] == band_complete_buffer))
+          list_live_q[entry] <= 1'b0;
       end
     end
   endgenerate
@@ -430,9 +433,14 @@ module brg_window #(
     end
   end
 
-  // Results
-  wire        result_done = done_pop & head_live;
-  wire        result_walk = (walk_list & head_live) | (walk_slot & ~slot0_open_q);
+  // Results. A burst in the list reports nothing once a later band of its
+  // buffer has completed, since the sigstore's hold register then belongs to
+  // that band. The test covers the cycle of the completion as well, before the
+  // entry's live bit has cleared.
+  wire        head_superseded = band_complete & (head_band[0] == band_complete_buffer);
+  wire        head_owed = head_live & ~head_superseded;
+  wire        result_done = done_pop & head_owed;
+  wire        result_walk = (walk_list & head_owed) | (walk_slot & ~slot0_open_q);
   wire        result_any = result_done | drop_pending_q | result_walk;
   wire        result_clk;
   wire [13:0] result_band = result_done ? head_band :
