@@ -1,0 +1,49 @@
+# Daydream-BRG build: bench, flow stages, own checks and sign-off
+
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+ODB_PLACED := $(BUILD)/flow/results/asap7/brg/base/3_place.odb
+ODB_FINAL := $(BUILD)/flow/results/asap7/brg/base/6_final.odb
+OPENROAD := openroad -exit -no_init -threads 8
+
+export TMPDIR := /tmp
+
+.PHONY: test model-test bench bench-mutants early floorplan-check latency \
+        hold-area slvt signoff own-checks clean
+
+# CI: everything that runs in about twenty minutes
+test: model-test bench ci-place early floorplan-check
+	@echo "make test: 5 passed, 0 failed"
+
+model-test:
+	python3 model/brg_model.py --selftest
+
+bench:
+	signoff run signoff/brg.toml --only lock,design,bench
+
+bench-mutants:
+	signoff run signoff/brg.toml --only lock,design,bench,mutants
+
+early: ci-place
+	signoff run signoff/brg.toml --early $(ODB_PLACED)
+
+latency:
+	bash tests/latency/run.sh
+
+hold-area:
+	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/hold_area.tcl
+
+slvt:
+	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/slvt_share.tcl
+
+own-checks: latency hold-area slvt
+
+# whole sign-off from a clean checkout: flow to GDS, the command, own checks
+signoff: final own-checks
+	signoff run signoff/brg.toml
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff
+
+include flow/flow.mk

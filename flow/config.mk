@@ -1,0 +1,77 @@
+# Daydream-BRG on ORFS, asap7
+
+# design
+BRG_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BRG_ROOT := $(abspath $(BRG_FLOW_DIR)/..)
+export BRG_FLOW_DIR
+export BRG_ROOT
+
+export DESIGN_NAME = brg
+export DESIGN_NICKNAME = brg
+export PLATFORM = asap7
+
+BRG_VERILOG_FILES ?= $(addprefix $(BRG_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BRG_ROOT)/design.json))
+export VERILOG_FILES = $(BRG_VERILOG_FILES)
+export SDC_FILE = $(BRG_ROOT)/constraints/brg_flow.sdc
+export BRG_SDC_FILE = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# LVT first, so flops and clock buffers come in LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 900
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(BRG_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(BRG_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BRG_FLOW_DIR)/floorplan_post.tcl
+export PDN_TCL = $(BRG_FLOW_DIR)/pdn.tcl
+export BRG_UTILIZATION = 0.53
+export BRG_GROWTH = 1.15
+export BRG_CORE_MARGIN = 2.16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# placement
+export POST_DETAIL_PLACE_TCL = $(BRG_FLOW_DIR)/place_post.tcl
+export PLACE_DENSITY = 0.62
+# Each back-to-back macro pair is 66.5 um wide, so a cell that global
+# placement leaves over one can be 33 um across and 42 um up from a row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {650 320}
+export GPL_TIMING_DRIVEN = 1
+# Off: its inflation loop left the congestion estimate at 1.03 after five
+# rounds (+0.08% cell area inflated). The overflow sits at the macro pin
+# edges, which inflating cells does not relieve.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# clock tree
+export PRE_CTS_TCL = $(BRG_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(BRG_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BRG_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export BRG_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export BRG_REPAIR_HOLD = 0
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,109 @@
+# ORFS stages for brg, included by the top Makefile
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BRG_ROOT ?= $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(BRG_ROOT)/build/flow
+FLOW_CORES ?= 8
+FLOW_CONFIG := $(FLOW_DIR)/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/brg/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/brg/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/brg/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# The platform's list plus DFFHQx4, so that flops map to DFFHQNx1, which has
+# a scan twin. It must be given on make's command line because the platform
+# assigns it. Hold repair frees the HB*xp67 delay cells for itself
+# (flow/cts_post.tcl); elsewhere the resizer would take them for buffers.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# RTL from design.json, unless BRG_VERILOG_FILES names other files
+FLOW_RTL = $(or $(BRG_VERILOG_FILES),$(addprefix $(BRG_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BRG_ROOT)/design.json)))
+
+ORFS = cd $(BRG_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+       'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(if $(BRG_VERILOG_FILES),'BRG_VERILOG_FILES=$(BRG_VERILOG_FILES)')
+
+# A stage runs again only when the content of its inputs changes: the RTL,
+# the constraints, its hooks and its section of config.mk. Its stamp holds
+# a digest of them and is rewritten only when the digest changes.
+flow_section = awk -v stage='$(1)' '/^\# (design|synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { section = substr($$0, 3) } section == "design" || section == stage' $(FLOW_CONFIG)
+define flow_stamp
+$(shell mkdir -p $(FLOW_STAMPS) && \
+  { cat $(2) | sha256sum; $(call flow_section,$(3)) | sha256sum; echo '$(FLOW_DONT_USE) $(BRG_VERILOG_FILES)'; } \
+    > $(FLOW_STAMPS)/$(1).new 2>&1; \
+  cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum || mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum; \
+  rm -f $(FLOW_STAMPS)/$(1).new)
+endef
+
+FLOW_SDC = $(BRG_ROOT)/constraints/brg_flow.sdc $(BRG_ROOT)/constraints/brg_func.sdc
+$(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl,synthesis)
+$(call flow_stamp,floorplan,$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl \
+  floorplan_post.tcl macros.tcl scan_stitch.tcl pdn.tcl pins/west.txt pins/east.txt pins/north.txt),floorplan)
+$(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place_session.tcl,placement)
+$(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
+$(call flow_stamp,route,$(FLOW_SDC),routing)
+$(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
+
+.PHONY: synth floorplan place cts route final
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+# The scan netlist: every flop becomes SDFHx1 right after synthesis.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	BRG_SCAN_DB=$@ openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/1_4_scan_swap.log \
+	  $(FLOW_DIR)/scan_swap.tcl
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+# When the floorplan is due as well, both run in one session, which saves
+# reading the Liberty files at each of nine steps.
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum $(FLOW_STAMPS)/place.sum
+	if [ $(FLOW_RESULTS)/2_floorplan.odb -nt $(FLOW_STAMPS)/floorplan.sum ] && \
+	   [ $(FLOW_RESULTS)/2_floorplan.odb -nt $(FLOW_RESULTS)/1_synth.odb ]; then \
+	  $(ORFS) do-place; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_session.tcl RUN_LOG_NAME_STEM=2_3_floorplan_to_place && \
+	  $(ORFS) do-2_floorplan do-2_floorplan.sdc do-3_place do-3_place.sdc; \
+	fi
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
+	$(ORFS) do-final do-gds
+
+# floorplan and scan targets on the placed design
+.PHONY: floorplan-check
+floorplan-check: place
+	BRG_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BRG_CHECK_CONFIG=$(FLOW_CONFIG) \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_floorplan.log \
+	  $(BRG_ROOT)/scripts/check_floorplan.tcl
+
+# insertion delay and skew of the trial tree
+.PHONY: clock-report
+clock-report: cts
+	$(ORFS) run RUN_SCRIPT=$(BRG_ROOT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_report \
+	  BRG_REPORT_STAGE=4_cts
+
+# What CI holds every landing to: the flow through global placement, then
+# constraints, macros, supplies and the floorplan targets.
+.PHONY: ci-place
+ci-place: place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_names_$$mode \
+	    BRG_CI_SDC=$(BRG_ROOT)/constraints/brg_$$mode.sdc || exit 1; \
+	done
+	BRG_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BRG_CHECK_CONFIG=$(FLOW_CONFIG) \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_floorplan.log \
+	  $(BRG_ROOT)/scripts/check_floorplan.tcl
