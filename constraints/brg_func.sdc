@@ -69,11 +69,14 @@ set_output_delay -max 405 {*}$core_clock $irq_outputs
 set_output_delay -min 0 {*}$core_clock $irq_outputs
 
 # Scan ports carry data only in shift, where brg_shift.sdc times them
-# against scan_clk. The zero delays only give their paths a clock here.
+# against scan_clk. Here the inputs are bounded like asynchronous ones, and
+# the zero delays only give their paths a clock.
 if {![info exists ::brg_flow_constraints]} {
   set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
   # scan inputs reach only scan inputs of flops, deselected in this mode
-  set_false_path -from [get_ports {scan_in[*]}]
+  set_max_delay 900 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # no functional data, so no hold requirement
+  set_false_path -hold -from [get_ports {scan_in[*]}]
   set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
   # scan outputs carry no functional data
   set_false_path -to [get_ports {scan_out[*]}]

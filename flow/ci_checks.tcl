@@ -1,7 +1,8 @@
 # Checks on the placed design for every landing (make ci-place)
 #
-# With BRG_CI_SDC set, only that constraint file's names and endpoints are
-# checked, against the slow corner's Liberty, which serves the sign-off modes.
+# With BRG_CI_SDC set, only that constraint file's names are checked, and
+# its endpoints too unless BRG_CI_NAMES_ONLY is 1, against the slow corner's
+# Liberty. This serves the sign-off modes.
 
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -44,6 +45,10 @@ foreach query $::ci::unmatched {
 if {[llength $::ci::unmatched]} {
   puts "CI FAIL: [file tail $sdc_file]: [llength $::ci::unmatched] constraint queries match nothing"
   exit 1
+}
+if {[info exists ::env(BRG_CI_NAMES_ONLY)] && $::env(BRG_CI_NAMES_ONLY)} {
+  puts "CI: every name in [file tail $sdc_file] matches"
+  exit 0
 }
 
 # unconstrained endpoints, unclocked registers, loops

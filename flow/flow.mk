@@ -37,7 +37,7 @@ $(shell mkdir -p $(FLOW_STAMPS) && \
 endef
 
 FLOW_SDC = $(BRG_ROOT)/constraints/brg_flow.sdc $(BRG_ROOT)/constraints/brg_func.sdc
-$(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl,synthesis)
+$(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/parasitics.tcl,synthesis)
 $(call flow_stamp,floorplan,$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl \
   floorplan_post.tcl macros.tcl scan_stitch.tcl pdn.tcl pins/west.txt pins/east.txt pins/north.txt),floorplan)
 $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place_session.tcl,placement)
@@ -100,10 +100,13 @@ clock-report: cts
 .PHONY: ci-place
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
-	for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_names_$$mode \
-	    BRG_CI_SDC=$(BRG_ROOT)/constraints/brg_$$mode.sdc || exit 1; \
-	done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func \
+	  BRG_CI_SDC=$(BRG_ROOT)/constraints/brg_func.sdc
+	@# In shift OpenSTA passes no clock through an ICG whose SE is held
+	@# high, so every gated register reads as unconstrained; sign-off times
+	@# them. Only the names are checked here.
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift \
+	  BRG_CI_SDC=$(BRG_ROOT)/constraints/brg_shift.sdc BRG_CI_NAMES_ONLY=1
 	BRG_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BRG_CHECK_CONFIG=$(FLOW_CONFIG) \
 	  openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_floorplan.log \
 	  $(BRG_ROOT)/scripts/check_floorplan.tcl

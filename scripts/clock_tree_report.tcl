@@ -74,6 +74,9 @@ namespace eval clock_tree_report {
       }
     }
 
+    if {[dict size $table] == 0} {
+      error "clock tree report: no propagated clock arrivals; is the tree built?"
+    }
     set failed 0
     set over 0
     puts [format "%-8s %-8s %7s %9s %9s %9s %9s  %s" corner clock sinks "min ps" "max ps" "skew ps" "SRAM ps" verdict]
