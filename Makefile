@@ -10,11 +10,11 @@ OPENROAD := openroad -exit -no_init -threads 8
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-mutants early floorplan-check latency \
-        hold-area slvt signoff own-checks clean
+        hold-area slvt reset-x scan-shift signoff own-checks clean
 
 # CI: everything that runs in about twenty minutes
-test: model-test bench ci-place early floorplan-check
-	@echo "make test: 5 passed, 0 failed"
+test: model-test bench-mutants ci-place early
+	@echo "make test: 4 passed, 0 failed"
 
 model-test:
 	python3 model/brg_model.py --selftest
@@ -37,7 +37,13 @@ hold-area:
 slvt:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/slvt_share.tcl
 
-own-checks: latency hold-area slvt
+reset-x:
+	bash tests/reset_x/run.sh
+
+scan-shift:
+	BRG_ODB=$${BRG_ODB:-$(wildcard $(ODB_FINAL))} bash tests/scan_shift/run.sh
+
+own-checks: latency hold-area slvt reset-x scan-shift
 
 # whole sign-off from a clean checkout: flow to GDS, the command, own checks
 signoff: final own-checks

@@ -86,29 +86,28 @@ if {![info exists ::brg_flow_constraints]} {
 # so the bound is one destination period and hold is not checked. The zero
 # input delay against the destination clock only gives the path a start;
 # the maximum delay replaces the setup check.
-set first_stages [get_pins {*_sync*meta_q*/D}]
 
 # panel tearing effect into core_clk
 set_input_delay 0 -clock core_clk [get_ports te_in]
-set_max_delay 900 -ignore_clock_latency -from [get_ports te_in] -to $first_stages
+set_max_delay 900 -ignore_clock_latency -from [get_ports te_in]
 # te_in is asynchronous
 set_false_path -hold -from [get_ports te_in]
 
-# core reset
+# core reset pin
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 900 -ignore_clock_latency -from [get_ports core_rst_n] -to $first_stages
+set_max_delay 900 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous
 set_false_path -hold -from [get_ports core_rst_n]
 
-# pixel reset
+# pixel reset pin
 set_input_delay 0 -clock pix_clk [get_ports pix_rst_n]
-set_max_delay 13468 -ignore_clock_latency -from [get_ports pix_rst_n] -to $first_stages
+set_max_delay 13468 -ignore_clock_latency -from [get_ports pix_rst_n]
 # pix_rst_n is asynchronous
 set_false_path -hold -from [get_ports pix_rst_n]
 
-# DSI reset
+# DSI reset pin
 set_input_delay 0 -clock dsi_clk [get_ports dsi_rst_n]
-set_max_delay 8000 -ignore_clock_latency -from [get_ports dsi_rst_n] -to $first_stages
+set_max_delay 8000 -ignore_clock_latency -from [get_ports dsi_rst_n]
 # dsi_rst_n is asynchronous
 set_false_path -hold -from [get_ports dsi_rst_n]
 

@@ -46,3 +46,9 @@ set_output_delay -min 0 {*}$scan_clock [all_outputs]
 set first_stages [get_pins {*_sync*meta_q*/D}]
 # D is deselected while scan_en is high
 set_false_path -hold -to $first_stages
+
+# The reset pins and te_in feed only synchroniser first stages, which shift
+# deselects, so they stay asynchronous here too: bounded by one scan_clk
+# period, with hold cut above.
+set asynchronous_inputs [get_ports {te_in core_rst_n pix_rst_n dsi_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from $asynchronous_inputs

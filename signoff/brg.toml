@@ -74,3 +74,9 @@ reason = "the last flop of a scan chain drives scan_out, which is read only in s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to another"
+
+# board model of every port, as the constraints state it
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
