@@ -5,8 +5,8 @@ The plan was reviewed against the statement of work before design work began,
 by reading it through concrete cases. Each finding below was shown with a
 failing case, and the plan was fixed before the RTL was written. A later
 review added the case at the end of the table. The last column names the test
-or run that covers each finding; a run named there that has not been made yet
-is marked "open", and the README lists it under open items.
+or run that covers each finding. The README says which of these runs have
+been made and which are still open.
 
 Serious findings
 ----------------
@@ -43,17 +43,17 @@ Serious findings
        access k-1 on the edge that loads access k.
      - A macro's clock pin is never gated; ce_in, registered beside the macro,
        enables the access.
-     - Bench run ``isolated`` (single writes and reads far apart); gate-level
-       simulation by ``signoff run`` (gatesim) on the synthesised and final
-       netlists (open until the first full run).
+     - Bench run ``static`` (single-tile changes far apart in time, so every
+       macro access stands alone); gate-level simulation by ``signoff run``
+       (gatesim) on the synthesised and final netlists.
    * - R4
      - A band's last words sit in the egress FIFO when dsi_rst_n flushes it,
        but the band was already written back, so the store vouches for
        tiles that the panel never received.
      - Write-back waits for the DSI side's report that the host took the
        band's last word; a DSI reset before that marks the band invalid.
-     - Bench run ``resets`` (dsi_rst_n in the last word cycles of a band,
-       then a static frame that must resend the band whole).
+     - Bench run ``dsi_reset`` (dsi_rst_n in each of the last 16 word cycles
+       of a band, then a static frame that must resend the band whole).
    * - R5
      - A core reset mid-payload with dsi_word_ready low asked at once for a
        FIFO reset, a closing dsi_word_last held until taken, and no transfer
@@ -76,15 +76,15 @@ Serious findings
        blanking, so other events were invisible.
      - Four sticky causes on irq_cause, each cleared by its own bit of the
        clear mask; irq is the OR of enabled causes; enables off after reset.
-     - Bench run ``interrupts``.
+     - Bench run ``irq``.
    * - R8
      - A flow SDC that holds scan_en at 1 holds every clock gate's SE at 1,
        so OpenSTA passes no edge and shift hold on gated registers goes
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - ``signoff run``, mode shift, hold at FF (open until the first full
-       run).
+     - ``signoff run``, mode shift, hold at FF; the flow's constraints
+       (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
        with stock settings.
@@ -100,8 +100,8 @@ Serious findings
      - Listed as a crossing with set_max_delay -ignore_clock_latency of one
        dsi_clk period and set_false_path -hold; each word is written a core
        cycle before its pointer advances.
-     - ``signoff run`` checks crossings and constrained; bench run ``ratios``
-       (random clock phases and ready patterns).
+     - ``signoff run`` checks crossings and constrained; bench run ``random``
+       (random clock phases and ready patterns, two seeds).
    * - R11
      - A 330 x 165 um core holds 22,812 um2 of macros and, at 53%, only
        5,840 um2 of cells and taps, against over 7,000 flops.
@@ -129,16 +129,16 @@ Minor findings
    * - m3
      - A size change while the host holds off lets a late write-back from
        the old size mark a band valid.
-     - Each band carries its configuration number; bench run ``sizes``.
+     - Each band carries its configuration number; bench run ``config``.
    * - m4
      - te_in high when core reset ends reads as a TE edge.
      - The edge detector starts from the synchronised level; bench run
-       ``interrupts``.
+       ``irq``.
    * - m5
      - A FIFO side returning its Gray pointer to zero changes several bits
        while the reset request is still crossing.
      - Each side holds its pointer until the other acknowledges; bench run
-       ``resets``.
+       ``reset_random``.
    * - m6
      - One clock leaf cannot serve a macro and all its channel registers.
      - The hold estimate allows 20 ps of macro-to-register skew at FF; the
@@ -163,4 +163,5 @@ Second review
      - An own timing run with scan_mode 1 and scan_en free on the final
        netlist and parasitics at SS, TT and FF, which fails on any setup or
        hold violation or unclocked register.
-     - Open: needs the first routed database.
+     - ``scripts/scan_free_timing.tcl`` with ``constraints/brg_scan_free.sdc``
+       at SS, TT and FF on the routed database and its parasitics.

@@ -26,3 +26,12 @@ named in the first column gives the cause, the fix and the figures.
      -
      -
      - 33,588 / 4,900
+   * - r02_first_placement
+     - 56a5ee8
+     - trial clock tree
+     - +0.013
+     - 0
+     - -0.075 (FF, not repaired)
+     - 1.03 estimate at placement
+     -
+     - 37,541 / 6,526
