@@ -9,8 +9,8 @@ OPENROAD := openroad -exit -no_init -threads 8
 
 export TMPDIR := /tmp
 
-.PHONY: test model-test bench bench-mutants early floorplan-check latency \
-        hold-area slvt reset-x scan-shift signoff own-checks clean
+.PHONY: test model-test bench bench-mutants early latency picture \
+        hold-area slvt reset-x scan-shift scan-timing signoff own-checks clean
 
 # CI: everything that runs in about twenty minutes
 test: model-test bench-mutants ci-place early
@@ -43,7 +43,7 @@ reset-x:
 scan-shift:
 	BRG_ODB=$${BRG_ODB:-$(wildcard $(ODB_FINAL))} bash tests/scan_shift/run.sh
 
-own-checks: latency hold-area slvt reset-x scan-shift
+own-checks: latency hold-area slvt reset-x scan-shift scan-timing
 
 # whole sign-off from a clean checkout: flow to GDS, the command, own checks
 signoff: final own-checks
@@ -53,3 +53,16 @@ clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
 
 include flow/flow.mk
+
+# placement picture for the README, from the newest clock-tree database
+picture:
+	BRG_ODB=$(BUILD)/flow/results/asap7/brg/base/4_cts.odb BRG_BOXES=$(BUILD)/boxes.txt \
+	  $(OPENROAD) scripts/placement_dump.tcl
+	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/layout.png
+
+# scan-mode timing with scan_en free, on the routed database at each corner
+scan-timing:
+	for corner in SS TT FF; do \
+	  BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(BUILD)/flow/results/asap7/brg/base/6_final.spef \
+	  BRG_CORNER=$$corner $(OPENROAD) scripts/scan_free_timing.tcl || exit 1; \
+	done
