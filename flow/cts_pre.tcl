@@ -1,4 +1,4 @@
-# Trial clock tree settings
+# Clock tree settings
 
 # one tree per domain, from its clock mux
 set roots {}
@@ -12,8 +12,48 @@ if {[llength $roots] != 3} {
 }
 utl::info FLW 852 "Clock tree roots: [join $roots {, }]"
 
-# Behind the 121 clock gates, the stock LVT tree padded the free branches
-# with 89 delay buffers and still left 180 ps of skew at SS. Balanced levels
-# and SLVT buffers took that to 152 ps.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+# Clock gates sized by fanout, in SLVT. The RTL's ICGx1 (RVT) took 80 to
+# 120 ps at SS, even on eight flops.
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set fanout [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$fanout <= 16} {
+    set cell ICGx2_ASAP7_75t_SL
+  } elseif {$fanout <= 64} {
+    set cell ICGx3_ASAP7_75t_SL
+  } elseif {$fanout <= 160} {
+    set cell ICGx4_ASAP7_75t_SL
+  } else {
+    set cell ICGx5_ASAP7_75t_SL
+  }
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  incr sized
+}
+utl::info FLW 853 "Clock gates resized: $sized"
+
+# The tree builder puts clock gates and macro clock pins on one macro tree,
+# which clocked the SRAMs anywhere from 424 to 506 ps at SS. Their clock pins
+# come off here and go onto leaf buffers of the register tree after it
+# (flow/cts_post.tcl).
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port {clk wclk rclk} {
+    set iterm [$inst findITerm $port]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend ::macro_clock_pins [list [$inst getName] $port [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 854 "Macro clock pins off the tree: [llength $::macro_clock_pins]"
+
+# The trunk gets its own rule after the tree (flow/cts_post.tcl).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list $::env(BRG_CTS_BUFFERS) -root_buf $::env(BRG_CTS_ROOT_BUFFER)]

@@ -35,3 +35,12 @@ named in the first column gives the cause, the fix and the figures.
      - 1.03 estimate at placement
      -
      - 37,541 / 6,526
+   * - r03_clock_tree
+     - 86d96b1
+     - clock tree with hold repair
+     - +0.105
+     - 0
+     - +0.014 (FF)
+     -
+     -
+     - 45,689 / 7,343 (hold cells 837 um2, 11.4%)

@@ -13,25 +13,25 @@ register files (the ingress FIFO).
 
 ## Targets and results
 
-The figures come from commit 86d96b1 (RTL and flow scripts), through the
-runs named in the last column; `runs/` holds their records. Timing is at SS
+The figures come from commit 86d96b1 (RTL) with the flow scripts of the
+commit that adds runs/r03_clock_tree.rst, through the runs named in the last column; `runs/` holds their records. Timing is at SS
 (0.63 V, 100 C) with 5% OCV. The picture above is the placed design after
 the trial clock tree of run r02, coloured by unit, with clock buffers in
 black and the macros in grey.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, setup | 0.900 ns | +180 ps after placement, +13 ps after the trial tree | r02 |
-| hold at FF, all corners | no violation | -75 ps (core_clk), not yet repaired | r02 |
+| core_clk, setup | 0.900 ns | +180 ps after placement, +105 ps after the clock tree | r02, r03 |
+| hold at FF, all corners | no violation | +14 ps (core), +13 (pix), +15 (dsi) at FF after the tree, flow constraints only; TT and shift not yet timed | r03 |
 | drain of a fully dirty band | at most 25,662 core cycles | 25,627 | bench run `workload` |
 | first payload word after a band's last word | at most 20 core cycles | 16 | `make latency` |
-| cells | about 50,000 | 33,588 after synthesis, 37,541 after the trial tree | r01, r02 |
+| cells | about 50,000 | 33,588 after synthesis, 45,689 after the clock tree and hold repair | r01, r03 |
 | utilisation | 53% | 51.9% placed (53.2% planned) | r02 |
 | outline | 2:1, long side west to east | 341.28 x 170.64 um die | r02 |
 | scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches | r02, `make scan-shift` |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 368-520 ps, 152 ps skew; pix 221 ps, 18 ps; dsi 257 ps, 6 ps | r02 |
-| hold buffers and delay cells | at most 10% of cell area | not measured (hold repair off) | |
-| SLVT cells | at most 32% | 9.7% after the trial tree | r02 |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 344-476 ps, 132 ps skew at SS; pix 186 ps, 12 ps; dsi 244 ps, 14 ps | r03 |
+| hold buffers and delay cells | at most 10% of cell area | 11.4% (8,197 delay cells, 837 um2 of 7,343) | r03, `make hold-area` |
+| SLVT cells | at most 32% | 8.1% after the clock tree | r03, `make slvt` |
 | static IR drop | at most 3% per rail | not measured (not routed) | |
 | sign-off | SIGNOFF PASS in both modes at SS, TT, FF | lock, design, bench, coverage, mutants and the early checks pass; the rest is not run | CI |
 
@@ -46,8 +46,9 @@ with core_clk met, and `signoff run --early` on the placed database.
 
 Open, and listed in `signoff/pending`:
 
-- the core clock tree misses its insertion and skew budget, so hold repair
-  is off and hold fails at FF;
+- the core clock tree misses its insertion and skew budget (476 ps and
+  132 ps at SS), and the hold cells that it calls for are 11.4% of cell
+  area, over the 10% budget; most sit on scan paths between gate branches;
 - routing, GDS, extraction and every layout, deck and timing check of
   `signoff run` (a first detailed route was started and had not finished);
 - the scan-mode timing with scan_en free (`make scan-timing`), the hold-cell
