@@ -13,8 +13,8 @@ register files (the ingress FIFO).
 
 ## Targets and results
 
-The figures come from commit 86d96b1 (RTL) with the flow scripts of the
-commit that adds runs/r03_clock_tree.rst, through the runs named in the last column; `runs/` holds their records. Timing is at SS
+The figures come from the RTL of commit 86d96b1 and the flow scripts of
+commit 7e9f85c, through the runs named in the last column; `runs/` holds their records. Timing is at SS
 (0.63 V, 100 C) with 5% OCV. The picture above is the placed design after
 the trial clock tree of run r02, coloured by unit, with clock buffers in
 black and the macros in grey.
