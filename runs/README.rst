@@ -44,3 +44,12 @@ named in the first column gives the cause, the fix and the figures.
      -
      -
      - 45,689 / 7,343 (hold cells 837 um2, 11.4%)
+   * - r04_first_route
+     - c6bfb1d
+     - detailed route, stopped in pass 1
+     - 0 (tree stage)
+     - 0
+     - -0.083 (not repaired)
+     - 0
+     - 11,653 in pass 1 (stopped)
+     - 37,706 / -
