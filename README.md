@@ -53,7 +53,10 @@ Open, and listed in `signoff/pending`:
   `signoff run` (a first detailed route was started and had not finished);
 - the scan-mode timing with scan_en free (`make scan-timing`), the hold-cell
   area and the IR drop, which need the routed database;
-- the gate-level simulation, equivalence and power checks of `signoff run`.
+- the gate-level simulation, equivalence and power checks of `signoff run`;
+- the shift constraints cut hold into the synchronisers' first stages
+  inside scan_clk, because scan_en deselects their D inputs; this rests on
+  that reasoning alone so far, with no proof or assertion yet.
 
 The design synthesises to about 33,600 cells, not the 50,000 that the
 statement of work expects; no setting of WINDOW_SLOTS reaches it
