@@ -76,4 +76,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing
+# The clock-tree stage repairs hold at both corners with margin. With the
+# incremental repair on, global route (r04) re-repaired hold endpoint by
+# endpoint for over half an hour; repairs after routing are a scripted ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl
