@@ -22,8 +22,9 @@ model-test:
 bench:
 	signoff run signoff/brg.toml --only lock,design,bench
 
+# coverage joined at RTL freeze
 bench-mutants:
-	signoff run signoff/brg.toml --only lock,design,bench,mutants
+	signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants
 
 early: ci-place
 	signoff run signoff/brg.toml --early $(ODB_PLACED)
