@@ -57,7 +57,14 @@ if {$scan_enable == "NULL"} {
 
 # scan flops by domain
 foreach domain $domains {
-  set flops($domain) {}
+  set groups($domain) [dict create]
+  set roots_by_domain($domain) {}
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(pix|core|dsi)_clock_mux} [$inst getName] -> domain]
+      && [string match AO22* [[$inst getMaster] getName]]} {
+    lappend roots_by_domain($domain) [[[$inst findITerm Y] getNet] getName]
+  }
 }
 set unclocked {}
 foreach inst [$block getInsts] {
@@ -76,7 +83,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set stripe [expr {int($y / $stripe_height)}]
   set key [expr {$stripe % 2 ? -$x : $x}]
-  lappend flops($domain) [list $stripe $key $inst]
+  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend groups($domain) $clock_net [list $stripe $key $inst $x $y]
 }
 if {[llength $unclocked]} {
   utl::error FLW 842 "scan flops with no clock mux behind them: [join [lrange $unclocked 0 9] {, }]"
@@ -84,10 +92,45 @@ if {[llength $unclocked]} {
 
 # Flops go domain by domain (pix, core, dsi), each in a serpentine over
 # 10 um stripes, so a chain changes domain only where one domain ends.
+#
+# The flops behind one clock gate stay together, in a serpentine of their
+# own, at the place of their centre in the domain's serpentine. Neighbours
+# on a chain then share a gate's subtree. Ordered by location alone, most
+# neighbours sat on different gate branches, up to 130 ps apart, and took
+# 6,533 hold cells on scan inputs (r03).
+proc serpentine {entries} {
+  return [lsort -integer -index 0 [lsort -real -index 1 $entries]]
+}
 set order {}
 foreach domain $domains {
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $flops($domain)]] {
-    lappend order [list [lindex $entry 2] $domain]
+  set placed {}
+  dict for {clock_net members} $groups($domain) {
+    set gated [expr {[lsearch -exact $roots_by_domain($domain) $clock_net] < 0}]
+    if {!$gated} {
+      foreach member $members {
+        lappend placed [list [lindex $member 0] [lindex $member 1] [list [lindex $member 2]]]
+      }
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 3]}]
+      set sum_y [expr {$sum_y + [lindex $member 4]}]
+    }
+    set count [llength $members]
+    set stripe [expr {int($sum_y / $count / $stripe_height)}]
+    set key [expr {$stripe % 2 ? -$sum_x / $count : $sum_x / $count}]
+    set insts {}
+    foreach member [serpentine $members] {
+      lappend insts [lindex $member 2]
+    }
+    lappend placed [list $stripe $key $insts]
+  }
+  foreach entry [serpentine $placed] {
+    foreach inst [lindex $entry 2] {
+      lappend order [list $inst $domain]
+    }
   }
 }
 set total [llength $order]
