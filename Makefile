@@ -44,11 +44,17 @@ reset-x:
 scan-shift:
 	BRG_ODB=$${BRG_ODB:-$(wildcard $(ODB_FINAL))} bash tests/scan_shift/run.sh
 
-own-checks: latency hold-area slvt reset-x scan-shift scan-timing
+.PHONY: first-stage-se
+first-stage-se:
+	BRG_ODB=$${BRG_ODB:-$(ODB_FINAL)} $(OPENROAD) scripts/first_stage_scan_enable.tcl
 
-# whole sign-off from a clean checkout: flow to GDS, the command, own checks
-signoff: final own-checks
-	signoff run signoff/brg.toml
+own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report
+
+# whole sign-off from a clean checkout: flow to GDS, the command, then every
+# own check, each run even when another has failed
+signoff: final
+	status=0; signoff run signoff/brg.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -46,6 +46,7 @@ set_output_delay -min 0 {*}$scan_clock [all_outputs]
 set first_stages [get_pins {*_sync*meta_q*/D}]
 # D is deselected while scan_en is high
 set_false_path -hold -to $first_stages
+# The proof is scripts/first_stage_scan_enable.tcl, which traces SE of every first stage back to scan_en.
 
 # The reset pins and te_in feed only synchroniser first stages, which shift
 # deselects, so they stay asynchronous here too: bounded by one scan_clk

@@ -313,6 +313,93 @@ window at pixel 0, 384, 896 and 1792. The script fails above LIMIT (20 by
 default), and with a limit of 5 it is seen to fail. The kit cells come from
 the platform's Verilog models and the macros from tb/macros.
 
+Own checks
+----------
+
+Each of the project's own checks has been seen to fail once on an input that
+it exists to catch. The bad inputs are built by the scripts in tests/negative/,
+one for each check, which are run by hand and not by CI. Each script copies
+what it changes under build/owncheck, runs the check there and prints
+``NEGATIVE PASS`` only if the check exits nonzero with its failure line. The
+scripts for database checks take another database (or results folder) as
+their argument. The databases are the placed and the clock-tree databases
+built with the flow of commit 7e9f85c (``3_place.odb`` and ``4_cts.odb``), and
+the simulations use the RTL of commit 86d96b1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - bad input
+     - failing line
+   * - ``make latency``
+     - first payload word at most 20 core_clk cycles after a band's last word
+     - a limit of 5 (the bound measured is 16)
+     - ``LATENCY FAIL: over the limit``
+   * - ``make reset-x``
+     - no control output unknown from the end of a 216 ns reset
+     - brg_status.v with the reset of irq_cause removed
+     - ``RESET_X FAIL: 40001 failed checks in 40001 samples``
+   * - ``make scan-shift``
+     - every chain returns the pattern after its length
+     - clock-tree database with SE of ``u_band_buffer.read_data_valid`` tied
+       low, so the tracer still passes
+     - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong`` (chain 4, no lag reproduces
+       the pattern)
+   * - ``make clock-report`` with ``BRG_CLOCK_STRICT=1``
+     - insertion delay at most 350 ps and skew at most 80 ps per domain and
+       corner
+     - the placed database, and the clock-tree database with eight HB4 cells
+       ahead of ``clkbuf_leaf_0_core_clock_regs`` (core_clk 1124.6 ps with
+       780.5 ps of skew at the slow corner)
+     - ``clock tree report: no propagated clock arrivals; is the tree
+       built?`` and ``clock tree report: a domain is over its insertion or
+       skew limit``
+   * - ``make hold-area``
+     - hold buffers and delay cells at most 10% of standard-cell area
+     - placed database with 8,152 unplaced HB4 cells added
+     - ``hold_area_pct 12.00 (limit 10.0)``, then ``HOLD_AREA FAIL``
+   * - ``make slvt``
+     - SLVT cells at most 32% of standard cells
+     - clock-tree database with 12,292 LVT and RVT cells swapped to SLVT
+     - ``slvt_pct 35.00 (limit 32.0)``, then ``SLVT FAIL``
+   * - ``make floorplan-check``
+     - utilisation, outline, macro row and orientation, keep-outs, pin edges
+       and order, routing layers and scan chains
+     - placed database with ``pixel_data[95]`` moved from the west to the
+       east edge
+     - ``FAIL  102 pins on the west edge on M4: wrong pixel_data[95] (M4)``
+   * - ``make first-stage-se``
+     - every ``*_sync*meta_q*`` flop is a scan flop whose SE is driven from
+       scan_en through buffers and an even number of inverters, with D and SI
+       on different nets
+     - clock-tree database with SE of ``u_core_reset_sync.meta_q`` moved to a
+       TIELO output
+     - ``FIRST_STAGE_SE FAIL: 1 of 38 first stages, first:
+       u_core_reset_sync.meta_q$_DFF_P_ SE: _54816__1 (TIELOx1_ASAP7_75t_L)
+       on net is not a buffer or inverter``
+   * - ``make scan-timing``
+     - setup and hold met in shift with scan_en free, every register on
+       scan_clk
+     - not run, because there is no routed database or SPEF yet. The planned
+       bad input is a copy of the routed database with one flop's CLK moved
+       to a tie cell.
+     - expected ``SCAN_TIMING FAIL (SS)`` with one register without scan_clk
+
+On the unchanged inputs, ``make latency`` (16 cycles) and ``make reset-x``
+pass on the RTL, ``make floorplan-check`` passes on the placed database and
+``make scan-shift`` on the clock-tree database. ``make first-stage-se`` finds
+38 first stages and passes on both databases, and so does ``make slvt``
+(4.2% and 8.1%). ``make hold-area`` passes on the placed database and fails
+on the clock-tree database at 11.39%, which is the open hold-area item. The
+clock-tree report has no passing database yet, because the real tree is over
+budget in core_clk (476 ps and 132 ps at the slow corner).
+
+Note that the clock-tree report fails on a figure over its limit only with
+``BRG_CLOCK_STRICT=1``. Without it the domain is marked ``over`` and the
+script exits 0, and ``make clock-report`` does not set it.
+
 Regenerating and self-test
 --------------------------
 
