@@ -80,4 +80,6 @@ export SETUP_SLACK_MARGIN = 0
 # incremental repair on, global route (r04) re-repaired hold endpoint by
 # endpoint for over half an hour; repairs after routing are a scripted ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+# ECO after routing (flow/eco.tcl), in ps
+export BRG_ECO_HOLD_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl

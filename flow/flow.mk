@@ -7,6 +7,7 @@ FLOW_WORK ?= $(BRG_ROOT)/build/flow
 FLOW_CORES ?= 8
 FLOW_CONFIG := $(FLOW_DIR)/config.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/brg/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/brg/eco
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/brg/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/brg/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
@@ -44,14 +45,16 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
+$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/layer_rc.tcl,routing)
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.odb
 
 # The scan netlist: every flop becomes SDFHx1 right after synthesis.
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
@@ -82,6 +85,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-final do-gds
 
+# Timing ECO on the routed database: repair, reroute of the touched nets and
+# fill in flow/eco.tcl, then the stock report and GDS, as variant eco.
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # floorplan and scan targets on the placed design
 .PHONY: floorplan-check
 floorplan-check: place
@@ -93,7 +105,7 @@ floorplan-check: place
 .PHONY: clock-report
 clock-report: cts
 	$(ORFS) run RUN_SCRIPT=$(BRG_ROOT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_report \
-	  BRG_REPORT_STAGE=4_cts
+	  BRG_REPORT_STAGE=4_cts BRG_CLOCK_STRICT=1
 
 # What CI holds every landing to: the flow through global placement, then
 # constraints, macros, supplies and the floorplan targets.
