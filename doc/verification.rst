@@ -396,9 +396,10 @@ on the clock-tree database at 11.39%, which is the open hold-area item. The
 clock-tree report has no passing database yet, because the real tree is over
 budget in core_clk (476 ps and 132 ps at the slow corner).
 
-Note that the clock-tree report fails on a figure over its limit only with
-``BRG_CLOCK_STRICT=1``. Without it the domain is marked ``over`` and the
-script exits 0, and ``make clock-report`` does not set it.
+The clock-tree report fails on a figure over its limit only with
+``BRG_CLOCK_STRICT=1``, which ``make clock-report`` sets. Inside the flow
+(flow/cts_post.tcl) it runs without it, so that an over-budget tree is
+reported and the flow goes on.
 
 Regenerating and self-test
 --------------------------
