@@ -72,7 +72,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BRG_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export BRG_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export BRG_REPAIR_HOLD = 1
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired here on estimated wires and again after routing on
+# extracted ones (flow/eco.tcl). At 15 ps, 7,506 endpoints failed by 6.8 ps
+# on average, and each took a whole HB4 cell (about 48 ps at FF), which put
+# hold cells at 10.02% of cell area (r06).
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # routing
