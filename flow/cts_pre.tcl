@@ -12,6 +12,42 @@ if {[llength $roots] != 3} {
 }
 utl::info FLW 852 "Clock tree roots: [join $roots {, }]"
 
+# Clock entry buffers at the ports, and SLVT clock muxes
+#
+# The tree builder puts each clock mux at the root of its tree, so the core
+# port drove 83 um of wire through the board's BUFx4 and the core mux's
+# output came 108 ps after the edge at SS (r07). A BUFx12 beside each port
+# takes that wire instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {2 * $dbu}]
+set entry_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+foreach domain {core pix dsi} {
+  set mux [$block findInst u_${domain}_clock_mux.u_mux]
+  set port [$block findBTerm ${domain}_clk]
+  if {$mux eq "NULL" || $port eq "NULL"} {
+    utl::error FLW 855 "no clock mux or port for $domain"
+  }
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+
+  set buffer [odb::dbInst_create $block $entry_master clock_entry_${domain}]
+  set net [odb::dbNet_create $block clock_entry_${domain}]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$port getNet]
+  [$mux findITerm A1] disconnect
+  [$buffer findITerm Y] connect $net
+  [$mux findITerm A1] connect $net
+
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 856 [format "%s clock entry buffer at %.2f, %.2f um" $domain [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+global_connect
+
 # Clock gates sized by fanout, in SLVT. The RTL's ICGx1 (RVT) took 80 to
 # 120 ps at SS, even on eight flops.
 set sized 0
