@@ -46,6 +46,23 @@ foreach domain {core pix dsi} {
   $buffer setPlacementStatus PLACED
   utl::info FLW 856 [format "%s clock entry buffer at %.2f, %.2f um" $domain [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# scan_mode is constant in every timed mode, so the flow buffered no port
+# for it, and its wire to the three clock muxes rose in 328 ps at TT (r05).
+set port [$block findBTerm scan_mode]
+set port_net [$port getNet]
+set buffer [odb::dbInst_create $block $entry_master scan_mode_entry]
+set net [odb::dbNet_create $block scan_mode_entry]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $net
+set box [$port getBBox]
+$buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}] \
+  [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+$buffer setPlacementStatus PLACED
 global_connect
 
 # Clock gates sized by fanout, in SLVT. The RTL's ICGx1 (RVT) took 80 to

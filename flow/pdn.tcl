@@ -26,6 +26,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply stripes run on M4 across each macro and meet the M5 straps.
+# The core grid leaves out the halo, and at 1 um that took the via stacks
+# off the ground rail of the first row above the macro row, 0.78 um from
+# the macros' top edge. Its cells were then fed along 66 um of M1 and M2
+# rail, and VSS dropped 6.2% (r05).
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeregfile_64x64} -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram7_256x256 fakeregfile_64x64} -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid macros -layers {M4 M5}
