@@ -15,16 +15,19 @@ foreach path [list $::env(BRG_ODB) $::env(BRG_SPEF)] {
   }
 }
 
-# libraries of the corner
+# libraries of the corner, the platform's dated set
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libs [glob -nocomplain $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_${corner}_nldm_*.lib*]
-set libs [lsearch -all -inline -not $libs *FAKE*]
-if {[llength $libs] < 20} {
-  puts "SCAN_TIMING FAIL: only [llength $libs] libraries found for $corner"
-  exit 1
-}
-foreach lib $libs {
-  read_liberty $lib
+foreach vt {L R SL} {
+  foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    set path $lib_dir/asap7sc7p5t_$name
+    if {![file exists $path]} {
+      puts "SCAN_TIMING FAIL: no library $path"
+      exit 1
+    }
+    read_liberty $path
+  }
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
@@ -42,8 +45,8 @@ foreach clock [all_clocks] {
 }
 set missing [expr {$unclocked - $clocked}]
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "corner %s: setup WNS %.1f ps, hold WNS %.1f ps, registers without scan_clk %d" \
   $corner $setup $hold $missing]
 report_checks -path_delay min -group_path_count 3 -format end
