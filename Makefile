@@ -4,7 +4,8 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 ODB_PLACED := $(BUILD)/flow/results/asap7/brg/base/3_place.odb
-ODB_FINAL := $(BUILD)/flow/results/asap7/brg/base/6_final.odb
+FINAL := $(BUILD)/flow/results/asap7/brg/eco
+ODB_FINAL := $(FINAL)/6_final.odb
 OPENROAD := openroad -exit -no_init -threads 8
 
 export TMPDIR := /tmp
@@ -52,7 +53,7 @@ own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing
 
 # whole sign-off from a clean checkout: flow to GDS, the command, then every
 # own check, each run even when another has failed
-signoff: final
+signoff: eco
 	status=0; signoff run signoff/brg.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; exit $$status
 
@@ -70,6 +71,6 @@ picture:
 # scan-mode timing with scan_en free, on the routed database at each corner
 scan-timing:
 	for corner in SS TT FF; do \
-	  BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(BUILD)/flow/results/asap7/brg/base/6_final.spef \
+	  BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(FINAL)/6_final.spef \
 	  BRG_CORNER=$$corner $(OPENROAD) scripts/scan_free_timing.tcl || exit 1; \
 	done

@@ -6,11 +6,12 @@ patience = 4
 [vars]
 flow = "build/flow"
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/brg/base/1_2_yosys.v"
-odb = "$flow/results/asap7/brg/base/$stage.odb"
-gds = "$flow/results/asap7/brg/base/6_final.gds"
+odb = "$flow/results/asap7/brg/$variant/$stage.odb"
+gds = "$flow/results/asap7/brg/$variant/6_final.gds"
 
 # macros: own simulation models, since the kit's fakeregfile model has the wrong
 # ports and its fakeram model ORs writes
