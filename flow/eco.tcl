@@ -2,6 +2,12 @@
 #   BRG_ECO_IN, BRG_ECO_OUT: databases in RESULTS_DIR
 #   BRG_ECO_MODE: func (flow constraints: slew, setup, hold) or scan
 #   (scan_mode 1 with scan_en free, as for shift and capture: hold)
+#
+# The repairs are judged on the extracted wires of the routed database. The
+# last round then strips the signal wires, and the flow routes the repaired
+# netlist again from global routing. An incremental detailed route of the
+# touched nets alone rerouted every net on top of the old wires (639,212
+# violations in its first pass on r05).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -31,30 +37,12 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# nets and cells before the repair
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+# repair
 remove_fillers
-set pins_before [net_pins $block]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-
-# repair
-global_route -start_incremental
 if {$mode eq "func"} {
   repair_design
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
@@ -69,9 +57,8 @@ set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -80,57 +67,32 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min
 
-# Wires of every net whose pins changed, moved or were resized are rerouted.
-set pins_after [net_pins $block]
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
+# signal wires off for the route
+if {[info exists ::env(BRG_ECO_STRIP)] && $::env(BRG_ECO_STRIP)} {
+  # The trunk rule's double width is an even multiple of the minimum, which
+  # the deck forbids for wrong-way segments (M6.W.3 and M7.W.3 in r05). The
+  # new route keeps the double spacing at the minimum width.
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule ne "NULL"} {
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        $layer_rule setWidth [$layer getWidth]
       }
     }
   }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  set stripped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
   }
+  utl::info FLW 872 "Signal wires removed from $stripped nets"
 }
-utl::info FLW 871 "ECO $mode: [dict size $moved] cells new, moved or resized, $rerouted nets to reroute"
-global_route -end_incremental
-
-# route, fill, supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# timing after the repair, on fresh extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(BRG_ECO_OUT).spef
-read_spef -corner slow $::env(RESULTS_DIR)/$::env(BRG_ECO_OUT).spef
-read_spef -corner fast $::env(RESULTS_DIR)/$::env(BRG_ECO_OUT).spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay min -corner fast -group_path_count 5 -format end
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
-
 orfs_write_db $::env(RESULTS_DIR)/$::env(BRG_ECO_OUT).odb

@@ -85,18 +85,18 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-final do-gds
 
-# Timing ECO on the routed database (flow/eco.tcl), as variant eco: a round
-# with the flow constraints (slew, setup, hold), then one in scan mode with
-# scan_en free (hold in shift and capture), then the stock report and GDS.
+# Timing ECO on the routed database (flow/eco.tcl), as variant eco: repairs
+# on the extracted wires with the flow constraints (slew, setup, hold), then
+# in scan mode with scan_en free (hold in shift and capture), then a new
+# route of the repaired netlist, the stock report and GDS.
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func BRG_ECO_MODE=func BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan BRG_ECO_IN=5_eco_func BRG_ECO_OUT=6_1_fill
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ECO_RUN) RUN_LOG_NAME_STEM=4_2_eco_func BRG_ECO_MODE=func BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
+	$(ECO_RUN) RUN_LOG_NAME_STEM=4_3_eco_scan BRG_ECO_MODE=scan BRG_ECO_IN=5_eco_func BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1
+	cp $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/4_cts.sdc
+	$(ORFS) FLOW_VARIANT=eco do-route do-final do-gds
 
 # floorplan and scan targets on the placed design
 .PHONY: floorplan-check
