@@ -62,11 +62,13 @@ clean:
 
 include flow/flow.mk
 
-# placement picture for the README, from the newest clock-tree database
+# Pictures for the README: the routed layout from the flow's final report
+# (ImageMagick), and the placement coloured by unit from the tree database
 picture:
+	convert $(BUILD)/flow/reports/asap7/brg/eco/final_all.webp.png -resize 1200x runs/layout.png
 	BRG_ODB=$(BUILD)/flow/results/asap7/brg/base/4_cts.odb BRG_BOXES=$(BUILD)/boxes.txt \
 	  $(OPENROAD) scripts/placement_dump.tcl
-	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/layout.png
+	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/placement.png
 
 # scan-mode timing with scan_en free, on the routed database at each corner
 scan-timing:

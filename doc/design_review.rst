@@ -162,6 +162,14 @@ Second review
        exchange data on one clock, is not timed either.
      - An own timing run with scan_mode 1 and scan_en free on the final
        netlist and parasitics at SS, TT and FF, which fails on any setup or
-       hold violation or unclocked register.
-     - ``scripts/scan_free_timing.tcl`` with ``constraints/brg_scan_free.sdc``
-       at SS, TT and FF on the routed database and its parasitics.
+       hold violation or unclocked register. The ECO after routing repairs
+       hold under the same constraints.
+     - ``make scan-timing`` (``scripts/scan_free_timing.tcl`` with
+       ``constraints/brg_scan_free.sdc``) at SS, TT and FF, in
+       ``make own-checks``. On r05 it failed at every corner (hold -20.2,
+       -13.2 and -13.8 ps from scan_in ports to the first flop of a chain
+       behind a gate), and so did sign-off's shift mode on the same paths.
+       That report names ``u_egress.storage_q[1018]``, a register behind an
+       entry gate, so the sign-off command does time gated registers in
+       shift. The case holds for the flow's own OpenSTA runs and for
+       capture, which only the own run times.

@@ -255,3 +255,30 @@ when scan_mode is high. The two signed-off modes are func (scan_mode 0,
 scan_en 0) and shift (scan_mode 1, scan_en 1). Every register group of eight
 bits or more that has an enable is clocked through a brg_clock_gate, whose
 test enable is scan_en.
+
+Floorplan and RTL freeze
+------------------------
+
+The RTL is frozen at commit 56a5ee8. A later change needs a reason from a
+report, a review finding or a failing test, and is recorded in runs/.
+
+The core is sized from the scan netlist of that RTL. Its standard cells take
+6,069 um2, and we allow 15% for the clock tree, hold repair and resizing.
+The macros take 22,812 um2 (eight fakeram7_256x256 of 33.25 x 84 um and two
+fakeregfile_64x64 of 8.36 x 28 um), and the end caps and taps about 159 um2. At
+53% utilisation this gives the following outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 341.28 x 170.64 um (2:1), 58,236 um2
+   * - core
+     - 336.96 x 166.32 um, 2.16 um inside the die, 56,043 um2
+   * - planned utilisation
+     - 53.4% ((22,812 + 1.15 x 6,069 + 159) / 56,043)
+   * - macro row
+     - along the south edge, 84 um high, with four 17.3 um channels for the
+       pins of the back-to-back pairs
