@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/layer_rc.tcl,routing)
+$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/layer_rc.tcl,routing)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -96,7 +96,9 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	$(ECO_RUN) RUN_LOG_NAME_STEM=4_2_eco_func BRG_ECO_MODE=func BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
 	$(ECO_RUN) RUN_LOG_NAME_STEM=4_3_eco_scan BRG_ECO_MODE=scan BRG_ECO_IN=5_eco_func BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1
 	cp $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/4_cts.sdc
-	$(ORFS) FLOW_VARIANT=eco do-route do-final do-gds
+	$(ORFS) FLOW_VARIANT=eco do-route
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_5_eco_names
+	$(ORFS) FLOW_VARIANT=eco do-final do-gds
 
 # floorplan and scan targets on the placed design
 .PHONY: floorplan-check
