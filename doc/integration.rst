@@ -42,6 +42,10 @@ while their resets are asserted. Each reset must be held low for at least
 so the SoC needs no relation between the clocks. In scan shift, scan_mode
 and scan_en are high and scan_clk clocks every register of the block.
 
+Each clock pin and scan_mode drive one BUFx12 placed beside the pin, so the
+SoC sees a single small input load on each. The clock muxes sit at the
+roots of their trees, in the middle of their domains.
+
 Pins
 ----
 

@@ -380,12 +380,13 @@ the simulations use the RTL of commit 86d96b1.
        u_core_reset_sync.meta_q$_DFF_P_ SE: _54816__1 (TIELOx1_ASAP7_75t_L)
        on net is not a buffer or inverter``
    * - ``make scan-timing``
-     - setup and hold met in shift with scan_en free, every register on
-       scan_clk
-     - not run, because there is no routed database or SPEF yet. The planned
-       bad input is a copy of the routed database with one flop's CLK moved
-       to a tie cell.
-     - expected ``SCAN_TIMING FAIL (SS)`` with one register without scan_clk
+     - setup and hold met with scan_mode 1 and scan_en free (shift and
+       capture), every register on scan_clk, at SS, TT and FF
+     - the routed database of r05 and its SPEF, whose scan inputs had no
+       hold repair in scan mode
+     - ``corner SS: setup WNS 4310.7 ps, hold WNS -20.2 ps, registers
+       without scan_clk 0``, then ``SCAN_TIMING FAIL (SS)`` (TT -13.2 ps,
+       FF -13.8 ps)
 
 On the unchanged inputs, ``make latency`` (16 cycles) and ``make reset-x``
 pass on the RTL, ``make floorplan-check`` passes on the placed database and
