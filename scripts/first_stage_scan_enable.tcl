@@ -58,9 +58,11 @@ proc trace_enable {net} {
         lappend inputs $iterm
       }
     }
+    # HB* are the kit's delay buffers (Y = A), which hold repair puts on
+    # the scan enable too
     if {[string match INV* $master_name]} {
       incr inversions
-    } elseif {![string match BUF* $master_name]} {
+    } elseif {![string match BUF* $master_name] && ![string match HB*xp67_ASAP7_75t_* $master_name]} {
       return "![$inst getName] ($master_name) on [$net getName] is not a buffer or inverter"
     }
     if {[llength $inputs] != 1} {
