@@ -32,9 +32,9 @@ flow_section = awk -v stage='$(1)' '/^\# (design|synthesis|floorplan|placement|c
 define flow_stamp
 $(shell mkdir -p $(FLOW_STAMPS) && \
   { cat $(2) | sha256sum; $(call flow_section,$(3)) | sha256sum; echo '$(FLOW_DONT_USE) $(BRG_VERILOG_FILES)'; } \
-    > $(FLOW_STAMPS)/$(1).new 2>&1; \
-  cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum || mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum; \
-  rm -f $(FLOW_STAMPS)/$(1).new)
+    > $(FLOW_STAMPS)/$(1).new.$$$$ 2>&1; \
+  cmp -s $(FLOW_STAMPS)/$(1).new.$$$$ $(FLOW_STAMPS)/$(1).sum || mv $(FLOW_STAMPS)/$(1).new.$$$$ $(FLOW_STAMPS)/$(1).sum; \
+  rm -f $(FLOW_STAMPS)/$(1).new.$$$$)
 endef
 
 FLOW_SDC = $(BRG_ROOT)/constraints/brg_flow.sdc $(BRG_ROOT)/constraints/brg_func.sdc
