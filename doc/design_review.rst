@@ -172,4 +172,6 @@ Second review
        That report names ``u_egress.storage_q[1018]``, a register behind an
        entry gate, so the sign-off command does time gated registers in
        shift. The case holds for the flow's own OpenSTA runs and for
-       capture, which only the own run times.
+       capture, which only the own run times. On r08, after the ECO's
+       scan-mode round, it passes at SS, TT and FF (hold +30.7, +15.4 and
+       +3.9 ps).

@@ -59,9 +59,10 @@ Power
 
 The block takes one supply (VDD) and ground (VSS), fed over its M9 straps.
 Signals use M1 to M7 only, so M8 and M9 above the block are free for the
-SoC's grid apart from the block's own straps. The static IR drop budget of
-3% was met with the macro powers estimated at 4 mW for each 256x256 and 1 mW
-for each 64x64 macro; the SoC grid's own drop adds to it.
+SoC's grid apart from the block's own straps. Fed over those straps, the
+block's static drop in run r08 was 2.21% (15.5 mV) against the 3% budget,
+with the macro powers estimated at 4 mW for each 256x256 and 1 mW for each
+64x64 macro; the SoC grid's own drop adds to it.
 
 Scan
 ----

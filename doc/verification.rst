@@ -397,6 +397,10 @@ on the clock-tree database at 11.39%, which is the open hold-area item. The
 clock-tree report has no passing database yet, because the real tree is over
 budget in core_clk (476 ps and 132 ps at the slow corner).
 
+On the final database of run r08, every own check passes except the
+clock-tree report, which fails on the core tree's 422 ps at SS. The figures
+are in the README and in runs/r08_tree_grid_eco.rst.
+
 The clock-tree report fails on a figure over its limit only with
 ``BRG_CLOCK_STRICT=1``, which ``make clock-report`` sets. Inside the flow
 (flow/cts_post.tcl) it runs without it, so that an over-budget tree is

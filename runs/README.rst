@@ -53,3 +53,31 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 11,653 in pass 1 (stopped)
      - 37,706 / -
+   * - r05_first_signoff
+     - 1fa5095
+     - routed, GDS, whole sign-off run
+     - +0.062
+     - 0
+     - -0.020 (shift, SS)
+     - 0
+     - 0 (router); M6.W.3 and M7.W.3 in the deck
+     - 45,689 / 7,351
+   * - r06_hold_cells (r06, r07)
+     - 8df7ef2, a862612
+     - clock tree with hold repair
+     - no violation
+     - 0
+     - repaired at the tree
+     -
+     -
+     - hold cells 10.02% (r06), 4.37% (r07)
+   * - r08_tree_grid_eco
+     - f101267, e04e76a
+     - routed, ECO, routed again, GDS, whole sign-off run
+     - +0.070
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router); deck passes
+     - 40,688 / 6,815
+

@@ -76,3 +76,68 @@ repaired in two rounds and routed the result again::
 The hold margin in both rounds is 10 ps (``BRG_ECO_HOLD_MARGIN``). Before
 the new route the trunk rule is set back to the minimum width, which r05's
 DRC asked for.
+
+Sign-off
+--------
+
+``signoff run signoff/brg.toml -j 12 --record`` ran whole on the ECO's
+database and GDS in 24 minutes::
+
+  SIGNOFF FAIL brg (not signed off): 25 passed; failed: crossings,
+  electrical; open: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r05
+     - r08
+   * - setup WNS at SS (func)
+     - +62 ps
+     - +70 ps
+   * - hold WNS, worst corner and mode
+     - -20.2 ps (shift, SS)
+     - +3.9 ps (FF)
+   * - slew over the limit at SS
+     - 26 pins
+     - 115 pins
+   * - IR drop
+     - 6.21% (VSS)
+     - 2.21%
+   * - DRC rules beyond stock blocks
+     - M6.W.3, M7.W.3
+     - none
+   * - crossings
+     - pass
+     - fail (scan chains)
+   * - cells / cell area (um2)
+     - 45,689 / 7,351
+     - 40,688 / 6,815
+
+Slack, DRC, IR drop, routing, LVS, equivalence and gate-level simulation now
+pass. Three items are open:
+
+- crossings: ``u_ingress.u_read_pointer_sync.meta_q[4]`` is the last flop
+  of a domain on chain 0, so the first stage also drives
+  ``scan_lockup_0_1``, and chain 7 now ends on ``u_egress.done_toggle_q``,
+  so the scan_out crossing entry names the wrong flop. The stitch script
+  keeps first stages off chain ends only, not off domain changes, and the
+  gate-grouped order of r06 moved both.
+- electrical: 115 pins at SS over 320 ps (worst ``place4222/A`` at
+  622 ps) and ``wire8213/Y`` at 32.2 fF. The ECO fixed the five slew
+  misses of r08's first route, and the route after the ECO lengthened
+  other nets. A slew and capacitance margin at placement, and an ECO route
+  that keeps the untouched wires, are the next fixes; neither was tried.
+- clocks: one clock pin, ``u_band0_bank0.read_data[0]/CLK``, at 75.3 ps of
+  slew at TT against 60 ps.
+
+Our own checks on the same database: scan-mode timing passes at SS, TT and
+FF (hold +30.7, +15.4 and +3.9 ps), scan shift passes on all eight chains,
+hold cells are 4.30% of cell area, SLVT cells 8.95%, and the first-stage
+scan-enable proof passes once the kit's HB delay buffers count as buffers
+(hold repair had put them on scan_en). The clock-tree report fails on the
+core tree's 422 ps at SS. That report ran on a tree rebuilt at 2 threads:
+two makes started together left a partial stamp, so ``make clock-report``
+rebuilt synthesis to the tree in ``build/flow``. Its figures agree with
+r08's own tree log to 0.1 ps. The stamps now use one temporary file per
+make.
