@@ -119,10 +119,12 @@ pass. Three items are open:
 
 - crossings: ``u_ingress.u_read_pointer_sync.meta_q[4]`` is the last flop
   of a domain on chain 0, so the first stage also drives
-  ``scan_lockup_0_1``, and chain 7 now ends on ``u_egress.done_toggle_q``,
-  so the scan_out crossing entry names the wrong flop. The stitch script
-  keeps first stages off chain ends only, not off domain changes, and the
-  gate-grouped order of r06 moved both.
+  ``scan_lockup_0_1``. The stitch script keeps first stages off chain ends
+  only, not off domain changes, and the gate-grouped order of r06 put one
+  there. Chain 7 also ended on ``u_egress.done_toggle_q`` now, so the
+  scan_out crossing entry named the wrong flop; the entry was corrected
+  (commit after 056230e), and ``signoff run --only crossings`` on the same
+  database then left only the lockup item.
 - electrical: 115 pins at SS over 320 ps (worst ``place4222/A`` at
   622 ps) and ``wire8213/Y`` at 32.2 fF. The ECO fixed the five slew
   misses of r08's first route, and the route after the ECO lengthened

@@ -40,6 +40,16 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after synthesis"
 
 # clock-domain crossings
+# Chain 7 ends on a dsi_clk flop, whose scan_out is timed against core_clk
+# in func. The entry comes ahead of the synchronisers, since that flop is
+# also the source of one.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_egress.done_toggle_q"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives scan_out, which is read only in scan shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pix_rst_n", "dsi_rst_n"]
@@ -62,13 +72,6 @@ scheme = "qualified"
 from = ["u_egress.storage_q"]
 to = ["u_egress.dsi_word_bytes", "u_egress.dsi_word_data", "u_egress.dsi_word_last", "u_egress.in_burst_q"]
 reason = "egress FIFO words, written a core cycle before the write pointer that exposes them and read only behind the synchronised pointer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_egress.dsi_word_data[39]"]
-to = ["scan_out"]
-reason = "the last flop of a scan chain drives scan_out, which is read only in scan shift"
 
 # scan lockup latches
 [[allow]]

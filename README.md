@@ -58,8 +58,9 @@ Open, and listed in `signoff/pending`:
 
 - crossings: the chain order of r06, which keeps each gate's flops
   together, let chain 0 pass to the next clock domain right after a
-  synchroniser's first stage, and moved chain 7's last flop, so the listed
-  scan_out crossing names the wrong flop;
+  synchroniser's first stage, which then also feeds a lockup latch (the
+  scan_out entry, which named an old chain end, was corrected and passes
+  in `signoff run --only crossings` on the same database);
 - electrical: 115 pins over the 320 ps slew limit at SS and one output over
   its capacitance limit. The ECO repaired slew on the first route of r08
   and then routed again, which lengthened other nets. Next: a slew margin
