@@ -123,7 +123,7 @@ pass. Three items are open:
   only, not off domain changes, and the gate-grouped order of r06 put one
   there. Chain 7 also ended on ``u_egress.done_toggle_q`` now, so the
   scan_out crossing entry named the wrong flop; the entry was corrected
-  (commit after 056230e), and ``signoff run --only crossings`` on the same
+  (commit 6fae3bb), and ``signoff run --only crossings`` on the same
   database then left only the lockup item.
 - electrical: 115 pins at SS over 320 ps (worst ``place4222/A`` at
   622 ps) and ``wire8213/Y`` at 32.2 fF. The ECO fixed the five slew
