@@ -31,7 +31,7 @@ report; `runs/placement.png` shows the placement coloured by unit.
 | utilisation | 53% | 53.1% (6,815 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core) | sign-off, r08 |
 | outline | 2:1, long side west to east | 341.28 x 170.64 um die | r08 |
 | scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r08 |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 348-422 ps, 74 ps skew at SS (220-287 ps, 67 ps at FF); pix 173-184 ps, 11 ps; dsi 188-197 ps, 8 ps | `make clock-report`, r08 |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 348-422 ps, 74 ps skew at SS (220-287 ps, 67 ps at FF); pix 173-184 ps, 11 ps; dsi 188-197 ps, 8 ps | r08 tree stage; `make clock-report` agrees to 0.1 ps |
 | clock-pin slew | at most 60 ps at TT | 75.3 ps on one of 10,068 pins | sign-off, r08 |
 | signal slew and capacitance | Liberty's and the SDC's limits | 115 pins over 320 ps at SS, one pin at 32 fF | sign-off, r08 |
 | hold buffers and delay cells | at most 10% of cell area | 4.30% | `make hold-area`, r08 |
@@ -39,7 +39,7 @@ report; `runs/placement.png` shows the placement coloured by unit.
 | static IR drop | at most 3% per rail | 2.21% (15.5 mV) at the stated macro powers | sign-off, r08 |
 | DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (55,744 markers in 15 stock rules, not judged); pass | sign-off, r08 |
 | power | | 69.4 mW on the workload, 65.6 mW of it the macros' stated power | sign-off, r08 |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF FAIL: 25 checks pass; crossings and electrical fail, clocks open | sign-off, r08 |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF FAIL: 25 checks pass; crossings and electrical failed and clocks was open. Their pending rows were written from this run, and the scan_out crossing entry was corrected after it | sign-off, r08 |
 
 ## What is closed and what is open
 
