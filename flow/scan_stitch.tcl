@@ -141,6 +141,26 @@ proc is_first_stage {inst} {
   return [string match {*_sync*meta_q*} [$inst getName]]
 }
 
+# Nor may a domain end on one, where it would also drive the lockup latch
+# (r08: u_ingress.u_read_pointer_sync.meta_q[4] before scan_lockup_0_1).
+for {set index 0} {$index < $total - 1} {incr index} {
+  if {[lindex $order $index 1] eq [lindex $order [expr {$index + 1}] 1]
+      || ![is_first_stage [lindex $order $index 0]]} {
+    continue
+  }
+  for {set k [expr {$index - 1}]} {$k >= 0} {incr k -1} {
+    if {[lindex $order $k 1] ne [lindex $order $index 1]} {
+      break
+    }
+    if {![is_first_stage [lindex $order $k 0]]} {
+      set swap [lindex $order $k]
+      lset order $k [lindex $order $index]
+      lset order $index $swap
+      break
+    }
+  }
+}
+
 set start 0
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
