@@ -60,7 +60,9 @@ Open, and listed in `signoff/pending`:
   together, let chain 0 pass to the next clock domain right after a
   synchroniser's first stage, which then also feeds a lockup latch (the
   scan_out entry, which named an old chain end, was corrected and passes
-  in `signoff run --only crossings` on the same database);
+  in `signoff run --only crossings` on the same database). The stitch
+  script of commit 053d528 keeps first stages off domain ends too; it has
+  only been tried at the floorplan, not through a full run;
 - electrical: 115 pins over the 320 ps slew limit at SS and one output over
   its capacitance limit. The ECO repaired slew on the first route of r08
   and then routed again, which lengthened other nets. Next: a slew margin
