@@ -143,3 +143,8 @@ two makes started together left a partial stamp, so ``make clock-report``
 rebuilt synthesis to the tree in ``build/flow``. Its figures agree with
 r08's own tree log to 0.1 ps. The stamps now use one temporary file per
 make.
+
+After this run, ``flow/scan_stitch.tcl`` (commit 053d528) also keeps a
+synchroniser's first stage off the end of a domain. Run at the floorplan
+alone, it put ``u_ingress.u_read_pointer_sync.sync_q[4]`` before
+``scan_lockup_0_1``. It has not been through a full run.
