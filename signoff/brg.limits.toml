@@ -1,7 +1,7 @@
 # Daydream-BRG limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 70000
 
 [limits]
 ir_drop_pct = 3.0
@@ -68,3 +68,9 @@ macro_mw = { fakeram7_256x256 = 4.0, fakeregfile_64x64 = 1.0 }
 [[goal]]
 figure = "bench_drain_cycles"
 max = 25662
+
+# outline at RTL freeze: 341.28 x 170.64 um, 2:1, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 57000
+max = 58800
