@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -threads 8
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-mutants early latency picture \
-        hold-area slvt reset-x scan-shift scan-timing signoff own-checks clean
+        hold-area slvt reset-x scan-shift scan-timing clock-report signoff own-checks clean
 
 # CI: everything that runs in about twenty minutes
 test: model-test bench-mutants ci-place early
@@ -76,3 +76,12 @@ scan-timing:
 	  BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(FINAL)/6_final.spef \
 	  BRG_CORNER=$$corner $(OPENROAD) scripts/scan_free_timing.tcl || exit 1; \
 	done
+
+# Clock tree figures of the final layout on its extracted parasitics, one
+# session per corner, because a fast corner loaded beside a slow one gets
+# the slow delays. Every corner is reported before the target fails.
+clock-report:
+	status=0; for corner in SS TT FF; do \
+	  FLOW_HOME=$(FLOW_HOME) BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(FINAL)/6_final.spef \
+	  BRG_CORNER=$$corner $(OPENROAD) scripts/clock_final_report.tcl || status=1; \
+	done; exit $$status

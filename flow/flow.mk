@@ -107,9 +107,9 @@ floorplan-check: place
 	  openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_floorplan.log \
 	  $(BRG_ROOT)/scripts/check_floorplan.tcl
 
-# insertion delay and skew of the trial tree
-.PHONY: clock-report
-clock-report: cts
+# insertion delay and skew of the trial tree, on placement estimates
+.PHONY: clock-report-trial
+clock-report-trial: cts
 	$(ORFS) run RUN_SCRIPT=$(BRG_ROOT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_report \
 	  BRG_REPORT_STAGE=4_cts BRG_CLOCK_STRICT=1
 
