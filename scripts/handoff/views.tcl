@@ -1,0 +1,86 @@
+# Hand-off abstract and netlists from the final database
+
+foreach name {BRG_ODB BRG_HANDOFF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "HANDOFF FAIL: $name is not set"
+    exit 1
+  }
+}
+if {![file exists $::env(BRG_ODB)]} {
+  puts "HANDOFF FAIL: no file $::env(BRG_ODB)"
+  exit 1
+}
+read_db $::env(BRG_ODB)
+file mkdir $::env(BRG_HANDOFF)
+
+# LEF abstract
+set lef_path [file join $::env(BRG_HANDOFF) brg.lef]
+write_abstract_lef -bloat_occupied_layers $lef_path
+
+# The bloated abstract covers M8 and M9 whole, since the block's straps run
+# there, and that would shut the SoC's grid out of them. Those two layers lose
+# their blanket obstruction: the M9 straps are the supply pins already, and
+# the M8 straps go in as obstructions of their own size.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend straps [format "     RECT  %s %s %s %s ;" {*}[lmap value \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]]
+      }
+    }
+  }
+}
+set file [open $lef_path]
+set text [read $file]
+close $file
+set lines {}
+set layer ""
+foreach line [split $text \n] {
+  if {[regexp {^  OBS$} $line]} {
+    set layer OBS
+  } elseif {$layer ne "" && [regexp {^    LAYER (\S+) ;$} $line -> layer]} {
+    if {$layer eq "M8"} {
+      lappend lines $line {*}$straps
+      continue
+    }
+  } elseif {[regexp {^  END$} $line]} {
+    set layer ""
+  }
+  if {$layer ni {M8 M9}} {
+    lappend lines $line
+  }
+}
+if {![llength $straps]} {
+  puts "HANDOFF FAIL: no M8 straps found for the abstract"
+  exit 1
+}
+set file [open $lef_path w]
+puts $file [string trimright [join $lines \n]]
+close $file
+puts "abstract: [llength $straps] M8 straps as obstructions, no blanket obstruction on M8 and M9"
+
+# physical-only masters: fill, tap and decap cells
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal_pins [lmap mterm [$master getMTerms] {
+      expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+    }]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || ![llength $signal_pins]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+puts "physical-only masters: [lsort $physical_only]"
+
+# The timing and simulation netlist has neither those cells nor supply
+# ports. The layout netlist has both, for LVS at the level above.
+write_verilog -remove_cells $physical_only [file join $::env(BRG_HANDOFF) brg.v]
+write_verilog -include_pwr_gnd [file join $::env(BRG_HANDOFF) brg_layout.v]
