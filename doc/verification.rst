@@ -324,7 +324,8 @@ what it changes under build/owncheck, runs the check there and prints
 scripts for database checks take another database (or results folder) as
 their argument. The databases are the placed and the clock-tree databases
 built with the flow of commit 7e9f85c (``3_place.odb`` and ``4_cts.odb``), and
-the simulations use the RTL of commit 86d96b1.
+the simulations use the RTL of commit 86d96b1. The final-layout clock report
+is tested on the ECO's final database and SPEF in ``build/flow``.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +348,21 @@ the simulations use the RTL of commit 86d96b1.
        low, so the tracer still passes
      - ``SCAN_SHIFT FAIL: 1 of 8 chains wrong`` (chain 4, no lag reproduces
        the pattern)
-   * - ``make clock-report`` with ``BRG_CLOCK_STRICT=1``
+   * - ``make clock-report``
+     - on the ECO's final database with its SPEF, one session per corner:
+       insertion delay at most 350 ps and skew at most 80 ps per domain at
+       SS, TT and FF, and clock-pin slew at most 60 ps at TT, over every
+       register, latch and macro clock pin of core_clk, pix_clk and dsi_clk,
+       with every clock net annotated
+     - no SPEF; the SPEF without the section of
+       ``clknet_leaf_10_core_clock``; limits of 50 ps, 1 ps and 5 ps at TT
+     - ``CLOCK_REPORT FAIL (SS): no file ...``, ``CLOCK_REPORT FAIL (SS): 1
+       of 1536 clock nets have no parasitics, first
+       clknet_leaf_10_core_clock`` and ``CLOCK_REPORT FAIL (TT): figures over
+       their limits: 9``
+   * - ``make clock-report-trial``
      - insertion delay at most 350 ps and skew at most 80 ps per domain and
-       corner
+       corner on the clock-tree database, with placement estimates
      - the placed database, and the clock-tree database with eight HB4 cells
        ahead of ``clkbuf_leaf_0_core_clock_regs`` (core_clk 1124.6 ps with
        780.5 ps of skew at the slow corner)
@@ -357,8 +370,13 @@ the simulations use the RTL of commit 86d96b1.
        built?`` and ``clock tree report: a domain is over its insertion or
        skew limit``
    * - ``make hold-area``
-     - hold buffers and delay cells at most 10% of standard-cell area
-     - placed database with 8,152 unplaced HB4 cells added
+     - hold buffers and delay cells at most 10% of standard-cell area, split
+       into SRAM band buses, ingress FIFO register files, scan-in paths and
+       the remainder. It reads the ECO's final database, which is the
+       hand-off layout, and ``BRG_ODB=FILE openroad -exit -no_init
+       scripts/hold_area.tcl`` reads another.
+     - placed database with 8,152 unplaced HB4 cells added (8,176 on the
+       placed database of the current flow)
      - ``hold_area_pct 12.00 (limit 10.0)``, then ``HOLD_AREA FAIL``
    * - ``make slvt``
      - SLVT cells at most 32% of standard cells
@@ -401,8 +419,60 @@ On the final database of run r08, every own check passes except the
 clock-tree report, which fails on the core tree's 422 ps at SS. The figures
 are in the README and in runs/r08_tree_grid_eco.rst.
 
-The clock-tree report fails on a figure over its limit only with
-``BRG_CLOCK_STRICT=1``, which ``make clock-report`` sets. Inside the flow
+``make clock-report`` measures the final layout rather than the tree stage.
+Each corner runs in its own openroad session with only that corner's Liberty
+files, because a session with several corners gives the fast one slow
+delays. A sink's insertion delay is the latest arrival of the rising clock
+edge, counted from the clock port with the derates of
+``constraints/brg_func.sdc``, and a domain's skew is the spread of those
+arrivals. The plan states the insertion delay at SS only, so the same 350 ps
+is applied at TT and FF. Skew is judged at every corner and clock-pin slew
+at TT. A missing database or SPEF, a corner that does not load, a clock net
+without parasitics, a sink without a clock or an empty domain fails the
+report. Its output ends with a stage table of the first and last core_clk
+sink at each corner. The table lists every cell from the port to the sink
+(entry buffer, mux, trunk buffers, clock gate, leaf buffers) with the wire
+delay into it, its own delay and the arrival at its output, and adds them
+up per stage against the budget of 40 ps for the mux, 150 ps for the trunk,
+40 ps for the gate and 70 ps for the leaves. Tree fixes start from this
+table.
+
+On the ECO's final database in ``build/flow`` when the report was written,
+it fails at every corner on the core tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk (ps)
+     - pix_clk (ps)
+     - dsi_clk (ps)
+     - worst clock-pin slew
+   * - SS
+     - 309.3 to 418.6, skew 109.2
+     - 167.7 to 179.3, skew 11.6
+     - 177.1 to 186.2, skew 9.1
+     - 81.1 ps (not judged)
+   * - TT
+     - 239.9 to 340.1, skew 100.2
+     - 128.2 to 135.5, skew 7.3
+     - 136.0 to 143.6, skew 7.7
+     - 75.3 ps, over 60 ps
+   * - FF
+     - 199.3 to 298.2, skew 98.9
+     - 106.6 to 111.0, skew 4.4
+     - 113.7 to 121.0, skew 7.3
+     - 72.7 ps (not judged)
+
+The worst slew is at ``u_band_buffer.u_band0_bank0.read_data[0]`` at every
+corner. The latest core_clk sink is in ``u_band_buffer.u_band1_bank2``,
+where 59 ps of wire sit ahead of one leaf buffer below the gate. On the same
+database ``make hold-area`` passes at 4.30% (2,873 delay cells, 293 um2),
+with 2.71% on the band buses, 0.17% on the ingress FIFO, 0.94% on scan-in
+paths, none of them at a change of clock domain, and 0.48% elsewhere.
+
+The tree-stage report fails on a figure over its limit only with
+``BRG_CLOCK_STRICT=1``, which ``make clock-report-trial`` sets. Inside the flow
 (flow/cts_post.tcl) it runs without it, so that an over-budget tree is
 reported and the flow goes on.
 
