@@ -37,7 +37,8 @@ Lines normally carry W/4 words with pixel_eol on the last. Three actions change
 that. Over-long lines carry extra words after word W/4 - 1, with pixel_eol on
 the last one, filled from a hash of the line and word number and a per-step
 seed, so that the extra words differ from frame to frame. Short lines end with
-pixel_eol after a given number of words, in every line of one band. An
+pixel_eol after a given number of words, in every line of one band or in the
+lines of it that the step names, which may then also take fewer pix_clk. An
 abandoned frame stops at a given line and word, and the next step starts a new
 frame with pixel_sof, with no configuration word in between.
 
@@ -143,7 +144,12 @@ real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
        and one of them has 200 idle pixel clocks in every line. Then ten
        32 x 8 frames change band 0 only, with lines of 36 to 45 pix_clk, so
        that in some of them band 1 starts its signature fetch while band 0's
-       write-back is still running. Band 1 must stay clean.
+       write-back is still running. Band 1 must stay clean. Last, 1412 x 4
+       frames in which lines 0 to 2 end after eight words, so that tile
+       column 11 (the narrow last one) gets words in line 3 only. Each of 32
+       frames changes the column's last four bytes so that its signature
+       differs from the frame before in exactly one bit, bit 0 first, and the
+       column must be sent every time.
      - R1, R3
    * - ``+test=windows``
      - 1920 x 8 with ten dirty-column patterns: the example of the
@@ -243,8 +249,9 @@ Not checked
 
 The bench does not check an event and its clear in the same core_clk cycle,
 TE pulses shorter than two core_clk cycles, frames taller than 12 lines at
-widths above 32 pixels, WINDOW_SLOTS other than 4, or scan. A weaker signature
-than the CRC-32 would pass, because the bench cannot aim at a collision.
+widths above 32 pixels, WINDOW_SLOTS other than 4, or scan. Apart from the
+one-bit differences of tile column 11 in the static run, the bench does not aim
+at signatures, so a weaker signature than the CRC-32 would pass.
 
 Nor does it place a drop in the same core_clk cycle as a done report or a
 burst start. The bench only sees the ports, and such a meeting depends on the
@@ -483,5 +490,12 @@ Regenerating and self-test
 exit_sleep_mode and display_on headers (05 11 00 36 and 05 29 00 1C), CRC-16
 and CRC-32 against their check values for the string 123456789 (6F91 and
 CBF43926), the merge example of the specification and the byte counts of a
-fully dirty band. ``python3 model/gen_cases.py`` rewrites every case file, and
+fully dirty band. It also proves the changes that the static run uses to flip
+one signature bit. At width 1412, for tile columns 0 and 11 and each of the 32
+bits, the change found by ``signature_flip`` gives a signature that differs
+in exactly that bit, both with full lines and with lines 0 to 2 cut to eight
+words, and the tile's bytes differ. The signature is taken over the band words
+as the specification defines them, with the zeros past the end of each line.
+
+``python3 model/gen_cases.py`` rewrites every case file, and
 ``python3 model/gen_cases.py NAME`` one of them.

@@ -6,6 +6,8 @@ import sys
 
 MASK32 = 0xFFFFFFFF
 TILE_PIXELS = 128
+WORD_BYTES = 32
+TILE_WORDS = 12
 COLUMNS = 15
 BAND_LINES = 4
 BANDS = 270
@@ -125,6 +127,69 @@ class Picture:
 
     def same_tile(self, other, band, column):
         return other.width == self.width and other.tile(band, column) == self.tile(band, column)
+
+
+# tile signatures
+
+def tile_signature(picture, band, column, line_words=None):
+    """The CRC-32 that the bridge keeps for a tile: the column's band words of each line, zero past the line's end.
+
+    line_words gives the pixel words sent in each line of the band, where lines end early.
+    """
+    start = TILE_WORDS * WORD_BYTES * column
+    data = bytearray()
+    for line in range(BAND_LINES):
+        row = picture.line(BAND_LINES * band + line)
+        if line_words is not None:
+            row = row[:12 * line_words[line]]
+        row += bytes(-len(row) % WORD_BYTES)
+        data += row[start:start + TILE_WORDS * WORD_BYTES]
+    return crc32(data)
+
+
+def signature_flip(picture, band, column, bit):
+    """Single-byte changes to the tile's last four bytes that flip exactly one bit of its signature.
+
+    For messages of one length, crc32(a) ^ crc32(b) = crc32(a ^ b) ^ crc32(zeros), and zero bytes ahead of a change
+    leave a zero state as it was. So the difference of two signatures depends only on the changed bits and on the
+    bytes that follow them, and holds however many words the earlier lines bring. We take the difference for each
+    of the last 32 pixel bits of line 3 and solve for the wanted bit over GF(2). Returns {(x, y, channel): mask}.
+    """
+    end = min(TILE_WORDS * WORD_BYTES * (column + 1), 3 * picture.width)
+    padded = -(-end // WORD_BYTES) * WORD_BYTES
+
+    # difference made by each candidate bit
+    candidates = []
+    for place in range(end - 4, end):
+        after = bytes(padded - place - 1)
+        for position in range(8):
+            candidates.append((place, 1 << position, crc32(bytes([1 << position]) + after) ^ crc32(bytes(1) + after)))
+
+    # elimination, keeping the candidates behind each basis vector
+    basis = {}
+    for index, (_, _, image) in enumerate(candidates):
+        chosen = 1 << index
+        for top in sorted(basis, reverse=True):
+            if image >> top & 1:
+                image ^= basis[top][0]
+                chosen ^= basis[top][1]
+        if image:
+            basis[image.bit_length() - 1] = (image, chosen)
+    target, chosen = 1 << bit, 0
+    for top in sorted(basis, reverse=True):
+        if target >> top & 1:
+            target ^= basis[top][0]
+            chosen ^= basis[top][1]
+    if target:
+        raise ValueError(f"no change of the last four bytes flips signature bit {bit}")
+
+    y = BAND_LINES * band + BAND_LINES - 1
+    pokes = {}
+    for index, (place, mask, _) in enumerate(candidates):
+        if chosen >> index & 1:
+            key = (place // 3, y, place % 3)
+            pokes[key] = pokes.get(key, 0) ^ mask
+    return pokes
 
 
 # windows and bursts
@@ -360,6 +425,21 @@ def selftest():
     check("width 1000 line bytes", len(narrow.line(0)), 3000)
     caset = long_packet(coordinates(CASET, 896, 999))
     check("CASET bytes", caset[:9], bytes([0x39, 5, 0, dsi_ecc(0x39, 5), 0x2A, 0x03, 0x80, 0x03, 0xE7]))
+
+    # signatures: the band-word layout, then a change for each bit that flips that bit alone, with full lines and
+    # with lines 0 to 2 ending after eight words
+    check("full-width tile signature", tile_signature(full, 0, 3), crc32(full.tile(0, 3)))
+    base = Picture(1412, 4, [0x5EED0000 + column for column in range(COLUMNS)])
+    short = (8, 8, 8, base.width // 4)
+    check("short lines leave column 11 to line 3", tile_signature(base, 0, 11, short),
+          crc32(base.line(3)[4224:] + bytes(20)))
+    for column in (0, 11):
+        before = [tile_signature(base, 0, column), tile_signature(base, 0, column, short)]
+        for bit in range(32):
+            after = Picture(base.width, base.height, base.seeds, signature_flip(base, 0, column, bit))
+            check(f"column {column} bit {bit}", tile_signature(after, 0, column) ^ before[0], 1 << bit)
+            check(f"column {column} bit {bit}, short lines", tile_signature(after, 0, column, short) ^ before[1], 1 << bit)
+            check(f"column {column} bit {bit} changes the tile", after.same_tile(base, 0, column), False)
 
     bridge = Bridge()
     check("reset size", bridge.size, RESET_SIZE)

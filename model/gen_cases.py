@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from brg_model import (BAND_LINES, COLUMNS, EXACT, TILE_PIXELS, WINDOW_SLOTS, Bridge, Burst, Expectation,  # noqa: E402
-                       Picture, config_word)
+                       Picture, config_word, signature_flip, tile_signature)
 
 PIX_NS = 13.468
 DSI_NS = 8.0
@@ -220,6 +220,8 @@ def static():
     for line in range(36, 46):
         picture = changed(picture, [(0, 0)], rng=rng)
         case.step(picture, line=line)
+
+    signature_bit_steps(case)
     return case
 
 
@@ -451,6 +453,32 @@ def short_line_steps(case):
     # column 1 of band 0 changes, and band 1 stays clean
     picture = changed(picture, [(0, 1)], rng=rng)
     case.step(picture, **short)
+
+
+def signature_bit_steps(case):
+    """Tile column 11 changes in every frame so that its signature differs from the frame before in one bit only.
+
+    Lines 0 to 2 of the band end after eight words, so column 11 gets words in line 3 alone and a frame takes about a
+    quarter of the time. The words that those lines leave out hold the same picture in both buffers, which the two
+    full frames write there, so every burst still carries the whole picture.
+    """
+    rng = random.Random(14)
+    width, column = 1412, 11
+    line_words = (8, 8, 8, width // 4)
+    short = dict(action=SHORT_LINES, params=(0, line_words[0], 0b0111, line_words[0] + 2), line=width // 4)
+    picture = Picture(width, BAND_LINES, seeds_for(rng, 1))
+    case.step(picture, configs=[size_word(width, BAND_LINES)], line=width // 4)
+    case.step(picture, line=width // 4)
+
+    # every signature now covers fewer bytes, so the band is sent whole once
+    expected = case.step(picture, **short)
+    expected.append(Expectation(EXACT, 0, [Burst(picture, 0, [(0, picture.columns - 1)])]))
+
+    for bit in range(32):
+        before = tile_signature(picture, 0, column, line_words)
+        picture = changed(picture, pokes=signature_flip(picture, 0, column, bit))
+        assert tile_signature(picture, 0, column, line_words) ^ before == 1 << bit
+        case.step(picture, wait=bit == 31, **short)
 
 
 def reset_random():

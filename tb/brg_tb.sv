@@ -804,6 +804,7 @@ module brg_tb;
   task automatic run_step();
     bit random_done = 1;
     int line_words;
+    int line_clocks;
     load_step();
     frame_pix = -1;
     if (verbose) $display("step %0d at %0.1f ns: %0d x %0d, action %0d", step_index, $realtime, frame_width, frame_height, action);
@@ -859,9 +860,16 @@ module brg_tb;
       begin : frame_lines
         for (int y = 0; y < frame_height; y++) begin
           line_words = frame_width / 4;
+          line_clocks = frame_line;
           if (action == LONG_LINES) line_words += params[0];
-          if (action == SHORT_LINES && y / 4 == params[0]) line_words = params[1];
-          for (int w = 0; w < frame_line; w++) begin
+
+          // short lines: every line of the band, or those in the mask, optionally with fewer clocks
+          if (action == SHORT_LINES && y / 4 == params[0] && (params[2] == 0 || params[2][y % 4])) begin
+            line_words = params[1];
+            if (params[3] != 0) line_clocks = params[3];
+          end
+
+          for (int w = 0; w < line_clocks; w++) begin
             if (action == PIXEL_RESET && y == params[0] && w == params[1]) begin
               pixel_reset_here();
               disable frame_lines;
