@@ -123,7 +123,9 @@ Runs
 
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
-8.000 ns). The clock phases at start come from ``+seed``.
+8.000 ns). The clock phases at start come from ``+seed``. The twelve runs take
+33.6 s of simulation together in the sign-off bench check, against a budget of
+40 s, and the static run is the second longest at 4.9 s.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +262,16 @@ synchronisers of both FIFOs, so it happens only by chance.
 Mutants that survive
 --------------------
 
-The sign-off mutation check catches 26 of the 30 mutants drawn over all
-modules and 19 of the 20 drawn in control logic. We found no run that would
-catch the other five at an acceptable cost, for the reasons below.
+The sign-off mutation check catches 27 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic, measured with
+``signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants``.
+It was 26 of 30 before the signature frames of the static run, which catch the
+crc_state mutant (bit 11 of tile column 11 stuck at 1 on its way out). In the
+frame that flips only that bit of the column's signature, the mutant sees no
+change, and the burst that the model expects never comes.
+
+We found no run that would catch the other four at an acceptable cost, for
+the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -272,21 +281,39 @@ catch the other five at an acceptable cost, for the reasons below.
      - why no run catches it
    * - brg_window.v, drop_pending_q
      - the drop result is not held while a done report is taken
-     - The result is lost only when a report pops the burst list in the
-       cycle right after a drop. The dropped row then stays valid until the
-       next band of its buffer completes and takes over the hold register.
-       That is the band whose first word caused the drop, so the loss shows
-       only if that band is abandoned and the next band of the buffer is the
-       dropped row itself.
+     - The result is lost only if a done report that reports a band is
+       taken in the cycle after a drop, and no such report exists then. A
+       band Q that starts in buffer b drops band P of the same buffer. The
+       buffer changes only when a band completes, so the last band to
+       complete before Q (call it L) is in the other buffer, and P completed
+       just before L. Every older entry of the burst list lost its live bit
+       when P or L completed. L's own burst cannot have started while the
+       older P still waits, and P's entry is cleared by the drop itself. The
+       head of the list is therefore dead in the cycle after every drop. An
+       abandoned band neither completes nor changes the buffer, so it opens
+       no way to this state either, and we add no case. The check's proof
+       does not settle the mutant in its time, since it would need this
+       property of the list.
    * - brg_window.v, list_live_q
      - burst_open inverted
-     - The entry at the tail of the list is written on every cycle without a
-       burst start. This differs only when a drop meets the burst start in
-       the same cycle, or when four bursts wait so that the tail is the head,
-       which needs three whole bursts inside the 16-word egress FIFO. A dropped
-       burst taken as live still reports nothing once a later band of its
-       buffer has completed, so its report can only meet the hold register
-       that its own drop report has already emptied.
+     - The tail entry then takes the live bit ~drop0 in every cycle without
+       a burst start, and keeps its old bit when a burst starts. This differs
+       from the design in two cases. First, a drop in the same cycle as the
+       dropped band's burst start leaves that burst live. Its done report
+       then sends sent = 1 for a row whose hold register the drop report has
+       already emptied. Only a later completion in that buffer refills the
+       register, and that completion also clears the entry, so the report can
+       only clear the row's valid bit again. That matters only if a
+       write-back of an older band of the same row finishes between the two
+       reports. Second, with four bursts waiting the tail is the head, whose
+       live bit is then set again. Four open bursts fit in the 16-word egress
+       FIFO only if the two in the middle are dropped bursts that end after
+       their CASET or PASET (two or three words). Each must stall inside its
+       first packet until the band that drops it starts, and then be let
+       through a word at a time, while the head keeps its last word. The bench has no drop in the same
+       core_clk cycle as a burst start (see Not checked) and no ready pattern
+       that takes single words at set times. An abandoned band starts no
+       burst and completes nothing, so it reaches neither case.
    * - brg_crc.v, update_q
      - the core reset does not clear it
      - One extra update lands on the last written column in the first cycle
@@ -294,11 +321,6 @@ catch the other five at an acceptable cost, for the reasons below.
        column restarts at its first word of the next band, and a column
        without words reads as the signature of no bytes, so the extra update
        cannot reach an output.
-   * - brg_crc.v, crc_state
-     - one bit of one column's state stuck at 1 on its way out
-     - The stored and the new signatures of the column both pass through the
-       same stuck bit, so the column keeps a 31-bit signature. A change is
-       missed only when it flips that bit alone, which a run cannot aim at.
    * - brg_window.v, slot1_fill
      - slot 1 also loads when both slots are kept
      - A band is queued when its last word has been written. Its first word
