@@ -290,9 +290,8 @@ if {[llength $unannotated]} {
 puts "Clock tree at $corner: $::env(BRG_ODB) with $::env(BRG_SPEF)"
 puts "Latest arrival of the rising edge at each sink, from the clock port, with the"
 puts "constraints' derates. Skew is the spread of those arrivals in one domain."
-puts "The [dict size $sinks] sinks are the register and latch clock pins and the"
-puts "[dict size $macro_pins] clk, wclk and rclk pins of the macros. The $tree_nets clock nets from"
-puts "the ports to the sinks all carry extracted parasitics."
+puts "Sinks: [dict size $sinks] register, latch and macro clock pins, [dict size $macro_pins] of them on macros."
+puts "Clock nets from the ports to the sinks: $tree_nets, all with extracted parasitics."
 foreach item $shared {
   puts "Sink on more than one clock, counted in each: $item"
 }
