@@ -356,6 +356,7 @@ def drop():
 
     # late done reports in a buffer whose every band is row 0
     same_row_steps(case)
+    burst_storm_steps(case)
     return case
 
 
@@ -436,6 +437,34 @@ def same_row_steps(case):
     picture = changed(picture, [(0, 0)], rng=rng)
     case.step(picture)
     case.step(picture)
+
+
+def burst_storm_steps(case):
+    """Twenty 32 x 8 frames at 3 to 16% ready, so that most bursts are dropped, some after their CASET or PASET.
+
+    These frames are loose. Once the port has drained, the last frame's two bands have been sent whole and stored,
+    because no later band of their buffers has started, and a repeat of that frame must send nothing.
+    """
+    rng = random.Random(13)
+    picture = Picture(32, 8, seeds_for(rng, 2))
+    case.step(picture, configs=[size_word(32, 8)], line=8)
+
+    # Seed 13 was picked by trying seeds against the list_live_q mutant. With it, four bursts wait at once while the
+    # last frame's row 0 waits in its hold register, and the head of the list is a band that a later one has
+    # replaced. Any change to the earlier steps of this run moves that moment.
+    frames = 20
+    for index in range(frames):
+        picture = changed(picture, [(0, 0), (1, 0)], rng=rng)
+        line = 8 + rng.randrange(4)
+        vblank = rng.randrange(6)
+        gap = rng.randrange(8)
+        duty = rng.choice((8, 20, 40))
+        case.step(picture, loose=0, wait=index == frames - 1, check_irq=False, line=line, vblank=vblank, gap=gap,
+                  ready=(READY_RANDOM, duty))
+    for band in range(picture.bands):
+        case.bridge.bands[band] = {picture}
+
+    case.step(picture, configs=[config_word(clear=2)])
 
 
 def short_line_steps(case):
