@@ -56,6 +56,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 # placement
 export POST_DETAIL_PLACE_TCL = $(BRG_FLOW_DIR)/place_post.tcl
 export PLACE_DENSITY = 0.62
+# Slew and capacitance are repaired with margin on estimated wires, since
+# routed nets came out longer (r08: 115 slew misses at SS after routing).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Each back-to-back macro pair is 66.5 um wide, so a cell that global
 # placement leaves over one can be 33 um across and 42 um up from a row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {650 320}
@@ -71,6 +75,11 @@ export POST_CTS_TCL = $(BRG_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRG_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export BRG_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+# Clock gates over this many flops are split by location (flow/cts_pre.tcl),
+# and the tree is balanced by delay chains to this window at SS in ps
+# (flow/clock_balance.tcl) in place of the tree builder's balancer.
+export BRG_GATE_SPLIT = 80
+export BRG_CLOCK_WINDOW = 45
 export BRG_REPAIR_HOLD = 1
 # Hold is repaired here on estimated wires and again after routing on
 # extracted ones (flow/eco.tcl). At 15 ps, 7,506 endpoints failed by 6.8 ps
@@ -86,4 +95,5 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 # ECO after routing (flow/eco.tcl), in ps
 export BRG_ECO_HOLD_MARGIN = 10
+export BRG_ECO_MARGIN = 20
 export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl

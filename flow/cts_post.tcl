@@ -71,7 +71,7 @@ proc ungated_nets {root} {
 # Each pin gets a buffer on the ungated tree of its domain, on the net whose
 # arrival plus the buffer's delay comes closest to the median arrival of the
 # macro's channel registers (those one inverter or buffer from its inputs),
-# counting 0.3 ps for each um from the pin. A second pass corrects with the delay
+# counting 0.6 ps for each um from the pin. A second pass corrects with the delay
 # each buffer then shows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -156,7 +156,7 @@ foreach {pass buffer_delay} {1 30.0 2 ""} {
     set best ""
     foreach candidate $candidates {
       lassign $candidate net arrival distance
-      set cost [expr {abs($arrival + $delay - $target) + 0.3 * $distance}]
+      set cost [expr {abs($arrival + $delay - $target) + 0.6 * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
         set best_cost $cost
@@ -177,6 +177,10 @@ dict for {buffer entry} $macro_buffers {
     [[[$buffer findITerm A] getNet] getName] [clock_arrival $pin_name] $target]
 }
 
+if {[info exists ::env(BRG_CLOCK_WINDOW)]} {
+  source [file join $::env(BRG_FLOW_DIR) clock_balance.tcl]
+}
+
 source [file join $::env(BRG_ROOT) scripts clock_tree_report.tcl]
 
 repair_timing_helper -setup
@@ -189,10 +193,14 @@ if {[info exists ::env(BRG_REPAIR_HOLD)] && $::env(BRG_REPAIR_HOLD)} {
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 
-# Trunk: the core tree's nets above its leaves, double width and spacing on
-# M6 and M7. Assigned after repair, since repair_timing can stop on ODB-0445
-# with rules on clock nets.
-create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+# hold buffers at the far end of a long net
+repair_design_helper
+
+# Trunk: the core tree's nets above its leaves, double spacing on M6 and M7.
+# Assigned after repair, since repair_timing can stop on ODB-0445 with rules
+# on clock nets. The width stays at the minimum because the deck forbids
+# wrong-way segments at an even multiple of it (M6.W.3 and M7.W.3 in r05).
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.032 M7 0.032}
 set trunk 0
 dict for {net output} [ungated_nets [$block findNet core_clock]] {
   set leaf 0

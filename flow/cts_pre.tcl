@@ -65,6 +65,89 @@ $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]
 $buffer setPlacementStatus PLACED
 global_connect
 
+# Large clock gates split by location
+#
+# A gate on a 256-bit bank register spreads its flops over 40 um of channel,
+# and its subtree needed three levels (about 110 ps at SS) where gates of 70
+# flops needed two (about 75 ps). The latency balancer then delayed every
+# other branch to match. Each gate over 80 flops is cloned, with the same
+# enable and test enable, and the flops are shared among the clones by
+# location in groups of about 64.
+source [file join $::env(BRG_FLOW_DIR) channel_registers.tcl]
+
+proc split_groups {points count} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set size [expr {int(ceil([llength $sorted] / double($count)))}]
+  set groups {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+  }
+  return $groups
+}
+
+set block [ord::get_db_block]
+set split_count 0
+set split_limit [expr {[info exists ::env(BRG_GATE_SPLIT)] ? $::env(BRG_GATE_SPLIT) : 0}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$split_limit == 0} {
+    break
+  }
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match u_egress* $name] || [string match u_ingress* $name]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  if {[llength $points] <= $split_limit} {
+    continue
+  }
+  set groups [split_groups $points [expr {int(ceil([llength $points] / 64.0))}]]
+  set index 0
+  foreach group $groups {
+    set xs [lmap point $group { lindex $point 1 }]
+    set ys [lmap point $group { lindex $point 2 }]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+    } else {
+      set clone [odb::dbInst_create $block $master "${name}_split$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr split_count
+    }
+    incr index
+  }
+}
+utl::info FLW 857 "Clock gate clones: $split_count"
+global_connect
+detailed_placement
+
 # Clock gates sized by fanout, in SLVT. The RTL's ICGx1 (RVT) took 80 to
 # 120 ps at SS, even on eight flops.
 set sized 0
@@ -110,3 +193,6 @@ utl::info FLW 854 "Macro clock pins off the tree: [llength $::macro_clock_pins]"
 # The trunk gets its own rule after the tree (flow/cts_post.tcl).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list $::env(BRG_CTS_BUFFERS) -root_buf $::env(BRG_CTS_ROOT_BUFFER)]
+if {[info exists ::env(BRG_CLOCK_WINDOW)]} {
+  lappend ::env(CTS_ARGS) -no_insertion_delay
+}
