@@ -1,19 +1,25 @@
 # Timing ECO on the routed database, one set of constraints a round
 #   BRG_ECO_IN, BRG_ECO_OUT: databases in RESULTS_DIR
-#   BRG_ECO_MODE: func (flow constraints: slew, setup, hold) or scan
-#   (scan_mode 1 with scan_en free, as for shift and capture: hold)
+#   BRG_ECO_MODE: func (flow constraints: slew, setup, hold) or scan (scan_mode
+#   1 with scan_en free, as for shift and capture: hold)
+#   BRG_ECO_STRIP: signal wires off at the end, for a new route
 #
 # The repairs are judged on the extracted wires of the routed database. The
-# last round then strips the signal wires, and the flow routes the repaired
-# netlist again from global routing. An incremental detailed route of the
-# touched nets alone rerouted every net on top of the old wires (639,212
-# violations in its first pass on r05).
+# last round strips the signal wires, and the flow routes the repaired
+# netlist again from global routing. A detailed route of the touched nets
+# over the kept wires rerouted every net on top of the old ones (639,212
+# violations in its first pass on r05, 566,207 at 30% of it on r08).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(BRG_ECO_IN).odb
 source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# read_db applies no dont-use list, and without one the resizer took
+# HB1xp67 delay cells as repeaters on long nets (r08)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # In shift, OpenSTA passes no clock through a gate whose SE is held high,
 # so the scan round frees scan_en to reach the registers behind the gates.
@@ -24,7 +30,6 @@ if {$mode eq "scan"} {
 } else {
   source $::env(BRG_SDC_FILE)
 }
-set block [ord::get_db_block]
 
 # extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
@@ -41,14 +46,23 @@ report_check_types -max_slew -max_capacitance -violators
 remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The margins cover the longer wires that some repaired nets get when they
+# are routed again.
+set margins [list -slew_margin $::env(BRG_ECO_MARGIN) -cap_margin $::env(BRG_ECO_MARGIN)]
 if {$mode eq "func"} {
-  repair_design
+  repair_design {*}$margins
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 }
+
 # The HB* delay cells are freed for hold repair only, as the resizer would
-# take them for buffers elsewhere.
+# take them for buffers elsewhere. Hold buffers can land at the far end of a
+# long net, so slew and capacitance are repaired again after them.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(BRG_ECO_HOLD_MARGIN)
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_design {*}$margins
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(BRG_ECO_HOLD_MARGIN)
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -58,7 +72,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -68,24 +82,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
 global_connect
 report_worst_slack -max
 report_worst_slack -min
-
-# signal wires off for the route
 if {[info exists ::env(BRG_ECO_STRIP)] && $::env(BRG_ECO_STRIP)} {
-  # The trunk rule's double width is an even multiple of the minimum, which
-  # the deck forbids for wrong-way segments (M6.W.3 and M7.W.3 in r05). The
-  # new route keeps the double spacing at the minimum width.
-  set rule [$block findNonDefaultRule clock_trunk]
-  if {$rule ne "NULL"} {
-    foreach layer [[[ord::get_db] getTech] getLayers] {
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule ne "NULL"} {
-        $layer_rule setWidth [$layer getWidth]
-      }
-    }
-  }
   set stripped 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -42,10 +42,10 @@ $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl $(FLOW
 $(call flow_stamp,floorplan,$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl \
   floorplan_post.tcl macros.tcl scan_stitch.tcl pdn.tcl pins/west.txt pins/east.txt pins/north.txt),floorplan)
 $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place_session.tcl,placement)
-$(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
+$(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/layer_rc.tcl,routing)
+$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -87,18 +87,36 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.su
 
 # Timing ECO on the routed database (flow/eco.tcl), as variant eco: repairs
 # on the extracted wires with the flow constraints (slew, setup, hold), then
-# in scan mode with scan_en free (hold in shift and capture), then a new
-# route of the repaired netlist, the stock report and GDS.
+# in scan mode with scan_en free (hold in shift and capture), a new route of
+# the repaired netlist, the stock report and GDS. The stage fails if slew,
+# capacitance or fanout is over its limit at any corner on the final
+# extraction; it repairs and routes once more before it gives up.
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
+ECO_CHECK = for corner in SS TT FF; do \
+	  BRG_ROOT=$(BRG_ROOT) BRG_ODB=$(ECO_RESULTS)/6_final.odb BRG_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  BRG_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_CORES) \
+	  -log $(ECO_LOGS)/electrical_$$corner.log $(BRG_ROOT)/scripts/electrical_check.tcl || exit 1; \
+	done
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/brg/eco
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=4_2_eco_func BRG_ECO_MODE=func BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
-	$(ECO_RUN) RUN_LOG_NAME_STEM=4_3_eco_scan BRG_ECO_MODE=scan BRG_ECO_IN=5_eco_func BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func BRG_ECO_MODE=func BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan BRG_ECO_IN=5_eco_func BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1
 	cp $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/4_cts.sdc
 	$(ORFS) FLOW_VARIANT=eco do-route
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_5_eco_names
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_7_eco_names
 	$(ORFS) FLOW_VARIANT=eco do-final do-gds
+	if ! ( $(ECO_CHECK) ); then \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_fix_in.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix_func BRG_ECO_MODE=func BRG_ECO_IN=5_fix_in BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1 && \
+	  rm -f $(ECO_RESULTS)/5_*route*.odb $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/6_*.odb && \
+	  $(ORFS) FLOW_VARIANT=eco do-route && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_10_fix_names && \
+	  $(ORFS) FLOW_VARIANT=eco do-final do-gds && \
+	  ( $(ECO_CHECK) ) || { mv $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_failed.odb; exit 1; }; \
+	fi
 
 # floorplan and scan targets on the placed design
 .PHONY: floorplan-check
