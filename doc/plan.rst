@@ -256,29 +256,247 @@ scan_en 0) and shift (scan_mode 1, scan_en 1). Every register group of eight
 bits or more that has an enable is clocked through a brg_clock_gate, whose
 test enable is scan_en.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The specification allows each functional domain at most 350 ps of
+insertion delay at SS and 80 ps of skew, and every clock pin at most 60 ps
+of slew at TT. We keep 50 ps of the insertion back for what the tree stage
+cannot see (routed wire in place of estimates, and the ECO after routing),
+and split the other 300 ps by stage. At SS a clock buffer with its input
+wire takes about 30 ps (23 to 42 ps per BUFx12 or BUFx8 stage in the SS
+stage tables of r08's final-layout clock report, leaving out one leaf
+behind 59 ps of wire), so 300 ps buys about ten cells in series.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - budget at SS (ps)
+     - r08, latest core_clk sink at SS (ps)
+   * - port, entry buffer and clock mux
+     - 1 to 2
+     - 40
+     - 62.8
+   * - trunk
+     - 5
+     - 150
+     - 115.5
+   * - clock gate
+     - 1
+     - 40
+     - 63.4
+   * - leaves
+     - 2
+     - 70
+     - 176.8
+   * - margin
+     -
+     - 50
+     -
+   * - insertion
+     - 9 to 10
+     - 350
+     - 418.6
+
+Five trunk levels at a fan-out of three give 3^5 = 243 branches, more than
+the 121 clock gates of the first placement (r02). At about 50 um a level
+they also cover the 252 um from the middle of the core, where each clock
+mux stands, to a far corner (168.5 um across plus 83.2 um up). The gate
+stage is one ICG and its input wire, and the leaves are two buffer levels
+under a gate. The r08 column comes from ``make clock-report`` on r08's
+final database. The entry buffer, added in r08 to take the port's wire off
+the board's driver, is counted in the first stage. The leaves took three
+levels under a gate of 256 flops spread over two channels, and 59 ps of
+wire ahead of one leaf buffer of band 1 bank 2 is more than half of their
+overrun. The flow now splits gates of more than 80 flops by location.
+
+The skew limit leaves 900 - 25 - 80 = 795 ps of the core_clk period for
+clock-to-output, logic and setup on a path from the earliest to the latest
+sink. The flow balances each tree to a 45 ps window at SS, which leaves
+35 ps of the 80 ps for routing. Insertion and skew are judged at TT and FF
+against the same limits, which is conservative because both shrink with
+the corner (r08's latest sink: 418.6 ps at SS, 340.1 ps at TT and 298.2 ps
+at FF, ratios of 0.81 and 0.71).
+
+The slew limit of 60 ps at TT is the kit's bar in the sign-off. r08's
+worst clock pin had 81.1 ps at SS against 75.3 ps at TT, a ratio of 1.08,
+so the limit is worth about 65 ps at SS when a tree is checked at the slow
+corner only.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the block's edge, by the pixel input registers,
+the DSI word registers and the interrupt registers, so the block's side of
+a port path is a wire and at most a few gates. The constraints give most of
+each period to the SoC. An input delay is the time spent outside the block,
+an output delay is what the receiving logic needs, and both count from the
+mean clock arrival at the block's registers. What is left after the setup
+uncertainty is the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block (ns)
+     - share of the period
+     - block's share (ns)
+   * - pixel_* inputs
+     - pix_clk
+     - 6.100
+     - 45%
+     - 13.468 - 6.100 - 0.400 = 6.968
+   * - dsi_word_ready
+     - dsi_clk
+     - 4.000
+     - 50%
+     - 8.000 - 4.000 - 0.240 = 3.760
+   * - dsi_word_* outputs
+     - dsi_clk
+     - 4.000
+     - 50%
+     - 8.000 - 4.000 - 0.240 = 3.760
+   * - irq, irq_cause
+     - core_clk
+     - 0.405
+     - 45%
+     - 0.900 - 0.405 - 0.025 = 0.470
+   * - every port in shift
+     - scan_clk
+     - 4.000
+     - 40%
+     - 10.000 - 4.000 - 0.300 = 5.700
+
+The minimum input delays (0.150 ns on the pixel port, 0.100 ns on
+dsi_word_ready) and the DSI host's hold of 0.100 ns set the hold side. The
+integration notes (Port budgets) give the full set that the SoC works to.
+
 Floorplan and RTL freeze
 ------------------------
 
 The RTL is frozen at commit 56a5ee8. A later change needs a reason from a
 report, a review finding or a failing test, and is recorded in runs/.
 
-The core is sized from the scan netlist of that RTL. Its standard cells take
-6,069 um2, and we allow 15% for the clock tree, hold repair and resizing.
-The macros take 22,812 um2 (eight fakeram7_256x256 of 33.25 x 84 um and two
-fakeregfile_64x64 of 8.36 x 28 um), and the end caps and taps about 159 um2. At
-53% utilisation this gives the following outline.
+Size
+~~~~
+
+The statement of work expects about 50,000 cells. The function as
+specified synthesises to about 35,000 (35,026 in r08), and no WINDOW_SLOTS
+value from 2 to 8 reaches 50,000 (32,816 to 33,588 cells in r01, at the RTL
+of commit 30a6eff). We plan for about 35,000 cells and add nothing to make
+up the size. The cells limit of 70,000 is about twice the synthesised count
+(2 x 35,026 = 70,052), which leaves room for the clock tree, hold cells and
+repair buffers. r08 placed 40,688 cells in the final layout, 16% more than
+synthesis.
+
+Outline
+~~~~~~~
+
+The core is sized from the scan netlist. In r08's floorplan step its
+standard cells took 6,069 um2, and we allow 15% more for the clock tree,
+hold repair and resizing. The macros take 8 x 33.25 x 84 + 2 x 8.36 x 28 =
+22,812 um2, and the end caps and taps about 159 um2. At 53% utilisation the
+core needs::
+
+   (22,812 + 1.15 x 6,069 + 159) / 0.53 = 29,950 / 0.53 = 56,510 um2
+
+The die is 2:1 and the core lies 2.16 um inside it on every side, so a die
+of height h has a core of (2h - 4.32) x (h - 4.32). That area gives
+h = 171.3 um. The die height is kept on a 2.16 um grid (eight rows of
+0.27 um, or 45 M4 tracks), so that the core edges fall on both the row and
+the track grid, and the nearest step is 79 x 2.16 = 170.64 um. Rounding down
+raises the planned utilisation from 53.0% to 53.4%.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - size
-   * - die
-     - 341.28 x 170.64 um (2:1), 58,236 um2
-   * - core
-     - 336.96 x 166.32 um, 2.16 um inside the die, 56,043 um2
-   * - planned utilisation
-     - 53.4% ((22,812 + 1.15 x 6,069 + 159) / 56,043)
-   * - macro row
-     - along the south edge, 84 um high, with four 17.3 um channels for the
-       pins of the back-to-back pairs
+   * - die height (um)
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+     - planned utilisation
+   * - 168.48 (78 steps)
+     - 336.96 x 168.48
+     - 56,771
+     - 332.64 x 164.16
+     - 54,606
+     - 54.8%
+   * - 170.64 (79 steps), chosen
+     - 341.28 x 170.64
+     - 58,236
+     - 336.96 x 166.32
+     - 56,043
+     - 53.4%
+   * - 172.80 (80 steps)
+     - 345.60 x 172.80
+     - 59,720
+     - 341.28 x 168.48
+     - 57,499
+     - 52.1%
+
+The die-area goal of 57,000 to 58,800 um2 admits only the chosen step. The
+core holds 616 rows.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight 256x256 macros stand along the south edge, 84 um high, as four
+facing pairs. In each pair the west macro is mirrored so that its pins face
+east, the two pin edges face each other across a channel, and the pairs
+stand back to back. The four channels share what the macros leave of the
+core width::
+
+   (336.96 - 8 x 33.25) / 4 = 17.74 um
+
+Macro x positions are kept on a 0.432 um grid (sites and M3 and M5 tracks),
+so the channel is narrowed by one grid step until the east macro fits. r08's
+floorplan step reported channels of 17.308 um and 0.014 um left at the east
+end. A channel holds the registers of the two macros that face it (523 per
+macro in brg_band_ram: 256 write data, 256 read data, 8 address and 3
+control bits), 1,046 SDFHx1 of 0.365 um2 each, or 381 um2. Inside the
+1.08 um halo on each side, the channel has (17.308 - 2.16) x 84 = 1,272 um2,
+so the registers fill 30% of it and leave the rest for their buffers and
+hold cells.
+
+The two register files of the ingress FIFO stand at the west end of the
+logic strip above the macro row, with their pins towards the pixel port.
+
+Hold cells and threshold voltages
+---------------------------------
+
+The specification allows hold buffers and delay cells up to 10% of the
+standard-cell area. With the planned cell area of 1.15 x 6,069 = 6,979 um2
+that is 698 um2, which fits inside the 15% growth allowance (910 um2) and
+leaves 212 um2 for the clock tree and resizing, so hold repair up to the
+limit does not move the utilisation. The scan chains hold the largest
+group of short paths, because each SI input follows the previous flop's
+output with no logic between (r03 put 6,533 of its 8,197 hold cells there,
+before the chains were ordered by clock gate). If each of the 10,066 scan
+inputs took one HB1xp67 (0.216 x 0.27 = 0.058 um2), that would be 587 um2,
+or 8.4%, still inside the limit. At r08's average delay cell (293 um2 over
+2,873 cells, 0.102 um2) the limit is about 6,800 cells. r08 ended at 4.30%,
+2.71% of it on the band buses.
+
+SLVT cells are allowed up to 32% of the cells. Synthesis maps to LVT
+first, and SLVT comes in only for the clock buffers and muxes and for
+timing repair on core_clk paths. Against r08's 40,523 standard cells, 32%
+is 12,967 cells, and r08 used 3,627 (8.95%). We take the 32% from the
+specification as it stands and have not derived it from leakage.
+
+Power grid and IR drop
+----------------------
+
+The specification allows a static drop of 3% per rail inside the block,
+which is 21 mV of the 0.70 V supply, from the block's M9 pins to any cell.
+The SoC grid's own drop to those pins comes on top. r08 drew 69.4 mW on the
+workload, about 99 mA at 0.70 V, and the grid feeds it over 16 M9 straps
+per rail, about 6.2 mA a strap. The macros' part of that current rests on
+their stated powers (4 mW for each 256x256 and 1 mW for each 64x64 macro),
+because their views carry none of their own. r08 measured 15.5 mV (2.21%),
+5.5 mV inside the budget. In r05 the macro grid's 1 um halo left the first
+row above the macro row without via stacks to its ground rail, and VSS
+dropped 6.21%. The halo is 0.5 um since r08.
