@@ -19,187 +19,187 @@ Ports
      - clock
      - edge
      - function
+     - in and after reset
    * - pix_clk
      - in
      - 1
      -
      - west
      - pixel clock, 74.25 MHz, asynchronous to the others
+     - must run while any reset is asserted
    * - pix_rst_n
      - in
      - 1
      - async
      - west
      - pixel-side reset, active low
+     -
    * - pixel_valid
      - in
      - 1
      - pix_clk
      - west
      - a word is present; it can never be held off
+     - ignored while the pixel side or the ingress FIFO is in reset
    * - pixel_data
      - in
      - 96
      - pix_clk
      - west
      - four pixels, or a configuration word
+     - as pixel_valid
    * - pixel_sof
      - in
      - 1
      - pix_clk
      - west
      - first word of a frame (line 0, word 0)
+     - as pixel_valid
    * - pixel_eol
      - in
      - 1
      - pix_clk
      - west
      - last word of a line
+     - as pixel_valid
    * - pixel_cfg
      - in
      - 1
      - pix_clk
      - west
      - the word is a configuration word
+     - as pixel_valid
    * - dsi_clk
      - in
      - 1
      -
      - east
      - DSI host word clock, 125 MHz, asynchronous to the others
+     - must run while any reset is asserted
    * - dsi_rst_n
      - in
      - 1
      - async
      - east
      - DSI-side reset, active low
+     -
    * - dsi_word_data
      - out
      - 64
      - dsi_clk
      - east
      - eight link bytes, byte 0 in bits 7:0
+     - 0 from the third dsi_clk edge after dsi_rst_n falls
    * - dsi_word_valid
      - out
      - 1
      - dsi_clk
      - east
      - a word is presented
+     - 0 from the third dsi_clk edge after dsi_rst_n falls
    * - dsi_word_last
      - out
      - 1
      - dsi_clk
      - east
      - last word of a burst
+     - 0 from the third dsi_clk edge after dsi_rst_n falls
    * - dsi_word_bytes
      - out
      - 3
      - dsi_clk
      - east
      - valid bytes of the last word, 0 meaning eight; 0 on other words
+     - 0 from the third dsi_clk edge after dsi_rst_n falls
    * - dsi_word_ready
      - in
      - 1
      - dsi_clk
      - east
      - the host takes the word
+     - ignored while dsi_word_valid is low, so also in DSI reset
    * - core_clk
      - in
      - 1
      -
      - north
      - core clock, 1.11 GHz (0.900 ns)
+     - must run while any reset is asserted
    * - core_rst_n
      - in
      - 1
      - async
      - north
      - core reset, active low
+     -
    * - irq
      - out
      - 1
      - core_clk
      - north
      - OR of the enabled causes
+     - 0 from the third core_clk edge after core_rst_n falls
    * - irq_cause
      - out
      - 4
      - core_clk
      - north
      - sticky interrupt causes
+     - 0000 from the third core_clk edge after core_rst_n falls
    * - te_in
      - in
      - 1
      - async
      - north
      - tearing-effect signal from the panel
+     - a level held through a core reset raises no event
    * - scan_clk
      - in
      - 1
      -
      - north
      - scan clock, 100 MHz, replaces the three clocks when scan_mode is high
+     - not used in functional mode
    * - scan_mode
      - in
      - 1
      - static
      - north
      - 1 selects scan_clk in every domain
+     - held at 0 in functional use
    * - scan_en
      - in
      - 1
      - scan_clk
      - north
      - 1 shifts the chains; also enables every clock gate
+     - held at 0 in functional use
    * - scan_in
      - in
      - 8
      - scan_clk
      - north
      - chain inputs (connected at scan insertion)
+     - no effect while scan_en is 0
    * - scan_out
      - out
      - 8
      - scan_clk
      - north
      - chain outputs (tied low in the RTL, connected at scan insertion)
+     - not defined outside scan shift, where each shows the inverted state of
+       its chain's last flop
 
-The three functional clocks must run while their resets are asserted.
-In functional use scan_mode and scan_en are held low.
+The reset values and edges are explained under Resets below.
 
 Port timing
 -----------
 
-Times are from the clock edge at the port, at the slow corner, as the
-integration budget for the surrounding logic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - clock
-     - budget
-   * - pixel_* inputs
-     - pix_clk
-     - valid 6.100 ns after the edge (max), held 0.150 ns (min)
-   * - dsi_word_ready input
-     - dsi_clk
-     - valid 4.000 ns after the edge, held 0.100 ns
-   * - dsi_word_* outputs
-     - dsi_clk
-     - output delay 4.000 ns (host setup), host hold 0.100 ns
-   * - irq, irq_cause
-     - core_clk
-     - output delay 0.405 ns
-   * - te_in, *_rst_n
-     - none
-     - asynchronous, each through its own synchroniser
-   * - every port in scan shift
-     - scan_clk
-     - 4.000 ns in and out
-
-The constraints assume each input is driven by a BUFx4_ASAP7_75t_R and each
-output drives 4 fF. These are stated in the constraint files as well.
+Every output comes straight from a register, and every input reaches a
+register through at most a few gates. The input and output delays that the
+block is built to, counted from each clock's mean arrival at the
+block's registers, are given in the integration notes (Port budgets), with
+the driver and load assumed at each port.
 
 Pixel port
 ----------
@@ -273,8 +273,69 @@ size writes in one blanking interval leave the last one. At that frame start
 the configuration number advances and every band becomes invalid, even when
 the size is unchanged, so the next frame is sent whole.
 
+Registers
+~~~~~~~~~
+
+The block has no register bus. Its settings are written only by
+configuration words, each field at a fixed bit position of the word, and
+its only readable state is irq_cause and irq on their ports. Only core_rst_n
+resets these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits of the configuration word
+     - access
+     - reset value
+     - behaviour
+   * - width
+     - 11:0
+     - write, with size_write = 1
+     - 1920
+     - held as the pending size, and used from the next pixel_sof
+   * - height
+     - 23:12
+     - write, with size_write = 1
+     - 1080
+     - as width
+   * - pending size
+     - 24 (size_write)
+     - write
+     - none pending
+     - set by an accepted size write, cleared at the next pixel_sof when it
+       takes effect, and by a core reset
+   * - irq_enable[3:0]
+     - 28:25
+     - write, with enable_write (bit 29) = 1
+     - 0000
+     - bit i enables irq_cause[i] onto irq
+   * - irq_cause[3:0]
+     - 33:30 (irq_clear)
+     - read on the irq_cause port, write 1 to clear
+     - 0000
+     - sticky, see Interrupts
+   * - irq
+     -
+     - read on the irq port
+     - 0
+     - OR of the enabled causes, see Interrupts
+   * - configuration number
+     -
+     - internal, 4 bits
+     - 0
+     - advances by one at each pixel_sof that applies a pending size, and
+       wraps after 15
+
+For example, a word with bit 24 set, width 1280 and height 720 (bits 11:0 =
+0x500, bits 23:12 = 0x2D0) and every other bit 0 is accepted in vertical
+blanking and takes effect at the next pixel_sof. A word with only bits 29
+and 25 set makes irq_enable 0001, which enables the TE interrupt alone, and
+clears nothing. Fields of a rejected word change nothing, and irq_enable
+keeps its value when enable_write is 0.
+
 After a core reset the size is 1920 x 1080, irq_enable is 0000, irq_cause is
-0000, and every band is invalid.
+0000, no size is pending, and every band is invalid.
 
 Tiles, bands and signatures
 ---------------------------
@@ -442,8 +503,9 @@ Interrupts
 
 Each bit is sticky, and is cleared only by a configuration word with that bit
 of irq_clear set. An event in the same cycle as its clear leaves the bit set.
-irq is the OR of irq_cause and irq_enable, registered, so it follows
-irq_cause one core_clk cycle later. Both are outputs of core_clk registers.
+irq is the OR of the bits of irq_cause that irq_enable enables, registered,
+so it follows irq_cause and irq_enable one core_clk cycle later. Both are
+outputs of core_clk registers.
 
 The TE edge detector starts from the synchronised level when the core reset
 ends, so a te_in that is high through reset raises no event. te_in pulses
@@ -453,10 +515,14 @@ Resets
 ------
 
 Each reset input is asynchronous and active low, and is synchronised into its
-own domain by two registers. Each must be held low for at least 16 pix_clk
-cycles (216 ns), with all three clocks running, which covers the flush
-handshakes below. No port takes or presents a transfer while the logic behind
-it is in reset.
+own domain by two registers without an asynchronous reset, so assertion is
+synchronised as well as release. A domain enters reset on the second rising
+edge of its clock after its pin falls, its registers take their reset values
+on the third, and it leaves reset on the second rising edge after the pin
+rises. Each reset must be held low for at least 216 ns, which is 16 pix_clk,
+240 core_clk or 27 dsi_clk cycles, with all three clocks running, which
+covers the flush handshakes below. No port takes or presents a transfer while
+the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +530,7 @@ it is in reset.
    * - reset alone
      - what it does
    * - pix_rst_n
-     - Clears the pixel input registers and flushes the ingress FIFO. The core
+     - Stops the pixel port taking words and flushes the ingress FIFO. The core
        abandons the frame in progress and waits for the next pixel_sof. The
        pixel port takes words again from the third rising edge of pix_clk
        after pix_rst_n rises; words at the first two are ignored.
