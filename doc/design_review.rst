@@ -44,8 +44,8 @@ Serious findings
      - A macro's clock pin is never gated; ce_in, registered beside the macro,
        enables the access.
      - Bench run ``static`` (single-tile changes far apart in time, so every
-       macro access stands alone); gate-level simulation by ``signoff run``
-       (gatesim) on the synthesised and final netlists.
+       macro access stands alone); the gate-level simulation of the sign-off
+       run in r08, on the synthesised and final netlists.
    * - R4
      - A band's last words sit in the egress FIFO when dsi_rst_n flushes it,
        but the band was already written back, so the store vouches for
@@ -83,16 +83,19 @@ Serious findings
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - ``signoff run``, mode shift, hold at FF; the flow's constraints
+     - The sign-off run in r08, mode shift, hold at SS, TT and FF;
+       ``make scan-timing`` on r08 with scan_en free. The flow's constraints
        (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
        with stock settings.
-     - Stage budget, LVT clock cells, upper-layer clock nets, gates sized for
-       their fanout, macro clock pins on their own leaf buffers, a trial tree
-       after the first placement.
-     - ``scripts/clock_tree_report.tcl`` on the trial tree and at every full
-       run.
+     - Stage budget, low-threshold clock cells, upper-layer clock nets,
+       gates sized for their fanout, macro clock pins on their own leaf
+       buffers, a trial tree after the first placement.
+     - ``make clock-report-trial`` (the tree-stage report, run in r02, r03
+       and r08) and ``make clock-report`` on the final layout. Still
+       open, since r08's core tree reached 418.6 ps with 109.2 ps of skew
+       at SS.
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on
@@ -100,14 +103,18 @@ Serious findings
      - Listed as a crossing with set_max_delay -ignore_clock_latency of one
        dsi_clk period and set_false_path -hold; each word is written a core
        cycle before its pointer advances.
-     - ``signoff run`` checks crossings and constrained; bench run ``random``
-       (random clock phases and ready patterns, two seeds).
+     - The crossings and constrained checks of the sign-off run in r08
+       (crossings failed there on scan-chain items only); bench run
+       ``random`` with seeds 1 and 2 (random clock phases and ready
+       patterns).
    * - R11
      - A 330 x 165 um core holds 22,812 um2 of macros and, at 53%, only
        5,840 um2 of cells and taps, against over 7,000 flops.
      - The core is sized from the first scan netlist's area times 1.15 plus
        taps.
-     - ``scripts/check_floorplan.tcl`` on the placed and final layouts.
+     - ``make floorplan-check`` on the placed layout, and the floorplan
+       targets of ``make ci-place`` at every landing; first outline in
+       r02.
 
 Minor findings
 --------------
@@ -141,8 +148,9 @@ Minor findings
        ``reset_random``.
    * - m6
      - One clock leaf cannot serve a macro and all its channel registers.
-     - The hold estimate allows 20 ps of macro-to-register skew at FF; the
-       hold-cell area script reports the result.
+     - The hold estimate allows 20 ps of macro-to-register skew at FF;
+       ``make hold-area`` reports the result (band buses 2.71% of cell area
+       in r08).
 
 Second review
 -------------
@@ -166,8 +174,9 @@ Second review
        hold under the same constraints.
      - ``make scan-timing`` (``scripts/scan_free_timing.tcl`` with
        ``constraints/brg_scan_free.sdc``) at SS, TT and FF, in
-       ``make own-checks``. On r05 it failed at every corner (hold -20.2,
-       -13.2 and -13.8 ps from scan_in ports to the first flop of a chain
+       ``make own-checks``, in runs r05 and r08. On r05 it failed at every
+       corner (hold -20.2, -13.2 and -13.8 ps from scan_in ports to the
+       first flop of a chain
        behind a gate), and so did sign-off's shift mode on the same paths.
        That report names ``u_egress.storage_q[1018]``, a register behind an
        entry gate, so the sign-off command does time gated registers in
