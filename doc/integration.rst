@@ -153,9 +153,9 @@ registers, at each corner, and not from the clock pin. For example, the
 pixel inputs must be valid 6.100 ns after pix_clk reaches the block's
 registers and held for 0.150 ns after it. With r08's pix_clk arrivals at
 SS (168 to 179 ps, late derate included), that is roughly 6.27 ns after the
-edge at the pix_clk pin.
-An output delay is the setup time that the receiving logic needs, and a
-negative minimum output delay is its hold time.
+edge at the pix_clk pin. An output delay is the setup time that the
+receiving logic needs, and a negative minimum output delay is its hold
+time.
 
 .. list-table::
    :header-rows: 1
@@ -383,14 +383,14 @@ every instance with only a typical view by a 10% derate on its cell delays
 in every mode's constraints. The following figures rest on those views and
 are estimates:
 
-* setup and hold slack on every path to or from a macro pin, which are the
+* Setup and hold slack on every path to or from a macro pin. These are the
   band-buffer and signature-store address, write-data, enable and
-  read-capture paths, and the ingress FIFO's write and read paths;
-* the hold repair on those paths (the band buses took 2.71% of cell area
-  in r08, of the 4.30% of all hold cells);
-* the clock arrivals at the 12 macro clock pins, which are driven into the
-  typical pin capacitance at every corner;
-* power and IR drop, because the macros' power is only the stated 4 mW and
+  read-capture paths, and the ingress FIFO's write and read paths.
+* The hold repair on those paths. The band buses took 2.71% of cell area
+  in r08, of the 4.30% of all hold cells.
+* The clock arrivals at the 12 macro clock pins, whose buffers drive the
+  typical pin capacitance at every corner.
+* Power and IR drop, because the macros' power is only the stated 4 mW and
   1 mW.
 
 No port path passes through a macro, since every port is registered in
