@@ -128,8 +128,10 @@ Runs
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
 8.000 ns). The clock phases at start come from ``+seed``. The twelve runs take
-34.0 s of simulation together in the sign-off bench check, against a budget of
-40 s. The static run is the longest at 5.2 s.
+34.0 to 38.3 s of simulation together in the sign-off bench check
+(rtl_simulation_s), depending on the load of the machine, against a budget of
+40 s. The static run takes 5.2 to 6.0 s of it, and the config run 4.1 to
+7.8 s.
 
 .. list-table::
    :header-rows: 1
