@@ -85,3 +85,69 @@ clock-report:
 	  FLOW_HOME=$(FLOW_HOME) BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(FINAL)/6_final.spef \
 	  BRG_CORNER=$$corner $(OPENROAD) scripts/clock_final_report.tcl || status=1; \
 	done; exit $$status
+
+# Hand-off views for the SoC from the ECO's final database, each read back by
+# the tool that uses it. It never starts a flow run: without the database it
+# stops. Sessions and logs are under HANDOFF/readback.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift capture
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_OPENROAD := openroad -exit -no_init -no_splash -threads 4
+HANDOFF_STA := sta -exit -no_init -no_splash -threads 4
+HANDOFF_ENV = BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_SPEF=$(FINAL)/6_final.spef \
+  BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF)
+HANDOFF_LOGS = $(HANDOFF)/readback
+
+.PHONY: handoff pins-table
+handoff:
+	@for file in $(ODB_FINAL) $(FINAL)/6_final.spef $(FINAL)/6_final.gds; do \
+	  [ -f $$file ] || { echo "make handoff: no $$file. The final database comes from make eco, which this target never runs." >&2; exit 1; }; \
+	done
+	@[ -n "$(HANDOFF)" ] || { echo "make handoff: HANDOFF is empty" >&2; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS)
+	cp $(FINAL)/6_final.gds $(HANDOFF)/brg.gds
+	@# ASAP7 has one set of extraction rules, so every corner's SPEF is the same file.
+	for corner in $(HANDOFF_CORNERS); do cp $(FINAL)/6_final.spef $(HANDOFF)/brg_$$corner.spef || exit 1; done
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/views.log; exit 1; }
+	BRG_PINS_TABLE=$(HANDOFF)/pins_table.rst $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/pin_table.tcl \
+	  > $(HANDOFF_LOGS)/pin_table.log 2>&1; status=$$?; grep -E "^(- |PIN_TABLE)" $(HANDOFF_LOGS)/pin_table.log; exit $$status
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; \
+	  BRG_CORNER=$$corner BRG_MODE=$$mode $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $$log 2>&1 \
+	    || { grep -v STA-1212 $$log | tail -5; exit 1; }; \
+	  grep "on the database" $$log; \
+	done; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_LOGS)/timing_model_$$corner.log; \
+	  BRG_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $$log 2>&1 \
+	    || { grep -v STA-1212 $$log | tail -5; exit 1; }; \
+	  grep "^wrote" $$log; \
+	done
+	@# read-backs, each run even when another has failed
+	status=0; \
+	$(HANDOFF_PYTHON) scripts/handoff/check_layout.py $(HANDOFF)/brg.lef $(HANDOFF)/brg.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF_LOGS)/layout.log 2>&1 || status=1; \
+	cat $(HANDOFF_LOGS)/layout.log; grep -q "^HANDOFF_LAYOUT PASS" $(HANDOFF_LOGS)/layout.log || status=1; \
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log; \
+	  BRG_CORNER=$$corner BRG_MODE=$$mode BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF) \
+	    $(HANDOFF_STA) scripts/handoff/check_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^($$mode |- |HANDOFF_TIMING)" $$log | head -20; \
+	  grep -q "^HANDOFF_TIMING PASS" $$log || { tail -3 $$log; status=1; }; \
+	done; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_LOGS)/model_$$corner.log; \
+	  BRG_CORNER=$$corner BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF) \
+	    $(HANDOFF_STA) scripts/handoff/check_model.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(model |- |HANDOFF_MODEL)" $$log | head -20; \
+	  grep -q "^HANDOFF_MODEL PASS" $$log || { tail -3 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# doc/pins_table.rst from the final database
+pins-table:
+	BRG_ROOT=$(ROOT) BRG_ODB=$(ODB_FINAL) BRG_PINS_TABLE=$(ROOT)/doc/pins_table.rst \
+	  $(HANDOFF_OPENROAD) scripts/handoff/pin_table.tcl

@@ -11,30 +11,98 @@ gates split by location and the tree balanced by delay chains).
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff/``, built from the
-routed database of the same checkout.
+``make handoff`` writes the views into ``build/handoff/`` (``HANDOFF=`` sets
+another folder) from the ECO's final database of the same checkout,
+``build/flow/results/asap7/brg/eco/6_final.odb``, and reads each one back
+with the tool that uses it. It never starts a flow run. Without that
+database it stops and says so.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - read back by
    * - layout
      - ``brg.gds``
+     - KLayout, against the LEF
    * - abstract
      - ``brg.lef``
+     - KLayout, against the GDS
    * - timing, one file per corner
      - ``brg_SS.lib``, ``brg_TT.lib``, ``brg_FF.lib``
-   * - netlist
+     - OpenSTA, against the func port budgets
+   * - netlist for timing and simulation
      - ``brg.v``
-   * - parasitics
-     - ``brg.spef``
-   * - constraints
-     - ``constraints/brg_func.sdc`` and ``constraints/brg_shift.sdc``
+     - OpenSTA
+   * - netlist for LVS
+     - ``brg_layout.v``
+     - none
+   * - parasitics, one file per corner
+     - ``brg_SS.spef``, ``brg_TT.spef``, ``brg_FF.spef``
+     - OpenSTA
+   * - constraints, one file per mode and corner
+     - ``constraints/brg_func_SS.sdc`` to ``constraints/brg_capture_FF.sdc``
+     - OpenSTA
+   * - pin table
+     - ``pins_table.rst``
+     - against ``flow/pins/``
+
+The abstract covers M1 to M7 whole and the block's own M8 straps. M9 carries
+no obstruction, and its VDD and VSS straps are the supply pins. ``brg.v``
+leaves out the fill, tap and decap cells and the supply ports, which is what
+timing and simulation tools expect. ``brg_layout.v`` keeps every cell and
+connects VDD and VSS (``write_verilog -include_pwr_gnd``) for LVS at the
+level above. ASAP7 has one set of extraction rules, so the three SPEF files
+hold the same extraction.
+
+The constraints come in three modes: func (``constraints/brg_func.sdc``),
+shift (``brg_shift.sdc``) and capture (``brg_scan_free.sdc``, scan_mode high
+with scan_en free, so shift and capture paths are both timed). Each file
+reads on its own. The project counts port delays from the clock's mean
+arrival at the registers, which its SDC finds in the built tree. The
+hand-off gives them as plain numbers against the clock port at that corner:
+the clock's arrival at the register nearest the mean (early for ``-min``,
+late for ``-max``) is added to an input delay and taken from an output
+delay. For example, at SS the pixel inputs' ``-max 6100`` becomes ``6270.50``
+on r08, where pix_clk reaches that register 170.50 ps late. The board model
+(BUFx4 driver, 4 fF load), the derates and every exception stay, each
+exception with its reason.
 
 Each Liberty view is written in an OpenROAD session with one corner loaded,
 because with several corners loaded the fast view takes the slow corner's
-clock-to-output delays and hides hold misses at the level above.
+clock-to-output delays and hides hold misses at the level above. It is
+written from the func constraints without ``set_driving_cell``, which would
+otherwise count the board's driver on the clock port into every arc. The
+views carry no derate, so the level above applies the 5% early and late
+cell derates to the block as well. Those reach the clock-to-output arcs
+only. Setup and hold arcs stay nominal, and an input then reads up to 5% of
+its clock latency and data path better than on the netlist (29 ps at SS on
+r08).
+
+The read-backs fail on any file that is missing or any line that is not
+read, and compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - passes when
+   * - netlist, SPEF and constraints, each mode and corner
+     - setup and hold WNS and every port's setup and hold slack are within
+       2 ps of the project's own session on the database with the project
+       SDC, and every exception has a comment beside it
+   * - Liberty, each corner
+     - every budget port of func meets its budget with the view under a
+       wrapper, within 40 ps of the database
+   * - LEF and GDS
+     - same top cell and die, every pin label inside its LEF pin, and an
+       equal GDS pin shape for every LEF signal pin
+   * - pin table
+     - each edge in the order of its list in ``flow/pins/``
+
+Their logs are in ``build/handoff/readback/``, and
+``tests/negative/handoff.sh`` shows each of them failing on a bad copy.
 
 Clocks
 ------
@@ -248,6 +316,10 @@ Pins are placed in the order of ``flow/pins/west.txt``, ``flow/pins/east.txt``
 and ``flow/pins/north.txt``: the pixel port on the west edge, the DSI word
 port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9.
+
+The table below is generated from the final database (``make pins-table``).
+
+.. include:: pins_table.rst
 
 Power
 -----

@@ -45,13 +45,16 @@ proc ::handoff::sdc_frame {} {
   return $frame
 }
 
+# Each command keeps the object lists made so far, so that a list goes back
+# to the latest call that made it.
 proc ::handoff::record_call {command operation} {
   variable calls
+  variable lists
   set frame [sdc_frame]
   if {$frame ne {}} {
     set first [dict get $frame line]
     set last [expr {$first + [regexp -all {\n} [dict get $frame cmd]]}]
-    lappend calls [list $first $last $command]
+    lappend calls [list $first $last $command $lists]
   }
 }
 
@@ -233,7 +236,7 @@ append text "# nearest the mean (early for -min, late for -max) is added to each
 append text "# taken from each output delay.\n\n"
 set next 1
 foreach call $::handoff::calls {
-  lassign $call first last command
+  lassign $call first last command ::handoff::lists
   if {$first >= $next} {
     append text [::handoff::comment_text $lines $next [expr {$first - 1}]]
     set next [expr {$last + 1}]
