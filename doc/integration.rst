@@ -59,9 +59,10 @@ hold the same extraction.
 The constraints come in three modes: func (``constraints/brg_func.sdc``),
 shift (``brg_shift.sdc``) and capture (``brg_scan_free.sdc``, scan_mode high
 with scan_en free, so shift and capture paths are both timed). Each file
-reads on its own. The project counts port delays from the clock's mean
-arrival at the registers, which its SDC finds in the built tree. The
-hand-off gives them as plain numbers against the clock port at that corner:
+reads on its own. The project counts the synchronous ports' delays from the
+clock's mean arrival at the registers, which its SDC finds in the built
+tree. The hand-off gives them as plain numbers against the clock port at
+that corner:
 the clock's arrival at the register nearest the mean (early for ``-min``,
 late for ``-max``) is added to an input delay and taken from an output
 delay. For example, at SS the pixel inputs' ``-max 6100`` becomes ``6270.50``
