@@ -34,8 +34,8 @@ namespace eval handoff {
 }
 set ::handoff::sdc_file $sdc_file
 
-# The frame two levels up is the traced command itself. Only commands written
-# in the SDC file count, not those that its helpers call.
+# Three frames up from here is the traced command itself. Only commands
+# written in the SDC file count, not those that its helpers call.
 proc ::handoff::sdc_frame {} {
   variable sdc_file
   set frame [info frame [expr {[info frame] - 3}]]
@@ -77,6 +77,16 @@ set list_commands {
   get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
   all_inputs all_outputs all_clocks all_registers
 }
+# A command missing from the list would drop out of the hand-off unseen.
+set file [open $sdc_file]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*((set|create|group|remove|reset)_[a-z_]+)} $line -> command] && $command ni $constraint_commands} {
+    puts "HANDOFF FAIL: $command in $sdc_file is not recorded for the hand-off"
+    exit 1
+  }
+}
+close $file
+
 foreach command $constraint_commands {
   trace add execution ::sta::$command enter ::handoff::record_call
 }
@@ -253,7 +263,7 @@ puts -nonewline $file [string trimright $text]\n
 close $file
 puts "wrote $path"
 
-
+# project figures for the read-backs
 proc port_slack {port side} {
   set value [get_property $port slack_$side]
   if {[string is double -strict $value] && abs($value) < 1e20} {
