@@ -96,9 +96,10 @@ read, and compare as follows.
    * - Liberty, each corner
      - every budget port of func meets its budget with the view under a
        wrapper, within 40 ps of the database
-   * - LEF and GDS
-     - same top cell and die, every pin label inside its LEF pin, and an
-       equal GDS pin shape for every LEF signal pin
+   * - LEF and GDS, both read by KLayout
+     - same cell and die, the same pin labels on the same layers, each
+       label inside a LEF pin shape, and every LEF pin shape drawn alike in
+       the GDS
    * - pin table
      - each edge in the order of its list in ``flow/pins/``
 
