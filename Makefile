@@ -51,10 +51,11 @@ first-stage-se:
 
 own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report
 
-# whole sign-off from a clean checkout: flow to GDS, the command, then every
-# own check, each run even when another has failed
+# whole sign-off from a clean checkout: flow to GDS, the command (which
+# writes runs/signoff.csv), then every own check, each run even when another
+# has failed
 signoff: eco
-	status=0; signoff run signoff/brg.toml || status=1; \
+	status=0; signoff run signoff/brg.toml --record || status=1; \
 	$(MAKE) -k own-checks || status=1; exit $$status
 
 clean:
