@@ -97,3 +97,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export BRG_ECO_HOLD_MARGIN = 10
 export BRG_ECO_MARGIN = 20
 export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl
+# timing ECO
+# Delay chains are trimmed on the routed tree where their sinks are later
+# than this at SS, keeping each trimmed subtree within this skew of it
+# (flow/clock_trim.tcl), in ps. Both leave room for the new route.
+export BRG_CLOCK_LIMIT = 335
+export BRG_CLOCK_SKEW = 72

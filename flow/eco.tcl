@@ -42,6 +42,11 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
+# delay chains sized on estimates, trimmed on the extracted tree
+if {$mode eq "func" && [info exists ::env(BRG_CLOCK_LIMIT)]} {
+  source [file join $::env(BRG_FLOW_DIR) clock_trim.tcl]
+}
+
 # repair
 remove_fillers
 set cells_before [dict create]

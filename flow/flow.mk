@@ -28,7 +28,7 @@ ORFS = cd $(BRG_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME
 # A stage runs again only when the content of its inputs changes: the RTL,
 # the constraints, its hooks and its section of config.mk. Its stamp holds
 # a digest of them and is rewritten only when the digest changes.
-flow_section = awk -v stage='$(1)' '/^\# (design|synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { section = substr($$0, 3) } section == "design" || section == stage' $(FLOW_CONFIG)
+flow_section = awk -v stage='$(1)' '/^\# (design|synthesis|floorplan|placement|clock tree|routing|finishing|timing ECO)$$/ { section = substr($$0, 3) } section == "design" || section ~ "^(" stage ")$$"' $(FLOW_CONFIG)
 define flow_stamp
 $(shell mkdir -p $(FLOW_STAMPS) && \
   { cat $(2) | sha256sum; $(call flow_section,$(3)) | sha256sum; echo '$(FLOW_DONT_USE) $(BRG_VERILOG_FILES)'; } \
@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing)
+$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
