@@ -441,6 +441,14 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
      - ``FIRST_STAGE_SE FAIL: 1 of 38 first stages, first:
        u_core_reset_sync.meta_q$_DFF_P_ SE: _54816__1 (TIELOx1_ASAP7_75t_L)
        on net is not a buffer or inverter``
+   * - ``scripts/electrical_check.tcl``, the last step of ``make eco``
+     - no slew, capacitance or fanout violation on the ECO's final database
+       and SPEF at SS, TT and FF (one session per corner, functional
+       constraints), and no routed net left without wires
+     - the final database of r08 with its SPEF, and the same SPEF with
+       0.5 pF on one signal net (``tests/negative/electrical_check.sh``)
+     - ``corner SS: slew violations 115, capacitance 1, fanout 0, unrouted
+       nets 0`` (124 and 2 with the load), then ``ELECTRICAL FAIL (SS)``
    * - ``make scan-timing``
      - setup and hold met with scan_mode 1 and scan_en free (shift and
        capture), every register on scan_clk, at SS, TT and FF
