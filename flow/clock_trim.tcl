@@ -100,9 +100,15 @@ foreach entry $order {
     dict set shift $sink [expr {[dict get $shift $sink] + $delay}]
   }
 
-  # bypass: the loads move to the buffer's input net
+  # bypass: the loads move to the buffer's input net. Both nets lose their
+  # wires, which still end on the buffer's pins and stop the extractor.
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  foreach net [list $input $output] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
       $iterm disconnect
