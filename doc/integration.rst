@@ -4,9 +4,9 @@ Integration notes
 Daydream-BRG is delivered as a flat hard block, ``brg``, for ASAP7. The SoC
 places two copies, one per eye. This note gives what the integrator needs
 beyond the port specification in the interface document. Figures that
-come from a layout name the run that made them. They are run r08's, and the
-next run replaces them, because its clock tree is built differently (clock
-gates split by location and the tree balanced by delay chains).
+come from a layout name the run that made them. The clock insertion table
+is run r09's; the other layout figures are still run r08's, whose tree was
+built differently, and are marked so.
 
 Hand-off views
 --------------
@@ -123,7 +123,7 @@ entry buffer and drives the three muxes directly.
 The SoC balances each clock pin of the block as one sink whose insertion
 delay is the block's own, so that the SoC's registers on the port paths are
 clocked together with the block's registers. The table gives that
-insertion on r08's final layout, from ``make clock-report`` on r08's final
+insertion on r09's final layout, from ``make clock-report`` on r09's final
 database and its SPEF. A sink's figure is the latest arrival of the rising
 edge at its clock pin, counted from the clock port with the 5% late derate
 of the constraints, and skew is the spread of those arrivals in one domain.
@@ -142,71 +142,70 @@ Register, latch and macro clock pins are counted.
    * - core_clk
      - 9,833
      - SS
-     - 309.3
-     - 418.6
-     - 109.2
-     - 315.9 to 366.4
+     - 310.4
+     - 384.3
+     - 73.9
+     - 318.9 to 379.5
    * - core_clk
      -
      - TT
-     - 239.9
-     - 340.1
-     - 100.2
-     - 240.8 to 280.8
+     - 241.7
+     - 302.2
+     - 60.6
+     - 246.7 to 302.2
    * - core_clk
      -
      - FF
-     - 199.3
-     - 298.2
-     - 98.9
-     - 199.3 to 233.7
+     - 203.9
+     - 262.2
+     - 58.3
+     - 206.5 to 260.0
    * - pix_clk
      - 147
      - SS
-     - 167.7
-     - 179.3
-     - 11.6
-     - 177.3 to 179.3
+     - 144.7
+     - 169.8
+     - 25.1
+     - 153.3 to 155.1
    * - pix_clk
      -
      - TT
-     - 128.2
-     - 135.5
-     - 7.3
-     - 133.6 to 135.5
+     - 110.8
+     - 130.8
+     - 20.1
+     - 115.2 to 117.0
    * - pix_clk
      -
      - FF
-     - 106.6
-     - 111.0
-     - 4.4
-     - 109.1 to 111.0
+     - 92.2
+     - 109.7
+     - 17.5
+     - 94.0 to 95.7
    * - dsi_clk
      - 100
      - SS
-     - 177.1
-     - 186.2
-     - 9.1
+     - 150.9
+     - 179.7
+     - 28.8
      -
    * - dsi_clk
      -
      - TT
-     - 136.0
-     - 143.6
-     - 7.7
+     - 115.5
+     - 138.6
+     - 23.1
      -
    * - dsi_clk
      -
      - FF
-     - 113.7
-     - 121.0
-     - 7.3
+     - 96.2
+     - 116.4
+     - 20.2
      -
 
-In r08 the core tree is over its budget of 350 ps of insertion at SS and
-80 ps of skew (see the plan, Clock tree budget), and one core_clk clock pin
-has 75.3 ps of slew at TT against 60 ps. The pixel and DSI trees are inside
-their budgets.
+In r09 the core tree is over its budget of 350 ps of insertion at SS by
+34 ps, with its skew (73.9 ps) and every clock pin's slew (40.0 ps at TT)
+inside their limits. The pixel and DSI trees are inside their budgets.
 
 The port budgets count from each clock's mean arrival at the block's
 registers, per corner, which the sign-off command reports as its clock
