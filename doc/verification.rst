@@ -468,8 +468,11 @@ clock-tree report has no passing database yet, because the real tree is over
 budget in core_clk (476 ps and 132 ps at the slow corner).
 
 On the final database of run r08, every own check passes except the
-clock-tree report, which fails on the core tree's 422 ps at SS. The figures
-are in the README and in runs/r08_tree_grid_eco.rst.
+clock-tree report, which fails on the core tree's 422 ps at SS. On run r09's
+final database every own check passes except the clock-tree report again,
+now at 384.3 ps at SS with skew, TT and FF within their limits, and the
+ECO's electrical check, which stopped the ECO stage at 36 slew violations
+at SS. The figures are in the README and in runs/r09_clean_signoff.rst.
 
 ``make clock-report`` measures the final layout rather than the tree stage.
 Each corner runs in its own openroad session with only that corner's Liberty
