@@ -80,4 +80,30 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 0 (router); deck passes
      - 40,688 / 6,815
-
+   * - r09_tree_trials
+     - cddddd3
+     - trial clock trees from r08's placement
+     -
+     -
+     -
+     -
+     -
+     - core_clk 310.9-363.1 ps at SS in the best trial
+   * - r09_clean_signoff
+     - ab5d91c
+     - clean ``make signoff``; ECO stopped on its electrical check; sign-off and own checks by hand
+     - +0.099
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0 (router); deck passes
+     - 42,386 / 7,053
+   * - r10_clock_trim
+     - e873bf7
+     - ECO rounds on r09's routed database, stopped in global route
+     -
+     -
+     -
+     -
+     -
+     -

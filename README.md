@@ -13,70 +13,82 @@ register files (the ingress FIFO).
 
 ## Targets and results
 
+Release 1.0 (`doc/release-1.0.rst`) is this layout. It is not signed off.
+
 The RTL is frozen at commit 56a5ee8 (see the plan, Floorplan and RTL
-freeze). The layout figures come from run r08: the flow of commit f101267
-and the ECO stage of commit e04e76a, on 8 threads, and the sign-off run
-(`signoff run signoff/brg.toml --record`, whole, both modes, SS, TT and FF) on its database. Timing is at SS (0.63 V, 100 C) with 5% OCV
-unless stated. The picture above is the routed layout from the flow's final
-report; `runs/placement.png` shows the placement coloured by unit.
+freeze). The layout figures come from run r09: `make signoff FLOW_CORES=8`
+at commit ab5d91c in a fresh clone whose `build/` was an empty folder. It
+ran every flow stage and the ECO stage, which stopped on its own
+electrical check after its second repair and route; `signoff run
+signoff/brg.toml -j 10 --record` (both modes, SS, TT and FF) and `make -k
+own-checks` were then run by hand on that database. Timing is at SS
+(0.63 V, 100 C) with 5% OCV unless stated. The picture above is r09's
+routed layout from the flow's final report; `runs/placement.png` shows the
+placement coloured by unit (run r08).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, setup | 0.900 ns | +70 ps at SS (func); +263 ps at TT, +308 ps at FF | sign-off, r08 |
-| hold, all corners and modes | no violation | +30.7 ps (SS), +15.4 ps (TT), +3.9 ps (FF), func and shift | sign-off, r08 |
-| scan mode with scan_en free (shift and capture) | no violation | hold +30.7, +15.4 and +3.9 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing`, r08 |
+| core_clk, setup | 0.900 ns | +99.2 ps at SS (func); +289.7 ps at TT, +320.4 ps at FF | sign-off, r09 |
+| hold, all corners and modes | no violation | +27.7 ps (SS), +12.8 ps (TT), +4.6 ps (FF), func and shift | sign-off, r09 |
+| scan mode with scan_en free (shift and capture) | no violation | hold +27.7, +12.8 and +4.6 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing`, r09 |
 | drain of a fully dirty band | at most 25,662 core cycles | 25,627 | bench run `workload` |
 | first payload word after a band's last word | at most 20 core cycles | 16 | `make latency` |
-| cells | about 50,000 | 35,026 after synthesis, 40,688 placed in the final layout | sign-off, r08 |
-| utilisation | 53% | 53.1% (6,815 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core) | sign-off, r08 |
-| outline | 2:1, long side west to east | 341.28 x 170.64 um die | r08 |
-| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r08 |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 348-422 ps, 74 ps skew at SS (220-287 ps, 67 ps at FF); pix 173-184 ps, 11 ps; dsi 188-197 ps, 8 ps | r08 tree stage; `make clock-report` agrees to 0.1 ps |
-| clock-pin slew | at most 60 ps at TT | 75.3 ps on one of 10,068 pins | sign-off, r08 |
-| signal slew and capacitance | Liberty's and the SDC's limits | 115 pins over 320 ps at SS, one pin at 32 fF | sign-off, r08 |
-| hold buffers and delay cells | at most 10% of cell area | 4.30% | `make hold-area`, r08 |
-| SLVT cells | at most 32% | 8.95% (3,627 of 40,523) | `make slvt`, r08 |
-| static IR drop | at most 3% per rail | 2.21% (15.5 mV) at the stated macro powers | sign-off, r08 |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (55,744 markers in 15 stock rules, not judged); pass | sign-off, r08 |
-| power | | 69.4 mW on the workload, 65.6 mW of it the macros' stated power | sign-off, r08 |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF FAIL: 25 checks pass; crossings and electrical failed and clocks was open. Their pending rows were written from this run, and the scan_out crossing entry was corrected after it | sign-off, r08 |
+| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,386 in the final layout | sign-off, r09 |
+| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.3% (7,053 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | sign-off, r09 |
+| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r09 |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 310.4-384.3 ps, 73.9 ps skew at SS (241.7-302.2 at TT, 203.9-262.2 at FF); pix 144.7-169.8 ps, 25.1 ps; dsi 150.9-179.7 ps, 28.8 ps | `make clock-report` on the final layout, r09 |
+| clock-pin slew | at most 60 ps at TT | 40.0 ps | `make clock-report` and sign-off, r09 |
+| signal slew and capacitance | Liberty's and the SDC's limits | 36 pins over 320 ps at SS, 2 at TT, none at FF; capacitance within limits | sign-off, r09 |
+| clock-domain crossings | every crossing synchronised or listed | pass, chains no longer end or change domain after a first stage | sign-off, r09 |
+| hold buffers and delay cells | at most 10% of cell area | 4.81% (3,321 cells: 3.32% band buses, 0.15% ingress FIFO, 0.82% scan-in, 0.51% other) | `make hold-area`, r09 |
+| SLVT cells | at most 32% | 10.15% | `make slvt`, r09 |
+| static IR drop | at most 3% per rail | 2.23% (15.6 mV) at the stated macro powers | sign-off, r09 |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 56,724 markers in stock rules, not judged); pass | sign-off, r09 |
+| power | | 70.7 mW on the workload, 65.6 mW of it the macros' stated power | sign-off, r09 |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF FAIL: 24 checks pass, electrical is open, and crossings and clocks failed only because `signoff/pending` still listed their r08 items, which now pass (those rows are removed) | sign-off, r09 |
 
 ## What is closed and what is open
 
-The design is routed, with GDS, and has been through one whole sign-off
-run on that layout in both modes at SS, TT and FF. It is not signed off.
+The design is routed, with GDS, and has been through a whole sign-off run
+on that layout in both modes at SS, TT and FF. It is not signed off.
+
+`make signoff` did not reach the sign-off command in r09, because the ECO
+stage stopped on its own electrical check (36 slew violations at SS); the
+record is `runs/r09_clean_signoff.rst`, and `runs/signoff.csv` is from the
+sign-off run made by hand on that database.
 
 Closed: the RTL at full size, frozen; the testbench (twelve runs, every run
-passing), line and branch coverage (99.2% and 96.5%), mutants (26 of 30 and
-19 of 20); the latency and drain figures; setup and hold in both modes at
-every corner, and in scan mode with scan_en free; routing, DRC, LVS, IR drop,
-power, equivalence, gate-level simulation and the constraint checks of the
-sign-off command; hold-cell area, SLVT share, four-state reset, scan shift
-and the first-stage scan-enable proof.
+passing), line and branch coverage (99.2% and 97.7%), mutants (28 of 30
+and 19 of 20); the
+latency and drain figures; setup and hold in both modes at every corner,
+and in scan mode with scan_en free; clock-domain crossings, clock-pin slew,
+skew in every domain, routing, DRC, LVS, IR drop, power, equivalence,
+gate-level simulation and the constraint checks of the sign-off command;
+hold-cell area, SLVT share, four-state reset, scan shift and the
+first-stage scan-enable proof.
 
 Open, and listed in `signoff/pending`:
 
-- crossings: the chain order of r06, which keeps each gate's flops
-  together, let chain 0 pass to the next clock domain right after a
-  synchroniser's first stage, which then also feeds a lockup latch (the
-  scan_out entry, which named an old chain end, was corrected and passes
-  in `signoff run --only crossings` on the same database). The stitch
-  script of commit 053d528 keeps first stages off domain ends too; it has
-  only been tried at the floorplan, not through a full run;
-- electrical: 115 pins over the 320 ps slew limit at SS and one output over
-  its capacitance limit. The ECO repaired slew on the first route of r08
-  and then routed again, which lengthened other nets. Next: a slew margin
-  at placement and an ECO route that keeps untouched wires;
-- clocks: one clock pin at 75 ps of slew at TT, over 60 ps;
-- the core tree's insertion delay, 422 ps at SS against 350 ps (skew is
-  within budget). The worst sinks are read registers of band 1 bank 0 that
-  are split between two channels.
+- electrical: 36 pins over the 320 ps slew limit at SS and 2 at TT (none
+  at FF), on read-register and write-register nets in the SRAM channels.
+  Each ECO repair fixes them on the extraction in hand, and the next route
+  of every net lengthens others; an ECO route that keeps the untouched
+  wires is the fix, and the router's incremental mode failed on this
+  design twice;
+- the core tree's insertion delay, 384.3 ps at SS on the final layout
+  against 350 ps (skew 73.9 ps, and TT and FF within limits). Three
+  attempts missed it (r08, r09 and the r09 tree trials, best 363.1 ps at the
+  tree stage). The latest sinks sit behind delay chains that were sized on
+  placement estimates; the ECO now trims those chains on the routed tree
+  (`flow/clock_trim.tcl`, r10), which has not been through a full run.
 
-`runs/signoff.csv` is written by `signoff run --record` from that run.
+The flow at the head of the repository differs from r09's commit only in
+the ECO stage's chain trim and the `--record` flag of `make signoff`.
 
 The design synthesises to 35,026 cells, not the 50,000 that the
 statement of work expects; no setting of WINDOW_SLOTS reaches it
 (`runs/r01_window_slots.rst`), and nothing was added to make up the size.
+The cell limit is 70,000.
 
 ## Using it
 
@@ -88,9 +100,11 @@ this repository.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks (constraints, macros, supplies, floorplan and scan targets), and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. `make eco` repairs the routed database, routes it again and writes the final GDS |
-| `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/brg.toml` and every own check |
-| `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, clock-tree figures |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. `make eco` trims the clock delay chains on the routed tree, repairs the routed database, routes it again, writes the final GDS and fails on any slew, capacitance or fanout violation of its final extraction |
+| `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/brg.toml --record` and every own check |
+| `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, and the clock tree measured on the final layout at SS, TT and FF |
+| `make clock-report-trial` | the clock tree at the tree stage, on placement estimates |
+| `make handoff`, `make pins-table` | the hand-off views in `build/handoff/`, each read back, and the pin table `doc/pins_table.rst` |
 | `make picture` | the two pictures in `runs/` |
 
 `build/` holds every result; it may be a link to a cache folder.
