@@ -116,4 +116,6 @@ this repository.
 - `doc/verification.rst`: the testbench, its runs and the own checks
 - `doc/design_review.rst`: review findings and the test or run for each
 - `doc/integration.rst`: hand-off views, clocks, pins, power and scan
+- `doc/pins_table.rst`: pin, layer and offset of every pin, generated from the final database
+- `doc/release-1.0.rst`: what release 1.0 contains and what is open
 - `runs/`: the table of runs and a record of each run that decided something
