@@ -3,8 +3,11 @@ Release 1.0
 
 Release 1.0 of Daydream-BRG is the routed block of run r09, built by the
 flow of commit ab5d91c from the RTL frozen at commit 56a5ee8. It is not
-signed off: two targets are still open, and the sign-off command's release
-run on this database gives @@RELEASE@@.
+signed off: two targets are still open. The sign-off command's release run
+on this database (``signoff run signoff/brg.toml -j 5 --release``) had
+passed 23 checks and failed electrical, the open slew item, when the
+session ended with DRC and mutants still running, so it cannot give
+SIGNOFF PASS and its last line was not recorded.
 
 Contents
 --------
