@@ -1,14 +1,22 @@
-# Timing ECO on the routed database, one set of constraints a round
+# Timing ECO on the routed database, one set of constraints a session
 #   BRG_ECO_IN, BRG_ECO_OUT: databases in RESULTS_DIR
 #   BRG_ECO_MODE: func (flow constraints: slew, setup, hold) or scan (scan_mode
 #   1 with scan_en free, as for shift and capture: hold)
-#   BRG_ECO_STRIP: signal wires off at the end, for a new route
+#   BRG_ECO_TRIM: trim the delay chains first (flow/clock_trim.tcl)
+#   BRG_ECO_SETUP: repair setup as well as slew, capacitance and hold
+#   BRG_ECO_ROUTE: route the nets that lost their wires, keeping all others
 #
-# The repairs are judged on the extracted wires of the routed database. The
-# last round strips the signal wires, and the flow routes the repaired
-# netlist again from global routing. A detailed route of the touched nets
-# over the kept wires rerouted every net on top of the old ones (639,212
-# violations in its first pass on r05, 566,207 at 30% of it on r08).
+# The repairs are judged on the extracted wires of the routed database. Each
+# session keeps the global router's guides current for the nets it changes
+# (global_route -start_incremental / -end_incremental), and every net that
+# is new, lost or gained a pin, or meets a new, resized or moved cell loses
+# its wires. The session that routes hides the guides of every net that still
+# has its wires, so that the detailed router routes only the others, and
+# gives the guides back after it. Routing every net again after each repair
+# (r08, r09) lengthened other nets in the SRAM channels: 57, then 36 slew
+# misses at SS in r09. The detailed router given every net's guides over the
+# kept wires routed every net on top of the old ones (566,207 violations at
+# 30% of its first pass on r08).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -42,23 +50,53 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
+proc eco_flag {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" && $::env($name)}]
+}
+
+# pins of each signal net, to find the nets that a repair changed
+proc eco_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The global router loads the guides of the database and reroutes, at the
+# end, the nets that the edits made dirty.
+global_route -start_incremental
+
 # delay chains sized on estimates, trimmed on the extracted tree
-if {$mode eq "func" && [info exists ::env(BRG_CLOCK_LIMIT)]} {
+if {$mode eq "func" && [eco_flag BRG_ECO_TRIM]} {
   source [file join $::env(BRG_FLOW_DIR) clock_trim.tcl]
 }
 
 # repair
 remove_fillers
+set pins_before [eco_net_pins $block]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# The margins cover the longer wires that some repaired nets get when they
-# are routed again.
+# The margins cover the longer wires that repaired nets get when they are
+# routed.
 set margins [list -slew_margin $::env(BRG_ECO_MARGIN) -cap_margin $::env(BRG_ECO_MARGIN)]
 if {$mode eq "func"} {
   repair_design {*}$margins
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+  if {[eco_flag BRG_ECO_SETUP]} {
+    repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+  }
 }
 
 # The HB* delay cells are freed for hold repair only, as the resizer would
@@ -87,18 +125,103 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental
+
+# Nets whose pins changed, and nets of new, resized or moved cells, lose
+# their wires.
+set pins_after [eco_net_pins $block]
+set changed_cells 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 874 "ECO $mode: $changed_cells cells new, resized or moved; [dict size $changed] nets changed, $destroyed of them lost their wires"
 
 global_connect
 report_worst_slack -max
 report_worst_slack -min
-if {[info exists ::env(BRG_ECO_STRIP)] && $::env(BRG_ECO_STRIP)} {
-  set stripped 0
+
+if {[eco_flag BRG_ECO_ROUTE]} {
+  # guides of the nets that keep their wires, hidden from the router
+  set hidden {}
+  set to_route 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getGuides]] > 0} {
+        incr to_route
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set guides [linsert $guides 0 [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]]
+    }
+    if {[llength $guides] > 0} {
+      lappend hidden $net $guides
+      $net clearGuides
     }
   }
-  utl::info FLW 872 "Signal wires removed from $stripped nets"
+  utl::info FLW 875 "ECO route: $to_route nets to route, [expr {[llength $hidden] / 2}] nets keep their wires"
+  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend droute_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$droute_args
+  foreach {net guides} $hidden {
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper to_term
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      if {$jumper} {
+        $new setIsJumper 1
+      }
+      if {$to_term} {
+        $new setIsConnectedToTerm 1
+      }
+    }
+  }
+  # every net with two pins or more has wires
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr open
+      utl::warn FLW 876 "ECO route: [$net getName] has no wires"
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 877 "ECO route: $open nets without wires"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(BRG_ECO_OUT).odb

@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
+$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -87,36 +87,49 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.su
 
 # Timing ECO on the routed database (flow/eco.tcl), as variant eco: repairs
 # on the extracted wires with the flow constraints (slew, setup, hold), then
-# in scan mode with scan_en free (hold in shift and capture), a new route of
-# the repaired netlist, the stock report and GDS. The stage fails if slew,
-# capacitance or fanout is over its limit at any corner on the final
-# extraction; it repairs and routes once more before it gives up.
+# in scan mode with scan_en free (hold in shift and capture); the second
+# session routes the nets that the repairs changed and keeps every other
+# wire. Then the stock report and GDS. The stage fails if slew, capacitance
+# or fanout is over its limit at any corner on the final extraction, after
+# up to BRG_ECO_ROUNDS more rounds of repair and route on that extraction.
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 ECO_CHECK = for corner in SS TT FF; do \
 	  BRG_ROOT=$(BRG_ROOT) BRG_ODB=$(ECO_RESULTS)/6_final.odb BRG_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  BRG_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_CORES) \
 	  -log $(ECO_LOGS)/electrical_$$corner.log $(BRG_ROOT)/scripts/electrical_check.tcl || exit 1; \
 	done
+ECO_FINAL = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=$(1)_names && \
+	rm -f $(ECO_RESULTS)/6_*.odb $(ECO_RESULTS)/6_*.gds && \
+	$(ORFS) FLOW_VARIANT=eco do-final do-gds
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/brg/eco
+BRG_ECO_ROUNDS ?= 3
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/6_final.odb
+	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.gds $(ECO_LOGS)/electrical_*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func BRG_ECO_MODE=func BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan BRG_ECO_IN=5_eco_func BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1
-	cp $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/4_cts.sdc
-	$(ORFS) FLOW_VARIANT=eco do-route
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_7_eco_names
-	$(ORFS) FLOW_VARIANT=eco do-final do-gds
-	if ! ( $(ECO_CHECK) ); then \
-	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_fix_in.odb && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix_func BRG_ECO_MODE=func BRG_ECO_IN=5_fix_in BRG_ECO_OUT=4_cts BRG_ECO_STRIP=1 && \
-	  rm -f $(ECO_RESULTS)/5_*route*.odb $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/6_*.odb && \
-	  $(ORFS) FLOW_VARIANT=eco do-route && \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RUN_LOG_NAME_STEM=5_10_fix_names && \
-	  $(ORFS) FLOW_VARIANT=eco do-final do-gds && \
-	  ( $(ECO_CHECK) ) || { mv $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_failed.odb; exit 1; }; \
-	fi
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func BRG_ECO_MODE=func BRG_ECO_TRIM=1 BRG_ECO_SETUP=1 \
+	  BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan BRG_ECO_ROUTE=1 \
+	  BRG_ECO_IN=5_eco_func BRG_ECO_OUT=5_route
+	$(call ECO_FINAL,5_6_eco)
+	round=0; \
+	until ( $(ECO_CHECK) ); do \
+	  for corner in SS TT FF; do \
+	    [ ! -f $(ECO_LOGS)/electrical_$$corner.log ] || mv $(ECO_LOGS)/electrical_$$corner.log $(ECO_LOGS)/electrical_$${corner}_round$$round.log; \
+	  done; \
+	  round=$$((round + 1)); \
+	  if [ $$round -gt $(BRG_ECO_ROUNDS) ]; then \
+	    mv $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_failed.odb; \
+	    echo "ECO: electrical limits still broken after $(BRG_ECO_ROUNDS) more rounds" >&2; exit 1; \
+	  fi; \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_fix$${round}_in.odb && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_fix$${round}_func BRG_ECO_MODE=func BRG_ECO_SETUP=1 \
+	    BRG_ECO_IN=5_fix$${round}_in BRG_ECO_OUT=5_fix$${round}_func && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix$${round}_scan BRG_ECO_MODE=scan BRG_ECO_ROUTE=1 \
+	    BRG_ECO_IN=5_fix$${round}_func BRG_ECO_OUT=5_route && \
+	  $(call ECO_FINAL,5_9_fix$${round}) || exit 1; \
+	done
 
 # floorplan and scan targets on the placed design
 .PHONY: floorplan-check
