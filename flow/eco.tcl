@@ -39,10 +39,12 @@ if {$mode eq "scan"} {
   source $::env(BRG_SDC_FILE)
 }
 
-# extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(BRG_ECO_IN).spef
+# Extracted parasitics at both corners, from a session of its own
+# (flow/eco_extract.tcl): extraction here would order the wires that this
+# session keeps and writes.
+if {![file exists $::env(RESULTS_DIR)/$::env(BRG_ECO_IN).spef]} {
+  utl::error FLW 878 "ECO: no $::env(BRG_ECO_IN).spef beside the input database"
+}
 read_spef -corner slow $::env(RESULTS_DIR)/$::env(BRG_ECO_IN).spef
 read_spef -corner fast $::env(RESULTS_DIR)/$::env(BRG_ECO_IN).spef
 report_worst_slack -max

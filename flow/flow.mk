@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
+$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -93,6 +93,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.su
 # or fanout is over its limit at any corner on the final extraction, after
 # up to BRG_ECO_ROUNDS more rounds of repair and route on that extraction.
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
+ECO_EXTRACT = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl
 ECO_CHECK = for corner in SS TT FF; do \
 	  BRG_ROOT=$(BRG_ROOT) BRG_ODB=$(ECO_RESULTS)/6_final.odb BRG_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  BRG_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_CORES) \
@@ -107,9 +108,11 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.gds $(ECO_LOGS)/electrical_*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func BRG_ECO_MODE=func BRG_ECO_TRIM=1 BRG_ECO_SETUP=1 \
 	  BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract BRG_ECO_IN=5_eco_func
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan BRG_ECO_ROUTE=1 \
 	  BRG_ECO_IN=5_eco_func BRG_ECO_OUT=5_route
 	$(call ECO_FINAL,5_6_eco)
@@ -124,8 +127,10 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	    echo "ECO: electrical limits still broken after $(BRG_ECO_ROUNDS) more rounds" >&2; exit 1; \
 	  fi; \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_fix$${round}_in.odb && \
+	  cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/5_fix$${round}_in.spef && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_fix$${round}_func BRG_ECO_MODE=func BRG_ECO_SETUP=1 \
 	    BRG_ECO_IN=5_fix$${round}_in BRG_ECO_OUT=5_fix$${round}_func && \
+	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_8_fix$${round}_extract BRG_ECO_IN=5_fix$${round}_func && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix$${round}_scan BRG_ECO_MODE=scan BRG_ECO_ROUTE=1 \
 	    BRG_ECO_IN=5_fix$${round}_func BRG_ECO_OUT=5_route && \
 	  $(call ECO_FINAL,5_9_fix$${round}) || exit 1; \
