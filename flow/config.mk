@@ -103,3 +103,8 @@ export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl
 # (flow/clock_trim.tcl), in ps. Both leave room for the new route.
 export BRG_CLOCK_LIMIT = 335
 export BRG_CLOCK_SKEW = 72
+# The route after the ECO repairs (flow/eco.tcl): router iterations in its
+# first pass, and passes in all, each after the kept nets named in the
+# violations left have lost their wires
+export BRG_ECO_ROUTE_ITER = 8
+export BRG_ECO_ROUTE_PASSES = 3

@@ -168,37 +168,38 @@ report_worst_slack -max
 report_worst_slack -min
 
 if {[eco_flag BRG_ECO_ROUTE]} {
-  # guides of the nets that keep their wires, hidden from the router
-  set hidden {}
-  set to_route 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      if {[llength [$net getGuides]] > 0} {
-        incr to_route
+  # The guides of every net that has its wires are hidden from the router
+  # (kept by net name) and given back after it.
+  set hidden [dict create]
+  proc eco_hide_guides {block hidden_var} {
+    upvar $hidden_var hidden
+    set to_route 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
       }
-      continue
+      if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getGuides]] > 0} {
+          incr to_route
+        }
+        continue
+      }
+      set guides {}
+      foreach guide [$net getGuides] {
+        set guides [linsert $guides 0 [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]]
+      }
+      if {[llength $guides] > 0} {
+        dict set hidden [$net getName] $guides
+        $net clearGuides
+      }
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set guides [linsert $guides 0 [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]]
-    }
-    if {[llength $guides] > 0} {
-      lappend hidden $net $guides
-      $net clearGuides
-    }
+    return $to_route
   }
-  utl::info FLW 875 "ECO route: $to_route nets to route, [expr {[llength $hidden] / 2}] nets keep their wires"
-  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1]
-  if {[info exists ::env(OR_SEED)]} {
-    lappend droute_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$droute_args
-  foreach {net guides} $hidden {
-    foreach guide $guides {
+  proc eco_give_guides {block hidden_var name} {
+    upvar $hidden_var hidden
+    set net [$block findNet $name]
+    foreach guide [dict get $hidden $name] {
       lassign $guide layer via_layer box congested jumper to_term
       set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
       if {$jumper} {
@@ -208,6 +209,80 @@ if {[eco_flag BRG_ECO_ROUTE]} {
         $new setIsConnectedToTerm 1
       }
     }
+    dict unset hidden $name
+  }
+  # signal nets named in a router report
+  proc eco_report_nets {path} {
+    set nets [dict create]
+    set count 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+          set name [string range $source 4 end]
+          if {$name ni {VDD VSS}} {
+            dict set nets $name 1
+          }
+        }
+      }
+    }
+    close $file
+    return [list $count [dict keys $nets]]
+  }
+
+  # The router's first pass gets BRG_ECO_ROUTE_ITER iterations. Where
+  # violations are left, the kept nets that they name lose their wires and
+  # get their guides back, and the router runs again, up to
+  # BRG_ECO_ROUTE_PASSES passes in all (r11: 7,573 violations after the
+  # first iteration, 19 from the seventh, still 19 at the sixteenth).
+  set droute_args [list -verbose 1 -droute_end_iter $::env(BRG_ECO_ROUTE_ITER)]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend droute_args -or_seed $::env(OR_SEED)
+  }
+  set left 0
+  for {set pass 1} {$pass <= $::env(BRG_ECO_ROUTE_PASSES)} {incr pass} {
+    set to_route [eco_hide_guides $block hidden]
+    utl::info FLW 875 "ECO route pass $pass: $to_route nets to route, [dict size $hidden] nets keep their wires"
+    set report $::env(REPORTS_DIR)/5_eco_route_drc_$::env(BRG_ECO_OUT)_$pass.rpt
+    file delete $report
+    detailed_route -output_drc $report {*}$droute_args
+    if {![file exists $report]} {
+      utl::error FLW 880 "ECO route: the router wrote no report $report"
+    }
+    lassign [eco_report_nets $report] left nets
+    utl::info FLW 881 "ECO route pass $pass: $left violations, [llength $nets] nets named"
+    if {$left == 0} {
+      break
+    }
+    if {$pass == $::env(BRG_ECO_ROUTE_PASSES)} {
+      break
+    }
+    # every net named loses its wires: kept nets get their guides back,
+    # nets of this pass still have theirs
+    set reopened 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $hidden $name]} {
+        eco_give_guides $block hidden $name
+        incr reopened
+      }
+    }
+    utl::info FLW 882 "ECO route pass $pass: [llength $nets] nets named in violations are routed again, $reopened of them kept nets"
+  }
+  foreach name [dict keys $hidden] {
+    eco_give_guides $block hidden $name
+  }
+  if {$left > 0} {
+    utl::warn FLW 879 "ECO route: $left router violations left (REPORTS_DIR/[file tail $report]); the sign-off deck judges them"
   }
   # every net with two pins or more has wires
   set open 0
