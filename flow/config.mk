@@ -105,6 +105,8 @@ export BRG_CLOCK_LIMIT = 335
 export BRG_CLOCK_SKEW = 72
 # The route after the ECO repairs (flow/eco.tcl): router iterations in its
 # first pass, and passes in all, each after the kept nets named in the
-# violations left have lost their wires
+# violations left, and the nets of the cells within the halo (um) of them,
+# have lost their wires
 export BRG_ECO_ROUTE_ITER = 8
 export BRG_ECO_ROUTE_PASSES = 3
+export BRG_ECO_RIPUP_HALO = 0.5

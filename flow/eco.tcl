@@ -211,9 +211,10 @@ if {[eco_flag BRG_ECO_ROUTE]} {
     }
     dict unset hidden $name
   }
-  # signal nets named in a router report
-  proc eco_report_nets {path} {
+  # violations in a router report: signal nets named, and boxes in microns
+  proc eco_report {path} {
     set nets [dict create]
+    set boxes {}
     set count 0
     set file [open $path]
     while {[gets $file line] >= 0} {
@@ -228,16 +229,50 @@ if {[eco_flag BRG_ECO_ROUTE]} {
           }
         }
       }
+      if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
     }
     close $file
-    return [list $count [dict keys $nets]]
+    if {[llength $boxes] != $count} {
+      utl::error FLW 883 "ECO route: $count violations but [llength $boxes] boxes in $path"
+    }
+    return [list $count [dict keys $nets] $boxes]
+  }
+  # signal nets of every cell within the halo of a box
+  proc eco_nets_near {block boxes halo} {
+    set unit [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set lx [expr {round(($x1 - $halo) * $unit)}]
+      set ly [expr {round(($y1 - $halo) * $unit)}]
+      set ux [expr {round(($x2 + $halo) * $unit)}]
+      set uy [expr {round(($y2 + $halo) * $unit)}]
+      foreach inst [$block getInsts] {
+        set ib [$inst getBBox]
+        if {[$ib xMax] < $lx || [$ib xMin] > $ux || [$ib yMax] < $ly || [$ib yMin] > $uy} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] 1
+          }
+        }
+      }
+    }
+    return [dict keys $nets]
   }
 
   # The router's first pass gets BRG_ECO_ROUTE_ITER iterations. Where
-  # violations are left, the kept nets that they name lose their wires and
-  # get their guides back, and the router runs again, up to
-  # BRG_ECO_ROUTE_PASSES passes in all (r11: 7,573 violations after the
-  # first iteration, 19 from the seventh, still 19 at the sixteenth).
+  # violations are left, the nets that they name and every net of the cells
+  # within BRG_ECO_RIPUP_HALO um of them lose their wires (kept nets get
+  # their guides back), and the router runs again, up to
+  # BRG_ECO_ROUTE_PASSES passes in all. In r11, 19 shorts on M2 between a
+  # kept net and a net of a new cell stayed for nine iterations, and again
+  # when only the two nets of each were routed again: the cells' other
+  # nets held the pin access.
   set droute_args [list -verbose 1 -droute_end_iter $::env(BRG_ECO_ROUTE_ITER)]
   if {[info exists ::env(OR_SEED)]} {
     lappend droute_args -or_seed $::env(OR_SEED)
@@ -252,8 +287,9 @@ if {[eco_flag BRG_ECO_ROUTE]} {
     if {![file exists $report]} {
       utl::error FLW 880 "ECO route: the router wrote no report $report"
     }
-    lassign [eco_report_nets $report] left nets
-    utl::info FLW 881 "ECO route pass $pass: $left violations, [llength $nets] nets named"
+    lassign [eco_report $report] left named boxes
+    set nets [lsort -unique [concat $named [eco_nets_near $block $boxes $::env(BRG_ECO_RIPUP_HALO)]]]
+    utl::info FLW 881 "ECO route pass $pass: $left violations, [llength $named] nets named, [llength $nets] with the nets of the cells near them"
     if {$left == 0} {
       break
     }
@@ -276,7 +312,7 @@ if {[eco_flag BRG_ECO_ROUTE]} {
         incr reopened
       }
     }
-    utl::info FLW 882 "ECO route pass $pass: [llength $nets] nets named in violations are routed again, $reopened of them kept nets"
+    utl::info FLW 882 "ECO route pass $pass: [llength $nets] nets are routed again, $reopened of them kept nets"
   }
   foreach name [dict keys $hidden] {
     eco_give_guides $block hidden $name
