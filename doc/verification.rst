@@ -449,6 +449,16 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        0.5 pF on one signal net (``tests/negative/electrical_check.sh``)
      - ``corner SS: slew violations 115, capacitance 1, fanout 0, unrouted
        nets 0`` (124 and 2 with the load), then ``ELECTRICAL FAIL (SS)``
+   * - ``flow/eco.tcl``, each ECO session
+     - the session stops without the SPEF of its input database (written
+       by ``flow/eco_extract.tcl``), and a session that routes stops if
+       any net with two pins or more is left without wires
+     - the ECO's final database of the r11 trial without its SPEF, and the
+       same database with one two-pin net's wires and guides removed, routed
+       with one pass of two router iterations
+       (``tests/negative/eco_route.sh``)
+     - ``[ERROR FLW-0878] ECO: no no_spef.spef beside the input database``;
+       ``[ERROR FLW-0877] ECO route: 1 nets without wires`` (net ``_00010_``)
    * - ``make scan-timing``
      - setup and hold met with scan_mode 1 and scan_en free (shift and
        capture), every register on scan_clk, at SS, TT and FF
