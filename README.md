@@ -70,11 +70,13 @@ first-stage scan-enable proof.
 Open, and listed in `signoff/pending`:
 
 - electrical: 36 pins over the 320 ps slew limit at SS and 2 at TT (none
-  at FF), on read-register and write-register nets in the SRAM channels.
-  Each ECO repair fixes them on the extraction in hand, and the next route
-  of every net lengthens others; an ECO route that keeps the untouched
-  wires is the fix, and the router's incremental mode failed on this
-  design twice;
+  at FF) in r09, on read-register and write-register nets in the SRAM
+  channels, because every ECO repair was followed by a new route of every
+  net. The ECO now routes only the nets that its repairs changed and keeps
+  every other wire (`runs/r11_incremental_eco.rst`). In run r13 its first
+  round left 7 pins over at SS (worst `place4131/A` at 337.4 ps, from a
+  sign-off run on that round's database), and its next round was running
+  when this was written;
 - the core tree's insertion delay, 384.3 ps at SS on the final layout
   against 350 ps (skew 73.9 ps, and TT and FF within limits). Three
   attempts missed it (r08, r09 and the r09 tree trials, best 363.1 ps at the
@@ -82,8 +84,9 @@ Open, and listed in `signoff/pending`:
   placement estimates; the ECO now trims those chains on the routed tree
   (`flow/clock_trim.tcl`, r10), which has not been through a full run.
 
-The flow at the head of the repository differs from r09's commit only in
-the ECO stage's chain trim and the `--record` flag of `make signoff`.
+The flow at the head of the repository differs from r09's commit in the
+ECO stage only: the chain trim, and a route of the changed nets that keeps
+every other wire, in passes, with extraction in sessions of its own.
 
 The design synthesises to 35,026 cells, not the 50,000 that the
 statement of work expects; no setting of WINDOW_SLOTS reaches it
