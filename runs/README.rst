@@ -107,3 +107,12 @@ named in the first column gives the cause, the fix and the figures.
      -
      -
      -
+   * - r11_incremental_eco
+     - d546ea4, 30acf5a, 418887c
+     - ECO trials on r09's databases: route of the changed nets only; 7 slew pins at SS after one round (57 in r09)
+     -
+     -
+     -
+     -
+     - 19 router shorts left at new cells
+     -
