@@ -1,0 +1,82 @@
+r13: clean run with the ECO route that keeps untouched wires
+=============================================================
+
+r13 is ``make signoff`` (``FLOW_CORES`` 8, the pinned count) in a fresh
+clone of the repository whose ``build/`` pointed to an empty folder. It was
+not one uninterrupted run:
+
+- The flow stages (synthesis to the flow's final report and GDS) ran at
+  commit 30acf5a, started at 10:52 UTC.
+- At the start of the ECO stage the run was stopped, the clone was moved
+  to commit 418887c (the ECO route in passes), and ``make signoff`` was
+  started again in the same folder. Only ECO files changed, so make redid
+  only the ECO stage.
+- In the ECO's route it was stopped once more, moved to commit cfb7f75
+  (the nets of cells near a violation routed again), and started again;
+  make again redid only the ECO stage.
+- While the ECO stage ran, the clone was moved to commit 54bde3d, which
+  changes only ``signoff/pending`` (the electrical row removed), before the
+  sign-off command started.
+
+The figures below are therefore from the flow of commit 30acf5a and the
+ECO stage and sign-off of cfb7f75 and 54bde3d, not from one ``make signoff``
+at one commit.
+
+Flow
+----
+
+The flow stages are those of r09 and gave the same layout: the detailed
+route took the same iterations (16,025, 1,998, 1,406 violations after the
+first three) and ended with 419,358 um of wire and 451,410 vias, as in r09.
+
+ECO, first round
+----------------
+
+On the extracted wires of the routed database (setup +102.3 ps, hold
+-9.5 ps)::
+
+  [INFO FLW-0867] Delay chain buffers removed: 8 of 301; latest sink behind a chain 367.5 ps at SS before, about 329.7 ps after
+  func:  [INFO RSZ-0038] Inserted 287 buffers in 231 nets.      (20% margin)
+         [INFO RSZ-0032] Inserted 597 hold buffers.
+  scan:  [INFO RSZ-0032] Inserted 134 hold buffers.
+  [INFO FLW-0875] ECO route pass 1: 1907 nets to route, 41633 nets keep their wires
+  [INFO FLW-0881] ECO route pass 1: 19 violations, 38 nets named, 490 with the nets of the cells near them
+  [INFO FLW-0881] ECO route pass 2: 19 violations, 38 nets named, 490 with the nets of the cells near them
+  [INFO FLW-0881] ECO route pass 3: 19 violations, 38 nets named, 490 with the nets of the cells near them
+  [WARNING FLW-0879] ECO route: 19 router violations left
+
+The 19 are M2 shorts at pins of cells that the ECO added
+(``runs/r11_incremental_eco.rst``). The stage's electrical check on that
+round's final extraction::
+
+  corner SS: slew violations 7, capacitance 0, fanout 0, unrouted nets 0
+  ELECTRICAL FAIL (SS)
+
+(worst ``place4131/A`` 337.4 ps; r09 had 57 at the same point).
+
+Sign-off of the first round
+---------------------------
+
+While the next round ran, ``signoff run signoff/brg.toml -D flow=FOLDER
+--out FOLDER -j 6`` was run on a copy of the first round's final database,
+GDS and the synthesised netlist (without ``--record``):
+
+::
+
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 7 pins over; worst place4131/A 0.3374 ns (at most 0.32), wire9107/A 0.3288 ns (at most 0.32)
+        fail slew/shift/SS: 7 pins over; worst place4131/A 0.3374 ns (at most 0.32), wire9107/A 0.3288 ns (at most 0.32)
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 126 of the die's 630 windows; --seed draws others
+  SIGNOFF OPEN brg (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone still had the electrical row in ``signoff/pending`` then, so the
+verdict is OPEN, not FAIL. Every other check passed, LVS and DRC among
+them: the 19 shorts that the router reported are not in the layout that
+the deck and the connectivity trace read (LVS traces metal and vias to the
+cells' pins; the deck ran on a sample of windows). The worst slack of each
+report (the least of the paths listed): setup +103.7, +289.5 and +321.0 ps
+at SS, TT and FF in func; hold +26.8, +14.3 and +7.9 ps in func and +20.8,
++14.3 and +7.9 ps in shift.
