@@ -103,7 +103,7 @@ this repository.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks (constraints, macros, supplies, floorplan and scan targets), and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. `make eco` trims the clock delay chains on the routed tree, repairs the routed database, routes it again, writes the final GDS and fails on any slew, capacitance or fanout violation of its final extraction |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. `make eco` trims the clock delay chains on the routed tree, repairs the routed database, routes only the nets that the repairs changed (every other wire is kept), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation, failing after that |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/brg.toml --record` and every own check |
 | `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, and the clock tree measured on the final layout at SS, TT and FF |
 | `make clock-report-trial` | the clock tree at the tree stage, on placement estimates |
