@@ -80,3 +80,47 @@ cells' pins; the deck ran on a sample of windows). The worst slack of each
 report (the least of the paths listed): setup +103.7, +289.5 and +321.0 ps
 at SS, TT and FF in func; hold +26.8, +14.3 and +7.9 ps in func and +20.8,
 +14.3 and +7.9 ps in shift.
+
+ECO, second round
+-----------------
+
+On the first round's final extraction (setup +103.7 ps, hold +8.0 ps in the
+ECO session)::
+
+  func:  [INFO RSZ-0034] Found 29 slew violations.             (20% margin)
+         [INFO RSZ-0038] Inserted 26 buffers in 29 nets.
+         [INFO RSZ-0032] Inserted 9 hold buffers.
+         [INFO RSZ-0034] Found 19 slew violations.            (after hold; none repaired)
+  scan:  [INFO RSZ-0032] Inserted 2 hold buffers.
+  [INFO FLW-0875] ECO route pass 1: 66 nets to route, 43511 nets keep their wires
+  [INFO FLW-0881] ECO route pass 1: 1 violations, 2 nets named, 20 with the nets of the cells near them
+  [INFO FLW-0881] ECO route pass 3: 1 violations, 2 nets named, 20 with the nets of the cells near them
+
+The first round's 19 router markers were not reported again in this
+round's route, which checks the whole die. The electrical check::
+
+  corner SS: slew violations 3, capacitance 0, fanout 0, unrouted nets 0
+  ELECTRICAL FAIL (SS)
+
+  place4131/A               320.00  337.48  -17.48 (VIOLATED)
+  u_dsi_clock_mux.u_mux/B2  320.00  320.83   -0.83 (VIOLATED)
+  _30583_/A2                320.00  320.43   -0.43 (VIOLATED)
+
+All three were over by the same amount after the first round: the
+repair with its 20% margin counts them among the nets it finds and changes
+none of them. ``place4131`` is a BUFx2 repeater on a read-register net,
+driven by another BUFx2 (``place4132``) with three loads; ``u_mux/B2`` is
+on the scan_mode net from its BUFx12 entry buffer to the three clock
+multiplexers, which the functional constraints hold at 0. The third round
+found 10 nets and inserted 2 buffers; it was stopped there by hand at
+15:45 UTC, because it would not have changed those pins and two more
+rounds would not have ended in the session. ``make`` removed the stage's
+final database on the stop; the copy made before it (the second round's,
+byte for byte the same as the third round's input) was put back.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/brg.toml -j 10 --record`` and ``make -k own-checks``
+were then run by hand in the clone at commit 03e37e5, whose
+``signoff/pending`` lists the electrical item again with these three pins.
