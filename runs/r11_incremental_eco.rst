@@ -101,8 +101,11 @@ neighbouring cell. For the first one (``_00664_`` and ``_10787_`` at
 208.147, 85.662 um) the final database of the trial was read: the input
 pin of ``hold9716`` has a VIA12 and a VIA23 at 208.147-208.175 um, and
 ``_10787_`` ends its M2 at 208.067 um, so the two nets' wires in the
-database do not overlap where the marker lies. The cause is not found; the
-sign-off deck's DRC and LVS of r13 judge the layout with them.
+database do not overlap where the marker lies. The cause is not found. The
+sign-off run on r13's first-round database, which has all 19, passed LVS
+(metal and vias traced to the cells' pins), routing and DRC (the deck on a
+sample of 126 of 630 windows), and the next round's route, which checks the
+whole die, did not report them again (``runs/r13_clean_signoff.rst``).
 
 The electrical check after one round
 ------------------------------------

@@ -15,12 +15,15 @@ not one uninterrupted run:
   (the nets of cells near a violation routed again), and started again;
   make again redid only the ECO stage.
 - While the ECO stage ran, the clone was moved to commit 54bde3d, which
-  changes only ``signoff/pending`` (the electrical row removed), before the
-  sign-off command started.
+  changes only ``signoff/pending`` (the electrical row removed, in case the
+  stage's check passed).
+- The ECO stage was stopped by hand in its third round (see below), and
+  the sign-off command and the own checks were run by hand in the clone at
+  commit 03e37e5, which puts the electrical row back.
 
 The figures below are therefore from the flow of commit 30acf5a and the
-ECO stage and sign-off of cfb7f75 and 54bde3d, not from one ``make signoff``
-at one commit.
+ECO stage of cfb7f75, with sign-off at 03e37e5, not from one
+``make signoff`` at one commit.
 
 Flow
 ----
