@@ -116,3 +116,12 @@ named in the first column gives the cause, the fix and the figures.
      -
      - 19 router shorts left at new cells
      -
+   * - r13_clean_signoff
+     - 30acf5a (flow), cfb7f75 (ECO), 03e37e5 (sign-off)
+     - clean ``make signoff``, restarted at the ECO stage twice; ECO stopped by hand in its third round; sign-off and own checks by hand
+     - +0.104
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (deck); 1 router marker left
+     - 42,176 / 7,044

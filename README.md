@@ -13,80 +13,83 @@ register files (the ingress FIFO).
 
 ## Targets and results
 
-Release 1.0 (`doc/release-1.0.rst`) is this layout. It is not signed off.
+Release 1.0 (`doc/release-1.0.rst`) is run r09's layout. The layout below
+is run r13's. Neither is signed off.
 
 The RTL is frozen at commit 56a5ee8 (see the plan, Floorplan and RTL
-freeze). The layout figures come from run r09: `make signoff FLOW_CORES=8`
-at commit ab5d91c in a fresh clone whose `build/` was an empty folder. It
-ran every flow stage and the ECO stage, which stopped on its own
-electrical check after its second repair and route; `signoff run
-signoff/brg.toml -j 10 --record` (both modes, SS, TT and FF) and `make -k
-own-checks` were then run by hand on that database. Timing is at SS
-(0.63 V, 100 C) with 5% OCV unless stated. The picture above is r09's
+freeze). The layout figures come from run r13 (`runs/r13_clean_signoff.rst`):
+`make signoff FLOW_CORES=8` in a fresh clone whose `build/` was an empty
+folder, with the flow stages at commit 30acf5a and the ECO stage at commit
+cfb7f75. The run was stopped and started again twice in the same folder,
+each time after a commit that changed only the ECO stage, so that make
+redid only that stage; the ECO stage was then stopped by hand in its third
+round, with three slew pins left that its repairs do not change, and
+`signoff run signoff/brg.toml -j 10 --record` and `make -k own-checks`
+were run by hand on that database at commit 03e37e5. So these figures are
+not from one uninterrupted `make signoff` at one commit. Timing is at SS
+(0.63 V, 100 C) with 5% OCV unless stated. The picture above is r13's
 routed layout from the flow's final report; `runs/placement.png` shows the
 placement coloured by unit (run r08).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, setup | 0.900 ns | +99.2 ps at SS (func); +289.7 ps at TT, +320.4 ps at FF | sign-off, r09 |
-| hold, all corners and modes | no violation | +27.7 ps (SS), +12.8 ps (TT), +4.6 ps (FF), func and shift | sign-off, r09 |
-| scan mode with scan_en free (shift and capture) | no violation | hold +27.7, +12.8 and +4.6 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing`, r09 |
+| core_clk, setup | 0.900 ns | +103.7 ps at SS (func); +289.5 ps at TT, +321.0 ps at FF | sign-off, r13 |
+| hold, all corners and modes | no violation | func +26.8 ps (SS), +16.4 ps (TT), +10.0 ps (FF); shift +21.1, +16.4 and +10.0 ps | sign-off, r13 |
+| scan mode with scan_en free (shift and capture) | no violation | hold +21.1, +16.4 and +10.0 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing`, r13 |
 | drain of a fully dirty band | at most 25,662 core cycles | 25,627 | bench run `workload` |
 | first payload word after a band's last word | at most 20 core cycles | 16 | `make latency` |
-| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,386 in the final layout | sign-off, r09 |
-| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.3% (7,053 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | sign-off, r09 |
-| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r09 |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 310.4-384.3 ps, 73.9 ps skew at SS (241.7-302.2 at TT, 203.9-262.2 at FF); pix 144.7-169.8 ps, 25.1 ps; dsi 150.9-179.7 ps, 28.8 ps | `make clock-report` on the final layout, r09 |
-| clock-pin slew | at most 60 ps at TT | 40.0 ps | `make clock-report` and sign-off, r09 |
-| signal slew and capacitance | Liberty's and the SDC's limits | 36 pins over 320 ps at SS, 2 at TT, none at FF; capacitance within limits | sign-off, r09 |
-| clock-domain crossings | every crossing synchronised or listed | pass, chains no longer end or change domain after a first stage | sign-off, r09 |
-| hold buffers and delay cells | at most 10% of cell area | 4.81% (3,321 cells: 3.32% band buses, 0.15% ingress FIFO, 0.82% scan-in, 0.51% other) | `make hold-area`, r09 |
-| SLVT cells | at most 32% | 10.15% | `make slvt`, r09 |
-| static IR drop | at most 3% per rail | 2.23% (15.6 mV) at the stated macro powers | sign-off, r09 |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 56,724 markers in stock rules, not judged); pass | sign-off, r09 |
-| power | | 70.7 mW on the workload, 65.6 mW of it the macros' stated power | sign-off, r09 |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF FAIL: 24 checks pass, electrical is open, and crossings and clocks failed only because `signoff/pending` still listed their r08 items, which now pass (those rows are removed) | sign-off, r09 |
+| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,176 in the final layout | `make slvt`, r13 |
+| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.3% (7,044 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | `make hold-area` and sign-off, r13 |
+| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r13 |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 288.8-354.1 ps, 65.3 ps skew at SS (225.9-282.8 at TT, 191.4-244.1 at FF); pix 144.4-169.6 ps, 25.2 ps; dsi 151.0-179.8 ps, 28.7 ps | `make clock-report` on the final layout, r13 |
+| clock-pin slew | at most 60 ps at TT | 39.9 ps | `make clock-report` and sign-off, r13 |
+| signal slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps at SS (worst 337.5 ps), none at TT or FF; capacitance within limits | sign-off, r13 |
+| clock-domain crossings | every crossing synchronised or listed | pass | sign-off, r13 |
+| hold buffers and delay cells | at most 10% of cell area | 4.93% (3,404 cells: 3.39% band buses, 0.15% ingress FIFO, 0.90% scan-in, 0.49% other) | `make hold-area`, r13 |
+| SLVT cells | at most 32% | 10.11% | `make slvt`, r13 |
+| static IR drop | at most 3% per rail | 2.23% on VDD, 1.79% on VSS, at the stated macro powers | sign-off, r13 |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | DRCRESULT; pass | sign-off, r13 |
+| power | | POWERRESULT | sign-off, r13 |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | VERDICTRESULT | sign-off, r13 |
 
 ## What is closed and what is open
 
 The design is routed, with GDS, and has been through a whole sign-off run
 on that layout in both modes at SS, TT and FF. It is not signed off.
 
-`make signoff` did not reach the sign-off command in r09, because the ECO
-stage stopped on its own electrical check (36 slew violations at SS); the
-record is `runs/r09_clean_signoff.rst`, and `runs/signoff.csv` is from the
-sign-off run made by hand on that database.
-
 Closed: the RTL at full size, frozen; the testbench (twelve runs, every run
 passing), line and branch coverage (99.2% and 97.7%), mutants (28 of 30
-and 19 of 20); the
-latency and drain figures; setup and hold in both modes at every corner,
-and in scan mode with scan_en free; clock-domain crossings, clock-pin slew,
-skew in every domain, routing, DRC, LVS, IR drop, power, equivalence,
-gate-level simulation and the constraint checks of the sign-off command;
-hold-cell area, SLVT share, four-state reset, scan shift and the
-first-stage scan-enable proof.
+and 19 of 20); the latency and drain figures; setup and hold in both modes
+at every corner, and in scan mode with scan_en free; clock-domain
+crossings, clock-pin slew, skew in every domain, routing, DRC, LVS, IR
+drop, power, equivalence, gate-level simulation and the constraint checks
+of the sign-off command; hold-cell area, SLVT share, four-state reset, scan
+shift and the first-stage scan-enable proof.
 
 Open, and listed in `signoff/pending`:
 
-- electrical: 36 pins over the 320 ps slew limit at SS and 2 at TT (none
-  at FF) in r09, on read-register and write-register nets in the SRAM
-  channels, because every ECO repair was followed by a new route of every
-  net. The ECO now routes only the nets that its repairs changed and keeps
-  every other wire (`runs/r11_incremental_eco.rst`). In run r13 its first
-  round left 7 pins over at SS (worst `place4131/A` at 337.4 ps, from a
-  sign-off run on that round's database), and its next round was running
-  when this was written;
-- the core tree's insertion delay, 384.3 ps at SS on the final layout
-  against 350 ps (skew 73.9 ps, and TT and FF within limits). Three
-  attempts missed it (r08, r09 and the r09 tree trials, best 363.1 ps at the
-  tree stage). The latest sinks sit behind delay chains that were sized on
-  placement estimates; the ECO now trims those chains on the routed tree
-  (`flow/clock_trim.tcl`, r10), which has not been through a full run.
+- electrical: 3 pins over the 320 ps slew limit at SS (none at TT or FF),
+  from 36 in r09. The ECO now routes only the nets that its repairs change
+  and keeps every other wire (`runs/r11_incremental_eco.rst`): 7 pins were
+  left after its first round and 3 after its second. Its repair counts
+  these three among the nets it finds and changes none of them
+  (`place4131/A` at 337.5 ps, a repeater input on a read-register net;
+  `u_dsi_clock_mux.u_mux/B2` at 320.8 ps, on the scan_mode net that the
+  functional constraints hold at 0; `_30583_/A2` at 320.4 ps), so more
+  rounds of the same repair do not close them;
+- the core tree's insertion delay, 354.1 ps at SS on the final layout
+  against 350 ps (skew 65.3 ps, TT and FF within limits). Four attempts
+  missed it (r08, r09, the r09 tree trials and r13, which trims the delay
+  chains on the routed tree and keeps the clock wires through the ECO). On
+  r13 the latest sink is behind no chain buffer: its trunk takes 222.7 ps
+  of the 150 ps budgeted.
 
-The flow at the head of the repository differs from r09's commit in the
-ECO stage only: the chain trim, and a route of the changed nets that keeps
-every other wire, in passes, with extraction in sessions of its own.
+`make signoff` stops at the ECO stage while electrical is open, because
+the stage fails on any slew, capacitance or fanout violation of its final
+extraction after its repair rounds.
+
+The flow at the head of the repository is the one that r13 ran: its flow
+stages are those of commit 30acf5a and its ECO stage that of cfb7f75.
 
 The design synthesises to 35,026 cells, not the 50,000 that the
 statement of work expects; no setting of WINDOW_SLOTS reaches it
