@@ -48,9 +48,9 @@ placement coloured by unit (run r08).
 | hold buffers and delay cells | at most 10% of cell area | 4.93% (3,404 cells: 3.39% band buses, 0.15% ingress FIFO, 0.90% scan-in, 0.49% other) | `make hold-area`, r13 |
 | SLVT cells | at most 32% | 10.11% | `make slvt`, r13 |
 | static IR drop | at most 3% per rail | 2.23% on VDD, 1.79% on VSS, at the stated macro powers | sign-off, r13 |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | DRCRESULT; pass | sign-off, r13 |
-| power | | POWERRESULT | sign-off, r13 |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | VERDICTRESULT | sign-off, r13 |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | LVS pass; DRC not yet ended in this run (it passed on the first-round database of r13) | sign-off, r13 |
+| power | | not yet ended in this run | sign-off, r13 |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | not yet ended in this run; on the first-round database: SIGNOFF OPEN, 27 passed, electrical open | sign-off, r13 |
 
 ## What is closed and what is open
 
