@@ -127,3 +127,36 @@ Sign-off and own checks
 ``signoff run signoff/brg.toml -j 10 --record`` and ``make -k own-checks``
 were then run by hand in the clone at commit 03e37e5, whose
 ``signoff/pending`` lists the electrical item again with these three pins.
+
+::
+
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 3 pins over; worst place4131/A 0.3375 ns (at most 0.32), u_dsi_clock_mux.u_mux/B2 0.3208 ns (at most 0.32)
+        fail slew/shift/SS: 3 pins over; worst place4131/A 0.3375 ns (at most 0.32), u_dsi_clock_mux.u_mux/B2 0.3208 ns (at most 0.32)
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 126 of the die's 630 windows; --seed draws others
+        note: 57330 markers lie in 15 rules that stock blocks break too, and are not judged
+  SIGNOFF OPEN brg (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Electrical fails at SS only; TT and FF have no slew, capacitance or fanout
+violation. ``lock`` is not applicable in the clone's folder, which has no
+``../shared/lock``; ``signoff lock`` in the repository's own checkout
+compares the limits. ``runs/signoff.csv`` is this run's (setup +103.7 ps,
+hold +10.0 ps, 70.6 mW, 413,794 um of wire, 7,051.5 um2 of cells).
+
+The own checks: latency (16 cycles), hold area (4.93%), SLVT share
+(10.11% of 42,176 cells), four-state reset, scan shift (8 chains of 1,258
+to 1,259 flops), first-stage scan enable and scan-mode timing (hold +21.1,
++16.4 and +10.0 ps at SS, TT and FF) pass. The final-layout clock report
+fails at SS only::
+
+  core_clk   9833     288.8     354.1     65.3 296.8-338.3     57.1  over      (SS)
+  core_clk   9833     225.9     282.8     56.9 229.7-268.4     39.9  ok        (TT)
+  core_clk   9833     191.4     244.1     52.8 192.5-230.2     30.8  ok        (FF)
+
+Its stage table for the latest sink at SS (a band-1 bank-2 write register)
+has no delay-chain buffer on the path: mux 59.6 ps of 40, trunk 222.7 ps
+of 150 (five BUFx12 and a leaf BUFx8 behind 35.2 ps of wire), gate 18.7 of
+40, leaves 53.1 of 70. The trim took the chains out of the latest paths;
+what is left is the trunk's reach to the far bank.
