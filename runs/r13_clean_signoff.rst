@@ -158,5 +158,5 @@ fails at SS only::
 Its stage table for the latest sink at SS (a band-1 bank-2 write register)
 has no delay-chain buffer on the path: mux 59.6 ps of 40, trunk 222.7 ps
 of 150 (five BUFx12 and a leaf BUFx8 behind 35.2 ps of wire), gate 18.7 of
-40, leaves 53.1 of 70. The trim took the chains out of the latest paths;
-what is left is the trunk's reach to the far bank.
+40, leaves 53.1 of 70. What is over on this path is the trunk's reach to
+the far bank.
