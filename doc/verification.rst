@@ -483,6 +483,10 @@ final database every own check passes except the clock-tree report again,
 now at 384.3 ps at SS with skew, TT and FF within their limits, and the
 ECO's electrical check, which stopped the ECO stage at 36 slew violations
 at SS. The figures are in the README and in runs/r09_clean_signoff.rst.
+On run r13's final database every own check passes except the clock-tree
+report (354.1 ps at SS, TT and FF within limits), and the ECO's electrical
+check stopped at 3 slew violations at SS after its second round
+(runs/r13_clean_signoff.rst).
 
 ``make clock-report`` measures the final layout rather than the tree stage.
 Each corner runs in its own openroad session with only that corner's Liberty
