@@ -13,8 +13,8 @@ register files (the ingress FIFO).
 
 ## Targets and results
 
-Release 1.0 (`doc/release-1.0.rst`) is run r09's layout. The figures below
-is run r13's. Neither is signed off.
+Release 1.0 (`doc/release-1.0.rst`) is run r09's layout; the figures below
+are run r13's. Neither is signed off.
 
 The RTL is frozen at commit 56a5ee8 (see the plan, Floorplan and RTL
 freeze). The layout figures come from run r13 (`runs/r13_clean_signoff.rst`):
