@@ -103,6 +103,14 @@ export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl
 # (flow/clock_trim.tcl), in ps. Both leave room for the new route.
 export BRG_CLOCK_LIMIT = 335
 export BRG_CLOCK_SKEW = 72
+# Then the buffers on the latest core_clk sinks' paths are sized, one swap a
+# step, against the sinks' overshoot of the target (ps at SS without
+# derates, about 338 ps in the final report), while a swap reduces it by
+# this much (ps summed over the sinks), up to this many steps
+# (flow/clock_size.tcl)
+export BRG_CLOCK_SIZE_TARGET = 330
+export BRG_CLOCK_SIZE_STEPS = 10
+export BRG_CLOCK_SIZE_GAIN = 20
 # The route after the ECO repairs (flow/eco.tcl): router iterations in its
 # first pass, and passes in all, each after the kept nets named in the
 # violations left, and the nets of the cells within the halo (um) of them,
@@ -110,3 +118,9 @@ export BRG_CLOCK_SKEW = 72
 export BRG_ECO_ROUTE_ITER = 8
 export BRG_ECO_ROUTE_PASSES = 3
 export BRG_ECO_RIPUP_HALO = 0.5
+# Slew repair by sizing on the extracted wires (flow/eco_slew.tcl): pins
+# over this target (ps, under the libraries' 320) get a larger driver, up
+# to this many steps; a driver without a larger cell gets this buffer
+export BRG_ECO_SLEW_TARGET = 290
+export BRG_ECO_SLEW_STEPS = 4
+export BRG_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_L

@@ -79,18 +79,24 @@ proc eco_net_pins {block} {
 # end, the nets that the edits made dirty.
 global_route -start_incremental
 
-# delay chains sized on estimates, trimmed on the extracted tree
-if {$mode eq "func" && [eco_flag BRG_ECO_TRIM]} {
-  source [file join $::env(BRG_FLOW_DIR) clock_trim.tcl]
-}
-
-# repair
+# The pins of every net and the master and place of every cell, before
+# any edit, to find what the edits changed
 remove_fillers
 set pins_before [eco_net_pins $block]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# delay chains sized on estimates, trimmed on the extracted tree; then the
+# buffers of the latest branch sized
+source [file join $::env(BRG_FLOW_DIR) eco_slew.tcl]
+if {$mode eq "func" && [eco_flag BRG_ECO_TRIM]} {
+  source [file join $::env(BRG_FLOW_DIR) clock_trim.tcl]
+  source [file join $::env(BRG_FLOW_DIR) clock_size.tcl]
+}
+
+# repair
 # The margins cover the longer wires that repaired nets get when they are
 # routed.
 set margins [list -slew_margin $::env(BRG_ECO_MARGIN) -cap_margin $::env(BRG_ECO_MARGIN)]
@@ -99,6 +105,7 @@ if {$mode eq "func"} {
   if {[eco_flag BRG_ECO_SETUP]} {
     repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
   }
+  eco_size_for_slew $block
 }
 
 # The HB* delay cells are freed for hold repair only, as the resizer would
@@ -111,20 +118,34 @@ repair_design {*}$margins
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(BRG_ECO_HOLD_MARGIN)
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+if {$mode eq "func"} {
+  eco_size_for_slew $block
+  report_worst_slack -min
+}
 
 # Only new and resized cells move: the rest are locked while legalising.
+# Resized clock buffers are FIRM, which the legaliser does not move (a
+# BUFx12f overlapped a flop in a trial): they are PLACED while it runs.
 set locked {}
+set firm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  set same [expr {[dict exists $cells_before $name]
+    && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]}]
+  if {[$inst getPlacementStatus] eq "PLACED" && $same} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && !$same} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 global_route -end_incremental
@@ -296,6 +317,14 @@ if {[eco_flag BRG_ECO_ROUTE]} {
     if {$pass == $::env(BRG_ECO_ROUTE_PASSES)} {
       break
     }
+    # A pass that left as many violations as the one before it ends the
+    # passes: in r13 the same 19 markers stood after each of three passes,
+    # each a sweep of the whole die (about 25 minutes at 8 threads).
+    if {$pass > 1 && $left >= $left_before} {
+      utl::info FLW 891 "ECO route pass $pass: no violation removed since pass [expr {$pass - 1}]; no further pass"
+      break
+    }
+    set left_before $left
     # every net named loses its wires: kept nets get their guides back,
     # nets of this pass still have theirs
     set reopened 0
