@@ -94,9 +94,10 @@ Serious findings
        buffers, a trial tree after the first placement.
      - ``make clock-report-trial`` (the tree-stage report, run in r02, r03
        and r08), the r09 tree trials, and ``make clock-report`` on the final
-       layout (r09, r13). Still open: r13's core tree reached 354.1 ps at SS
-       with 65.3 ps of skew (r09: 384.3 ps and 73.9 ps; r08: 418.6 ps and
-       109.2 ps).
+       layout (r09, r13, r14). Closed in r14 by the ECO's clock-buffer
+       sizing on the extracted tree (``flow/clock_size.tcl``): core tree
+       279.6-343.3 ps at SS with 63.7 ps of skew (r13: 354.1 ps and 65.3
+       ps; r09: 384.3 ps and 73.9 ps; r08: 418.6 ps and 109.2 ps).
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on

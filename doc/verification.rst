@@ -487,6 +487,10 @@ On run r13's final database every own check passes except the clock-tree
 report (354.1 ps at SS, TT and FF within limits), and the ECO's electrical
 check stopped at 3 slew violations at SS after its second round
 (runs/r13_clean_signoff.rst).
+In run r14, one uninterrupted ``make signoff`` at commit fac221f, the ECO's
+electrical check passed at SS, TT and FF after its third round, and every
+own check passes on the final database, the clock-tree report among them
+(core_clk 279.6-343.3 ps at SS, skew 63.7 ps; runs/r14_clean_signoff.rst).
 
 ``make clock-report`` measures the final layout rather than the tree stage.
 Each corner runs in its own openroad session with only that corner's Liberty

@@ -125,3 +125,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 0 (deck); 1 router marker left
      - 42,176 / 7,044
+   * - r14_clean_signoff
+     - fac221f
+     - one uninterrupted clean ``make signoff``: flow, ECO in three rounds, SIGNOFF PASS, every own check passing
+     - +0.104
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (deck); 2 router markers left, LVS passes
+     - 42,375 / 7,056
