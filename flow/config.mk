@@ -111,12 +111,10 @@ export BRG_CLOCK_SKEW = 72
 export BRG_CLOCK_SIZE_TARGET = 330
 export BRG_CLOCK_SIZE_STEPS = 10
 export BRG_CLOCK_SIZE_GAIN = 20
-# The route after the ECO repairs (flow/eco.tcl): router iterations in its
-# first pass, and passes in all, each after the kept nets named in the
-# violations left, and the nets of the cells within the halo (um) of them,
-# have lost their wires
+# The route after the ECO repairs (flow/eco_route.tcl): router iterations
+# in a pass, and the halo (um) around a violation whose cells' nets are
+# routed again in the next pass
 export BRG_ECO_ROUTE_ITER = 8
-export BRG_ECO_ROUTE_PASSES = 3
 export BRG_ECO_RIPUP_HALO = 0.5
 # Slew repair by sizing on the extracted wires (flow/eco_slew.tcl): pins
 # over this target (ps, under the libraries' 320) get a larger driver, up

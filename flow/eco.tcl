@@ -4,19 +4,15 @@
 #   1 with scan_en free, as for shift and capture: hold)
 #   BRG_ECO_TRIM: trim the delay chains first (flow/clock_trim.tcl)
 #   BRG_ECO_SETUP: repair setup as well as slew, capacitance and hold
-#   BRG_ECO_ROUTE: route the nets that lost their wires, keeping all others
 #
 # The repairs are judged on the extracted wires of the routed database. Each
 # session keeps the global router's guides current for the nets it changes
 # (global_route -start_incremental / -end_incremental), and every net that
-# is new, lost or gained a pin, or meets a new, resized or moved cell loses
-# its wires. The session that routes hides the guides of every net that still
-# has its wires, so that the detailed router routes only the others, and
-# gives the guides back after it. Routing every net again after each repair
-# (r08, r09) lengthened other nets in the SRAM channels: 57, then 36 slew
-# misses at SS in r09. The detailed router given every net's guides over the
-# kept wires routed every net on top of the old ones (566,207 violations at
-# 30% of its first pass on r08).
+# is new, lost or gained a pin, meets a new, resized or moved cell, or runs
+# over one on M1 to M3 loses its wires. flow/eco_route.tcl then routes those
+# nets in a session of its own and keeps every other wire. Routing every net
+# again after each repair (r08, r09) lengthened other nets in the SRAM
+# channels: 57, then 36 slew misses at SS in r09.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -118,10 +114,12 @@ repair_design {*}$margins
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(BRG_ECO_HOLD_MARGIN)
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-if {$mode eq "func"} {
-  eco_size_for_slew $block
-  report_worst_slack -min
-}
+# Both sessions size for slew after their hold repairs: in the first fix
+# round of a trial at commit fac221f, the scan session's hold buffer on a
+# scan-in path left a flop driving 92 um of wire (321.8 ps at SS), which
+# only the next round found.
+eco_size_for_slew $block
+report_worst_slack -min
 
 # Only new and resized cells move: the rest are locked while legalising.
 # Resized clock buffers are FIRM, which the legaliser does not move (a
@@ -155,6 +153,7 @@ global_route -end_incremental
 set pins_after [eco_net_pins $block]
 set changed_cells 0
 set changed [dict create]
+set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
@@ -162,6 +161,8 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -174,6 +175,85 @@ dict for {name pins} $pins_after {
     dict set changed $name 1
   }
 }
+
+# Kept wires over a changed cell on M1 to M3 are routed again too. In r14's
+# last round a kept M2 wire ran over the D and SI pins of a resized flop, and
+# the router, which does not move a kept wire, left two shorts there.
+proc eco_nets_over {block boxes} {
+  set bin 10000
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend grid "$i,$j" $box
+      }
+    }
+  }
+  # decoder opcodes: 0 to 3 start a path, 4 and 5 are points, 12 ends
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set last {}
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == 12} {
+        break
+      } elseif {$op <= 3} {
+        set last {}
+        continue
+      } elseif {$op != 4 && $op != 5} {
+        continue
+      }
+      set point [$decoder getPoint]
+      if {$last eq ""} {
+        set last $point
+      }
+      if {[[$decoder getLayer] getName] in {M1 M2 M3}} {
+        lassign $last px py
+        lassign $point x y
+        set lx [expr {min($px, $x)}]
+        set hx [expr {max($px, $x)}]
+        set ly [expr {min($py, $y)}]
+        set hy [expr {max($py, $y)}]
+        for {set i [expr {$lx / $bin}]} {$i <= $hx / $bin && !$hit} {incr i} {
+          for {set j [expr {$ly / $bin}]} {$j <= $hy / $bin && !$hit} {incr j} {
+            if {![dict exists $grid "$i,$j"]} {
+              continue
+            }
+            foreach box [dict get $grid "$i,$j"] {
+              lassign $box x1 y1 x2 y2
+              if {$hx >= $x1 && $lx <= $x2 && $hy >= $y1 && $ly <= $y2} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+      set last $point
+    }
+    if {$hit} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+set over 0
+foreach name [eco_nets_over $block $boxes] {
+  if {![dict exists $changed $name]} {
+    dict set changed $name 1
+    incr over
+  }
+}
+utl::info FLW 892 "ECO $mode: $over more nets run over a changed cell on M1 to M3"
+
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -188,182 +268,4 @@ global_connect
 report_worst_slack -max
 report_worst_slack -min
 
-if {[eco_flag BRG_ECO_ROUTE]} {
-  # The guides of every net that has its wires are hidden from the router
-  # (kept by net name) and given back after it.
-  set hidden [dict create]
-  proc eco_hide_guides {block hidden_var} {
-    upvar $hidden_var hidden
-    set to_route 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      if {[$net getWire] eq "NULL"} {
-        if {[llength [$net getGuides]] > 0} {
-          incr to_route
-        }
-        continue
-      }
-      set guides {}
-      foreach guide [$net getGuides] {
-        set guides [linsert $guides 0 [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]]
-      }
-      if {[llength $guides] > 0} {
-        dict set hidden [$net getName] $guides
-        $net clearGuides
-      }
-    }
-    return $to_route
-  }
-  proc eco_give_guides {block hidden_var name} {
-    upvar $hidden_var hidden
-    set net [$block findNet $name]
-    foreach guide [dict get $hidden $name] {
-      lassign $guide layer via_layer box congested jumper to_term
-      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      if {$jumper} {
-        $new setIsJumper 1
-      }
-      if {$to_term} {
-        $new setIsConnectedToTerm 1
-      }
-    }
-    dict unset hidden $name
-  }
-  # violations in a router report: signal nets named, and boxes in microns
-  proc eco_report {path} {
-    set nets [dict create]
-    set boxes {}
-    set count 0
-    set file [open $path]
-    while {[gets $file line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-          set name [string range $source 4 end]
-          if {$name ni {VDD VSS}} {
-            dict set nets $name 1
-          }
-        }
-      }
-      if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-        lappend boxes [list $x1 $y1 $x2 $y2]
-      }
-    }
-    close $file
-    if {[llength $boxes] != $count} {
-      utl::error FLW 883 "ECO route: $count violations but [llength $boxes] boxes in $path"
-    }
-    return [list $count [dict keys $nets] $boxes]
-  }
-  # signal nets of every cell within the halo of a box
-  proc eco_nets_near {block boxes halo} {
-    set unit [$block getDbUnitsPerMicron]
-    set nets [dict create]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set lx [expr {round(($x1 - $halo) * $unit)}]
-      set ly [expr {round(($y1 - $halo) * $unit)}]
-      set ux [expr {round(($x2 + $halo) * $unit)}]
-      set uy [expr {round(($y2 + $halo) * $unit)}]
-      foreach inst [$block getInsts] {
-        set ib [$inst getBBox]
-        if {[$ib xMax] < $lx || [$ib xMin] > $ux || [$ib yMax] < $ly || [$ib yMin] > $uy} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] 1
-          }
-        }
-      }
-    }
-    return [dict keys $nets]
-  }
-
-  # The router's first pass gets BRG_ECO_ROUTE_ITER iterations. Where
-  # violations are left, the nets that they name and every net of the cells
-  # within BRG_ECO_RIPUP_HALO um of them lose their wires (kept nets get
-  # their guides back), and the router runs again, up to
-  # BRG_ECO_ROUTE_PASSES passes in all. In r11, 19 shorts on M2 between a
-  # kept net and a net of a new cell stayed for nine iterations, and again
-  # when only the two nets of each were routed again: the cells' other
-  # nets held the pin access.
-  set droute_args [list -verbose 1 -droute_end_iter $::env(BRG_ECO_ROUTE_ITER)]
-  if {[info exists ::env(OR_SEED)]} {
-    lappend droute_args -or_seed $::env(OR_SEED)
-  }
-  set left 0
-  for {set pass 1} {$pass <= $::env(BRG_ECO_ROUTE_PASSES)} {incr pass} {
-    set to_route [eco_hide_guides $block hidden]
-    utl::info FLW 875 "ECO route pass $pass: $to_route nets to route, [dict size $hidden] nets keep their wires"
-    set report $::env(REPORTS_DIR)/5_eco_route_drc_$::env(BRG_ECO_OUT)_$pass.rpt
-    file delete $report
-    detailed_route -output_drc $report {*}$droute_args
-    if {![file exists $report]} {
-      utl::error FLW 880 "ECO route: the router wrote no report $report"
-    }
-    lassign [eco_report $report] left named boxes
-    set nets [lsort -unique [concat $named [eco_nets_near $block $boxes $::env(BRG_ECO_RIPUP_HALO)]]]
-    utl::info FLW 881 "ECO route pass $pass: $left violations, [llength $named] nets named, [llength $nets] with the nets of the cells near them"
-    if {$left == 0} {
-      break
-    }
-    if {$pass == $::env(BRG_ECO_ROUTE_PASSES)} {
-      break
-    }
-    # A pass that left as many violations as the one before it ends the
-    # passes: in r13 the same 19 markers stood after each of three passes,
-    # each a sweep of the whole die (about 25 minutes at 8 threads).
-    if {$pass > 1 && $left >= $left_before} {
-      utl::info FLW 891 "ECO route pass $pass: no violation removed since pass [expr {$pass - 1}]; no further pass"
-      break
-    }
-    set left_before $left
-    # every net named loses its wires: kept nets get their guides back,
-    # nets of this pass still have theirs
-    set reopened 0
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {[dict exists $hidden $name]} {
-        eco_give_guides $block hidden $name
-        incr reopened
-      }
-    }
-    utl::info FLW 882 "ECO route pass $pass: [llength $nets] nets are routed again, $reopened of them kept nets"
-  }
-  foreach name [dict keys $hidden] {
-    eco_give_guides $block hidden $name
-  }
-  if {$left > 0} {
-    utl::warn FLW 879 "ECO route: $left router violations left (REPORTS_DIR/[file tail $report]); the sign-off deck judges them"
-  }
-  # every net with two pins or more has wires
-  set open 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-        && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-      incr open
-      utl::warn FLW 876 "ECO route: [$net getName] has no wires"
-    }
-  }
-  if {$open > 0} {
-    utl::error FLW 877 "ECO route: $open nets without wires"
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-}
 orfs_write_db $::env(RESULTS_DIR)/$::env(BRG_ECO_OUT).odb

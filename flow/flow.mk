@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_size.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
+$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_size.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -87,13 +87,35 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.su
 
 # Timing ECO on the routed database (flow/eco.tcl), as variant eco: repairs
 # on the extracted wires with the flow constraints (slew, setup, hold), then
-# in scan mode with scan_en free (hold in shift and capture); the second
-# session routes the nets that the repairs changed and keeps every other
-# wire. Then the stock report and GDS. The stage fails if slew, capacitance
-# or fanout is over its limit at any corner on the final extraction, after
-# up to BRG_ECO_ROUNDS more rounds of repair and route on that extraction.
+# in scan mode with scan_en free (hold in shift and capture). The nets that
+# the repairs changed are routed in sessions of their own (flow/eco_route.tcl)
+# and every other wire is kept. Then the stock report and GDS. The stage
+# fails if the last route pass leaves a router violation, or if slew,
+# capacitance or fanout is over its limit at any corner on the final
+# extraction after up to BRG_ECO_ROUNDS more rounds of repair and route on
+# that extraction.
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 ECO_EXTRACT = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/brg/eco
+ECO_ROUTE_PASS = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
+	RUN_LOG_NAME_STEM=$(1)_route$(2) BRG_ECO_IN=$(3) BRG_ECO_OUT=5_route BRG_ECO_PASS=$(2) \
+	BRG_ECO_ROUTE_PASSES=$(BRG_ECO_ROUTE_PASSES)
+# Later passes, up to BRG_ECO_ROUTE_PASSES in all, only while each removes
+# violations; any left fail the stage.
+BRG_ECO_ROUTE_PASSES ?= 3
+ECO_ROUTE = ( $(call ECO_ROUTE_PASS,$(1),1,$(2)) || exit 1; \
+  pass=1; before=; \
+  while :; do \
+    report=$(ECO_REPORTS)/5_eco_route_drc_5_route_$$pass.rpt; \
+    [ -f $$report ] || { echo "ECO route: no report $$report" >&2; exit 1; }; \
+    left=$$(grep -c '^violation type:' $$report); \
+    [ "$$left" -eq 0 ] && break; \
+    if [ $$pass -ge $(BRG_ECO_ROUTE_PASSES) ] || { [ -n "$$before" ] && [ $$left -ge $$before ]; }; then \
+      echo "ECO route: $$left router violations left after pass $$pass ($$report)" >&2; exit 1; \
+    fi; \
+    before=$$left; pass=$$((pass + 1)); \
+    $(call ECO_ROUTE_PASS,$(1),$$pass,5_route) || exit 1; \
+  done )
 ECO_CHECK = for corner in SS TT FF; do \
 	  BRG_ROOT=$(BRG_ROOT) BRG_ODB=$(ECO_RESULTS)/6_final.odb BRG_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  BRG_CORNER=$$corner openroad -no_splash -exit -threads $(FLOW_CORES) \
@@ -113,8 +135,9 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func BRG_ECO_MODE=func BRG_ECO_TRIM=1 BRG_ECO_SETUP=1 \
 	  BRG_ECO_IN=5_eco_in BRG_ECO_OUT=5_eco_func
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract BRG_ECO_IN=5_eco_func
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan BRG_ECO_ROUTE=1 \
-	  BRG_ECO_IN=5_eco_func BRG_ECO_OUT=5_route
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_scan BRG_ECO_MODE=scan \
+	  BRG_ECO_IN=5_eco_func BRG_ECO_OUT=5_eco_scan
+	$(call ECO_ROUTE,5_5_eco,5_eco_scan)
 	$(call ECO_FINAL,5_6_eco)
 	round=0; \
 	until ( $(ECO_CHECK) ); do \
@@ -131,8 +154,9 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_fix$${round}_func BRG_ECO_MODE=func BRG_ECO_SETUP=1 \
 	    BRG_ECO_IN=5_fix$${round}_in BRG_ECO_OUT=5_fix$${round}_func && \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_8_fix$${round}_extract BRG_ECO_IN=5_fix$${round}_func && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix$${round}_scan BRG_ECO_MODE=scan BRG_ECO_ROUTE=1 \
-	    BRG_ECO_IN=5_fix$${round}_func BRG_ECO_OUT=5_route && \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix$${round}_scan BRG_ECO_MODE=scan \
+	    BRG_ECO_IN=5_fix$${round}_func BRG_ECO_OUT=5_fix$${round}_scan && \
+	  $(call ECO_ROUTE,5_8_fix$${round},5_fix$${round}_scan) && \
 	  $(call ECO_FINAL,5_9_fix$${round}) || exit 1; \
 	done
 
