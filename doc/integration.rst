@@ -3,10 +3,27 @@ Integration notes
 
 Daydream-BRG is delivered as a flat hard block, ``brg``, for ASAP7. The SoC
 places two copies, one per eye. This note gives what the integrator needs
-beyond the port specification in the interface document. Figures that
-come from a layout name the run that made them. The clock insertion table
-is run r09's; the other layout figures are still run r08's, whose tree was
-built differently, and are marked so.
+beyond the port specification in the interface document.
+
+The layout figures below are in generated tables. The pin table has a
+generator of its own (see Pins). Every other table is generated into
+``doc/integration_figures.rst`` from one run's records, names that run, and
+is now run r14's, the last clean ``make signoff`` (commit fac221f,
+``runs/r14_clean_signoff.rst``). After another run these tables are brought
+up to date with one command::
+
+  python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
+
+``BUILD`` is the folder that the run's ``build/`` pointed to, and ``LOG`` is
+the output of its ``make signoff``. The script reads the make log (``make
+clock-report``, ``make hold-area``, ``make scan-timing`` and ``make
+scan-shift``), the sign-off report ``signoff/brg/report.json`` and the final
+database ``flow/results/asap7/brg/eco/6_final.odb``, which it opens in an
+OpenROAD session of ``scripts/integration_figures.tcl``. It will not mix
+runs. The database must be the one that the report read, and the log must
+print the report's figures. A record that is missing stops it with a message
+that names the record, and nothing is written. The two examples in Hand-off
+views below are still run r08's.
 
 Hand-off views
 --------------
@@ -113,105 +130,45 @@ The block has three functional clocks, core_clk (0.900 ns), pix_clk
 (13.468 ns) and dsi_clk (8.000 ns), and scan_clk (10.000 ns) for scan test.
 The functional clocks are asynchronous to each other, and every crossing
 inside the block is synchronised, so the SoC needs no phase or frequency
-relation between them. Each functional clock pin, and scan_mode, drives
-one BUFx12 placed beside the pin, so the SoC sees a single small input load
-on each. The buffer feeds a clock mux (brg_clock_mux, an AO22x2) at the root
-of the domain's tree, in the middle of its registers, which passes scan_clk
-in place of the functional clock while scan_mode is high. scan_clk has no
-entry buffer and drives the three muxes directly.
+relation between them. Each functional clock pin, and scan_mode, drives a
+single entry buffer placed beside the pin, so the SoC sees one small input
+load on each. The buffer feeds a clock mux (brg_clock_mux, an AO22x2) at the
+root of the domain's tree, in the middle of its registers, which passes
+scan_clk in place of the functional clock while scan_mode is high. scan_clk
+has no entry buffer of its own. The tree stage buffers it, and that small
+tree drives the three muxes. The table gives the cell on each of these pins.
+Note that the ECO may size an entry buffer up for slew.
 
-The SoC balances each clock pin of the block as one sink whose insertion
-delay is the block's own, so that the SoC's registers on the port paths are
-clocked together with the block's registers. The table gives that
-insertion on r09's final layout, from ``make clock-report`` on r09's final
-database and its SPEF. A sink's figure is the latest arrival of the rising
-edge at its clock pin, counted from the clock port with the 5% late derate
-of the constraints, and skew is the spread of those arrivals in one domain.
-Register, latch and macro clock pins are counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - sinks
-     - corner
-     - earliest (ps)
-     - latest (ps)
-     - skew (ps)
-     - macro clock pins (ps)
-   * - core_clk
-     - 9,833
-     - SS
-     - 310.4
-     - 384.3
-     - 73.9
-     - 318.9 to 379.5
-   * - core_clk
-     -
-     - TT
-     - 241.7
-     - 302.2
-     - 60.6
-     - 246.7 to 302.2
-   * - core_clk
-     -
-     - FF
-     - 203.9
-     - 262.2
-     - 58.3
-     - 206.5 to 260.0
-   * - pix_clk
-     - 147
-     - SS
-     - 144.7
-     - 169.8
-     - 25.1
-     - 153.3 to 155.1
-   * - pix_clk
-     -
-     - TT
-     - 110.8
-     - 130.8
-     - 20.1
-     - 115.2 to 117.0
-   * - pix_clk
-     -
-     - FF
-     - 92.2
-     - 109.7
-     - 17.5
-     - 94.0 to 95.7
-   * - dsi_clk
-     - 100
-     - SS
-     - 150.9
-     - 179.7
-     - 28.8
-     -
-   * - dsi_clk
-     -
-     - TT
-     - 115.5
-     - 138.6
-     - 23.1
-     -
-   * - dsi_clk
-     -
-     - FF
-     - 96.2
-     - 116.4
-     - 20.2
-     -
-
-In r09 the core tree is over its budget of 350 ps of insertion at SS by
-34 ps, with its skew (73.9 ps) and every clock pin's slew (40.0 ps at TT)
-inside their limits. The pixel and DSI trees are inside their budgets.
+.. include:: integration_figures.rst
+   :start-after: .. begin port_cells
+   :end-before: .. end port_cells
 
 The port budgets count from each clock's mean arrival at the block's
-registers, per corner, which the sign-off command reports as its clock
-latency figures. Those figures were not recorded from r08 and are not
-given here. They come with the next run, together with scan_clk's insertion
-in shift, which ``make clock-report`` does not measure.
+registers, at each corner, and the sign-off command measures that mean on
+the final layout. For the SoC's clock tree, each clock pin of the block is
+therefore one sink, and the insertion delay to give it is the mean arrival
+in the table below, so that the SoC's registers on the port paths are
+clocked together with the block's. Of the registers on port paths, the
+table also gives the one farthest from the mean and the sign-off limit on
+that distance. scan_clk is measured the same way in shift.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_arrival
+   :end-before: .. end clock_arrival
+
+The spread of the whole tree comes from ``make clock-report``, which times
+the final database on its extracted parasitics, one corner per session. A
+sink's figure is the latest arrival of the rising edge at its clock pin,
+counted from the clock port with the 5% late derate of the constraints, and
+skew is the spread of those arrivals in one domain. Register, latch and
+macro clock pins are counted, and clock gates are not. The verdict is the
+report's own, against 350 ps of insertion and 80 ps of skew in every domain
+and corner, and 60 ps of clock-pin slew at TT. The slew at SS and FF is
+printed only.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_insertion
+   :end-before: .. end clock_insertion
 
 Port budgets
 ------------
@@ -220,11 +177,10 @@ The table gives the constraints' input and output delays for each port
 group. Each is counted from the mean arrival of its clock at the block's
 registers, at each corner, and not from the clock pin. For example, the
 pixel inputs must be valid 6.100 ns after pix_clk reaches the block's
-registers and held for 0.150 ns after it. With r08's pix_clk arrivals at
-SS (168 to 179 ps, late derate included), that is roughly 6.27 ns after the
-edge at the pix_clk pin. An output delay is the setup time that the
-receiving logic needs, and a negative minimum output delay is its hold
-time.
+registers and held for 0.150 ns after it. Seen from the pix_clk pin, both
+times grow by pix_clk's mean arrival at that corner (Clocks, mean arrival
+table). An output delay is the setup time that the receiving logic needs,
+and a negative minimum output delay is its hold time.
 
 .. list-table::
    :header-rows: 1
@@ -236,27 +192,27 @@ time.
    * - pixel_valid, pixel_data[95:0], pixel_sof, pixel_eol, pixel_cfg
      - pix_clk
      - 6.100 / 0.150
-     -
+     - none
    * - dsi_word_ready
      - dsi_clk
      - 4.000 / 0.100
-     -
+     - none
    * - dsi_word_data[63:0], dsi_word_valid, dsi_word_last,
        dsi_word_bytes[2:0]
      - dsi_clk
-     -
+     - none
      - 4.000 / -0.100
    * - irq, irq_cause[3:0]
      - core_clk
-     -
+     - none
      - 0.405 / 0.000
    * - every input but the clocks, in shift
      - scan_clk
      - 4.000 / 0.000
-     -
+     - none
    * - every output, in shift
      - scan_clk
-     -
+     - none
      - 4.000 / 0.000
 
 The plan (Port budgets) shows what each budget leaves to the block. Every
@@ -316,9 +272,11 @@ Pins
 Pins are placed in the order of ``flow/pins/west.txt``, ``flow/pins/east.txt``
 and ``flow/pins/north.txt``: the pixel port on the west edge, the DSI word
 port on the east edge, and the interrupt, panel, clock, reset and scan pins
-on the north edge. Supply pins are on M9.
+on the north edge. Supply pins are on M9 (see Power).
 
-The table below is generated from the final database (``make pins-table``).
+The table below is generated from a final database by ``make pins-table``.
+It was last generated from run r09's, and the same script run on r14's
+final database gives the same table.
 
 .. include:: pins_table.rst
 
@@ -326,106 +284,79 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS, at 0.70 V nominal. Each
-has 16 pin shapes on M9, 1.6 um wide, running south to north over the full
-core height. In r08's layout the VSS straps are centred at x = 7.56 +
-21.6 k um and the VDD straps at x = 10.76 + 21.6 k um (k = 0 to 15),
-from y = 2.15 um to 168.49 um. The grid below them is:
+is reached only through its pin shapes on M9, which run south to north over
+the full core height.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin supply_pins
+   :end-before: .. end supply_pins
 
-   * - layer
-     - direction
-     - width (um)
-     - pitch (um)
-     - use
-   * - M1, M2
-     - along the rows
-     - 0.018
-     - 0.54
-     - cell rails
-   * - M5
-     - vertical
-     - 0.12
-     - 5.4
-     - straps, and the macros' M4 stripes end on them
-   * - M6
-     - horizontal
-     - 0.288
-     - 5.4
-     - straps
-   * - M7
-     - vertical
-     - 0.544
-     - 21.6
-     - straps
-   * - M8
-     - horizontal
-     - 1.6, 1.6 apart
-     - 21.6
-     - straps, 8 per net
-   * - M9
-     - vertical
-     - 1.6, 1.6 apart
-     - 21.6
-     - straps, 16 per net, the supply pins
+The grid below the pins is built by ``flow/pdn.tcl``. M1 and M2 carry the
+cell rails along the rows. M5 and M6 form a fine mesh that the M2 rails and
+the macros' own M4 supply stripes connect to, and M7, M8 and M9 carry the
+coarse straps, of which the M9 straps are the supply pins. The table counts
+the stripes and rails of each net in the final database. A rail that a macro
+interrupts counts once in the count column and once per piece in the shapes
+column.
 
-Signal routing stays on M2 to M7, so M8 and M9 above the block are free for
-the SoC's grid apart from the block's own straps.
+.. include:: integration_figures.rst
+   :start-after: .. begin supply_straps
+   :end-before: .. end supply_straps
 
-The block must be fed at every one of its 32 M9 pin shapes. The sign-off
-drop analysis takes each of them as an ideal source, and on that basis r08's
-static drop was 2.21% (15.5 mV), with the macro powers stated at 4 mW for
-each 256x256 and 1 mW for each 64x64 macro. The block's budget is 3% of the
-supply (21 mV) per rail, counted from its M9 pins, and the SoC grid's own
-drop to those pins adds to it. The block drew 69.4 mW on the workload in
-r08 (about 99 mA).
+Signal routing stays on M2 to M7 (``flow/config.mk``), so M8 and M9 above
+the block are free for the SoC's grid apart from the block's own straps.
+
+The block must be fed at every one of its M9 pin shapes. The sign-off drop
+analysis is static and takes each of them as an ideal source. The block's
+budget is 3% of the supply (21 mV) per rail, counted from its M9 pins, and
+the SoC grid's own drop to those pins adds to it. Power is computed at TT
+with the activity of the testbench's workload run, which has no cell delays,
+so glitch power is left out. The supply current is the total power divided
+by 0.70 V.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+.. include:: integration_figures.rst
+   :start-after: .. begin ir_drop
+   :end-before: .. end ir_drop
 
 Scan
 ----
 
 The block has eight scan chains, each from scan_in[i] to scan_out[i]. They
-are stitched after placement by location, domain by domain in the order
-pix_clk, core_clk, dsi_clk, and cut into eight chains of equal length to
-within one flop. Where a chain passes from one domain to the next it goes
-through a lockup latch (DLLx1, named ``scan_lockup_*``), clocked by the
-launching flop's clock and open while that clock is low, which gives the
-next domain half a scan_clk period of hold margin.
+are stitched after placement by location (``flow/scan_stitch.tcl``), domain
+by domain in the order pix_clk, core_clk, dsi_clk, and cut into eight chains
+of equal length to within one flop. Neither a chain nor a domain ends on a
+synchroniser's first stage. Where a chain passes from one domain to the
+next it goes through a lockup latch (DLLx1, named ``scan_lockup_*``),
+clocked by the launching flop's clock and open while that clock is low,
+which gives the next domain half a scan_clk period of hold margin.
 
-Every scan flop is an SDFHx1, which has only a QN output, so every flop on
-a chain inverts. A chain of odd length returns the complement of what was
-shifted in, and one of even length returns it unchanged. The lockup latches
-do not invert. In r08 the chains were:
+Every scan flop is an SDFH cell, mostly SDFHx1 and a few of larger drive
+where the flow resized a flop. These cells have only a QN output, so
+every flop on a chain inverts, and so does any inverter on the scan path. A
+chain with an odd number of inversions returns the complement of what was
+shifted in, and one with an even number returns it unchanged. The lockup
+latches and the delay cells of the hold repair do not invert.
 
-.. list-table::
-   :header-rows: 1
+The chains are traced in the final database. Each trace starts at a
+scan_in pin and follows the net through buffers, delay cells and inverters
+to the next SI pin or lockup latch D pin, and goes on from that flop's QN or
+that latch's Q until it reaches scan_out. A chain's flops are the SDFH
+cells it reaches, and its inversions are those flops plus the inverters
+passed. A lockup latch's clocks are those of its own clock pin and of the
+flop after it, each followed back to its clock mux. The script fails on a
+net with no scan successor or more than one, and on a chain that ends on
+another chain's scan_out. The line under the table counts the scan flops
+that the chains reach against all of them. The last column is the result
+of ``make scan-shift``, which simulates a pattern through every chain of
+the same database.
 
-   * - chain
-     - flops
-     - lockup latch
-     - scan_out against scan_in
-   * - 0
-     - 1,259
-     - scan_lockup_0_1, pix_clk to core_clk
-     - inverted
-   * - 1
-     - 1,259
-     -
-     - inverted
-   * - 2 to 6
-     - 1,258 each
-     -
-     - true
-   * - 7
-     - 1,258
-     - scan_lockup_7_2, core_clk to dsi_clk
-     - true
-
-That is 10,066 scan flops and two latches. ``make scan-shift`` on r08's
-final database shifted a pattern through every chain and got it back after
-each chain's length (1,459 shift cycles). The chain order will change in
-the next run, because the stitch now also keeps a synchroniser's first
-stage off the end of a domain.
+.. include:: integration_figures.rst
+   :start-after: .. begin scan_chains
+   :end-before: .. end scan_chains
 
 Scan test uses the pins as follows:
 
@@ -440,11 +371,16 @@ Scan test uses the pins as follows:
   whose D input is deselected in shift.
 
 Shift is signed off as its own mode (scan_mode and scan_en high). Capture,
-and shift with scan_en free, are timed by ``make scan-timing``, which passed
-on r08 at SS, TT and FF (hold +30.7, +15.4 and +3.9 ps, setup above
-+4.3 ns). No ATPG was run, so there is no pattern set and no fault
-coverage figure, and the equivalence check compares the netlists with
-scan_mode and scan_en low only.
+and shift with scan_en free, are timed by ``make scan-timing`` on the final
+database and its SPEF at SS, TT and FF.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin scan_timing
+   :end-before: .. end scan_timing
+
+No ATPG was run, so there is no pattern set and no fault coverage figure,
+and the equivalence check compares the netlists with scan_mode and scan_en
+low only.
 
 Figures that rest on the macro views
 ------------------------------------
@@ -459,12 +395,22 @@ are estimates:
 * Setup and hold slack on every path to or from a macro pin. These are the
   band-buffer and signature-store address, write-data, enable and
   read-capture paths, and the ingress FIFO's write and read paths.
-* The hold repair on those paths. The band buses took 2.71% of cell area
-  in r08, of the 4.30% of all hold cells.
-* The clock arrivals at the 12 macro clock pins, whose buffers drive the
-  typical pin capacitance at every corner.
-* Power and IR drop, because the macros' power is only the stated 4 mW and
-  1 mW.
+* The hold repair on those paths, which is the band-bus and ingress FIFO
+  rows of the table below.
+* The clock arrivals at the macro clock pins (Clocks, clock insertion
+  table), whose buffers drive the typical pin capacitance at every corner.
+* Power and IR drop, because the macros' power is only what their Liberty
+  views and the sign-off configuration state (4 mW for each 256x256 and
+  1 mW for each 64x64 macro).
+
+``make hold-area`` follows each hold buffer and delay cell forward through
+buffers and logic to the register, latch, macro and port pins where its
+paths end, and counts it under the first of band buses, ingress FIFO and
+scan-in that one of those pins belongs to.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin hold_area
+   :end-before: .. end hold_area
 
 No port path passes through a macro, since every port is registered in
 flops, so the port budgets and the port timing of the hand-off views do
