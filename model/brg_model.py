@@ -289,16 +289,31 @@ def legal_size(width, height):
 
 INVALID = None
 
+# what a dropped, cut or filled burst leaves in the panel: any bytes
+PARTIAL = "partial"
+
+
+def signature_word(band, column):
+    """The signature RAM word that holds a tile. Eight tiles share a word, so neighbouring rows can share one."""
+    return (COLUMNS * band + column) // 8
+
 
 class Bridge:
     """Band valid bits and stored content, configuration and interrupt causes.
 
     Where the testbench disturbs timing, a band's stored state may be one of several. Each band then holds the set
     of states it can be in, and the next frame accepts the burst of any of them.
+
+    The panel is kept beside the store, band by band, and the store must agree with it: a band may only be valid
+    with the picture whose tiles the panel holds. A dropped, cut or filled burst leaves the band's part of the panel
+    undefined, so such a band must be invalid, which sends it whole in the next frame. This holds for every order in
+    which a done report, its write-back and a drop of a later band of the same buffer can finish, and for tiles of
+    two bands in one signature word, since a write-back only ever changes the tiles of its own band.
     """
 
     def __init__(self, slots=WINDOW_SLOTS):
         self.slots = slots
+        self.panel = {}
         self.core_reset()
 
     def core_reset(self):
@@ -333,6 +348,15 @@ class Bridge:
             self.size, self.pending = self.pending, None
             self.bands = {}
 
+    def check_store(self, band):
+        """Raises if a state that the band can be in vouches for tiles that the panel does not hold."""
+        shown = self.panel.get(band)
+        for state in self.states(band):
+            if state is INVALID or shown is None:
+                continue
+            if shown is PARTIAL or any(not state.same_tile(shown, band, column) for column in range(state.columns)):
+                raise ValueError(f"band {band} is stored valid while the panel holds other pixels")
+
     def band_bursts(self, picture, band):
         """The distinct bursts that band can bring, one for each state that it can be in."""
         found = {}
@@ -359,22 +383,29 @@ class Bridge:
         for band in range(picture.bands):
             if band > stop or (band == stop and cut_short):
                 continue
+            self.check_store(band)
             choices = self.band_bursts(picture, band)
             if band in disturbance.get("drop", ()):
                 expected.append(Expectation(DROP, band))
                 self.bands[band] = {INVALID}
+                self.panel[band] = PARTIAL
                 self.cause |= 2
             elif band == disturbance.get("cut"):
                 expected.append(Expectation(CUT, band))
                 self.bands[band] = {INVALID}
+                self.panel[band] = PARTIAL
             elif band == disturbance.get("core_reset"):
                 expected.append(Expectation(FILLER, band))
+                self.panel[band] = PARTIAL
             else:
                 if any(choice.length for choice in choices):
                     expected.append(Expectation(EXACT, band, choices))
                 self.bands[band] = {INVALID} if band in disturbance.get("hold_replaced", ()) else {picture}
+                self.panel[band] = picture
         if "core_reset" in disturbance:
             self.core_reset()
+        for band in range(picture.bands):
+            self.check_store(band)
         return expected
 
     def loose_frame(self, picture, mask):
@@ -385,6 +416,7 @@ class Bridge:
             if mask & 1:
                 states |= self.states(band)
             self.bands[band] = states
+            self.panel[band] = None
         if mask & 2:
             self.core_reset()
 
@@ -459,6 +491,30 @@ def selftest():
     check("static frame sends nothing", bridge.frame(picture), [])
     changed = Picture(32, 8, [3] * 30, {(31, 7, 2): 1})
     check("one byte changes one band", [e.band for e in bridge.frame(changed)], [1])
+
+    # A done report of band P after the drop of Q, the next band of P's buffer: in frames of three bands P is row 1
+    # of one frame and Q row 0 of the next, and the two rows share signature word 1. Both end invalid, and only
+    # the dropped row is sent again after a static frame, whole.
+    check("rows 0 and 1 share a word", signature_word(0, 14) == signature_word(1, 0), True)
+    bridge = Bridge()
+    bridge.config(config_word(32, 12, True))
+    first = Picture(32, 12, list(range(45)))
+    bridge.frame(first)
+    held = Picture(32, 12, first.seeds, {(0, 4, 0): 1})
+    bridge.frame(held, {"hold_replaced": [1]})
+    dropped = Picture(32, 12, held.seeds, {(0, 4, 0): 1, (0, 0, 0): 1})
+    check("meeting frame", [(e.band, e.kind) for e in bridge.frame(dropped, {"drop": [0]})], [(0, DROP), (1, EXACT)])
+    check("dropped row sent whole", [(e.band, e.alternatives[0].windows) for e in bridge.frame(dropped)],
+          [(0, [(0, 31)])])
+
+    # a store that vouches for a dropped band is refused
+    bridge.frame(dropped, {"drop": [2]})
+    bridge.bands[2] = {dropped}
+    try:
+        bridge.frame(dropped)
+        check("valid dropped band refused", False, True)
+    except ValueError:
+        pass
 
     for failure in failures:
         print("FAIL", failure)

@@ -6,10 +6,12 @@ import math
 import pathlib
 import random
 import sys
+from types import SimpleNamespace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from brg_model import (BAND_LINES, COLUMNS, EXACT, TILE_PIXELS, WINDOW_SLOTS, Bridge, Burst, Expectation,  # noqa: E402
-                       Picture, config_word, signature_flip, tile_signature)
+from brg_model import (BAND_LINES, CASET, COLUMNS, EXACT, TILE_PIXELS, WINDOW_SLOTS, Bridge, Burst,  # noqa: E402
+                       Expectation, Picture, config_word, coordinates, crc32, long_packet, signature_flip,
+                       tile_signature, windows)
 
 PIX_NS = 13.468
 DSI_NS = 8.0
@@ -20,7 +22,10 @@ FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE = 1, 2, 4, 8, 16,
 
 # actions
 (NONE, TE_SET, HOLD, DSI_CUT, CORE_RESET_BURST, PIXEL_RESET, RANDOM_RESET, CORE_RESET_IDLE, DSI_RESET_IDLE, ABANDON,
- LONG_LINES, SHORT_LINES) = range(12)
+ LONG_LINES, SHORT_LINES, MEET, GRANT) = range(14)
+
+# meeting kinds
+MEET_DONE, MEET_START, MEET_BUILD = 0, 1, 2
 
 # case options
 TRACK_IRQ, DRAIN_FIGURE = 1, 2
@@ -357,6 +362,7 @@ def drop():
     # late done reports in a buffer whose every band is row 0
     same_row_steps(case)
     burst_storm_steps(case)
+    meeting_steps(case)
     return case
 
 
@@ -463,8 +469,99 @@ def burst_storm_steps(case):
                   ready=(READY_RANDOM, duty))
     for band in range(picture.bands):
         case.bridge.bands[band] = {picture}
+        case.bridge.panel[band] = picture
 
     case.step(picture, configs=[config_word(clear=2)])
+
+
+# meeting steps
+MEET_LINE = 10
+MEET_BLANK = 8
+MEET_SPARE = 2
+MEET_STARTS = 2
+
+# Offsets are counted at the ports, from the edge on which irq_cause[1] rises to the first core_clk edge after the
+# held word is taken. The core takes the done report two cycles later, so -6 to 6 covers 4 cycles before to 8 after
+# the drop report (tb/meeting_probe.sv). A burst start meets its drop at -5 on this RTL, which is only the bench's
+# first guess. A tail of 13 words leaves the egress FIFO without room for the next burst's first word.
+MEET_OFFSETS = (-6, 6)
+MEET_GUESS_START = -5
+MEET_TAIL = 13
+
+
+def meeting_steps(case):
+    """P's held word is taken near the drop of band Q, the next band of P's buffer, by the first word of band R.
+
+    Frames of three bands put the bands of a buffer on alternate rows. P is row 1 of one frame, Q row 0 and R
+    row 2 of the next, and rows 0 and 1 share signature word 1. Q's completion has replaced P in its buffer, so
+    P's report stores nothing. Row 0 goes A, B, A, so the frame after must send it whole although its stored
+    signature matches A again.
+    """
+    rng = random.Random(15)
+    width, height = 32, 12
+    first = Picture(width, height, seeds_for(rng, height // BAND_LINES))
+    case.step(first, configs=[size_word(width, height), config_word(clear=2)], line=MEET_LINE)
+    row_a, row_b = first.seeds[0], rng.getrandbits(32)
+    picture = first
+
+    trials = [MEET_DONE] * (MEET_OFFSETS[1] - MEET_OFFSETS[0] + 1 + MEET_SPARE) + [MEET_START] * MEET_STARTS
+    for kind in trials:
+        # P's burst stops at its last word, or with its tail filling the egress FIFO so that Q's burst waits for room
+        picture = changed(picture, [(1, 0)], rng=rng)
+        picture = changed(picture, seeds=[row_a] + picture.seeds[1:])
+        length = case.bursts(picture, 1).length
+        hold = words_of(length) - (1 if kind == MEET_DONE else MEET_TAIL)
+        case.step(picture, action=HOLD, params=(1, hold, 1000, 0), disturbance={"hold_replaced": [1]}, wait=False,
+                  line=MEET_LINE, vblank=MEET_BLANK)
+
+        picture = changed(picture, seeds=[row_b] + picture.seeds[1:])
+        limits = MEET_OFFSETS if kind == MEET_DONE else (MEET_GUESS_START, 0)
+        expected = case.step(picture, configs=[config_word(clear=2)], action=MEET,
+                             params=(1 << 2 * BAND_LINES, kind) + limits, disturbance={"drop": [0], "abandon": 2},
+                             wait=False, line=MEET_LINE)
+        if kind == MEET_START:
+            expected[0].alternatives = [Burst(picture, 0, [])]
+    picture = changed(picture, seeds=[row_a] + picture.seeds[1:])
+    case.step(picture, line=MEET_LINE, vblank=MEET_BLANK)
+    case.step(picture, line=MEET_LINE)
+    full_list_steps(case)
+
+
+def caset_only(picture, band):
+    """A dropped burst that ends after the CASET of its first window."""
+    whole = Burst(picture, band, windows([True] * picture.columns))
+    data = long_packet(coordinates(CASET, *whole.windows[0]))
+    return SimpleNamespace(band=band, length=len(data), crc=crc32(data), windows=[])
+
+
+def full_list_steps(case):
+    """Four bursts wait for their done reports, and the oldest has been replaced in its buffer.
+
+    In 32 x 8 frames row 0 always takes one buffer and row 1 the other. Row 0's burst X stops with its tail
+    filling the egress FIFO. The next row 0 replaces X and is dropped in the cycle in which one word leaves the
+    FIFO and its burst starts, so that it ends after its CASET. The next row 1 starts its burst in the room left,
+    stops after its first word and is dropped there, so it ends after its CASET too. The row 0 after them
+    completes into the hold register and starts its burst as the fourth in the list. Only then is X taken, and its
+    report must store nothing.
+    """
+    rng = random.Random(16)
+    picture = Picture(32, 8, seeds_for(rng, 2))
+    case.step(picture, configs=[size_word(32, 8)], line=MEET_LINE)
+
+    picture = changed(picture, [(0, 0)], rng=rng)
+    hold = words_of(case.bursts(picture, 0).length) - MEET_TAIL
+    case.step(picture, action=HOLD, params=(0, hold, 1000, 0), disturbance={"hold_replaced": [0]}, wait=False,
+              line=MEET_LINE)
+    picture = changed(picture, [(0, 0), (1, 0)], rng=rng)
+    expected = case.step(picture, disturbance={"drop": [0, 1]}, wait=False, line=MEET_LINE)
+    for entry in expected:
+        entry.alternatives = [caset_only(picture, entry.band)]
+    case.step(picture, action=MEET, params=(1, MEET_BUILD, 0, 1), wait=False, line=MEET_LINE)
+
+    # four words let the last row 0 start its burst, then the FIFO drains
+    case.step(None, action=GRANT, params=(4,), wait=False, vblank=64)
+    case.step(None, action=GRANT, params=(0,))
+    case.step(picture, line=MEET_LINE)
 
 
 def short_line_steps(case):

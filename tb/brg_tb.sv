@@ -19,11 +19,14 @@ module brg_tb;
   localparam int FRAME = 1, WAIT = 2, CHECKPOINT = 4, LOOSE = 8, CHECK_IRQ = 16, START_NOW = 32, TE_PULSE = 64;
   localparam int NONE = 0, TE_SET = 1, HOLD = 2, DSI_CUT = 3, CORE_RESET_BURST = 4, PIXEL_RESET = 5,
                  RANDOM_RESET = 6, CORE_RESET_IDLE = 7, DSI_RESET_IDLE = 8, ABANDON = 9, LONG_LINES = 10,
-                 SHORT_LINES = 11;
+                 SHORT_LINES = 11, MEET = 12, GRANT = 13;
   localparam int EXACT = 0, CUT = 1, FILLER = 2, DROP = 3;
   localparam int ENDS_LAST = 0, ENDS_CUT = 1, ENDS_FILLER = 2;
   localparam int TRACK_IRQ = 1, DRAIN_FIGURE = 2;
   localparam int READY_HIGH = 0, READY_RANDOM = 1;
+  // MEET takes the lines that start band R (a mask), the kind, and then the offsets to reach (MEET_DONE) or the
+  // first guess and the words to let through, 0 meaning all (MEET_START, MEET_BUILD)
+  localparam int MEET_DONE = 0, MEET_START = 1, MEET_BUILD = 2;
 
   // a rejected configuration word: reserved bit 95, size write, enables and clears
   localparam logic [95:0] JUNK_WORD = {1'b1, 61'd0, 4'hF, 1'b1, 4'hF, 1'b1, 12'd4, 12'd32};
@@ -204,7 +207,7 @@ module brg_tb;
   int alternative_data [$];
 
   function automatic bit optional(expectation_t entry);
-    if (entry.kind != EXACT) return 0;
+    if (entry.kind != EXACT && entry.kind != DROP) return 0;
     for (int index = 0, position = entry.base; index < entry.alternatives; index++) begin
       if (alternative_data[position] == 0) return 1;
       position += 3 + alternative_data[position + 2];
@@ -285,6 +288,35 @@ module brg_tb;
   int frame_pix = -1;
   int hold_release_pix = 0;
 
+  // Meetings. A held word of band P is released on a chosen dsi_clk edge, so that the core sees it a set number
+  // of core_clk cycles from the drop that the first word of band R causes. The drop shows at the port as the
+  // rising edge of irq_cause[1]. Its latency after the pixel edge that takes R's first word is unknown to us, so
+  // we bound it from each trial: the drop lands on the first core_clk edge after that edge plus the latency.
+  localparam int MEET_DELAYS = 128;
+  localparam real MEET_MARGIN = 0.02;
+  localparam real MEET_GUESS = 48.0;
+  real meet_latency_low = -1.0e9;
+  real meet_latency_high = 1.0e9;
+  bit meet_active = 0;
+  bit meet_release_armed = 0;
+  real meet_release_time = 0.0;
+  int meet_kind = MEET_DONE;
+  int meet_step = -1;
+  int meet_target = 0;
+  real meet_pixel_time = 0.0;
+  real meet_transfer_time = -1.0;
+  real meet_drop_time = -1.0;
+  int meet_first = 0;
+  int meet_last = -1;
+  bit meet_reached [int];
+  int meet_trials = 0;
+  int meet_start_target = 0;
+  bit meet_start_known = 0;
+  int meet_start_hits = 0;
+  int meet_start_trials = 0;
+  int meet_start_length = -1;
+  int meet_grant = 0;
+
   // pixel port driver, one word per call
   task automatic pix_cycle(input logic valid, input logic [95:0] data, input logic sof, input logic eol, input logic cfg);
     @(negedge pix_clk);
@@ -360,6 +392,7 @@ module brg_tb;
   int trigger_row = 0;
   int trigger_count = 0;
   int trigger_ready_low = 0;
+  real trigger_time = 0.0;
   bit core_reset_ready_low = 0;
 
   // panel memory, written by the memory-write packets
@@ -517,7 +550,9 @@ module brg_tb;
 
     if (loose_active) return;
 
-    while (expectations.size() > 0 && expectations[0].band != row && optional(expectations[0])) void'(expectations.pop_front());
+    // a burst that ended after its CASET names no band, so it may stand for an optional drop
+    while (expectations.size() > 0 && expectations[0].band != row && !(row < 0 && expectations[0].kind == DROP)
+           && optional(expectations[0])) void'(expectations.pop_front());
     if (expectations.size() == 0) begin
       fail($sformatf("burst for band %0d (%0d bytes) where none was expected", row, length));
       return;
@@ -544,7 +579,17 @@ module brg_tb;
       end
       CUT: if (ends != ENDS_CUT) fail($sformatf("band %0d burst was expected to be cut by the DSI reset", row));
       FILLER: if (ends != ENDS_FILLER) fail($sformatf("band %0d burst did not end with the filler word after the core reset", row));
-      DROP: if (ends != ENDS_LAST || !complete) fail($sformatf("dropped band %0d burst did not end on a whole packet", row));
+      DROP: begin
+        bit matched = optional(entry) || entry.alternatives == 0;
+        if (ends != ENDS_LAST || !complete) fail($sformatf("dropped band %0d burst did not end on a whole packet", row));
+        for (int index = 0, position = entry.base; index < entry.alternatives; index++) begin
+          if (alternative_data[position] == length && alternative_data[position + 1] == crc) matched = 1;
+          position += 3 + alternative_data[position + 2];
+        end
+        if (!matched) fail($sformatf("dropped band %0d burst of step %0d: seen %0d bytes, crc %08x, not one of the %0d expected",
+                                     row, entry.step, length, crc, entry.alternatives));
+        if (meet_active && meet_kind == MEET_START && entry.step == meet_step) meet_start_length = length;
+      end
       default: fail($sformatf("case file has expectation kind %0d", entry.kind));
     endcase
   endfunction
@@ -608,7 +653,13 @@ module brg_tb;
       burst_words_at_reset = burst_words;
     end
 
-    if (trigger_armed && in_burst && current_row == trigger_row && burst_words >= trigger_count) fire_trigger();
+    // only a burst that started after its band's first line, so not one of an earlier frame in the same row
+    if (trigger_armed && in_burst && current_row == trigger_row && burst_words >= trigger_count && burst_first_time >= trigger_time)
+      fire_trigger();
+    if (meet_release_armed && $realtime >= meet_release_time - 0.001) begin
+      meet_release_armed = 0;
+      hold_active = 0;
+    end
 
     ready = ready_choice();
     if (ready_low_cycles > 0) ready_low_cycles--;
@@ -619,6 +670,11 @@ module brg_tb;
     if (in_burst && ready && !valid && !exempt) fail($sformatf("no word presented inside a burst with ready high (word %0d)", burst_words));
 
     if (valid && ready) begin
+      if (meet_active && !meet_release_armed && meet_transfer_time < 0) meet_transfer_time = $realtime + DSI_PERIOD / 2.0;
+      if (meet_grant > 0 && !hold_active) begin
+        meet_grant--;
+        if (meet_grant == 0) hold_active = 1;
+      end
       if (!in_burst) begin
         in_burst = 1;
         burst_length = 0;
@@ -677,6 +733,142 @@ module brg_tb;
       end
     end
   end
+
+  // meeting trials
+  always @(negedge core_clk)
+    if (meet_active && meet_drop_time < 0 && irq_cause[1]) meet_drop_time = $realtime - core_period / 2.0;
+
+  function automatic real core_edge_after(real time_ns);
+    return core_phase + ($floor((time_ns - core_phase) / core_period) + 1.0) * core_period;
+  endfunction
+
+  function automatic void meet_close();
+    int offset;
+    if (!meet_active) return;
+    meet_active = 0;
+    if (meet_kind == MEET_BUILD) begin
+      if (meet_release_armed || meet_transfer_time < 0) fail($sformatf("meeting of step %0d: the held word was never taken", meet_step));
+      meet_release_armed = 0;
+      return;
+    end
+    if (meet_release_armed || meet_transfer_time < 0 || meet_drop_time < 0) begin
+      meet_release_armed = 0;
+      fail($sformatf("meeting of step %0d: %s", meet_step,
+                     meet_drop_time < 0 ? "irq_cause[1] never rose" : "the held word was never taken"));
+      return;
+    end
+    offset = $rtoi($floor((core_edge_after(meet_transfer_time) - meet_drop_time) / core_period + 0.5));
+    if (meet_drop_time - meet_pixel_time - core_period > meet_latency_low)
+      meet_latency_low = meet_drop_time - meet_pixel_time - core_period;
+    if (meet_drop_time - meet_pixel_time < meet_latency_high) meet_latency_high = meet_drop_time - meet_pixel_time;
+    if (meet_latency_low > meet_latency_high + 0.002)
+      fail($sformatf("drop latency after the pixel edge is not constant (%0.3f to %0.3f ns)", meet_latency_low, meet_latency_high));
+    $display("meeting of step %0d: kind %0d, offset %0d for %0d, drop latency %0.3f to %0.3f ns, dropped burst %0d bytes",
+             meet_step, meet_kind, offset, meet_target, meet_latency_low, meet_latency_high, meet_start_length);
+    if (meet_kind == MEET_DONE) begin
+      meet_reached[offset] = 1;
+      return;
+    end
+
+    // The dropped band's burst tells where it started: after its drop (no burst), in the same cycle (CASET
+    // only), one cycle before (CASET and PASET) or earlier (a memory write).
+    meet_start_trials++;
+    if (meet_start_length == 11) begin
+      meet_start_hits++;
+      meet_start_known = 1;
+      meet_start_target = offset;
+    end else if (!meet_start_known) begin
+      if (meet_start_length < 0) meet_start_target = offset - 1;
+      else if (meet_start_length == 22) meet_start_target = offset + 1;
+      else meet_start_target = offset + 2;
+    end
+  endfunction
+
+  // Picks the delay of R's first word and the dsi_clk edge for the held word. Once the drop latency is known to
+  // within half a core_clk period, a delay is taken whose drop edge is certain. Until then the delay is taken
+  // that splits the latency's bounds best.
+  task automatic meet_plan();
+    real now = $realtime;
+    bit bounded = meet_latency_high < 1.0e8;
+    bit known = bounded && (meet_latency_high - meet_latency_low) < core_period / 2.0;
+    real best = 1.0e9;
+    int delay = -1;
+    real chosen_pixel = 0.0;
+    real chosen_transfer = 0.0;
+
+    meet_close();
+    meet_kind = params[1];
+    if (!hold_active) fail("no word is held for the meeting");
+    if (irq_cause[1] && meet_kind != MEET_BUILD) fail("irq_cause[1] is already set when the meeting starts");
+    if (meet_kind == MEET_BUILD && !(known && meet_start_known)) fail("the meeting is built before its offset is known");
+    if (meet_kind == MEET_DONE) begin
+      meet_first = params[2];
+      meet_last = params[3];
+      meet_grant = 0;
+      // until the latency is known an offset may land one off, so aim at the middle
+      meet_target = known ? meet_first : (meet_first + meet_last) / 2;
+      while (meet_reached.exists(meet_target) && meet_target < meet_last) meet_target++;
+    end else begin
+      if (meet_start_trials == 0 && !meet_start_known) meet_start_target = params[2];
+      meet_target = meet_start_target;
+      meet_grant = params[3];
+    end
+
+    for (int candidate = 0; candidate < MEET_DELAYS; candidate++) begin
+      real pixel_time = now + (real'(candidate) + 1.5) * PIX_PERIOD;
+      real low = pixel_time + (bounded ? meet_latency_low : MEET_GUESS);
+      real high = pixel_time + (bounded ? meet_latency_high : MEET_GUESS);
+      real split = core_edge_after(low - MEET_MARGIN);
+      real score = 0.0;
+      real drop_time;
+      real due_edge;
+      real transfer;
+      if (known) begin
+        if (split <= high + MEET_MARGIN) continue;
+        drop_time = split;
+      end else begin
+        score = split > high ? 1.0e6 : (split - (low + high) / 2.0) * (split - (low + high) / 2.0);
+        drop_time = core_edge_after((low + high) / 2.0);
+      end
+      due_edge = drop_time + real'(meet_target) * core_period;
+      transfer = dsi_phase + $ceil((due_edge - core_period + MEET_MARGIN - dsi_phase) / DSI_PERIOD) * DSI_PERIOD;
+      if (transfer > due_edge - MEET_MARGIN || transfer - DSI_PERIOD / 2.0 < now + 1.0) continue;
+      if (score < best) begin
+        best = score;
+        delay = candidate;
+        chosen_pixel = pixel_time;
+        chosen_transfer = transfer;
+        if (known) break;
+      end
+    end
+    if (delay < 0) begin
+      fail("no delay of the first word places the meeting");
+      return;
+    end
+
+    meet_active = 1;
+    meet_step = step_index;
+    meet_trials++;
+    meet_pixel_time = chosen_pixel;
+    meet_release_time = chosen_transfer - DSI_PERIOD / 2.0;
+    meet_release_armed = 1;
+    meet_transfer_time = -1.0;
+    meet_drop_time = -1.0;
+    meet_start_length = -1;
+    repeat (delay) pix_idle();
+  endtask
+
+  function automatic void meet_summary();
+    string missing = "";
+    meet_close();
+    if (meet_trials == 0) return;
+    for (int offset = meet_first; offset <= meet_last; offset++)
+      if (!meet_reached.exists(offset)) missing = {missing, $sformatf(" %0d", offset)};
+    $display("meetings: %0d trials, offsets %0d to %0d, burst starts in the drop cycle %0d of %0d", meet_trials,
+             meet_first, meet_last, meet_start_hits, meet_start_trials);
+    if (missing != "") fail($sformatf("meeting offsets never reached:%s", missing));
+    if (meet_start_trials > 0 && meet_start_hits == 0) fail("no burst started in the cycle of its drop");
+  endfunction
 
   // sequencer
   task automatic drain_wait();
@@ -823,6 +1015,11 @@ module brg_tb;
       inject_count = injects.size();
       while (inject_index < inject_count) pix_idle();
     end
+    if (action == GRANT) begin
+      if (!hold_active) fail("no word is held for the grant");
+      hold_active = 0;
+      meet_grant = params[0];
+    end
     if (action == DSI_RESET_IDLE) begin
       assert_resets(4);
       while (!dsi_rst_n) pix_idle();
@@ -847,6 +1044,7 @@ module brg_tb;
           hold_release_pix = params[3];
         end
         trigger_armed = 1;
+        trigger_time = 1.0e12;
       end
       if (action == RANDOM_RESET) begin
         random_done = 0;
@@ -876,6 +1074,11 @@ module brg_tb;
               disable frame_lines;
             end
             if (action == ABANDON && y == params[0] && w == params[1]) disable frame_lines;
+            if (trigger_armed && y == 4 * trigger_row && w == 0) trigger_time = $realtime;
+            if (action == MEET && params[0][y] && w == 0) meet_plan();
+            // R's third word fills its first band word, which drops Q. Ending the frame there leaves R incomplete,
+            // so that only the drop report clears Q's row.
+            if (action == MEET && params[0][y] && w == 3 && params[1] != MEET_BUILD) disable frame_lines;
             if (w < frame_width / 4 && w < line_words) begin
               logic [95:0] data;
               for (int pixel = 0; pixel < 4; pixel++) data[24 * pixel +: 24] = pixel_value(4 * w + pixel, y);
@@ -961,6 +1164,7 @@ module brg_tb;
 
     for (int index = 0; index < step_count; index++) run_step();
     if (take() != 32'h454E4400) fail("case file does not end after its steps");
+    meet_summary();
 
     if (expectations.size() > 0) fail($sformatf("%0d expected bursts never came, first for band %0d of step %0d",
                                                  expectations.size(), expectations[0].band, expectations[0].step));

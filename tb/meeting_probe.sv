@@ -1,0 +1,37 @@
+// Offsets between done reports and drop reports inside the core, for the drop run's meeting steps (by hand, not in CI)
+`timescale 1ns/1ps
+
+module meeting_probe;
+
+  localparam int WINDOW = 12;
+
+  brg_tb bench ();
+
+  longint cycle = 0;
+  longint done_cycle = -1000;
+  longint drop_cycle = -1000;
+  bit drop_waiting = 0;
+
+  // Both strobes are read before the edge updates them, so each report counts at the edge after the one that
+  // raised it, and the offset between them is exact.
+  always @(posedge bench.core_clk) begin
+    cycle++;
+    if (bench.dut.u_window.burst_done) begin
+      done_cycle = cycle;
+      if (drop_waiting && cycle - drop_cycle <= WINDOW) begin
+        $display("PROBE step %0d: done report %0d cycles after the drop report", bench.step_index, cycle - drop_cycle);
+        drop_waiting = 0;
+      end
+    end
+    if (bench.dut.u_window.band_result && !bench.dut.u_window.band_result_sent) begin
+      drop_cycle = cycle;
+      drop_waiting = 1;
+      if (cycle - done_cycle <= WINDOW) begin
+        $display("PROBE step %0d: done report %0d cycles after the drop report", bench.step_index, done_cycle - cycle);
+        drop_waiting = 0;
+      end
+    end
+    if (drop_waiting && cycle - drop_cycle > WINDOW) drop_waiting = 0;
+  end
+
+endmodule
