@@ -113,6 +113,7 @@ handoff:
 	for corner in $(HANDOFF_CORNERS); do cp $(FINAL)/6_final.spef $(HANDOFF)/brg_$$corner.spef || exit 1; done
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/views.log; exit 1; }
+	grep "^abstract" $(HANDOFF_LOGS)/views.log
 	BRG_PINS_TABLE=$(HANDOFF)/pins_table.rst $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/pin_table.tcl \
 	  > $(HANDOFF_LOGS)/pin_table.log 2>&1; status=$$?; grep -E "^(- |PIN_TABLE)" $(HANDOFF_LOGS)/pin_table.log; exit $$status
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \

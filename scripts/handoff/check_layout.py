@@ -10,6 +10,8 @@ import klayout.db as db
 
 TOLERANCE = 0.001
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
+# M1 to M7, the cuts up to M8, and the M8 straps
+OBSTRUCTION_LAYERS = SIGNAL_LAYERS | {f"V{index}" for index in range(1, 8)} | {"M8"}
 
 
 def layer_map(path):
@@ -124,18 +126,29 @@ def main():
             else:
                 failures.append(f"LEF pin shape {box} on {name} has no equal shape in the GDS")
 
-    # obstructions: M1 to M7, none on M9
+    # obstructions: M1 to M7, routing layers only, none on M9
     obstructed = {name.split(".")[0] for name in lef_boxes if name.endswith(".OBS")}
     missing = sorted(SIGNAL_LAYERS - obstructed)
     if missing:
         failures.append(f"LEF has no obstruction on {missing}")
     if "M9" in obstructed:
         failures.append("LEF obstructs M9, where the SoC's grid meets the supply pins")
+    for name in sorted(obstructed - OBSTRUCTION_LAYERS - {"M9"}):
+        failures.append(f"LEF obstructs {name}, which is neither a routing layer from M1 to M8 nor a cut between two of them")
+
+    # KLayout must have read every obstruction layer of the text.
+    written = set()
+    for block in re.findall(r"^  OBS\n(.*?)^  END$", lef_text, re.M | re.S):
+        written |= set(re.findall(r"^\s*LAYER (\S+) ;", block, re.M))
+    if not written:
+        failures.append("LEF text has no OBS section")
+    if written != obstructed:
+        failures.append(f"obstruction layers {sorted(written)} in the LEF text, {sorted(obstructed)} read by KLayout")
 
     pin_count = len({text for text, _ in lef_labels})
     outline = tuple(round(value, 4) for value in lef_die) if lef_die else None
     print(f"LEF read by KLayout: macro {lef_cell.name}, outline {outline}, {pin_count} pins "
-          f"({', '.join(supplies)} on M9), obstructions on {sorted(obstructed & (SIGNAL_LAYERS | {'M8', 'M9'}))}")
+          f"({', '.join(supplies)} on M9), obstructions on {sorted(obstructed)}")
     print(f"GDS: top cell {gds_cell.name}, die {tuple(round(value, 4) for value in gds_die) if gds_die else None}, "
           f"{len(gds_labels)} pin labels, {equal} LEF pin shapes drawn alike")
     for failure in failures[:40]:

@@ -37,11 +37,28 @@ foreach net [$block getNets] {
     }
   }
 }
+# The abstract also obstructs the threshold implants over the whole die.
+# Obstructions stay on routing layers M1 to M7 and the cuts between them and
+# up to M8, where the SoC routes, and on nothing else.
+set routing_obstructions {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7} {
+    lappend routing_obstructions [$layer getName]
+  } elseif {[$layer getType] eq "CUT"} {
+    set below [$layer getLowerLayer]
+    set above [$layer getUpperLayer]
+    if {$below ne "NULL" && $above ne "NULL" && [$below getRoutingLevel] >= 1 && [$above getRoutingLevel] <= 8} {
+      lappend routing_obstructions [$layer getName]
+    }
+  }
+}
+
 set file [open $lef_path]
 set text [read $file]
 close $file
 set lines {}
 set layer ""
+set dropped {}
 foreach line [split $text \n] {
   if {[regexp {^  OBS$} $line]} {
     set layer OBS
@@ -50,10 +67,13 @@ foreach line [split $text \n] {
       lappend lines $line {*}$straps
       continue
     }
+    if {$layer ni $routing_obstructions && $layer ne "M9"} {
+      lappend dropped $layer
+    }
   } elseif {[regexp {^  END$} $line]} {
     set layer ""
   }
-  if {$layer ni {M8 M9}} {
+  if {$layer eq "" || $layer eq "OBS" || $layer in $routing_obstructions} {
     lappend lines $line
   }
 }
@@ -64,7 +84,8 @@ if {![llength $straps]} {
 set file [open $lef_path w]
 puts $file [string trimright [join $lines \n]]
 close $file
-puts "abstract: [llength $straps] M8 straps as obstructions, no blanket obstruction on M8 and M9"
+puts "abstract: [llength $straps] M8 straps as obstructions, no blanket obstruction on M8 and M9,\
+  none on [join $dropped {, }]; obstructions allowed on [join $routing_obstructions {, }] and M8"
 
 # physical-only masters: fill, tap and decap cells
 set physical_only {}

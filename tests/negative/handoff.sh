@@ -41,6 +41,13 @@ sed 's/^\(  PIN\|  END\) pixel_data\[95\]$/\1 pixel_data[96]/' "$handoff/brg.lef
   "$platform/KLayout/asap7.lyt" > "$folder/layout.log" 2>&1
 expect_failure "LEF with pixel_data[95] renamed" "^HANDOFF_LAYOUT FAIL" "$folder/layout.log" $?
 
+# LEF: an obstruction on a threshold implant over the whole die
+awk '{ print } /^  OBS$/ { print "    LAYER LVTN ;"; print "     RECT  0 0.031 341.28 170.64 ;" }' \
+  "$handoff/brg.lef" > "$folder/implant.lef"
+"${PYTHON_EXE:-python3}" scripts/handoff/check_layout.py "$folder/implant.lef" "$handoff/brg.gds" \
+  "$platform/KLayout/asap7.lyt" > "$folder/implant.log" 2>&1
+expect_failure "LEF with an LVTN obstruction" "^- LEF obstructs LVTN" "$folder/implant.log" $?
+
 # A bad hand-off folder shares every view but the one that is broken.
 bad_copy() {
   local copy=$folder/$1
