@@ -133,6 +133,11 @@ handoff:
 	$(HANDOFF_PYTHON) scripts/handoff/check_layout.py $(HANDOFF)/brg.lef $(HANDOFF)/brg.gds \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF_LOGS)/layout.log 2>&1 || status=1; \
 	cat $(HANDOFF_LOGS)/layout.log; grep -q "^HANDOFF_LAYOUT PASS" $(HANDOFF_LOGS)/layout.log || status=1; \
+	log=$(HANDOFF_LOGS)/netlist.log; \
+	BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF) \
+	  $(HANDOFF_OPENROAD) scripts/handoff/check_netlist.tcl > $$log 2>&1 || status=1; \
+	grep -E "^(netlist |- |HANDOFF_NETLIST)" $$log; \
+	grep -q "^HANDOFF_NETLIST PASS" $$log || { tail -3 $$log; status=1; }; \
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log; \
 	  BRG_CORNER=$$corner BRG_MODE=$$mode BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF) \

@@ -105,3 +105,28 @@ puts "physical-only masters: [lsort $physical_only]"
 # ports. The layout netlist has both, for LVS at the level above.
 write_verilog -remove_cells $physical_only [file join $::env(BRG_HANDOFF) brg.v]
 write_verilog -include_pwr_gnd [file join $::env(BRG_HANDOFF) brg_layout.v]
+
+# Database figures for the read-back of brg_layout.v: instance, net and
+# instance pin counts, the pins on each supply net, and the libraries in use.
+file mkdir [file join $::env(BRG_HANDOFF) readback]
+set counts [open [file join $::env(BRG_HANDOFF) readback layout_counts.txt] w]
+puts $counts "instances [llength [$block getInsts]]"
+puts $counts "nets [llength [$block getNets]]"
+set connections 0
+foreach net [$block getNets] {
+  incr connections [llength [$net getITerms]]
+}
+puts $counts "connections $connections"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    puts $counts "supply [$net getName] [llength [$net getITerms]]"
+  }
+}
+set libraries {}
+foreach inst [$block getInsts] {
+  dict set libraries [[[$inst getMaster] getLib] getName] 1
+}
+foreach library [lsort [dict keys $libraries]] {
+  puts $counts "library $library"
+}
+close $counts

@@ -7,7 +7,8 @@ handoff=$(realpath -m "${1:-build/handoff}")
 folder=build/owncheck/handoff
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 odb=build/flow/results/asap7/brg/eco/6_final.odb
-for file in brg.lef brg.gds brg.v brg_SS.spef brg_SS.lib constraints/brg_func_SS.sdc readback/reference_func_SS.txt; do
+for file in brg.lef brg.gds brg.v brg_SS.spef brg_SS.lib brg_layout.v constraints/brg_func_SS.sdc \
+    readback/reference_func_SS.txt readback/layout_counts.txt; do
   [ -f "$handoff/$file" ] || { echo "NEGATIVE FAIL: no $handoff/$file (make handoff writes it)"; exit 1; }
 done
 [ -f "$odb" ] || { echo "NEGATIVE FAIL: no database $odb"; exit 1; }
@@ -52,7 +53,8 @@ expect_failure "LEF with an LVTN obstruction" "^- LEF obstructs LVTN" "$folder/i
 bad_copy() {
   local copy=$folder/$1
   mkdir -p "$copy/constraints" "$copy/readback"
-  for file in brg.v brg_SS.spef brg_SS.lib constraints/brg_func_SS.sdc readback/reference_func_SS.txt; do
+  for file in brg.v brg_SS.spef brg_SS.lib brg_layout.v constraints/brg_func_SS.sdc readback/reference_func_SS.txt \
+      readback/layout_counts.txt; do
     ln -s "$handoff/$file" "$copy/$file"
   done
 }
@@ -60,6 +62,16 @@ run_timing() {
   BRG_CORNER=SS BRG_MODE=func BRG_PLATFORM=$platform BRG_HANDOFF=$folder/$1 \
     sta -exit -no_init -no_splash -threads 2 scripts/handoff/check_timing.tcl > "$folder/$1.log" 2>&1
 }
+
+# layout netlist: the first instance left out
+bad_copy missing_instance
+rm "$folder/missing_instance/brg_layout.v"
+awk '!done && !inside && /^ [A-Za-z0-9_]+ [^ ]+ +\(\./ { inside = 1 }
+     inside { if (/\);$/) { inside = 0; done = 1 }; next }
+     { print }' "$handoff/brg_layout.v" > "$folder/missing_instance/brg_layout.v"
+BRG_PLATFORM=$platform BRG_HANDOFF=$folder/missing_instance \
+  openroad -exit -no_init -no_splash -threads 2 scripts/handoff/check_netlist.tcl > "$folder/missing_instance.log" 2>&1
+expect_failure "layout netlist without its first instance" "^- .* instances in the netlist" "$folder/missing_instance.log" $?
 
 # constraints: the pixel inputs' resolved -max delay 50 ps late
 bad_copy shifted_delay
