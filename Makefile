@@ -88,11 +88,15 @@ clock-report:
 	done; exit $$status
 
 # Hand-off views for the SoC from the ECO's final database, each read back by
-# the tool that uses it. It never starts a flow run: without the database it
-# stops. Sessions and logs are under HANDOFF/readback.
+# the tool that uses it. It never starts a flow run: without the database or
+# its sign-off report it stops. Sessions and logs are under HANDOFF/readback.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/brg/report.json
+# modes that sign-off times, with their SDC; capture is held to the database
+HANDOFF_SIGNOFF_SDCS := func=constraints/brg_func.sdc shift=constraints/brg_shift.sdc
+HANDOFF_SIGNOFF_MODES := $(foreach pair,$(HANDOFF_SIGNOFF_SDCS),$(firstword $(subst =, ,$(pair))))
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 HANDOFF_STA := sta -exit -no_init -no_splash -threads 4
@@ -102,8 +106,8 @@ HANDOFF_LOGS = $(HANDOFF)/readback
 
 .PHONY: handoff pins-table
 handoff:
-	@for file in $(ODB_FINAL) $(FINAL)/6_final.spef $(FINAL)/6_final.gds; do \
-	  [ -f $$file ] || { echo "make handoff: no $$file. The final database comes from make eco, which this target never runs." >&2; exit 1; }; \
+	@for file in $(ODB_FINAL) $(FINAL)/6_final.spef $(FINAL)/6_final.gds $(HANDOFF_SIGNOFF_REPORT); do \
+	  [ -f $$file ] || { echo "make handoff: no $$file. The final database comes from make eco and its report from make signoff, which this target never runs." >&2; exit 1; }; \
 	done
 	@[ -n "$(HANDOFF)" ] || { echo "make handoff: HANDOFF is empty" >&2; exit 1; }
 	rm -rf $(HANDOFF)
@@ -138,9 +142,15 @@ handoff:
 	  $(HANDOFF_OPENROAD) scripts/handoff/check_netlist.tcl > $$log 2>&1 || status=1; \
 	grep -E "^(netlist |- |HANDOFF_NETLIST)" $$log; \
 	grep -q "^HANDOFF_NETLIST PASS" $$log || { tail -3 $$log; status=1; }; \
+	figures=$(HANDOFF_LOGS)/signoff_figures.txt; \
+	$(HANDOFF_PYTHON) scripts/handoff/signoff_figures.py $(HANDOFF_SIGNOFF_REPORT) $$figures $(ODB_FINAL) $(ROOT) \
+	  "$(HANDOFF_CORNERS)" $(HANDOFF_SIGNOFF_SDCS) > $(HANDOFF_LOGS)/signoff_figures.log 2>&1 || status=1; \
+	cat $(HANDOFF_LOGS)/signoff_figures.log; \
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log; \
-	  BRG_CORNER=$$corner BRG_MODE=$$mode BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF) \
+	  case " $(HANDOFF_SIGNOFF_MODES) " in *" $$mode "*) from=signoff;; *) from=database;; esac; \
+	  BRG_CORNER=$$corner BRG_MODE=$$mode BRG_WNS_FROM=$$from BRG_SIGNOFF_FIGURES=$$figures \
+	    BRG_PLATFORM=$(FLOW_HOME)/platforms/asap7 BRG_HANDOFF=$(HANDOFF) \
 	    $(HANDOFF_STA) scripts/handoff/check_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^($$mode |- |HANDOFF_TIMING)" $$log | head -20; \
 	  grep -q "^HANDOFF_TIMING PASS" $$log || { tail -3 $$log; status=1; }; \

@@ -184,6 +184,14 @@ proc ::handoff::port_delay_text {command} {
   set others [lsearch -all -inline -not -regexp $flags {^-(min|max)$}]
   set sign [expr {[lindex $command 0] eq "set_output_delay" ? -1 : 1}]
   set text ""
+  variable noted
+  set key [list [word_text $clock] [get_full_name $reference]]
+  if {![info exists noted($key)]} {
+    set noted($key) 1
+    append text [format "# %s reaches %s at %.2f ps early and %.2f ps late\n" [word_text $clock] \
+      [get_full_name $reference] [clock_arrival $reference [word_text $clock] min] \
+      [clock_arrival $reference [word_text $clock] max]]
+  }
   foreach side $sides {
     set value [expr {$delay + $sign * [clock_arrival $reference [word_text $clock] $side]}]
     append text [join [list [lindex $command 0] [format %.2f $value] -clock [word_text $clock] -$side {*}$others \
@@ -243,7 +251,9 @@ append text "# [relative_path $::env(BRG_ODB)] at $corner; do not edit.\n"
 append text "# The project counts some port delays from the clock's mean arrival at the registers.\n"
 append text "# Here they count from the clock port: the clock's arrival at $corner at the register\n"
 append text "# nearest the mean (early for -min, late for -max) is added to each input delay and\n"
-append text "# taken from each output delay.\n\n"
+append text "# taken from each output delay. The arrivals were found with the clock passing every\n"
+append text "# clock gate, scan enable high or not, and the comment above each such delay names\n"
+append text "# its register.\n\n"
 set next 1
 foreach call $::handoff::calls {
   lassign $call first last command ::handoff::lists
