@@ -126,10 +126,14 @@ handoff:
 	    || { grep -v STA-1212 $$log | tail -5; exit 1; }; \
 	  grep "on the database" $$log; \
 	done; done
+	@# The nominal view of each corner gets the derates' margins on its checks.
 	for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/timing_model_$$corner.log; \
 	  BRG_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $$log 2>&1 \
 	    || { grep -v STA-1212 $$log | tail -5; exit 1; }; \
+	  log=$(HANDOFF_LOGS)/model_margin_$$corner.log; \
+	  BRG_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) scripts/handoff/model_margin.tcl > $$log 2>&1 \
+	    || { grep -E "^(- |HANDOFF)" $$log | head -20; exit 1; }; \
 	  grep "^wrote" $$log; \
 	done
 	@# read-backs, each run even when another has failed

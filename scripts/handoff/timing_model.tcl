@@ -1,4 +1,4 @@
-# Liberty view of the block at one corner, in func mode
+# Nominal Liberty view of the block at one corner, in func mode
 
 foreach name {BRG_ODB BRG_SPEF BRG_PLATFORM BRG_CORNER BRG_HANDOFF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -40,7 +40,8 @@ close $file
 read_sdc $model_sdc
 puts "read $sdc_path without its $dropped set_driving_cell line(s)"
 
-set lib_path [file join $::env(BRG_HANDOFF) brg_$corner.lib]
+# model_margin.tcl writes the hand-off view from this one.
+set lib_path [file join $work model_nominal_$corner.lib]
 write_timing_model -library_name brg_$corner -cell_name brg $lib_path
 
 # The model writes the supply ports as plain inputs, which the level above

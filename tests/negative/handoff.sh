@@ -10,8 +10,9 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 odb=$build/flow/results/asap7/brg/eco/6_final.odb
 report=${HANDOFF_SIGNOFF_REPORT:-$build/signoff/brg/report.json}
 python=${PYTHON_EXE:-python3}
-views="brg.v brg_SS.spef brg_SS.lib brg_layout.v constraints/brg_func_SS.sdc constraints/brg_shift_SS.sdc
-  readback/reference_func_SS.txt readback/reference_shift_SS.txt readback/signoff_figures.txt readback/layout_counts.txt"
+views="brg.v brg_SS.spef brg_SS.lib brg_SS_early.lib brg_layout.v constraints/brg_func_SS.sdc constraints/brg_shift_SS.sdc
+  readback/reference_func_SS.txt readback/reference_shift_SS.txt readback/signoff_figures.txt readback/layout_counts.txt
+  readback/model_nominal_SS.lib"
 for file in brg.lef brg.gds $views; do
   [ -f "$handoff/$file" ] || { echo "NEGATIVE FAIL: no $handoff/$file (make handoff writes it)"; exit 1; }
 done
@@ -146,6 +147,15 @@ expect_failure "sign-off report without shift figures" "^- the report has no fig
   "$folder/no_shift.log" $?
 run_figures "$folder/report_other_database.json" other_database
 expect_failure "sign-off report of another database" "is not the database of the report" "$folder/other_database.log" $?
+
+# Liberty: the nominal view, as written before the margins
+bad_copy nominal_view
+rm "$folder/nominal_view/brg_SS.lib" "$folder/nominal_view/brg_SS_early.lib"
+ln -s "$handoff/readback/model_nominal_SS.lib" "$folder/nominal_view/brg_SS.lib"
+ln -s "$handoff/readback/model_nominal_SS.lib" "$folder/nominal_view/brg_SS_early.lib"
+BRG_CORNER=SS BRG_PLATFORM=$platform BRG_HANDOFF=$folder/nominal_view \
+  sta -exit -no_init -no_splash -threads 2 scripts/handoff/check_model.tcl > "$folder/nominal_view_model.log" 2>&1
+expect_failure "nominal Liberty view without margins" "^- .* ps better)" "$folder/nominal_view_model.log" $?
 
 # Liberty: 200 ps more on every clock-to-output delay of irq
 bad_copy slow_irq
