@@ -542,26 +542,27 @@ def full_list_steps(case):
     FIFO and its burst starts, so that it ends after its CASET. The next row 1 starts its burst in the room left,
     stops after its first word and is dropped there, so it ends after its CASET too. The row 0 after them
     completes into the hold register and starts its burst as the fourth in the list. Only then is X taken, and its
-    report must store nothing.
+    report must store nothing. A round brings five bursts, so four rounds put X in each entry of the list.
     """
     rng = random.Random(16)
     picture = Picture(32, 8, seeds_for(rng, 2))
     case.step(picture, configs=[size_word(32, 8)], line=MEET_LINE)
 
-    picture = changed(picture, [(0, 0)], rng=rng)
-    hold = words_of(case.bursts(picture, 0).length) - MEET_TAIL
-    case.step(picture, action=HOLD, params=(0, hold, 1000, 0), disturbance={"hold_replaced": [0]}, wait=False,
-              line=MEET_LINE)
-    picture = changed(picture, [(0, 0), (1, 0)], rng=rng)
-    expected = case.step(picture, disturbance={"drop": [0, 1]}, wait=False, line=MEET_LINE)
-    for entry in expected:
-        entry.alternatives = [caset_only(picture, entry.band)]
-    case.step(picture, action=MEET, params=(1, MEET_BUILD, 0, 1), wait=False, line=MEET_LINE)
+    for _ in range(4):
+        picture = changed(picture, [(0, 0)], rng=rng)
+        hold = words_of(case.bursts(picture, 0).length) - MEET_TAIL
+        case.step(picture, action=HOLD, params=(0, hold, 1000, 0), disturbance={"hold_replaced": [0]}, wait=False,
+                  line=MEET_LINE)
+        picture = changed(picture, [(0, 0), (1, 0)], rng=rng)
+        expected = case.step(picture, disturbance={"drop": [0, 1]}, wait=False, line=MEET_LINE)
+        for entry in expected:
+            entry.alternatives = [caset_only(picture, entry.band)]
+        case.step(picture, action=MEET, params=(1, MEET_BUILD, 0, 1), wait=False, line=MEET_LINE)
 
-    # four words let the last row 0 start its burst, then the FIFO drains
-    case.step(None, action=GRANT, params=(4,), wait=False, vblank=64)
-    case.step(None, action=GRANT, params=(0,))
-    case.step(picture, line=MEET_LINE)
+        # four words let the last row 0 start its burst, then the FIFO drains
+        case.step(None, action=GRANT, params=(4,), wait=False, vblank=64)
+        case.step(None, action=GRANT, params=(0,))
+        case.step(picture, line=MEET_LINE)
 
 
 def short_line_steps(case):

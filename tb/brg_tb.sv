@@ -1074,7 +1074,7 @@ module brg_tb;
               disable frame_lines;
             end
             if (action == ABANDON && y == params[0] && w == params[1]) disable frame_lines;
-            if (trigger_armed && y == 4 * trigger_row && w == 0) trigger_time = $realtime;
+            if (trigger_armed && trigger_time > $realtime && y == 4 * trigger_row && w == 0) trigger_time = $realtime;
             if (action == MEET && params[0][y] && w == 0) meet_plan();
             // R's third word fills its first band word, which drops Q. Ending the frame there leaves R incomplete,
             // so that only the drop report clears Q's row.
