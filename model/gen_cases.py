@@ -560,7 +560,7 @@ def full_list_steps(case):
         case.step(picture, action=MEET, params=(1, MEET_BUILD, 0, 1), wait=False, line=MEET_LINE)
 
         # four words let the last row 0 start its burst, then the FIFO drains
-        case.step(None, action=GRANT, params=(4,), wait=False, vblank=64)
+        case.step(None, action=GRANT, params=(4,), wait=False, vblank=16)
         case.step(None, action=GRANT, params=(0,))
         case.step(picture, line=MEET_LINE)
 

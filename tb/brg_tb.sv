@@ -734,9 +734,9 @@ module brg_tb;
     end
   end
 
-  // meeting trials
-  always @(negedge core_clk)
-    if (meet_active && meet_drop_time < 0 && irq_cause[1]) meet_drop_time = $realtime - core_period / 2.0;
+  // meeting trials, where irq_cause[1] rises on a core_clk edge
+  always @(posedge irq_cause[1])
+    if (meet_active && meet_drop_time < 0) meet_drop_time = $realtime;
 
   function automatic real core_edge_after(real time_ns);
     return core_phase + ($floor((time_ns - core_phase) / core_period) + 1.0) * core_period;
