@@ -186,3 +186,32 @@ Second review
        capture, which only the own run times. On r08, after the ECO's
        scan-mode round, it passes at SS, TT and FF (hold +30.7, +15.4 and
        +3.9 ps).
+
+Found in verification
+---------------------
+
+The bench work found one ordering that had been reasoned about but never
+simulated. The design needed no change for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - #
+     - case
+     - fix
+     - covered by
+   * - V1
+     - The done report of band P, with its write-back, finishes after Q, the
+       next band of P's buffer, has been dropped and its drop reported, and a
+       signature RAM word holds tiles of both. The interface specification
+       gave the outcome only for a report and a drop in the same cycle.
+       Minor, a gap in the specification.
+     - The outcome is stated in the interface specification (Where requests
+       meet): every tile's stored signature is that of the pixels the panel
+       holds, and every tile of Q is sent whole in the next frame. The model
+       checks the same rule in every frame.
+     - Bench run ``drop``, meeting steps: P's done report from 4 core_clk
+       cycles before to 8 after Q's drop report inside the core (port offsets
+       -6 to 6, ``tb/meeting_probe.sv``), P in row 1 and Q in row 0, which
+       share signature word 1, and a burst start in the cycle of its drop.

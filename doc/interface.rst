@@ -584,3 +584,24 @@ Where requests meet
    * - a band's valid bit
      - a done report and a drop or DSI reset in the same cycle
      - the band ends invalid
+   * - a band's valid bit and the signature RAM words of its tiles
+     - the done report of band P, with its write-back, and the drop of
+       band Q, the next band of P's buffer, finishing in either order, also
+       when one word holds tiles of P and Q
+     - every tile's stored signature is that of the pixels the panel holds,
+       and every tile of Q is sent whole in the next frame
+   * - a band's burst
+     - the start of its first packet and the drop of the band in the same
+       cycle
+     - the burst ends after that packet, and the band ends invalid
+
+The row for P and Q needs no timing of its own. Q can only be dropped after it
+has completed, and a report of P that comes after Q's completion changes
+nothing, whether it comes before or after Q's drop report, so P is sent whole
+in the next frame too. A report of P that comes before Q's completion stores P,
+unless its write-back is still running when Q completes, which abandons the
+write-back and leaves P invalid. A write-back only replaces the lanes of its
+own band's tiles in each word, so a word shared with another band keeps that
+band's signatures. For example, with three bands to a frame, row 1 of one frame
+and row 0 of the next take the same buffer, and signature word 1 holds tiles 8
+to 14 of row 0 and tile 0 of row 1.

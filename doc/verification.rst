@@ -102,7 +102,13 @@ the model knows their outcome at band level:
 * dsi_rst_n asserted together with ready low after word K of band R, so
   exactly K words are taken;
 * core_rst_n asserted after word K of band R, with ready high or held low;
-* pix_rst_n asserted at a given word of a given line.
+* pix_rst_n asserted at a given word of a given line;
+* a held word released on a dsi_clk edge chosen against a drop (Meetings
+  below), and a given number of held words let through.
+
+A hold, cut or reset from word K of band R is armed when the frame reaches
+R's first line, and only a burst that starts after that counts, so a burst of
+the same row from the frame before cannot set it off.
 
 Each reset is held for 216 ns and released on the next falling edge of
 pix_clk. After core_rst_n rises the bench sends the next configuration word
@@ -122,16 +128,74 @@ reset. Its bursts are only parsed, and once the port has drained, the last
 frame's bands are known exactly, because no later band of their buffers has
 started.
 
+Meetings
+~~~~~~~~
+
+Some orderings inside the core depend on the synchronisers of both FIFOs, so
+the bench has to place them from the ports. Band P's burst is held at a word,
+band Q (the next band of P's buffer) completes, and the first band word of the
+band R after it drops Q. The drop shows as the rising edge of irq_cause[1],
+which the step clears beforehand. The drop lands on the first core_clk edge
+after the pix_clk edge that takes R's first word plus a fixed latency, so each
+trial bounds that latency from both sides. The bench fails if the bounds ever
+cross. Once they are narrower than half a core_clk period, the bench delays
+R's first word by up to 127 pix_clk cycles, so that the drop edge is certain
+and a dsi_clk edge falls in the wanted core_clk cycle, and it releases the
+held word on that edge. The offset is counted from the core_clk edge on which
+irq_cause[1] rises to the first core_clk edge after the held word is taken.
+Until the bounds are narrow, the bench picks the delay that splits them best
+and counts whatever offset it gets.
+
+There are two kinds of trial. In a done meeting P's last word is held, so the
+word taken is the one that ends P's burst and brings its done report. In a
+start meeting P's tail of 13 words is held in the egress FIFO, so that Q's
+burst waits for room, and the first word taken makes that room. Q's burst
+then shows where it started. It is missing when it would have started after
+the drop, ends after its CASET when it started in the cycle of the drop,
+after its PASET one cycle earlier, and carries a memory write before that.
+The bench moves its aim by that and fails if no start meeting ends after the
+CASET.
+
+``tb/meeting_probe.sv`` wraps the bench, reads the core's done and drop
+reports by name and prints the offset between them for every drop report
+within 12 core_clk cycles of a done report. It is built by hand and is not
+part of CI or of the sign-off bench::
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -Wno-MODDUP -Wno-ZERODLY -j 4 --top-module meeting_probe -o probe --Mdir build/bench/probe \
+     $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+     tb/macros/*.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020,AO_RVT_TT_201020}.v \
+     tb/brg_tb.sv tb/meeting_probe.sv
+   build/bench/probe/probe +test=drop +period_ns=0.9
+
+The core takes a done report two core_clk cycles after the offset's edge, so
+offsets -6 to 6 at the ports put P's done report 4 cycles before to 8 cycles
+after Q's drop report inside the core. On the drop run the probe prints each
+offset from -4 to 8 once, and 8 twice more, for the fifteen done meetings.
+
+Each failure of the meeting checks has been seen. A scratch case with four
+done meetings fewer, one start meeting and a first guess of +3 fails with
+``meeting offsets never reached: -1 3 4 5 6``, ``no burst started in the cycle
+of its drop`` and ``the meeting is built before its offset is known``. A
+scratch copy of brg_window.v that loses a drop report when a done report is
+taken in the same cycle fails the drop run at seeds 1 to 4, because row 0 is
+not sent again after A, B, A.
+
 Runs
 ----
 
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
-8.000 ns). The clock phases at start come from ``+seed``. The twelve runs take
-34.0 to 38.3 s of simulation together in the sign-off bench check
-(rtl_simulation_s), depending on the load of the machine, against a budget of
-40 s. The static run takes 5.2 to 6.0 s of it, and the config run 4.1 to
-7.8 s.
+8.000 ns). The clock phases at start come from ``+seed``. The twelve runs
+simulate 3,169 us together, of which the drop run takes 420 us (319 us before
+its meeting steps, 3,068 us for all twelve). The sign-off bench check counts
+the runs' own CPU time (rtl_simulation_s) against a budget of 40 s, and that
+figure moves with the load of the machine by more than the meeting steps add.
+At commit 1d2ee01 it was 37.4 s in the run with coverage and mutants and
+41.1 s in a bench-only run soon after, with the machine's load average
+between 15 and 27. At commit 1d92d58, before the meeting steps, the same two
+kinds of run gave 36.4 s and 39.2 s. The config, static and windows runs take
+5.1 to 6.8 s each, and the drop run 4.9 to 6.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +268,25 @@ real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
        most bursts are dropped and some end after their CASET or PASET, so
        that up to four bursts wait for their done reports. After the port has
        drained, a repeat of the last frame must send nothing.
-     - R2
+
+       Then the meeting steps (Meetings above) in 32 x 12 frames, in which P
+       is row 1 of one frame and Q row 0 of the next, so that P and Q share
+       signature word 1. R is row 2 and its frame ends after three words, so
+       R never completes and only Q's drop report clears row 0. Fifteen done
+       meetings reach every offset from -6 to 6 at the ports, and row 0 goes
+       A, B, A, so the frame after each must send row 0 whole although its
+       stored signature matches A. Two start meetings follow. Last come four
+       rounds in 32 x 8 frames, where row 0 always takes one buffer, that
+       leave four bursts waiting with the oldest already replaced in its
+       buffer. The oldest burst's tail of 13 words fills the egress FIFO, the
+       next row 0 is dropped by a start meeting, and the next row 1 stops
+       after its first word and is dropped there, so both end after their
+       CASET (checked byte for byte). The row 0 after them starts its burst
+       as the fourth, four words are let through for it, and only then the
+       rest. A repeat of the round's last frame must send nothing. A round
+       brings five bursts, so the four rounds put the replaced burst at the
+       head in each entry of the list.
+     - R2, the meeting rows of the interface specification
    * - ``+test=dsi_reset``
      - dsi_rst_n in each of the last 16 words of a band's burst, and at two
        earlier words, each followed by a static frame that must resend the
@@ -257,6 +339,11 @@ Where the specification leaves a point open, the bench takes the reading below.
   between the pixel words of a line.
 * The ingress FIFO cannot fill with the clocks at their stated periods, so
   irq_cause[3] is only checked to stay low.
+* A drop shows on irq_cause[1] a fixed number of core_clk edges after the
+  pix_clk edge that brings the band's first words, and a done report reaches
+  the core a fixed number of edges after the burst's last word is taken. The
+  specification gives neither latency. The bench takes each to be constant
+  within a run, and fails when its bounds on the first contradict each other.
 
 Not checked
 -----------
@@ -267,17 +354,27 @@ widths above 32 pixels, WINDOW_SLOTS other than 4, or scan. Apart from the
 one-bit differences of tile column 11 in the static run, the bench does not aim
 at signatures, so a weaker signature than the CRC-32 would pass.
 
-Nor does it place a drop in the same core_clk cycle as a done report or a
-burst start. The bench only sees the ports, and such a meeting depends on the
-synchronisers of both FIFOs, so it happens only by chance.
+The meeting steps place a done report against a drop only where the report's
+band has already been replaced by the dropped one, because a band can only be
+dropped after it has completed. A report that still stores its band never
+comes within a few cycles of a drop (drop_pending_q under Mutants that
+survive), and the bench does not aim at one. The meeting steps run at the
+clock phases of the drop run, where each trial meets a different relation of
+the three clocks. Runs of the drop case with ``+seed=2`` to ``+seed=8``
+outside the sign-off bench also reached every offset and passed. Core and DSI
+resets are not placed against a drop.
 
 Mutants that survive
 --------------------
 
 The sign-off mutation check catches 28 of the 30 mutants drawn over all
 modules and 19 of the 20 drawn in control logic, measured with
-``signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants``.
-Before the two cases below it caught 26 of 30.
+``signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants`` at
+commit 1d2ee01, as at commit 1d92d58. Before the two cases below it caught 26
+of 30. In the run at commit 0c4c2d7, under a load average near 28, the proof
+that the brg_egress.v mutant of ``used[0]`` changes no output did not finish
+in its time, and that run counted it as a survivor (27 of 30). The other runs
+proved it.
 
 .. list-table::
    :header-rows: 1
@@ -292,16 +389,19 @@ Before the two cases below it caught 26 of 30.
        expected burst never comes.
    * - brg_window.v, list_live_q
      - burst_open inverted
-     - The drop run's burst storm. With four bursts waiting, the tail entry is
-       the head, and the mutant sets the head's live bit again although a
-       later band of its buffer has completed. Its done report then writes
-       back the last frame's row 0, which waits in the same hold register,
-       before that band's burst is sent. When the band's own report comes,
-       the register is empty, so the row is cleared instead, and the repeat
-       of the last frame sends row 0 again. The storm's seed (13) was picked
-       by trying seeds against this mutant. The moment depends on the timing
-       of the whole run, so the mutation check must be rerun after any
-       change to the drop run.
+     - The drop run's full-list rounds. With four bursts waiting, the tail
+       entry is the head, and the mutant sets the head's live bit again
+       although a later band of its buffer has completed. Its done report
+       then writes back the next row 0, which waits in the same hold
+       register, before that band's burst is sent. When the band's own
+       report comes, the register is empty, so the row is cleared instead,
+       and the repeat of the round's last frame sends row 0 again. The mutant
+       changes one entry of the list, so the four rounds put the replaced
+       burst at the head in each entry. Scratch builds with the change in
+       each single entry fail the drop run at steps 84 and 102 (entry 0), 90
+       (entries 1 and 2) and 102 (entry 3). The burst storm also catches the
+       entry 2 build, by chance at seed 13 (step 40), and in the sign-off
+       check the mutant fails the drop run at steps 40 and 90.
 
 We found no run that would catch the other three at an acceptable cost, for
 the reasons below.
@@ -324,7 +424,9 @@ the reasons below.
        older P still waits, and P's entry is cleared by the drop itself. The
        head of the list is therefore dead in the cycle after every drop, and
        in scratch simulations of long burst storms none of 1,360 drops found
-       a live entry then. An
+       a live entry then. The meeting steps take a done report in exactly
+       that cycle (core offset -1), but its band has been replaced, so the
+       mutant changes nothing there either. An
        abandoned band neither completes nor changes the buffer, so it opens
        no way to this state either, and we add no case. The check's proof
        does not settle the mutant in its time, since it would need this
@@ -562,6 +664,15 @@ bits, the change found by ``signature_flip`` gives a signature that differs
 in exactly that bit, both with full lines and with lines 0 to 2 cut to eight
 words, and the tile's bytes differ. The signature is taken over the band words
 as the specification defines them, with the zeros past the end of each line.
+
+The model keeps what the panel holds beside the store, band by band, and
+refuses any frame in which a band could be valid while the panel holds other
+pixels. A dropped, cut or filled burst leaves the panel undefined for its
+band. The self-test runs the meeting of P and Q through the model (both end
+invalid, and only Q's row comes again, whole) and checks that a store that
+vouches for a dropped band is refused. With the model changed to keep a
+dropped band valid, both the self-test and ``gen_cases.py drop`` stop with
+``band 0 is stored valid while the panel holds other pixels``.
 
 ``python3 model/gen_cases.py`` rewrites every case file, and
 ``python3 model/gen_cases.py NAME`` one of them.
