@@ -29,10 +29,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` (``HANDOFF=`` sets
-another folder) from the ECO's final database of the same checkout,
-``build/flow/results/asap7/brg/eco/6_final.odb``, and reads each one back
-with the tool that uses it. It never starts a flow run. Without that
-database it stops and says so.
+another folder) from the ECO's final database of the same build folder,
+``flow/results/asap7/brg/eco/6_final.odb``, with its SPEF and GDS, and reads
+each one back with the tool that uses it. It also needs the sign-off report
+of the run that read that database, ``signoff/brg/report.json``
+(``HANDOFF_SIGNOFF_REPORT=`` names another). It never starts a flow run, and
+without any of these files it stops and says so. The figures in this section
+are from ``make handoff`` on run r14's build folder, which passed every
+read-back.
 
 .. list-table::
    :header-rows: 1
@@ -46,32 +50,46 @@ database it stops and says so.
    * - abstract
      - ``brg.lef``
      - KLayout, against the GDS
-   * - timing, one file per corner
+   * - timing for max paths, one file per corner
      - ``brg_SS.lib``, ``brg_TT.lib``, ``brg_FF.lib``
-     - OpenSTA, against the func port budgets
+     - OpenSTA, with the early file, against the database's port slacks
+   * - timing for min paths, one file per corner
+     - ``brg_SS_early.lib``, ``brg_TT_early.lib``, ``brg_FF_early.lib``
+     - OpenSTA, with the file above
    * - netlist for timing and simulation
      - ``brg.v``
-     - OpenSTA
+     - OpenSTA, against the sign-off report and the database's port slacks
    * - netlist for LVS
      - ``brg_layout.v``
-     - none
+     - OpenROAD, against the database's counts
    * - parasitics, one file per corner
      - ``brg_SS.spef``, ``brg_TT.spef``, ``brg_FF.spef``
-     - OpenSTA
+     - OpenSTA, with ``brg.v``
    * - constraints, one file per mode and corner
      - ``constraints/brg_func_SS.sdc`` to ``constraints/brg_capture_FF.sdc``
-     - OpenSTA
+     - OpenSTA, with ``brg.v``
    * - pin table
      - ``pins_table.rst``
      - against ``flow/pins/``
 
-The abstract covers M1 to M7 whole and the block's own M8 straps. M9 carries
-no obstruction, and its VDD and VSS straps are the supply pins. ``brg.v``
-leaves out the fill, tap and decap cells and the supply ports, which is what
-timing and simulation tools expect. ``brg_layout.v`` keeps every cell and
-connects VDD and VSS (``write_verilog -include_pwr_gnd``) for LVS at the
-level above. ASAP7 has one set of extraction rules, so the three SPEF files
-hold the same extraction.
+The abstract obstructs M1 to M7 over the whole die, and M8 only under the
+block's own straps (16 on r14). M9 carries no obstruction, and its VDD and VSS
+straps are the supply pins. ``write_abstract_lef`` also obstructs the six
+threshold implants (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) over the whole die.
+``views.tcl`` leaves those out, so that the abstract obstructs only layers
+that the SoC routes on. The r14 abstract has obstructions on M1 to M8 and on
+no cut layer.
+
+``brg.v`` leaves out the fill, tap and decap cells and the supply ports,
+which is what timing and simulation tools expect. ``brg_layout.v`` keeps
+every cell and connects VDD and VSS (``write_verilog -include_pwr_gnd``) for
+LVS at the level above. Its read-back links it in OpenROAD against the
+platform's LEFs of the five libraries that the database uses, the three
+standard-cell libraries and the two macros. ASAP7 has one set of extraction
+rules, so the three SPEF files hold the same extraction.
+
+Constraints
+~~~~~~~~~~~
 
 The constraints come in three modes: func (``constraints/brg_func.sdc``),
 shift (``brg_shift.sdc``) and capture (``brg_scan_free.sdc``, scan_mode high
@@ -79,24 +97,97 @@ with scan_en free, so shift and capture paths are both timed). Each file
 reads on its own. The project counts the synchronous ports' delays from the
 clock's mean arrival at the registers, which its SDC finds in the built
 tree. The hand-off gives them as plain numbers against the clock port at
-that corner:
-the clock's arrival at the register nearest the mean (early for ``-min``,
-late for ``-max``) is added to an input delay and taken from an output
-delay. For example, at SS the pixel inputs' ``-max 6100`` becomes ``6270.50``
-on r08, where pix_clk reaches that register 170.50 ps late. The board model
+each corner. The clock's arrival at the register nearest the mean (early for
+``-min``, late for ``-max``) is added to an input delay and taken from an
+output delay, and a comment above the delays names that register and both
+arrivals. For example, the r14 ``brg_func_SS.sdc`` has::
+
+  # pix_clk reaches u_ingress.pixel_word_q[30]$_DFF_P_/CLK at 142.09 ps early and 166.12 ps late
+  set_input_delay 6266.12 -clock pix_clk -max [get_ports {pixel_valid pixel_data[*] pixel_sof pixel_eol pixel_cfg}]
+  set_input_delay 292.09 -clock pix_clk -min [get_ports {pixel_valid pixel_data[*] pixel_sof pixel_eol pixel_cfg}]
+
+in place of the project's ``-max 6100`` and ``-min 150``. The board model
 (BUFx4 driver, 4 fF load), the derates and every exception stay, each
 exception with its reason.
 
+Every hand-off timing session reads run-time copies of the kit's three SEQ
+views (``readback/liberty/``). In the kit's views the falling CLK to GCLK arc
+of each clock gate holds only ``when : "(ENA) + (!ENA * SE)"``, and OpenSTA
+then passes no clock edge through a gate whose SE is held high. In shift the
+gated registers would lose their clock, and the mean arrival would be taken
+over the other registers. The copies drop that condition, and the timing
+read-back then meets the sign-off report in shift as in func (hold WNS at SS
+25.18 ps against the report's 25.17 on r14).
+
+The hand-off does not keep the project's ``-reference_pin`` form. In shift the reference
+register sits behind a clock gate (``u_sigstore.g_valid[17].bits_q[6]`` on
+r14, which scan_clk reaches at 324.00 ps early and 372.24 ps late at SS), and
+a tool that reads the kit's clock-gate views would give it no clock.
+
+Liberty views
+~~~~~~~~~~~~~
+
 Each Liberty view is written in an OpenROAD session with one corner loaded,
 because with several corners loaded the fast view takes the slow corner's
-clock-to-output delays and hides hold misses at the level above. It is
-written from the func constraints without ``set_driving_cell``, which would
-otherwise count the board's driver on the clock port into every arc. The
-views carry no derate, so the level above applies the 5% early and late
-cell derates to the block as well. Those reach the clock-to-output arcs
-only. Setup and hold arcs stay nominal, and an input then reads up to 5% of
-its clock latency and data path better than on the netlist (29 ps at SS on
-r08).
+clock-to-output delays. It is written from the func constraints without
+``set_driving_cell``, which would otherwise count the board's driver on the
+clock port into every arc.
+
+``write_timing_model`` takes every arc at nominal delay, whatever derates
+are set, and the level above derates no setup or hold check. The nominal
+view (``readback/model_nominal_SS.lib`` and so on) therefore reads most ports
+better than the database. ``model_margin.tcl`` times that view under a
+wrapper against the func port budgets and puts each port's difference from
+the database on the port's arcs. An input's setup and hold checks get its
+setup and hold difference, alike in both files. An output's clock-to-output
+arc serves both setup and hold, and one arc can't be later for one and
+earlier for the other. So ``brg_CORNER.lib`` has those arcs later by the
+setup difference, for max paths, and ``brg_CORNER_early.lib`` has them
+earlier by the hold difference, for min paths. Both are divided by the 5%
+cell derate (1.05 late, 0.95 early) that the level above applies to these
+arcs. The table gives the largest differences from ``model_margin_CORNER.log``
+on r14, where 187 of the 198 ports got a margin at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nominal view better than the database (ps)
+     - SS
+     - TT
+     - FF
+   * - input setup
+     - 30.65 (dsi_word_ready)
+     - 21.22 (dsi_word_ready)
+     - 16.43 (dsi_word_ready)
+   * - input hold
+     - 10.27 (dsi_word_ready)
+     - 8.18 (dsi_word_ready)
+     - 7.17 (pixel_data[84])
+   * - inputs bounded with ``-ignore_clock_latency`` (scan_in, te_in,
+       resets)
+     - 301.60 (scan_in[1])
+     - 235.07 (scan_in[1])
+     - 198.86 (scan_in[1])
+   * - output setup, on ``brg_CORNER.lib``
+     - 6.82 (dsi_word_data[60])
+     - 5.42 (dsi_word_data[60])
+     - 4.98 (dsi_word_data[59])
+   * - output hold, on ``brg_CORNER_early.lib``
+     - 21.69 (dsi_word_data[0])
+     - 13.77 (dsi_word_data[0])
+     - 9.85 (dsi_word_data[0])
+
+The level above must read the pair as the read-back does, with the global
+cell derates of the hand-off constraints applied to the block::
+
+  read_liberty -max brg_SS.lib
+  read_liberty -min brg_SS_early.lib
+
+The margins are fitted under the read-back's board model (BUFx4 driver,
+4 fF load). Other drivers and loads were not checked.
+
+Read-backs
+~~~~~~~~~~
 
 The read-backs fail on any file that is missing or any line that is not
 read, and compare as follows.
@@ -106,22 +197,132 @@ read, and compare as follows.
 
    * - read-back
      - passes when
-   * - netlist, SPEF and constraints, each mode and corner
-     - setup and hold WNS and every port's setup and hold slack are within
-       2 ps of the project's own session on the database with the project
-       SDC, and every exception has a comment beside it
-   * - Liberty, each corner
-     - every budget port of func meets its budget with the view under a
-       wrapper, within 40 ps of the database
    * - LEF and GDS, both read by KLayout
-     - same cell and die, the same pin labels on the same layers, each
-       label inside a LEF pin shape, and every LEF pin shape drawn alike in
-       the GDS
+     - same cell and die, the same pin labels on the same layers, each label
+       inside a LEF pin shape, every LEF pin shape drawn alike in the GDS,
+       supply pins on M9 and signal pins on M1 to M7 only, an obstruction on
+       each of M1 to M7, none on M9 or on any layer but M1 to M8 and V1 to V7,
+       and every obstruction layer of the LEF text read by KLayout
+   * - layout netlist, linked by OpenROAD
+     - instance, net and connected instance pin counts and the instance pins
+       on VDD and on VSS equal the database's, and every supply pin of every
+       instance is on one of those nets
+   * - sign-off report
+     - its inputs are this database and the checkout's ``brg_func.sdc`` and
+       ``brg_shift.sdc`` (same SHA-256), and it gives setup and hold WNS of
+       func and shift at SS, TT and FF
+   * - netlist, SPEF and constraints, each mode and corner
+     - the constraints source nothing and call no project helper, and every
+       exception has a comment beside it. Setup and hold WNS read at most
+       1 ps better and 2 ps worse than the sign-off report (func and shift),
+       or than the project's own session on the database with the project SDC
+       (capture, which sign-off does not time). Every port's setup and hold
+       slack is within 2 ps of that database session
+   * - Liberty pair, each corner
+     - under a wrapper with the func port budgets, every port meets its
+       budget, and its setup and hold slack reads at most 1 ps better and
+       40 ps worse than on the database
    * - pin table
      - each edge in the order of its list in ``flow/pins/``
 
-Their logs are in ``build/handoff/readback/``, and
-``tests/negative/handoff.sh`` shows each of them failing on a bad copy.
+On r14 the LEF and GDS agreed on 203 pins (VDD and VSS on M9) and 233 pin
+shapes. ``brg_layout.v`` linked with 161,481 instances, 43,650 nets and
+473,162 connected instance pins, 161,481 of them on each of VDD and VSS, as
+in the database. The pin table had 102 west, 72 east and 27 north pins in
+order. The Liberty pair read every one of the 198 ports at the database's
+setup and hold slack to 0.01 ps at SS, TT and FF. The timing read-back gave
+the figures below, held to the sign-off report in func and shift and to the
+database session in capture, and no port differed from the database session
+by more than 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - held to (ps)
+     - hold WNS (ps)
+     - held to (ps)
+   * - func
+     - SS
+     - 103.75
+     - 103.75
+     - 26.88
+     - 26.88
+   * - func
+     - TT
+     - 284.97
+     - 284.97
+     - 16.48
+     - 16.48
+   * - func
+     - FF
+     - 318.11
+     - 318.11
+     - 10.04
+     - 10.04
+   * - shift
+     - SS
+     - 4353.37
+     - 4353.37
+     - 25.18
+     - 25.17
+   * - shift
+     - TT
+     - 4452.99
+     - 4452.99
+     - 16.48
+     - 16.48
+   * - shift
+     - FF
+     - 4506.18
+     - 4506.18
+     - 10.04
+     - 10.04
+   * - capture
+     - SS
+     - 4353.37
+     - 4353.37
+     - 21.18
+     - 21.17
+   * - capture
+     - TT
+     - 4452.99
+     - 4452.99
+     - 16.48
+     - 16.48
+   * - capture
+     - FF
+     - 4506.18
+     - 4506.18
+     - 10.04
+     - 10.04
+
+The logs are in ``build/handoff/readback/``. ``tests/negative/handoff.sh``
+shows each read-back failing on a bad copy of the SS views: swapped west
+pins, a renamed LEF pin, an LVTN obstruction, a layout netlist without its
+first instance, a pixel input delay 50 ps off, an exception on an unknown
+pin, the shift ``-min`` delay that the kit's clock-gate views give, a report
+5 ps below the views' shift hold, a report without shift figures, a report of
+another database, the nominal Liberty view and an irq 200 ps slower.
+
+The following are left open:
+
+* A tool that reads the kit's clock-gate views leaves the gated registers
+  untimed in shift. The port delays are plain numbers against scan_clk, so
+  they keep their clock.
+* A tool that reads ``brg_CORNER.lib`` alone, for min paths as well, reads
+  each output's hold better than the database by its hold margin plus
+  0.95/1.05 of its setup margin. From ``model_margin_SS.log`` of r14 that
+  comes to about 25.5 ps at SS on dsi_word_data[0] (21.69 and 4.24 ps).
+  That reading was not timed.
+* OpenROAD's own messages from linking ``brg_layout.v`` go to
+  ``netlist.log`` and are not scanned, since they begin with ``[WARNING``
+  and the read-back matches only lines that begin with ``Warning`` or
+  ``Error``. On r14 they were 177 ORD-2011 lines, each a LEF master with no
+  Liberty cell, as no Liberty is read there. Only the counts guard this
+  read-back.
 
 Clocks
 ------
