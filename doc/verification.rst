@@ -191,11 +191,13 @@ simulate 3,169 us together, of which the drop run takes 420 us (319 us before
 its meeting steps, 3,068 us for all twelve). The sign-off bench check counts
 the runs' own CPU time (rtl_simulation_s) against a budget of 40 s, and that
 figure moves with the load of the machine by more than the meeting steps add.
-At commit 1d2ee01 it was 37.4 s in the run with coverage and mutants and
-41.1 s in a bench-only run soon after, with the machine's load average
-between 15 and 27. At commit 1d92d58, before the meeting steps, the same two
-kinds of run gave 36.4 s and 39.2 s. The config, static and windows runs take
-5.1 to 6.8 s each, and the drop run 4.9 to 6.4 s.
+At commit 1d2ee01 it was 37.4 s in the run with coverage and mutants, and
+41.1 s and 39.8 s in two bench-only runs, at load averages between 15 and 27.
+Run just before the last of these, at the same load, commit 1d92d58 (without
+the meeting steps) took 38.2 s, and it had taken 36.4 s and 39.2 s in two
+earlier runs. So the meeting steps add about 1.6 s, and at a load average of
+16 or more the bench is within a second or two of its budget. The config,
+static and windows runs take 4.2 to 6.8 s each, and the drop run 4.9 to 6.4 s.
 
 .. list-table::
    :header-rows: 1
