@@ -22,8 +22,8 @@ database ``flow/results/asap7/brg/eco/6_final.odb``, which it opens in an
 OpenROAD session of ``scripts/integration_figures.tcl``. It will not mix
 runs. The database must be the one that the report read, and the log must
 print the report's figures. A record that is missing stops it with a message
-that names the record, and nothing is written. The two examples in Hand-off
-views below are still run r08's.
+that names the record, and nothing is written. The figures in Hand-off views
+come from ``make handoff`` on run r14's final database.
 
 Hand-off views
 --------------
