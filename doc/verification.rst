@@ -158,8 +158,9 @@ CASET.
 
 ``tb/meeting_probe.sv`` wraps the bench, reads the core's done and drop
 reports by name and prints the offset between them for every drop report
-within 12 core_clk cycles of a done report. It is built by hand and is not
-part of CI or of the sign-off bench::
+within 12 core_clk cycles of a done report. Each time four bursts wait, it
+also prints the list entry at the head and whether the head still reports.
+It is built by hand and is not part of CI or of the sign-off bench::
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      -Wno-MODDUP -Wno-ZERODLY -j 4 --top-module meeting_probe -o probe --Mdir build/bench/probe \
@@ -171,7 +172,10 @@ part of CI or of the sign-off bench::
 The core takes a done report two core_clk cycles after the offset's edge, so
 offsets -6 to 6 at the ports put P's done report 4 cycles before to 8 cycles
 after Q's drop report inside the core. On the drop run the probe prints each
-offset from -4 to 8 once, and 8 twice more, for the fifteen done meetings.
+offset from -4 to 8 once, and 8 twice more, for the fifteen done meetings. It
+finds four bursts waiting with a replaced head in entries 0, 1, 2 and 3 in the
+four full-list rounds (steps 82, 88, 94 and 100), and once in the burst storm,
+in entry 2 (step 39).
 
 Each failure of the meeting checks has been seen. A scratch case with four
 done meetings fewer, one start meeting and a first guess of +3 fails with
@@ -399,11 +403,12 @@ proved it.
        report comes, the register is empty, so the row is cleared instead,
        and the repeat of the round's last frame sends row 0 again. The mutant
        changes one entry of the list, so the four rounds put the replaced
-       burst at the head in each entry. Scratch builds with the change in
-       each single entry fail the drop run at steps 84 and 102 (entry 0), 90
-       (entries 1 and 2) and 102 (entry 3). The burst storm also catches the
-       entry 2 build, by chance at seed 13 (step 40), and in the sign-off
-       check the mutant fails the drop run at steps 40 and 90.
+       burst at the head in each entry (``tb/meeting_probe.sv``). Scratch
+       builds with the change in each single entry fail the drop run at
+       steps 84 and 102 (entry 0), 90 (entries 1 and 2) and 102 (entry 3).
+       The burst storm, whose only full list has its head in entry 2, also
+       catches the entry 2 build (step 40). In the sign-off check the mutant
+       fails the drop run at steps 40 and 90, so it is the entry 2 change.
 
 We found no run that would catch the other three at an acceptable cost, for
 the reasons below.

@@ -1,4 +1,4 @@
-// Offsets between done reports and drop reports inside the core, for the drop run's meeting steps (by hand, not in CI)
+// Done and drop report offsets and full burst lists inside the core, for the drop run's meeting steps (by hand, not in CI)
 `timescale 1ns/1ps
 
 module meeting_probe;
@@ -33,5 +33,10 @@ module meeting_probe;
     end
     if (drop_waiting && cycle - drop_cycle > WINDOW) drop_waiting = 0;
   end
+
+  // full burst list
+  always @(posedge bench.dut.u_window.list_count_q[2])
+    $display("PROBE step %0d: four bursts waiting, head in entry %0d, head live %0d", bench.step_index,
+             bench.dut.u_window.list_head_q, bench.dut.u_window.head_live);
 
 endmodule
