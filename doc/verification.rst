@@ -136,8 +136,8 @@ the bench has to place them from the ports. Band P's burst is held at a word,
 band Q (the next band of P's buffer) completes, and the first band word of the
 band R after it drops Q. The drop shows as the rising edge of irq_cause[1],
 which the step clears beforehand. The drop lands on the first core_clk edge
-after the pix_clk edge that takes R's first word plus a fixed latency, so each
-trial bounds that latency from both sides. The bench fails if the bounds ever
+that comes a fixed latency or more after the pix_clk edge that takes R's first
+word, so each trial bounds that latency from both sides. The bench fails if the bounds ever
 cross. Once they are narrower than half a core_clk period, the bench delays
 R's first word by up to 127 pix_clk cycles, so that the drop edge is certain
 and a dsi_clk edge falls in the wanted core_clk cycle, and it releases the
@@ -177,8 +177,8 @@ finds four bursts waiting with a replaced head in entries 0, 1, 2 and 3 in the
 four full-list rounds (steps 82, 88, 94 and 100), and once in the burst storm,
 in entry 2 (step 39).
 
-Each failure of the meeting checks has been seen. A scratch case with four
-done meetings fewer, one start meeting and a first guess of +3 fails with
+Each failure of the meeting checks has been seen. A scratch case with nine
+done meetings, one start meeting and a first guess of +3 fails with
 ``meeting offsets never reached: -1 3 4 5 6``, ``no burst started in the cycle
 of its drop`` and ``the meeting is built before its offset is known``. A
 scratch copy of brg_window.v that loses a drop report when a done report is
