@@ -49,31 +49,44 @@ shows the placement coloured by unit (run r08). Release 1.0
 ## What is closed and what is open
 
 Closed: the RTL at full size, frozen; the testbench (twelve runs, every run
-passing), line and branch coverage (99.2% and 97.7%), mutants (28 of 30
-and 19 of 20); the latency and drain figures; and every check of the
-sign-off command on r14's layout, with every own check: latency, hold-cell
-area, SLVT share, four-state reset, scan shift, first-stage scan enable,
-scan-mode timing and the clock tree on the final layout at SS, TT and FF.
-`signoff/pending` is empty.
+passing), line and branch coverage (99.2% and 98.0% at commit 1d2ee01),
+mutants (28 of 30 and 19 of 20); the latency and drain figures; and every
+check of the sign-off command on r14's layout, with every own check:
+latency, hold-cell area, SLVT share, four-state reset, scan shift,
+first-stage scan enable, scan-mode timing and the clock tree on the final
+layout at SS, TT and FF. `signoff/pending` is empty.
+
+Since r14 the ECO's route changed (commit 4f94f90,
+`runs/r15_release.rst`): each route pass runs in an OpenROAD session of its
+own, nets whose kept wires cross a new, resized or moved cell are routed
+again, the scan session sizes drivers for slew, and the stage fails when its
+last pass leaves a router violation. Run r15, a clean `make signoff` at that
+commit for release 1.1, had not finished at this commit; the figures above
+are r14's. The hand-off views were corrected on r14's database (see the
+integration notes, Hand-off views): constraints that time shift as sign-off
+does, Liberty views with the derates' margin on their arcs and an early
+view for min paths, a LEF with obstructions on routing layers only, and a
+layout netlist read back against the database's counts.
 
 What was left as it is, and why:
 
 - `lock` is not applicable in a clone that has no lock folder beside it;
   `signoff lock` in the working checkout compares the limits and passes.
 - The DRC deck runs on a sample of the die's windows (126 of 630).
-  The ECO's last route left two router markers (M2 shorts beside a
-  resized flop, `runs/r14_clean_signoff.rst`); LVS passes with them, and
-  the sampled windows may not include them.
-- The ECO took three rounds: its scan session repairs hold without sizing
-  for slew, and its hold buffers made the second round's three slew pins.
+  r14's last ECO route left two router markers (M2 shorts beside a resized
+  flop). They came from a kept wire over the flop's pins and from the
+  router's stale copy of the design in a second pass of the same session
+  (`runs/r15_release.rst`); r14's written database did not hold that wire.
+- OpenROAD's `drt::check_drc`, run on a freshly loaded database, reports
+  166 markers on r14's routed base, whose detailed route had ended with
+  none; most lie beside the SRAM macros. They were not diagnosed.
 - The design synthesises to 35,026 cells, not the 50,000 that the
   statement of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the
   size. The cell limit is 70,000.
-- Release 1.0 and `doc/integration.rst` describe r09's layout, not r14's.
-
-The flow at the head of the repository is the one that r14 ran (commit
-fac221f); later commits change only documents and run records.
+- The bench takes 37 to 41 s in all on a loaded machine, against the 40 s
+  that the sign-off command asks for.
+- Release 1.0 describes r09's layout, not r14's.
 
 ## Using it
 
@@ -85,7 +98,7 @@ this repository.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks (constraints, macros, supplies, floorplan and scan targets), and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. `make eco` trims the clock delay chains and sizes the latest branch's clock buffers on the routed tree, repairs the routed database (sizing drivers for slew on the extracted wires), routes only the nets that the repairs changed (every other wire is kept), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation, failing after that |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. `make eco` trims the clock delay chains and sizes the latest branch's clock buffers on the routed tree, repairs the routed database (sizing drivers for slew on the extracted wires), routes only the nets that the repairs changed or whose wires cross a changed cell (every other wire is kept, each pass in a session of its own, failing if the last pass leaves a router violation), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation, failing after that |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/brg.toml --record` and every own check |
 | `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, and the clock tree measured on the final layout at SS, TT and FF |
 | `make clock-report-trial` | the clock tree at the tree stage, on placement estimates |
