@@ -8,8 +8,8 @@ beyond the port specification in the interface document.
 The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
 ``doc/integration_figures.rst`` from one run's records, names that run, and
-is now run r14's, the last clean ``make signoff`` (commit fac221f,
-``runs/r14_clean_signoff.rst``). After another run these tables are brought
+is now run r15's, the release 1.1 run (commit 4f94f90,
+``runs/r15_release.rst``). After another run these tables are brought
 up to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
@@ -476,8 +476,7 @@ port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9 (see Power).
 
 The table below is generated from a final database by ``make pins-table``.
-It was last generated from run r09's, and the same script run on r14's
-final database gives the same table.
+It was last generated from run r15's final database.
 
 .. include:: pins_table.rst
 

@@ -134,3 +134,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 0 (deck); 2 router markers left, LVS passes
      - 42,375 / 7,056
+   * - r15_release
+     - 4f94f90
+     - release 1.1: one uninterrupted clean ``make signoff``, ECO route passes in their own sessions, ECO in three rounds, SIGNOFF PASS, every own check passing
+     - +0.086
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (deck); 0 router violations left
+     - 42,710 / 7,091

@@ -95,3 +95,59 @@ iterations (22,909, 1,531, 978, 104, 53, 17, 15, 15, then 4), and the second
 pass, in its own session on 45 reopened nets, with 0. The longer new route
 left 10 slew pins over 320 ps at SS (r14: 2), up to 341.6 ps on
 ``u_ingress.capture_q[31]`` SI, so a fix round followed.
+
+The rest of the ECO
+-------------------
+
+=========== ============================ ========================= =================
+round       repairs                      route                     slew at SS after
+=========== ============================ ========================= =================
+0           952 + 467 cells changed      6,075 nets, 4 then 0      10 pins
+1           6 drivers resized, 1 buffer  379 nets, 0               1 pin (322.5 ps)
+2           1 driver resized, 2 cells    85 nets, 0                0 (TT, FF: 0)
+=========== ============================ ========================= =================
+
+The first route pass of rounds 1 and 2 left no violation, so the second
+pass ran only in round 0. The ECO took 3 h 43 min (04:51 to 08:34), of
+which round 0 took 2 h 4 min. The flow before it took 2 h 14 min, longer
+than r14's 1 h 16 min, because trials and bench runs shared the machine's
+15 cores with it until about 06:50.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/brg.toml --record`` in the clone gave::
+
+  SIGNOFF PASS brg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passed (``make -k own-checks``):
+
+=========================== ===================== =====================
+figure                       r14                   r15
+=========================== ===================== =====================
+setup, func SS / TT / FF     +103.7 / +285.0 /     +86.3 / +285.3 /
+                             +318.1 ps             +318.4 ps
+hold, func SS / TT / FF      +26.9 / +16.5 /       +33.1 / +17.5 /
+                             +10.0 ps              +10.0 ps
+hold, shift SS / TT / FF     +25.2 / +16.5 /       +24.2 / +17.5 /
+                             +10.0 ps              +10.0 ps
+router violations at the     2                     0
+end of the ECO
+cells placed, cell area      42,375, 7,056 um2     42,710, 7,091 um2
+hold cells                   4.97%                 5.42% (3,759 cells)
+SLVT cells                   10.10%                10.03%
+core_clk at SS               279.6 to 343.3 ps     281.9 to 345.4 ps
+power, IR drop               70.7 mW, 2.23%        70.7 mW, 2.23%
+DRC stock markers            57,470                57,687
+=========================== ===================== =====================
+
+Setup at SS is 17 ps lower than r14's, and r15 has 326 more hold cells.
+The 3,522 kept nets that were routed again in round 0 are the likely
+cause of both, which was not traced path by path. Both stay inside their
+targets.
+
+Not checked
+-----------
+
+The sign-off DRC deck ran on 126 of the die's 630 windows. The 166 markers
+of ``drt::check_drc`` above were not looked at again on r15's database.
