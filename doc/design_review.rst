@@ -45,7 +45,7 @@ Serious findings
        enables the access.
      - Bench run ``static`` (single-tile changes far apart in time, so every
        macro access stands alone); the gate-level simulation of the sign-off
-       run in r08, on the synthesised and final netlists.
+       runs in r08 and r15, on the synthesised and final netlists.
    * - R4
      - A band's last words sit in the egress FIFO when dsi_rst_n flushes it,
        but the band was already written back, so the store vouches for
@@ -83,8 +83,9 @@ Serious findings
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - The sign-off run in r08, mode shift, hold at SS, TT and FF;
-       ``make scan-timing`` on r08 with scan_en free. The flow's constraints
+     - The sign-off runs in r08 and r15, mode shift, hold at SS, TT and FF
+       (r15: +24.2, +17.5 and +10.0 ps); ``make scan-timing`` on r08 and
+       r15 with scan_en free. The flow's constraints
        (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
@@ -94,10 +95,11 @@ Serious findings
        buffers, a trial tree after the first placement.
      - ``make clock-report-trial`` (the tree-stage report, run in r02, r03
        and r08), the r09 tree trials, and ``make clock-report`` on the final
-       layout (r09, r13, r14). Closed in r14 by the ECO's clock-buffer
+       layout (r09, r13, r14, r15). Closed in r14 by the ECO's clock-buffer
        sizing on the extracted tree (``flow/clock_size.tcl``): core tree
-       279.6-343.3 ps at SS with 63.7 ps of skew (r13: 354.1 ps and 65.3
-       ps; r09: 384.3 ps and 73.9 ps; r08: 418.6 ps and 109.2 ps).
+       279.6-343.3 ps at SS with 63.7 ps of skew, and 281.9-345.4 ps with
+       63.5 ps in r15 (r13: 354.1 ps and 65.3 ps; r09: 384.3 ps and 73.9 ps;
+       r08: 418.6 ps and 109.2 ps).
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on
@@ -105,8 +107,9 @@ Serious findings
      - Listed as a crossing with set_max_delay -ignore_clock_latency of one
        dsi_clk period and set_false_path -hold; each word is written a core
        cycle before its pointer advances.
-     - The crossings and constrained checks of the sign-off run in r08
-       (crossings failed there on scan-chain items only); bench run
+     - The crossings and constrained checks of the sign-off runs in r08
+       (crossings failed there on scan-chain items only) and r15 (both
+       passed); bench run
        ``random`` with seeds 1 and 2 (random clock phases and ready
        patterns).
    * - R11
@@ -176,7 +179,7 @@ Second review
        hold under the same constraints.
      - ``make scan-timing`` (``scripts/scan_free_timing.tcl`` with
        ``constraints/brg_scan_free.sdc``) at SS, TT and FF, in
-       ``make own-checks``, in runs r05 and r08. On r05 it failed at every
+       ``make own-checks``, in runs r05, r08 and r15. On r05 it failed at every
        corner (hold -20.2, -13.2 and -13.8 ps from scan_in ports to the
        first flop of a chain
        behind a gate), and so did sign-off's shift mode on the same paths.
@@ -185,7 +188,7 @@ Second review
        shift. The case holds for the flow's own OpenSTA runs and for
        capture, which only the own run times. On r08, after the ECO's
        scan-mode round, it passes at SS, TT and FF (hold +30.7, +15.4 and
-       +3.9 ps).
+       +3.9 ps), and on r15 with +21.0, +17.5 and +10.0 ps.
 
 Found in verification
 ---------------------
