@@ -23,7 +23,8 @@ OpenROAD session of ``scripts/integration_figures.tcl``. It will not mix
 runs. The database must be the one that the report read, and the log must
 print the report's figures. A record that is missing stops it with a message
 that names the record, and nothing is written. The figures in Hand-off views
-come from ``make handoff`` on run r14's final database.
+come from ``make handoff`` on run r14's final database, and the release 1.1
+note gives r15's.
 
 Hand-off views
 --------------
@@ -36,7 +37,9 @@ of the run that read that database, ``signoff/brg/report.json``
 (``HANDOFF_SIGNOFF_REPORT=`` names another). It never starts a flow run, and
 without any of these files it stops and says so. The figures in this section
 are from ``make handoff`` on run r14's build folder, which passed every
-read-back.
+read-back. The same target on run r15's build folder, the release 1.1
+database, passed every read-back too, and the release note gives its
+figures.
 
 .. list-table::
    :header-rows: 1
