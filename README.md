@@ -13,80 +13,86 @@ register files (the ingress FIFO).
 
 ## Targets and results
 
-The design is signed off: `make signoff FLOW_CORES=8` ran once, without a
-stop, from a fresh clone at commit fac221f whose `build/` was an empty
-folder (run r14, `runs/r14_clean_signoff.rst`), and gave SIGNOFF PASS for
-brg in func and shift at SS, TT and FF, with every own check passing. The
-figures below are that run's; `runs/signoff.csv` is its record. The RTL is
-frozen at commit 56a5ee8 (see the plan, Floorplan and RTL freeze). Timing
-is at SS (0.63 V, 100 C) with 5% OCV unless stated. The picture above is
-r14's routed layout from the flow's final report; `runs/placement.png`
-shows the placement coloured by unit (run r08). Release 1.0
-(`doc/release-1.0.rst`) is run r09's layout, which is not signed off;
-`doc/integration.rst` also still gives r09's figures.
+Release 1.1 (`doc/release-1.1.rst`) is the signed-off block of run r15:
+`make signoff FLOW_CORES=8` ran once, without a stop, from a fresh clone at
+commit 4f94f90 whose `build/` was an empty folder
+(`runs/r15_release.rst`), and gave SIGNOFF PASS for brg in func and shift
+at SS, TT and FF, with every own check passing. The figures below are that
+run's; `runs/signoff.csv` is its record. The sign-off command's release
+run on that database (`signoff run signoff/brg.toml --release`), in the
+working checkout at commit d53d3c8 so that the locked limits are compared,
+ended with `SIGNOFF PASS brg: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`. The RTL is frozen at commit
+56a5ee8 (see the plan, Floorplan and RTL freeze). Timing is at SS (0.63 V,
+100 C) with 5% OCV unless stated. The picture above is r15's routed layout
+from the flow's final report; `runs/placement.png` shows the placement
+coloured by unit (run r08).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk, setup | 0.900 ns | +103.7 ps at SS (func); +285.0 ps at TT, +318.1 ps at FF | sign-off, r14 |
-| hold, all corners and modes | no violation | func +26.9 ps (SS), +16.5 ps (TT), +10.0 ps (FF); shift +25.2, +16.5 and +10.0 ps | sign-off, r14 |
-| scan mode with scan_en free (shift and capture) | no violation | hold +21.2, +16.5 and +10.0 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing`, r14 |
-| drain of a fully dirty band | at most 25,662 core cycles | 25,627 | bench run `workload`, r14 |
-| first payload word after a band's last word | at most 20 core cycles | 16 | `make latency`, r14 |
-| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,375 placed in the final layout | sign-off, r14 |
-| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.6% (7,056 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | sign-off, r14 |
-| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r14 |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 279.6-343.3 ps, 63.7 ps skew at SS (218.8-268.7 at TT, 185.6-233.6 at FF); pix 144.0-169.2 ps, 25.2 ps; dsi 148.7-177.4 ps, 28.7 ps | `make clock-report` on the final layout, r14 |
-| clock-pin slew | at most 60 ps at TT | 39.9 ps | `make clock-report` and sign-off, r14 |
-| signal slew and capacitance | Liberty's and the SDC's limits | no violation at SS, TT or FF | sign-off and the ECO's electrical check, r14 |
-| clock-domain crossings | every crossing synchronised or listed | pass | sign-off, r14 |
-| hold buffers and delay cells | at most 10% of cell area | 4.97% (3,433 cells) | `make hold-area`, r14 |
-| SLVT cells | at most 32% | 10.10% (4,263 of 42,210 cells) | `make slvt`, r14 |
-| static IR drop | at most 3% per rail | 2.23% at the stated macro powers | sign-off, r14 |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,470 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | sign-off, r14 |
-| power | | 70.7 mW on the workload | sign-off, r14 |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass; lock, frozen, antenna, rebuilt, levels and faults not applicable | sign-off, r14 |
+| core_clk, setup | 0.900 ns | +86.3 ps at SS (func); +285.3 ps at TT, +318.4 ps at FF | sign-off, r15 |
+| hold, all corners and modes | no violation | func +33.1 ps (SS), +17.5 ps (TT), +10.0 ps (FF); shift +24.2, +17.5 and +10.0 ps | sign-off, r15 |
+| scan mode with scan_en free (shift and capture) | no violation | hold +21.0, +17.5 and +10.0 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing`, r15 |
+| drain of a fully dirty band | at most 25,662 core cycles | 25,627 | bench run `workload`, r15 |
+| first payload word after a band's last word | at most 20 core cycles | 16 | `make latency`, r15 |
+| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,710 placed in the final layout | sign-off, r15 |
+| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.6% (7,091 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | sign-off, r15 |
+| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift`, r15 |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.9-345.4 ps, 63.5 ps skew at SS (220.8-273.0 at TT, 187.2-237.5 at FF); pix 144.4-169.5 ps, 25.1 ps; dsi 148.7-177.4 ps, 28.8 ps | `make clock-report` on the final layout, r15 |
+| clock-pin slew | at most 60 ps at TT | 39.9 ps | `make clock-report` and sign-off, r15 |
+| signal slew and capacitance | Liberty's and the SDC's limits | no violation at SS, TT or FF | sign-off and the ECO's electrical check, r15 |
+| clock-domain crossings | every crossing synchronised or listed | pass | sign-off, r15 |
+| hold buffers and delay cells | at most 10% of cell area | 5.42% (3,759 cells) | `make hold-area`, r15 |
+| SLVT cells | at most 32% | 10.03% (4,268 of 42,545 cells) | `make slvt`, r15 |
+| static IR drop | at most 3% per rail | 2.23% at the stated macro powers | sign-off, r15 |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,687 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | sign-off, r15 |
+| router violations | none | 0 after the ECO's last route pass | `make eco`, r15 |
+| power | | 70.7 mW on the workload | sign-off, r15 |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass; lock, frozen, antenna, rebuilt, levels and faults not applicable | sign-off, r15 |
 
 ## What is closed and what is open
 
 Closed: the RTL at full size, frozen; the testbench (twelve runs, every run
-passing), line and branch coverage (99.2% and 98.0% at commit 1d2ee01),
-mutants (28 of 30 and 19 of 20); the latency and drain figures; and every
-check of the sign-off command on r14's layout, with every own check:
-latency, hold-cell area, SLVT share, four-state reset, scan shift,
-first-stage scan enable, scan-mode timing and the clock tree on the final
-layout at SS, TT and FF. `signoff/pending` is empty.
-
-Since r14 the ECO's route changed (commit 4f94f90,
-`runs/r15_release.rst`): each route pass runs in an OpenROAD session of its
-own, nets whose kept wires cross a new, resized or moved cell are routed
-again, the scan session sizes drivers for slew, and the stage fails when its
-last pass leaves a router violation. Run r15, a clean `make signoff` at that
-commit for release 1.1, had not finished at this commit; the figures above
-are r14's. The hand-off views were corrected on r14's database (see the
-integration notes, Hand-off views): constraints that time shift as sign-off
-does, Liberty views with the derates' margin on their arcs and an early
-view for min paths, a LEF with obstructions on routing layers only, and a
-layout netlist read back against the database's counts.
+passing, with the drop run now placing a band's late done report from 4
+cycles before to 8 cycles after the drop of the next band of its buffer),
+line and branch coverage (99.2% and 98.0% in the release run), mutants (28
+of 30 and 19 of 20); the latency and drain figures; every check of the
+sign-off command on r15's layout, with every own check: latency, hold-cell
+area, SLVT share, four-state reset, scan shift, first-stage scan enable,
+scan-mode timing and the clock tree on the final layout at SS, TT and FF;
+and the hand-off views, each read back (see the release note).
+`signoff/pending` is empty.
 
 What was left as it is, and why:
 
 - `lock` is not applicable in a clone that has no lock folder beside it;
-  `signoff lock` in the working checkout compares the limits and passes.
+  `signoff lock` and the release run in the working checkout compare the
+  limits.
 - The DRC deck runs on a sample of the die's windows (126 of 630).
-  r14's last ECO route left two router markers (M2 shorts beside a resized
-  flop). They came from a kept wire over the flop's pins and from the
-  router's stale copy of the design in a second pass of the same session
-  (`runs/r15_release.rst`); r14's written database did not hold that wire.
 - OpenROAD's `drt::check_drc`, run on a freshly loaded database, reports
   166 markers on r14's routed base, whose detailed route had ended with
-  none; most lie beside the SRAM macros. They were not diagnosed.
+  none; most lie beside the SRAM macros. They were not diagnosed, and the
+  check was not run on r15.
+- The ECO took three rounds in r15. Routing again the kept nets over
+  changed cells lengthened some wires, and round 0 left 10 slew pins.
 - The design synthesises to 35,026 cells, not the 50,000 that the
   statement of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the
   size. The cell limit is 70,000.
 - The bench takes 37 to 41 s in all on a loaded machine, against the 40 s
   that the sign-off command asks for.
-- Release 1.0 describes r09's layout, not r14's.
+- The sign-off run of r15 in its clone ran the bench of commit 4f94f90;
+  the drop run's new cases ran on the RTL and on r15's netlists in the
+  release run in the working checkout.
+- The hand-off section of the integration notes gives r14's read-back
+  figures; `make handoff` on r15's database is summarised in the release
+  note.
+- Release 1.0 (`doc/release-1.0.rst`) describes r09's layout and stays as
+  it was.
+
+The flow at the head of the repository is the one that r15 ran (commit
+4f94f90); later commits change only tests, hand-off scripts, documents and
+run records.
 
 ## Using it
 
@@ -115,5 +121,6 @@ this repository.
 - `doc/design_review.rst`: review findings and the test or run for each
 - `doc/integration.rst`: hand-off views, clocks, pins, power and scan
 - `doc/pins_table.rst`: pin, layer and offset of every pin, generated from the final database
-- `doc/release-1.0.rst`: what release 1.0 contains and what is open
+- `doc/release-1.1.rst`: what release 1.1 contains and what is open
+- `doc/release-1.0.rst`: release 1.0, r09's layout, which was not signed off
 - `runs/`: the table of runs and a record of each run that decided something
