@@ -4,10 +4,15 @@ Release 1.1
 Release 1.1 of Daydream-BRG is the signed-off block of run r15, built by
 ``make signoff FLOW_CORES=8`` from a fresh clone at commit 4f94f90, whose
 ``build/`` was an empty folder, from the RTL frozen at commit 56a5ee8. The
-run gave SIGNOFF PASS (27 checks pass; lock, frozen, antenna, rebuilt, levels and faults not applicable) and every own check passed (``runs/r15_release.rst``).
-The sign-off command's release run on that database, in the working
-checkout at commit d53d3c8 (``signoff run signoff/brg.toml --release -D flow=`` r15's flow folder ``-j 6``), which also ran the drop run's new cases on the RTL and on r15's netlists, so that the locked limits are compared,
-ended with:
+run gave SIGNOFF PASS (27 checks pass; lock, frozen, antenna, rebuilt,
+levels and faults not applicable), and every own check passed
+(``runs/r15_release.rst``).
+
+The sign-off command's release run on that database was made in the
+working checkout at commit d53d3c8, so that the locked limits are
+compared, with ``signoff run signoff/brg.toml --release -j 6`` and the flow
+folder set to r15's. It also ran the drop run's new cases on the RTL and on
+r15's netlists. It ended with:
 
 ::
 
