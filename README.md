@@ -73,8 +73,14 @@ What was left as it is, and why:
   166 markers on r14's routed base, whose detailed route had ended with
   none; most lie beside the SRAM macros. They were not diagnosed, and the
   check was not run on r15.
-- The ECO took three rounds in r15. Routing again the kept nets over
-  changed cells lengthened some wires, and round 0 left 10 slew pins.
+- The ECO took three rounds in r15. Round 0 routed 3,522 kept nets again
+  because their wires crossed changed cells, and left 10 slew pins at SS
+  (r14: 2); the two were not linked net by net.
+- Hand-off views: a tool that reads the kit's clock-gate views leaves the
+  gated registers untimed in shift, a tool that reads `brg_CORNER.lib`
+  without the early view reads output hold better than the database, and
+  the Liberty margins were fitted under the constraints' board model only
+  (integration notes, Hand-off views).
 - The design synthesises to 35,026 cells, not the 50,000 that the
   statement of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the
