@@ -135,5 +135,5 @@ Open
   driver, 4 fF load) only.
 - The design synthesises to 35,026 cells, not the 50,000 that the
   statement of work expects.
-- The bench takes 37 to 41 s in all on a loaded machine, against the 40 s
-  that the sign-off command asks for.
+- The bench took 33.4 s in all in the release run, but 37 to 41 s on a
+  loaded machine, against the 40 s that the sign-off command asks for.

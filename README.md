@@ -85,8 +85,8 @@ What was left as it is, and why:
   statement of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the
   size. The cell limit is 70,000.
-- The bench takes 37 to 41 s in all on a loaded machine, against the 40 s
-  that the sign-off command asks for.
+- The bench took 33.4 s in all in the release run, but 37 to 41 s on a
+  loaded machine, against the 40 s that the sign-off command asks for.
 - The sign-off run of r15 in its clone ran the bench of commit 4f94f90;
   the drop run's new cases ran on the RTL and on r15's netlists in the
   release run in the working checkout.
