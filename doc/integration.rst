@@ -36,10 +36,8 @@ each one back with the tool that uses it. It also needs the sign-off report
 of the run that read that database, ``signoff/brg/report.json``
 (``HANDOFF_SIGNOFF_REPORT=`` names another). It never starts a flow run, and
 without any of these files it stops and says so. The figures in this section
-are from ``make handoff`` on run r14's build folder, which passed every
-read-back. The same target on run r15's build folder, the release 1.1
-database, passed every read-back too, and the release note gives its
-figures.
+are from ``make handoff`` on run r15's build folder (the release 1.1
+database), which passed every read-back.
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +74,11 @@ figures.
      - against ``flow/pins/``
 
 The abstract obstructs M1 to M7 over the whole die, and M8 only under the
-block's own straps (16 on r14). M9 carries no obstruction, and its VDD and VSS
+block's own straps (16 on r15). M9 carries no obstruction, and its VDD and VSS
 straps are the supply pins. ``write_abstract_lef`` also obstructs the six
 threshold implants (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) over the whole die.
 ``views.tcl`` leaves those out, so that the abstract obstructs only layers
-that the SoC routes on. The r14 abstract has obstructions on M1 to M8 and on
+that the SoC routes on. The r15 abstract has obstructions on M1 to M8 and on
 no cut layer.
 
 ``brg.v`` leaves out the fill, tap and decap cells and the supply ports,
@@ -103,11 +101,11 @@ tree. The hand-off gives them as plain numbers against the clock port at
 each corner. The clock's arrival at the register nearest the mean (early for
 ``-min``, late for ``-max``) is added to an input delay and taken from an
 output delay, and a comment above the delays names that register and both
-arrivals. For example, the r14 ``brg_func_SS.sdc`` has::
+arrivals. For example, the r15 ``brg_func_SS.sdc`` has::
 
-  # pix_clk reaches u_ingress.pixel_word_q[30]$_DFF_P_/CLK at 142.09 ps early and 166.12 ps late
-  set_input_delay 6266.12 -clock pix_clk -max [get_ports {pixel_valid pixel_data[*] pixel_sof pixel_eol pixel_cfg}]
-  set_input_delay 292.09 -clock pix_clk -min [get_ports {pixel_valid pixel_data[*] pixel_sof pixel_eol pixel_cfg}]
+  # pix_clk reaches u_ingress.pixel_word_q[30]$_DFF_P_/CLK at 142.00 ps early and 166.49 ps late
+  set_input_delay 6266.49 -clock pix_clk -max [get_ports {pixel_valid pixel_data[*] pixel_sof pixel_eol pixel_cfg}]
+  set_input_delay 292.00 -clock pix_clk -min [get_ports {pixel_valid pixel_data[*] pixel_sof pixel_eol pixel_cfg}]
 
 in place of the project's ``-max 6100`` and ``-min 150``. The board model
 (BUFx4 driver, 4 fF load), the derates and every exception stay, each
@@ -120,11 +118,11 @@ then passes no clock edge through a gate whose SE is held high. In shift the
 gated registers would lose their clock, and the mean arrival would be taken
 over the other registers. The copies drop that condition, and the timing
 read-back then meets the sign-off report in shift as in func (hold WNS at SS
-25.18 ps against the report's 25.17 on r14).
+24.18 ps against the report's 24.18 on r15).
 
 The hand-off does not keep the project's ``-reference_pin`` form. In shift the reference
-register sits behind a clock gate (``u_sigstore.g_valid[17].bits_q[6]`` on
-r14, which scan_clk reaches at 324.00 ps early and 372.24 ps late at SS), and
+register sits behind a clock gate (``u_band_buffer.u_band0_bank2.read_data[47]``
+on r15, which scan_clk reaches at 325.52 ps early and 374.11 ps late at SS), and
 a tool that reads the kit's clock-gate views would give it no clock.
 
 Liberty views
@@ -149,7 +147,7 @@ setup difference, for max paths, and ``brg_CORNER_early.lib`` has them
 earlier by the hold difference, for min paths. Both are divided by the 5%
 cell derate (1.05 late, 0.95 early) that the level above applies to these
 arcs. The table gives the largest differences from ``model_margin_CORNER.log``
-on r14, where 187 of the 198 ports got a margin at each corner.
+on r15, where 187 of the 198 ports got a margin at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -159,26 +157,26 @@ on r14, where 187 of the 198 ports got a margin at each corner.
      - TT
      - FF
    * - input setup
-     - 30.65 (dsi_word_ready)
-     - 21.22 (dsi_word_ready)
-     - 16.43 (dsi_word_ready)
+     - 30.64 (dsi_word_ready)
+     - 21.18 (dsi_word_ready)
+     - 16.39 (dsi_word_ready)
    * - input hold
-     - 10.27 (dsi_word_ready)
-     - 8.18 (dsi_word_ready)
-     - 7.17 (pixel_data[84])
+     - 10.29 (dsi_word_ready)
+     - 8.16 (dsi_word_ready)
+     - 7.16 (pixel_data[84])
    * - inputs bounded with ``-ignore_clock_latency`` (scan_in, te_in,
        resets)
-     - 301.60 (scan_in[1])
-     - 235.07 (scan_in[1])
-     - 198.86 (scan_in[1])
+     - 302.85 (scan_in[1])
+     - 236.04 (scan_in[1])
+     - 199.69 (scan_in[1])
    * - output setup, on ``brg_CORNER.lib``
-     - 6.82 (dsi_word_data[60])
-     - 5.42 (dsi_word_data[60])
+     - 6.81 (dsi_word_data[60])
+     - 5.44 (dsi_word_data[59])
      - 4.98 (dsi_word_data[59])
    * - output hold, on ``brg_CORNER_early.lib``
-     - 21.69 (dsi_word_data[0])
-     - 13.77 (dsi_word_data[0])
-     - 9.85 (dsi_word_data[0])
+     - 21.75 (dsi_word_data[0])
+     - 13.81 (dsi_word_data[0])
+     - 9.88 (dsi_word_data[0])
 
 The level above must read the pair as the read-back does, with the global
 cell derates of the hand-off constraints applied to the block::
@@ -228,9 +226,9 @@ read, and compare as follows.
    * - pin table
      - each edge in the order of its list in ``flow/pins/``
 
-On r14 the LEF and GDS agreed on 203 pins (VDD and VSS on M9) and 233 pin
-shapes. ``brg_layout.v`` linked with 161,481 instances, 43,650 nets and
-473,162 connected instance pins, 161,481 of them on each of VDD and VSS, as
+On r15 the LEF and GDS agreed on 203 pins (VDD and VSS on M9) and 233 pin
+shapes. ``brg_layout.v`` linked with 161,728 instances, 43,985 nets and
+474,326 connected instance pins, 161,728 of them on each of VDD and VSS, as
 in the database. The pin table had 102 west, 72 east and 27 north pins in
 order. The Liberty pair read every one of the 198 ports at the database's
 setup and hold slack to 0.01 ps at SS, TT and FF. The timing read-back gave
@@ -249,58 +247,58 @@ by more than 0.01 ps.
      - held to (ps)
    * - func
      - SS
-     - 103.75
-     - 103.75
-     - 26.88
-     - 26.88
+     - 86.28
+     - 86.28
+     - 33.06
+     - 33.06
    * - func
      - TT
-     - 284.97
-     - 284.97
-     - 16.48
-     - 16.48
+     - 285.31
+     - 285.31
+     - 17.46
+     - 17.46
    * - func
      - FF
-     - 318.11
-     - 318.11
-     - 10.04
-     - 10.04
+     - 318.44
+     - 318.44
+     - 10.05
+     - 10.05
    * - shift
      - SS
-     - 4353.37
-     - 4353.37
-     - 25.18
-     - 25.17
+     - 4351.71
+     - 4351.71
+     - 24.18
+     - 24.18
    * - shift
      - TT
-     - 4452.99
-     - 4452.99
-     - 16.48
-     - 16.48
+     - 4451.68
+     - 4451.68
+     - 17.46
+     - 17.46
    * - shift
      - FF
-     - 4506.18
-     - 4506.18
-     - 10.04
-     - 10.04
+     - 4505.12
+     - 4505.12
+     - 10.05
+     - 10.05
    * - capture
      - SS
-     - 4353.37
-     - 4353.37
-     - 21.18
-     - 21.17
+     - 4351.71
+     - 4351.71
+     - 20.98
+     - 20.98
    * - capture
      - TT
-     - 4452.99
-     - 4452.99
-     - 16.48
-     - 16.48
+     - 4451.68
+     - 4451.68
+     - 17.46
+     - 17.46
    * - capture
      - FF
-     - 4506.18
-     - 4506.18
-     - 10.04
-     - 10.04
+     - 4505.12
+     - 4505.12
+     - 10.05
+     - 10.05
 
 The logs are in ``build/handoff/readback/``. ``tests/negative/handoff.sh``
 shows each read-back failing on a bad copy of the SS views: swapped west
@@ -317,13 +315,13 @@ The following are left open:
   they keep their clock.
 * A tool that reads ``brg_CORNER.lib`` alone, for min paths as well, reads
   each output's hold better than the database by its hold margin plus
-  0.95/1.05 of its setup margin. From ``model_margin_SS.log`` of r14 that
-  comes to about 25.5 ps at SS on dsi_word_data[0] (21.69 and 4.24 ps).
+  0.95/1.05 of its setup margin. From ``model_margin_SS.log`` of r15 that
+  comes to about 25.6 ps at SS on dsi_word_data[0] (21.75 and 4.24 ps).
   That reading was not timed.
 * OpenROAD's own messages from linking ``brg_layout.v`` go to
   ``netlist.log`` and are not scanned, since they begin with ``[WARNING``
   and the read-back matches only lines that begin with ``Warning`` or
-  ``Error``. On r14 they were 177 ORD-2011 lines, each a LEF master with no
+  ``Error``. On r15 they were 178 ORD-2011 lines, each a LEF master with no
   Liberty cell, as no Liberty is read there. Only the counts guard this
   read-back.
 
