@@ -23,8 +23,7 @@ OpenROAD session of ``scripts/integration_figures.tcl``. It will not mix
 runs. The database must be the one that the report read, and the log must
 print the report's figures. A record that is missing stops it with a message
 that names the record, and nothing is written. The figures in Hand-off views
-come from ``make handoff`` on run r14's final database, and the release 1.1
-note gives r15's.
+come from ``make handoff`` on run r15's final database.
 
 Hand-off views
 --------------

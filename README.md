@@ -90,9 +90,6 @@ What was left as it is, and why:
 - The sign-off run of r15 in its clone ran the bench of commit 4f94f90;
   the drop run's new cases ran on the RTL and on r15's netlists in the
   release run in the working checkout.
-- The hand-off section of the integration notes gives r14's read-back
-  figures; `make handoff` on r15's database is summarised in the release
-  note.
 - Release 1.0 (`doc/release-1.0.rst`) describes r09's layout and stays as
   it was.
 
