@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the statement of work before design work began,
 by reading it through concrete cases. Each finding below was shown with a
-failing case, and the plan was fixed before the RTL was written. A later
-review added the case at the end of the table. The last column names the test
-or run that covers each finding. The README says which of these runs have
-been made and which are still open.
+failing case, and the plan was fixed before the RTL was written. A second
+review added S1, verification added V1, and R12 came with the TE polarity
+setting of release 1.2. The last column names the test or run that covers
+each finding. The README says which of these runs have been made and which
+are still open.
 
 Serious findings
 ----------------
@@ -120,6 +121,22 @@ Serious findings
      - ``make floorplan-check`` on the placed layout, and the floorplan
        targets of ``make ci-place`` at every landing; first outline in
        r02.
+   * - R12
+     - A polarity write while te_in is high raises irq_cause[0] if the
+       detector registers the level with the polarity applied. A TE edge in
+       the cycle of the write can be judged by the wrong polarity.
+     - The polarity only selects which difference of te_core and te_level_q
+       is an event, so a write raises no event by itself. It is loaded at the
+       edge that ends the word's decode cycle D. An edge detected in cycle D
+       is judged by the old polarity and one in D+1 by the new. A rejected
+       word or te_write 0 leaves it as it is, and the core reset clears it to
+       0. The interface specification gives the rules (Configuration word,
+       Interrupts, Where requests meet).
+     - Bench run ``irq`` of the release 1.2 bench, TE polarity cases: both
+       polarities, a polarity write with te_in high and with it low, an edge
+       in the cycle of the write and in the next, te_write in a rejected
+       word, bit 34 without te_write, and a core reset while the polarity
+       is 1.
 
 Minor findings
 --------------

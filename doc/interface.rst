@@ -256,9 +256,20 @@ A word with pixel_valid and pixel_cfg both high is a configuration word.
    * - 33:30
      - irq_clear
      - 1 clears that bit of irq_cause
-   * - 95:34
+   * - 34
+     - te_polarity
+     - TE edge that sets irq_cause[0], 0 rising and 1 falling, loaded when
+       te_write is 1 (from release 1.2)
+   * - 35
+     - te_write
+     - 1 loads te_polarity (from release 1.2)
+   * - 95:36
      - reserved
      - must be 0
+
+Bits 34 and 35 are present from release 1.2 (the ECO layout) on. Release
+1.1's layout has no TE polarity, and rejects a word with either bit set as
+reserved.
 
 Legal sizes are widths that are multiples of 4 pixels from 32 to 1920, and
 heights that are multiples of 4 lines from 4 to 1080.
@@ -310,6 +321,11 @@ resets these registers.
      - write, with enable_write (bit 29) = 1
      - 0000
      - bit i enables irq_cause[i] onto irq
+   * - TE polarity (u_status.te_polarity_q)
+     - 34 (te_polarity)
+     - write, with te_write (bit 35) = 1
+     - 0
+     - selects the TE edge for irq_cause[0], see Interrupts
    * - irq_cause[3:0]
      - 33:30 (irq_clear)
      - read on the irq_cause port, write 1 to clear
@@ -331,11 +347,13 @@ For example, a word with bit 24 set, width 1280 and height 720 (bits 11:0 =
 0x500, bits 23:12 = 0x2D0) and every other bit 0 is accepted in vertical
 blanking and takes effect at the next pixel_sof. A word with only bits 29
 and 25 set makes irq_enable 0001, which enables the TE interrupt alone, and
-clears nothing. Fields of a rejected word change nothing, and irq_enable
-keeps its value when enable_write is 0.
+clears nothing. A word with only bits 35 and 34 set makes the TE interrupt
+follow falling edges of te_in. Fields of a rejected word change nothing,
+irq_enable keeps its value when enable_write is 0, and the TE polarity keeps
+its value when te_write is 0, whatever bit 34 holds.
 
 After a core reset the size is 1920 x 1080, irq_enable is 0000, irq_cause is
-0000, no size is pending, and every band is invalid.
+0000, the TE polarity is 0, no size is pending, and every band is invalid.
 
 Tiles, bands and signatures
 ---------------------------
@@ -493,7 +511,8 @@ Interrupts
    * - irq_cause bit
      - event
    * - 0
-     - rising edge of the synchronised te_in
+     - edge of the synchronised te_in, rising with TE polarity 0 and falling
+       with 1
    * - 1
      - a band was dropped
    * - 2
@@ -507,9 +526,22 @@ irq is the OR of the bits of irq_cause that irq_enable enables, registered,
 so it follows irq_cause and irq_enable one core_clk cycle later. Both are
 outputs of core_clk registers.
 
+In u_status, te_in passes a two-register synchroniser whose second stage is
+te_core, and te_level_q holds te_core one core_clk cycle later. An edge is
+detected in the cycle in which te_core and te_level_q differ. It is judged
+with the TE polarity held in that cycle, and sets irq_cause[0] at the edge
+that ends the cycle. Polarity 0 keeps the rising edge of release 1.1.
+
+A configuration word is decoded in the core cycle in which the ingress
+capture register holds it, called cycle D below. The TE polarity is loaded at
+the edge that ends cycle D, the same edge that loads cfg_reject and
+cfg_enable_write, so irq_enable written by the same word takes effect one
+edge later than the polarity.
+
 The TE edge detector starts from the synchronised level when the core reset
-ends, so a te_in that is high through reset raises no event. te_in pulses
-shorter than two core_clk cycles may be missed.
+ends, because te_level_q follows te_core through reset. A te_in that is held
+at either level through reset therefore raises no event. te_in pulses shorter
+than two core_clk cycles may be missed.
 
 Resets
 ------
@@ -594,6 +626,20 @@ Where requests meet
      - the start of its first packet and the drop of the band in the same
        cycle
      - the burst ends after that packet, and the band ends invalid
+   * - irq_cause[0]
+     - a write that changes the TE polarity, with te_in high or low
+     - no event
+   * - irq_cause[0]
+     - a TE edge detected in cycle D of a polarity write, or in cycle D+1
+     - an edge in cycle D is judged by the old polarity, one in cycle D+1 by
+       the new
+   * - the TE polarity
+     - te_write with the value already held
+     - nothing changes
+   * - the TE polarity and irq_cause[0]
+     - a core reset with te_in held low and the polarity at 1
+     - the polarity is 0 after reset, and no event is seen when reset ends.
+       The next rising edge of te_in sets irq_cause[0].
 
 The row for P and Q needs no timing of its own. Q can only be dropped after it
 has completed, and a report of P that comes after Q's completion changes
@@ -605,3 +651,11 @@ own band's tiles in each word, so a word shared with another band keeps that
 band's signatures. For example, with three bands to a frame, row 1 of one frame
 and row 0 of the next take the same buffer, and signature word 1 holds tiles 8
 to 14 of row 0 and tile 0 of row 1.
+
+The TE rows follow from the detector. It fires only while te_core and
+te_level_q differ, and the polarity only chooses which difference counts, so
+a change of polarity cannot raise an event by itself. For example, after a
+word that writes polarity 1, a falling edge detected in cycle D+1 sets
+irq_cause[0], while one detected in cycle D does not. After a core reset with
+te_in held low, a falling edge of te_in is not an event until polarity 1 is
+written again.
