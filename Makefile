@@ -62,6 +62,7 @@ clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
 
 include flow/flow.mk
+include eco/eco1.mk
 
 # Pictures for the README: the routed layout from the flow's final report
 # (ImageMagick), and the placement coloured by unit from the tree database
