@@ -4,18 +4,23 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 ODB_PLACED := $(BUILD)/flow/results/asap7/brg/base/3_place.odb
-FINAL := $(BUILD)/flow/results/asap7/brg/eco
+# The database that the own checks and the hand-off read: release 1.2's
+# ECO (eco1), or release 1.1's (RELEASE=eco)
+RELEASE ?= eco1
+FINAL := $(BUILD)/flow/results/asap7/brg/$(RELEASE)
 ODB_FINAL := $(FINAL)/6_final.odb
+SIGNOFF_NAME := $(if $(filter eco1,$(RELEASE)),brg_eco1,brg)
+DESIGN_JSON := $(if $(filter eco1,$(RELEASE)),build/eco1/src/design.json,design.json)
 OPENROAD := openroad -exit -no_init -threads 8
 
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-mutants early latency picture \
-        hold-area slvt reset-x scan-shift scan-timing clock-report signoff own-checks clean
+        hold-area slvt reset-x scan-shift scan-timing clock-report signoff signoff-1.1 own-checks clean
 
 # CI: everything that runs in about twenty minutes
-test: model-test bench-mutants ci-place early
-	@echo "make test: 4 passed, 0 failed"
+test: model-test bench-mutants eco1-bench ci-place early
+	@echo "make test: 5 passed, 0 failed"
 
 model-test:
 	python3 model/brg_model.py --selftest
@@ -31,7 +36,7 @@ early: ci-place
 	signoff run signoff/brg.toml --early $(ODB_PLACED)
 
 latency:
-	bash tests/latency/run.sh
+	BRG_DESIGN=$(DESIGN_JSON) bash tests/latency/run.sh
 
 hold-area:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/hold_area.tcl
@@ -40,7 +45,7 @@ slvt:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/slvt_share.tcl
 
 reset-x:
-	bash tests/reset_x/run.sh
+	BRG_DESIGN=$(DESIGN_JSON) bash tests/reset_x/run.sh
 
 scan-shift:
 	BRG_ODB=$${BRG_ODB:-$(wildcard $(ODB_FINAL))} bash tests/scan_shift/run.sh
@@ -51,12 +56,18 @@ first-stage-se:
 
 own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report
 
-# whole sign-off from a clean checkout: flow to GDS, the command (which
-# writes runs/signoff.csv), then every own check, each run even when another
-# has failed
-signoff: eco
-	status=0; signoff run signoff/brg.toml --record || status=1; \
+# whole sign-off from a clean checkout: release 1.1's flow to GDS, release
+# 1.2's ECO on it, the command (which writes runs/signoff.csv), then every
+# own check, each run even when another has failed
+signoff: eco1
+	$(MAKE) --no-print-directory eco1-src
+	status=0; signoff run signoff/brg_eco1.toml --record || status=1; \
 	$(MAKE) -k own-checks || status=1; exit $$status
+
+# release 1.1's sign-off, on its own database
+signoff-1.1: eco
+	status=0; signoff run signoff/brg.toml || status=1; \
+	$(MAKE) -k own-checks RELEASE=eco || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -94,7 +105,7 @@ clock-report:
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/brg/report.json
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 # modes that sign-off times, with their SDC; capture is held to the database
 HANDOFF_SIGNOFF_SDCS := func=constraints/brg_func.sdc shift=constraints/brg_shift.sdc
 HANDOFF_SIGNOFF_MODES := $(foreach pair,$(HANDOFF_SIGNOFF_SDCS),$(firstword $(subst =, ,$(pair))))

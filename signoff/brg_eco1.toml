@@ -84,3 +84,38 @@ reason = "DLLx1 lockup latches where a scan chain passes from one clock domain t
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Release 1.2 is a functional ECO on release 1.1's final database, which
+# keeps its pins, pin order, outline, placement and clock tree. The ECO adds
+# the patch's cells under the prefix eco1_ (the copied cones, and the
+# repairs' buffers as eco1_func_* and eco1_scan_*) and the polarity
+# register, which is the one new sink of the core tree. The removed cells
+# are the gates of the ten changed endpoints' old cones that nothing else
+# reads, as eco/eco1/eco1.tcl lists them in eco1_removed.txt.
+[frozen]
+start = "$flow/results/asap7/brg/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_status.te_polarity_q$_SDFFE_PN0P_",
+  "_30148_", "_30149_", "_30150_", "_30152_", "_30153_", "_30159_", "_30160_", "_30161_",
+  "_30162_", "_30163_", "_30164_", "_30165_", "_30166_", "_30167_", "_30168_", "_30169_",
+  "_30170_", "_30172_", "_30173_", "_30174_", "_30175_", "_30176_", "_30177_", "_30178_",
+  "_30179_", "_30180_", "_30181_", "_30186_", "_30188_", "_43967_", "_43968_", "_43969_",
+  "_47011_", "_47012_", "_50718_", "_50719_", "_50720_", "_50721_", "_50722_", "_50723_",
+]
+reason = "cells that the TE polarity patch adds (its copied cones, the polarity register on the status registers' clock leaf, and the repairs' buffers) and the dead gates of the replaced cones that it removes"
+
+# Set from the patch before the ECO runs: 64 cells (63 copied, one
+# register) and 438 nets routed by its edit, with room for 16 repair
+# buffers at about five nets each. No release cell moves.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 520

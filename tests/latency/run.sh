@@ -7,7 +7,7 @@ limit=${1:-20}
 folder=build/bench/latency
 mkdir -p "$folder"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
+files=$(python3 -c "import json; print(' '.join(json.load(open('${BRG_DESIGN:-design.json}'))['files']))") || exit 1
 macros=$(ls tb/macros/*.v 2>/dev/null)
 if [ -z "$macros" ]; then
   echo "LATENCY FAIL: no macro models in tb/macros"

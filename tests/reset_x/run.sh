@@ -15,7 +15,7 @@ fail() {
 
 # sources
 command -v iverilog >/dev/null && command -v vvp >/dev/null || fail "iverilog or vvp not on PATH"
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+files=$(python3 -c "import json; print(' '.join(json.load(open('${BRG_DESIGN:-design.json}'))['files']))") \
   || fail "no file list in design.json"
 macros=$(ls tb/macros/*.v 2>/dev/null)
 [ -n "$macros" ] || fail "no macro models in tb/macros"
