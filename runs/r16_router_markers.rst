@@ -1,14 +1,14 @@
 r16: the router checker's markers on release 1.1
 =================================================
 
-Release 1.1 is r15's final database (``results/asap7/brg/eco/6_final.odb``
-in r15's build folder). Its last ECO route pass ended with 0 violations
-(``[INFO DRT-0199] Number of violations = 0`` in the log of round 2's
-route),
-and sign-off counts none. Yet ``drt::check_drc`` on r14's final database,
-loaded in a fresh session, reported 165 markers beside the SRAM macros
-(r15 record, section "A check that did not agree"). We ran the same check on
-r15's database and read every marker against the layout.
+Release 1.1 of the bridge is r15's final database
+(``results/asap7/brg/eco/6_final.odb`` in r15's build folder), with 42,710
+cells and the ten SRAM macros. Its last ECO route pass ended with 0
+violations (``[INFO DRT-0199] Number of violations = 0`` in the log of
+round 2's route), and sign-off counts none. Yet ``drt::check_drc`` on r14's
+final database, loaded in a fresh session, reported 165 markers beside the
+macros (r15 record, section "A check that did not agree"). We ran the same
+check on r15's database and read every marker against the layout.
 
 The checks
 ----------
@@ -17,21 +17,26 @@ Every check is ``openroad -exit -no_init -threads 4`` on r15's final
 database, loaded with ``read_db`` alone, then ``drt::check_drc`` over the
 whole die. A whole-die check takes about 4 minutes.
 
-============================================ ========= ==========================
-set-up before the check                       markers   compared with the bare check
-============================================ ========= ==========================
-none (bare check)                             194
-``set_routing_layers -signal M2-M7            194       the same report, byte for byte
--clock M5-M7``
-the same, then ``pin_access``                 (running)
-gcell step 600 DBU in place of 570            166       no box in common
-============================================ ========= ==========================
+================================== ======= ==============================
+set-up before the check            markers compared with the bare check
+================================== ======= ==============================
+none (bare check)                  194
+flow's routing layers              194     the same report, byte for byte
+flow's routing layers, pin access  194     the same report, byte for byte
+gcell step 600 DBU in place of 570 166     no box in common
+================================== ======= ==============================
+
+The flow's routing layers are ``set_routing_layers -signal M2-M7 -clock
+M5-M7``, as the platform's global route script and our configuration set
+them, and pin access is a plain ``pin_access`` after them.
 
 The database already stores M2 and M7 as its routing layer range, because
 global route set them, so the layer set-up changes nothing. The platform
-sets no via-in-pin layers and no other router parameter, and
-ORFS's detailed route script passes only report options, so the flow's detailed
-route uses no checker setting that the bare check lacks.
+sets no via-in-pin layers and no other router parameter, and ORFS's
+detailed route script adds only report options. The flow's detailed route
+therefore uses no checker setting that the bare check lacks. Pin access
+(15 min at 4 threads) found access for every standard-cell and macro pin,
+and the check after it gave the bare report again.
 
 Markers of the bare check on r15:
 
@@ -46,44 +51,47 @@ Min Width                  0     1     4     0     0     5
 all                        1     31    118   29    15    194
 ========================= ===== ===== ===== ===== ===== =====
 
-They sit at 68 places and name 101 nets and one macro. r14 had 165 in the
-same columns.
+They sit at 68 places and name 99 signal nets, VSS and one macro. r14 had
+165, most of them in the same columns.
 
 Where the markers are
 ---------------------
 
 Every one of the 194 boxes lies within 34 nm of a line x or y =
 3.99 k ± 2.0 um (k an integer), and 158 of them within 4 nm. 3.99 um is
-seven gcells of 0.57 um. This fits a checker that works in tiles of seven gcells and reads
-the shapes up to 2 um around each tile, with the markers on the outer
-edges of those margins. The columns at x = 41.89/41.90, 65.83/65.84,
-113.71, 137.66 and 209.47/209.48 um and the rows at y = 101.74, 105.74 and
-125.69 um are such edges. The pairs 10 nm apart are the margins of two
-neighbouring tiles. They fall in the 18 nm space between two M3 tracks,
-4 nm from each, and that recurs every six tiles (23.94 um), because a tile
-is 3,990 DBU, 6 DBU short of 111 M3 pitches. The columns are beside the
-macros only because the channels there are full of M3.
+seven gcells of 0.57 um. This fits a checker that works in tiles of seven
+gcells and reads the shapes up to 2 um around each tile, with the markers
+on the outer edges of those margins. The columns at x = 41.89/41.90,
+65.83/65.84, 113.71/113.72, 137.65/137.66 and 209.47/209.48 um and the rows
+at y = 101.74, 105.74 and 125.69 um are such edges. Each pair of lines 10
+nm apart marks the margins of two neighbouring tiles. In those columns the
+pair falls in the 18 nm space between two M3 tracks, 4 nm from each. That
+repeats every six tiles (23.94 um), because a tile is 3,990 DBU, 6 DBU
+short of 111 M3 pitches. The columns look tied to the macros because the
+channels and the logic just above the macro row carry dense M3.
 
-Moving the tiles confirms this. With a gcell step of 600 DBU (tiles of 4.2 um)
-the same database gave 166 markers, none of them at a box of the bare
-check, and all 166 within 22 nm of a line 4.2 k ± 2.0 um.
+Moving the tiles confirms this. With a gcell step of 600 DBU (tiles of
+4.2 um) the same database gave 166 markers, none of them at a box of the
+bare check, and all 166 within 22 nm of a line 4.2 k ± 2.0 um.
 
 The layout at each box
 ----------------------
 
 We read the shapes in the GDS of the release (``6_final.gds``) with KLayout
-in a window 0.3 um around every box and ran a width and a space check at the
-layer's minimum (18 nm on M1 to M3, 24 nm on M4 and M5), and a
+in a window 0.3 um around every box and ran a width and a space check at
+the layer's minimum (18 nm on M1 to M3, 24 nm on M4 and M5), and a
 corner-to-corner check at the corner rule (20 nm on M2 and M3, 40 nm on
 M4). None of the 194 boxes touches a width, space or corner fault. The
 nearest gap at every corner box is a side-by-side gap of exactly the
-minimum space. The routes were read from the DEF of the same database.
+minimum space. The 166 boxes of the moved-tile check, M6 included (32 nm
+width and space, 40 nm corner), gave the same result. The routes were read
+from the DEF written with the same database.
 
-The checker reads a wire, via or patch whole when any part of it reaches
-into the margin, and leaves it out otherwise. Next to a margin edge it
-therefore sees a via without the wire that joins it, or a patch without its
-via, and those fragments have line ends, gaps and widths that the layout
-does not have.
+The shapes behind the boxes fit a checker that reads a wire, via or patch
+whole when any part of it reaches into the margin, and leaves it out
+otherwise. Next to a margin edge it then sees a via without the wire that
+joins it, or a patch without its via, and those fragments have line ends,
+gaps and widths that the layout does not have.
 
 **Metal Spacing, Lef58SpacingEndOfLine, Lef58EolKeepOut (one net).** For
 example::
@@ -93,13 +101,13 @@ example::
     bbox = (41.9040, 13.2270) - (41.9280, 13.2370) on Layer M5
 
 _15990_ has an M5 wire at x = 41.904 to 41.928 um from y = 13.200 to 13.260
-um, between a VIA56 and a VIA45. The two vias' M4 and M6 pads are 46 nm
-wide and reach past the margin edge at x = 41.900 um, and the M5 wire does
-not. The checker saw the two M5 via pads (y up to 13.227 and from 13.237
-um) with a 10 nm gap between them, which is the box. The GDS holds one M5
-shape from 13.188 to 13.272 um over it. In 84 of these markers the box lies
-inside metal in the GDS, and the other 64 are the zero-width edges of the
-same boxes.
+um, between a VIA56 and a VIA45. The VIA45's M4 pad and the VIA56's M6 pad
+are 46 nm wide and reach past the margin edge at x = 41.900 um, and the M5
+wire does not. The checker saw the two M5 via pads (y up to 13.227 and from
+13.237 um) with a 10 nm gap between them, which is the box. The GDS holds
+one M5 shape from 13.188 to 13.272 um over it. In 84 of these markers the
+box lies inside metal in the GDS, and the other 64 are the zero-width edges
+of the same boxes.
 
 **Min Width.**
 
@@ -125,9 +133,10 @@ um. The other four are the same case.
 
 In the GDS, _16107_ ends at y = 19.031 um on the track at x = 41.868 um,
 and net8846 runs from 18.666 to 19.067 um on the next track, so the two run
-side by side at the 18 nm minimum and have no corners facing each other. The
-checker saw net8846 from 19.039 um only. All 31 corner markers sit across a
-margin edge in this way.
+side by side at the 18 nm minimum and have no corners facing each other.
+The box implies that the checker saw net8846 only from 19.039 um up. All 31
+corner boxes span a margin edge, and at every one the GDS shows the two
+wires side by side at the minimum space.
 
 **Lef58EolKeepOut between two nets.** The seven zero-width boxes lie
 between wires on neighbouring tracks 18 nm apart, where one of the two was
@@ -154,9 +163,11 @@ macro_data[26] reaches rd_out[26] on the macro's west edge (x = 305.856 um)
 along M4 at y = 5.952 to 5.976 um and ends over the pin at 305.868 um. Its
 VIA45 (M4 pad to x = 305.843 um) reaches the margin edge at y = 5.980 um
 through its M5 pad, and the M4 wire does not. So the checker saw the wire
-end at 305.843 um, 13 nm from the macro's M4 obstruction and 65 nm
-diagonally from the macro's wide VSS pin. No marker of the moved-tile check
-names a macro or a supply net.
+end at 305.843 um, 13 nm from the macro's M4 obstruction and 66 nm
+diagonally from the macro's 96 nm wide VSS pin (the M4 spacing table asks
+72 nm next to metal wider than 25 nm). In the layout the wire runs on into
+the pin. No marker of the moved-tile check names a macro or a supply
+net.
 
 Verdict
 -------
@@ -181,24 +192,37 @@ figure that the flow and sign-off judge.
 Script
 ------
 
-``scripts/router_markers.tcl`` runs the check on ``BRG_ODB`` and writes the
-checker's report to ``BRG_MARKERS_OUT`` and one line per marker, with its
+``scripts/router_markers.tcl`` runs the check on ``BRG_ODB``, writes the
+checker's report to ``BRG_MARKERS_OUT`` and one line a marker, with its
 distance to the nearest tile margin edge, to ``BRG_MARKERS_OUT.csv``.
 ``BRG_MARKERS_LAYERS`` and ``BRG_MARKERS_CLOCK_LAYERS`` set the routing
 layers, ``BRG_MARKERS_GCELL`` moves the tiles, and ``BRG_MARKERS_BOX``
-limits the check to a box in DBU. It stops with exit status 1 when the
-database or the checker's report is missing, or a report line does not
-parse. On a missing database it printed::
+limits the check to a box in DBU. On r15's database it wrote the bare
+report again, byte for byte, and ended with::
+
+  MARKERS: 194 in all, 194 within 0.05 um of a tile margin edge (tile 3.99 um, margin 2 um)
+
+With ``BRG_MARKERS_GCELL=600`` it wrote the moved-tile report again, 166
+markers, all of them within 0.05 um of a margin edge of the 4.2 um tiles.
+
+It exits with status 1 when a setting or the database is missing, when the
+checker writes no report, or when a report line does not parse. We ran it
+on a missing database, and with a stand-in for ``drt::check_drc`` that
+wrote no report and one that wrote the bare report with a damaged line.
+All three failed::
 
   MARKERS FAIL: no database /var/cache/markers/missing.odb
+  MARKERS FAIL: the checker wrote no report /var/cache/markers/noreport_out.rpt
+  MARKERS FAIL: /var/cache/markers/damaged_out.rpt line 6, expected a box and layer: bbox = garbled
 
 Not checked
 -----------
 
-The tile size and margin are read from the marker positions, since the
+The tile size and margin were read from the marker positions, since the
 router's documentation does not give them. The KLayout check measured
 width, space and corner distance at the minimum rules only, not the
 end-of-line and keep-out rules themselves. The fakeram GDS views are
 empty, so the macro's pins and obstruction were read from its LEF. Shapes
 away from the 194 boxes were not checked here, and the sign-off deck still
-covers 126 of the die's 630 windows.
+covers 126 of the die's 630 windows. r14's database was not checked again,
+and its figures above are those of the r15 record.

@@ -1,7 +1,6 @@
 # Router checker markers on a routed database
-# Env: BRG_ODB, BRG_MARKERS_OUT, and optionally BRG_MARKERS_BOX (x1 y1 x2 y2 in
-# DBU), BRG_MARKERS_LAYERS and BRG_MARKERS_CLOCK_LAYERS (as M2-M7),
-# BRG_MARKERS_GCELL (gcell step in DBU)
+# Env: BRG_ODB, BRG_MARKERS_OUT, optional BRG_MARKERS_BOX (DBU),
+# BRG_MARKERS_LAYERS, BRG_MARKERS_CLOCK_LAYERS (as M2-M7), BRG_MARKERS_GCELL (DBU)
 
 proc fail {message} {
   puts "MARKERS FAIL: $message"
@@ -44,8 +43,8 @@ if {$clock_layers ne ""} {
   set_routing_layers -clock $clock_layers
 }
 
-# The checker cuts the die into tiles of seven gcells, so a new gcell step
-# moves every tile edge. This changes only the session's copy.
+# The checker works in tiles of seven gcells, so a new gcell step moves
+# every tile edge. Only the session's copy of the grid changes.
 set grid [$block getGCellGrid]
 set gcell [setting BRG_MARKERS_GCELL]
 if {$gcell ne ""} {
@@ -80,8 +79,8 @@ if {![file isfile $report]} {
 }
 
 # Distance from a span to the nearest margin edge of the checker's tiles
-# Tiles are seven gcells with a 2 um margin. Neither figure is in the
-# router's documentation; both were read from the marker positions of r15.
+# Tiles are seven gcells with a 2 um margin. Neither figure is documented
+# for the router. Both were read from r15's marker positions.
 set tile [expr {7 * $step}]
 set margin [expr {2 * $unit}]
 proc edge_distance {low high origin} {
