@@ -451,6 +451,178 @@ the reasons below.
        has already dropped any waiting band of its buffer, so both slots are
        never full when a third band arrives, and the change cannot be reached.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the TE polarity setting (configuration word bits 34 and 35)
+as a functional ECO on release 1.1's layout. The release's RTL, model, bench
+and case files stay as they are. ``make eco1-src`` copies them to
+build/eco1/src, applies the patches in eco/eco1 in name order and writes the
+copy's case files with the copy's own model, and
+``signoff/brg_eco1.toml`` runs the sign-off checks on that copy.
+
+The model patch (eco/eco1/model.patch) decodes te_polarity and te_write,
+takes the reserved field from bit 36, and keeps the TE polarity, which a core
+reset clears. Each TE edge is judged by the polarity held when it is
+detected. The self-test adds the rules of the TE polarity register: bit 34
+alone, te_write in words rejected for a reserved bit, a size or a frame in
+progress, and the reset value. It passes on the copy.
+
+The bench patch (eco/eco1/bench.patch) changes two case generators and the
+testbench. Without it the config run fails on the patched copy, because its
+rejected word with bit 34 set is accepted in release 1.2 and its size write
+goes through. That word now sets bit 36, and the word that set bit 35 now
+sets bit 37, so both are still rejected. The word with bit 95 is unchanged.
+The irq run keeps its release steps (0 to 22) and gets 34 new ones, which
+start from polarity 0, te_in high and every cause enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - what they drive
+     - expected
+   * - 23 to 34
+     - a falling and a rising edge of te_in under each polarity, polarity
+       writes 0 to 1 and 1 to 0 with te_in low and with it high, and a
+       rewrite of polarity 1
+     - irq_cause[0] only from a rising edge with polarity 0 and a falling
+       edge with polarity 1, never from a write
+   * - 35 and 36
+     - a word with bit 34 set and te_write 0, then a rising edge
+     - the word is accepted, the polarity stays 0 and the edge counts
+   * - 37 and 38
+     - te_write with te_polarity 1 in a word with bit 36 set, in a size write
+       of width 30 and in a word inside a 64 x 12 frame, then a falling edge
+     - irq_cause[2], and the edge raises nothing because the polarity is
+       still 0
+   * - 39 to 53
+     - eight polarity writes, each flipping the polarity, with the TE edge
+       detected in the decode cycle D or in D+1, both directions of write
+       and both edges
+     - an edge in D judged by the old polarity and one in D+1 by the new, so
+       four of the eight set irq_cause[0]
+   * - 54 to 56
+     - polarity 1 with te_in low, a core reset with te_in held low, then a
+       rising edge
+     - irq_cause 0000 after the reset, and the rising edge sets
+       irq_cause[0]
+
+For example, when polarity 0 is changed to 1 with te_in high, a falling edge
+detected in cycle D raises nothing, and the same edge detected in D+1 sets
+irq_cause[0].
+
+Each decode-cycle step (action TE_DECODE) finds D from the ports. The bench
+first sends a rejected word, which also carries te_write, on a pix_clk edge
+that falls between 35% and 85% of a core_clk cycle. Its irq_cause[2] rises on
+the edge after the one that ends its decode cycle. The word under test
+follows 28 pix_clk cycles later, when pix_clk is back within 4 ps of the same
+phase to core_clk, so it is decoded the same number of core_clk edges after
+the pixel edge that takes it. The bench changes te_in 2.5 core_clk cycles
+before the end of the cycle in which the edge must be detected, because
+te_in is sampled by the first synchroniser register on the next edge and the
+edge is detected in the cycle after the second. The word under test also
+clears irq_cause[2]. The bench fails unless that bit falls on the edge after
+the predicted end of D, and unless irq_cause[0], where it rises, rises on
+the edge that ends the planned cycle. These two checks rest on a reading of
+the interface specification (Interrupts). irq_cause[2] follows cfg_reject one
+edge later, just as irq_enable follows cfg_enable_write, and a clear in a
+word decoded in D acts on the same edge as a rejection would.
+
+The new steps without a frame have nothing to drain, so they wait for 8 idle
+dsi_clk cycles instead of 64 (step flag SHORT_WAIT). This keeps the irq run
+at 66 us of simulated time, against 52 us in release 1.1, and the twelve
+runs at 3,183 us.
+
+Results on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/brg_eco1.toml`` on the
+patched copy with ``--only lock,design,bench`` and with
+``--only lock,design,bench,coverage,mutants``, at three threads, and are set
+against the release's figures on its own RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 copy
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - bench time (rtl_simulation_s)
+     - 33.4 s
+     - 30.6 s bench only, 36.5 s with coverage and mutants
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - line coverage
+     - 99.2%
+     - 99.2% (857 of 864)
+   * - branch coverage
+     - 98.0%
+     - 98.0% (339 of 346)
+
+The bench time moves with the load of the machine, whose load average was
+between 10 and 19 during these runs. With an earlier version of the new
+steps that waited 64 idle dsi_clk cycles each (80 us in the irq run), the
+bench took 39.3 s in a bench-only run and 40.4 s in a bad-input run, so the
+short wait was added.
+
+Three mutants survive, the same three as in release 1.1 (Mutants that
+survive above). One mutant of the draw lies in the changed logic. It holds
+``~te_level_q`` at 0 in the TE detector of brg_status.v, and the irq run
+catches it. What coverage leaves out lies in brg_formatter.v, brg_ingress.v
+and brg_window.v, outside the changed logic. In an earlier mutation run with
+the earlier version of the steps, the proof for the brg_egress.v mutant of
+``used[0]`` did not finish and that run counted it as a survivor (27 of 30).
+The final run proved it.
+
+Bad inputs
+~~~~~~~~~~
+
+The new steps have been seen to fail on RTL that gets the polarity wrong. The
+first two bad inputs below were scratch edits of brg_status.v in
+build/eco1/src, run through ``signoff run signoff/brg_eco1.toml --only
+lock,design,bench``, and the copy was written again with ``make eco1-src``
+after each. In both, the irq run fails and the other eleven pass. The others
+were edits of a scratch copy of the patched RTL, run through the irq run
+alone with the bench built by the sign-off check's Verilator command. Step
+numbers are those of the irq run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first failing step
+   * - polarity mux inverted (sign-off bench)
+     - 1, a falling edge with polarity 0 among the release steps, then 17
+       and 21, and the new steps 24 and 25
+   * - polarity taken from the word in its decode cycle (sign-off bench)
+     - 42, a falling edge in D of a write from 0 to 1
+   * - polarity register delayed by one cycle
+     - 43, a rising edge in D+1 of a write from 1 to 0
+   * - te_write not gated by the word's acceptance
+     - 38, the falling edge after the rejected words
+   * - te_write gated by the reserved bits and the frame, but not the size
+     - 38
+   * - bit 34 alone loads the polarity
+     - 36, the rising edge after the word with bit 34
+   * - detector that registers the level with the polarity applied
+     - 25, a write from 0 to 1 with te_in low
+   * - reserved field from bit 35
+     - 25, the same write rejected
+   * - no core reset of the polarity
+     - 56, the rising edge after the reset
+
+Gate-level runs of the new steps, and runs of the irq case at other clock
+phases than those of seed 1 in the sign-off bench, were not part of these
+checks. By hand, the irq run also passed at seeds 2 to 9.
+
 Latency
 -------
 
