@@ -23,9 +23,9 @@ eco1-src:
 	python3 $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_SRC)/tests/cases
 
 # The copy's synthesis reruns only when the content of the release's RTL,
-# the patches or the synthesis settings changes.
+# the RTL patch, the copy's file list or the synthesis settings changes.
 ECO1_PATCHED_SYNTH := $(ECO1_SYNTH_WORK)/results/asap7/brg/base/1_synth.odb
-$(call flow_stamp,eco1_synth,$(FLOW_RTL) $(ECO1_PATCHES) $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/parasitics.tcl,synthesis)
+$(call flow_stamp,eco1_synth,$(FLOW_RTL) $(ROOT)/eco/eco1/rtl.patch $(ROOT)/eco/eco1/design.patch $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/parasitics.tcl,synthesis)
 eco1-synth: $(ECO1_PATCHED_SYNTH)
 ifneq ($(abspath $(FLOW_WORK)),$(ECO1_SYNTH_WORK))
 $(ECO1_PATCHED_SYNTH): $(FLOW_STAMPS)/eco1_synth.sum
@@ -79,7 +79,8 @@ ECO1_CHECK = for corner in SS TT FF; do \
 	  -log $(ECO1_LOGS)/electrical_$$corner.log $(ROOT)/scripts/electrical_check.tcl || exit 1; \
 	done
 BRG_ECO1_ROUNDS ?= 3
-$(call flow_stamp,eco1,$(ROOT)/eco/eco1.mk $(wildcard $(ROOT)/eco/eco1/*) $(FLOW_SDC) \
+$(call flow_stamp,eco1,$(ROOT)/eco/eco1.mk $(addprefix $(ROOT)/eco/eco1/,cones.py sources.txt eco1.tcl scan_insert.tcl) \
+  $(wildcard $(ROOT)/eco/eco1/marker_nets.txt) $(FLOW_SDC) \
   $(ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_slew.tcl \
   $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/layer_rc.tcl $(ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
 
