@@ -54,7 +54,15 @@ scan-shift:
 first-stage-se:
 	BRG_ODB=$${BRG_ODB:-$(ODB_FINAL)} $(OPENROAD) scripts/first_stage_scan_enable.tcl
 
-own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report
+own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report \
+  $(if $(filter eco1,$(RELEASE)),equiv-collapse)
+
+# Stands in for the sign-off equiv check on the registers that its SAT
+# engine leaves undecided on the ECO (signoff/pending): the check's own
+# miter, collapsed into BDDs
+.PHONY: equiv-collapse
+equiv-collapse:
+	bash scripts/equiv_collapse.sh build/signoff/$(SIGNOFF_NAME)
 
 # whole sign-off from a clean checkout: release 1.1's flow to GDS, release
 # 1.2's ECO on it, the command (which writes runs/signoff.csv), then every
