@@ -86,12 +86,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Release 1.2 is a functional ECO on release 1.1's final database, which
-# keeps its pins, pin order, outline, placement and clock tree. The ECO adds
-# the patch's cells under the prefix eco1_ (the copied cones, and the
-# repairs' buffers as eco1_func_* and eco1_scan_*) and the polarity
-# register, which is the one new sink of the core tree. The removed cells
-# are the gates of the ten changed endpoints' old cones that nothing else
-# reads, as eco/eco1/eco1.tcl lists them in eco1_removed.txt.
+# keeps its pins, pin order, outline, placement and clock tree. Added cells
+# change none of these, so only the polarity register, the one new sink of
+# the core tree, and the removed cells are listed. The removed cells are the
+# gates of the ten changed endpoints' old cones that nothing else reads, as
+# eco/eco1/eco1.tcl wrote them to eco1_removed.txt in run r16t.
 [frozen]
 start = "$flow/results/asap7/brg/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
