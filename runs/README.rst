@@ -143,3 +143,21 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 0 (deck); 0 router violations left
      - 42,710 / 7,091
+   * - r16_router_markers
+     - 2759c8c
+     - router checker on release 1.1's final database: 194 markers, all on the checker's tile margins, none a layout fault
+     -
+     -
+     -
+     -
+     - 194 checker markers, 0 faults
+     - 42,710 / 7,091
+   * - r16t_eco1_trial
+     - 6cfd5dc
+     - release 1.2 ECO on release 1.1's database (trial): one route pass, no repair needed, SIGNOFF FAIL on equiv alone (33 CRC registers undecided, a tool row), every own check passing
+     - +0.060
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (deck); 0 router violations left
+     - 42,734 / 7,093

@@ -13,3 +13,17 @@ brg,setup_slack_ns,0.086278
 brg,synth_cells,35026
 brg,timed_endpoints,45338
 brg,wire_length_um,415649
+brg_eco1,bench_drain_cycles,25627
+brg_eco1,cell_area_um2,7093.29
+brg_eco1,core_area_um2,56043.2
+brg_eco1,die_area_um2,58236
+brg_eco1,excepted_endpoints,284
+brg_eco1,exceptions,29
+brg_eco1,hold_slack_ns,0.010048
+brg_eco1,max_delays_ns,37.368
+brg_eco1,period_ns,0.9
+brg_eco1,power_mw,70.6682
+brg_eco1,setup_slack_ns,0.059825
+brg_eco1,synth_cells,35076
+brg_eco1,timed_endpoints,45342
+brg_eco1,wire_length_um,417207

@@ -1,0 +1,86 @@
+Release 1.2
+===========
+
+Release 1.2 of Daydream-BRG adds a tearing-effect polarity setting, for
+micro-OLED panels that drive their TE output active low. It is a functional
+ECO on release 1.1's signed-off layout: the release's RTL, bench and flow
+scripts stay as they are, so ``make eco`` still rebuilds release 1.1, and
+the change is a set of patches in ``eco/eco1/`` and a script on release
+1.1's final database.
+
+The change
+----------
+
+Bits 34 and 35 of the configuration word, reserved in release 1.1, become
+``te_polarity`` and ``te_write``. Bits 95:36 stay reserved and still reject
+the word. An accepted word with ``te_write`` set loads ``te_polarity`` into
+the new register ``u_status.te_polarity_q``. With it at 1, ``irq_cause[0]``
+rises on a falling edge of the synchronised ``te_in``. The core reset
+clears it to 0, which is release 1.1's behaviour. The interface
+specification gives the field, the register and the outcomes where a
+polarity write meets a TE edge or a core reset (Configuration word,
+Interrupts, Where requests meet), and review row R12 covers them.
+
+The decode in ``brg_ingress`` passes ``cfg_te_write`` and
+``cfg_te_polarity`` to the status unit unregistered, so the polarity
+register is the one new register. Its load shares the edge that loads
+``cfg_reject`` and ``cfg_enable_write``.
+
+=============================== ================================================
+patch                           what it changes in the copy under build/eco1/src
+=============================== ================================================
+``eco/eco1/rtl.patch``          ``brg_ingress.v``, ``brg_status.v``, ``brg.v``
+``eco/eco1/model.patch``        the reference model's decode and TE detector
+``eco/eco1/bench.patch``        the config run's reserved-bit words (bits 36
+                                and 37) and 34 TE polarity steps in the irq run
+``eco/eco1/design.patch``       the copy's file list and case folder
+=============================== ================================================
+
+``make eco1-src`` applies them and writes the copy's bench cases with its
+own model. ``make eco1-synth`` synthesises the copy with the release's
+synthesis script and settings, in a flow folder of its own.
+
+The ECO
+-------
+
+``make eco1`` runs on release 1.1's final database, as flow variant eco1.
+
+1. ``eco/eco1/cones.py`` compares the two synthesised netlists endpoint by
+   endpoint. ABC maps the whole netlist at once, so 4,489 endpoints that the
+   patch leaves alone come out with other gates. An endpoint counts as
+   changed only where it lies in the fan-out of the registers that every
+   changed expression reads (``capture_q[34]``, ``capture_q[35]`` and the
+   polarity register, listed in ``eco/eco1/sources.txt``). That gives ten
+   changed endpoints: the D pins of ``cfg_reject``, ``cfg_enable_write``,
+   ``cfg_clear[3:0]``, ``size_pending_q``, ``irq_cause[0]`` and the polarity
+   register, and the enable of ``u_pending_gate``. Their cones are copied
+   from the patched netlist down to the nets whose cone the release's final
+   database still holds, in the same function.
+2. ``eco/eco1/eco1.tcl`` (edit) adds the copied cells under the prefix
+   ``eco1_``, moves the endpoints onto them and removes the gates of the old
+   cones that nothing else reads. The polarity register is clocked from
+   the leaf of the core tree that clocks ``u_status.irq_cause[0]``, and
+   ``eco/eco1/scan_insert.tcl`` puts it into the nearest link between two
+   core-domain flops of one of the shortest chains. The new cells start at
+   the mean of their neighbours' pins and are legalised with every other
+   cell locked. The nets whose pins changed, the nets of new cells and the
+   kept nets whose wires cross a new cell on M1 to M3 lose their wires.
+3. The release's own route stage (``flow/eco_route.tcl``) routes those nets
+   with every other wire kept, and the release's final report writes the
+   GDS and the extraction.
+4. ``eco/eco1/eco1.tcl`` (repair), in func and then in scan mode with
+   ``scan_en`` free, repairs setup, hold (10 ps margin, the HB delay cells
+   freed) and slew (290 ps target) on that extraction, as the release's ECO
+   does, without its ``repair_design`` pass, whose margins would resize
+   drivers far from the patch that meet their limits. New cells are named
+   ``eco1_func_*`` and ``eco1_scan_*``. While a round changes a net, the
+   changed nets are routed and the final report is written again. The stage
+   fails on a router violation left by the last pass, or on slew,
+   capacitance or fanout over its limit at any corner.
+
+``signoff/brg_eco1.toml`` includes the same locked limits, points
+``design`` at the copy and ``files.synth`` at its synthesis, and has a
+``[frozen]`` table whose start is release 1.1's final database, keeping
+pins, pin order, outline, placement and the clock tree. Its goals were set
+from the patch before the ECO ran: at most 80 cells added, none moved, and
+at most 520 nets routed again.
