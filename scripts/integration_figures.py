@@ -487,7 +487,14 @@ def main():
     parser.add_argument("--run", required=True, help="run name, for example r14")
     parser.add_argument("--commit", required=True, help="commit that the run built")
     parser.add_argument("--output", default=OUTPUT, help="file to write (default doc/integration_figures.rst)")
+    parser.add_argument("--variant", default="eco", help="flow variant of the final database: eco (release 1.1) "
+                        "or eco1 (release 1.2)")
+    parser.add_argument("--config", default="brg", help="sign-off configuration's name: brg or brg_eco1")
     args = parser.parse_args()
+
+    global FINAL_ODB, REPORT
+    FINAL_ODB = f"flow/results/asap7/brg/{args.variant}/6_final.odb"
+    REPORT = f"signoff/{args.config}/report.json"
 
     try:
         if not os.path.isdir(args.build):
