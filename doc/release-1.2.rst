@@ -84,3 +84,59 @@ The ECO
 pins, pin order, outline, placement and the clock tree. Its goals were set
 from the patch before the ECO ran: at most 80 cells added, none moved, and
 at most 520 nets routed again.
+
+Runs
+----
+
+The ECO ran once on release 1.1's final database, as run r16t
+(``runs/r16t_eco1_trial.rst``), with r15's build folder as its input. The
+clean run of release 1.2, ``make signoff FLOW_CORES=8`` from a fresh clone
+with an empty ``build/``, rebuilt release 1.1's base layout byte for byte
+(its ``6_final.def`` has the same digest as r15's) and has not finished.
+
+================================ ============ ===================
+figure                           release 1.1  release 1.2 ECO
+                                 (r15)        (r16t)
+================================ ============ ===================
+cells added, removed, moved      \-           64, 40, 0 (goals 80,
+                                              any, 0)
+nets routed again                \-           476 (goal 520)
+setup WNS, func SS               +86.3 ps     +59.8 ps
+hold WNS, func and shift FF      +10.0 ps     +10.0 ps
+core clock insertion at SS       281.9-345.4  281.9-345.4 ps
+                                 ps
+hold cells                       5.42%        5.41%
+router violations                0            0
+sign-off                         PASS (27)    FAIL: 28 pass,
+                                              equiv fails
+================================ ============ ===================
+
+The ``[frozen]`` check passed on r16t: pins, pin order, outline and clock
+tree unchanged but for the one new sink, and no release cell moved; the
+40 removed cells are listed under ``except``. The repair round found
+nothing to change, so the ECO routed once.
+
+The router checker's markers
+----------------------------
+
+A bare ``drt::check_drc`` on release 1.1's final database reports 194
+markers. Every box lies on the margin of the checker's own tiles, moving
+the tiles moves every marker, and KLayout finds no width or spacing fault
+at any of them in the GDS (``runs/r16_router_markers.rst``). They are
+artefacts of the bare check, so the ECO routes no net again for them.
+
+Open
+----
+
+- Release 1.2 is not signed off. The equiv check leaves 33 register next
+  states undecided (``u_crc.data_term_q[31:0]``,
+  ``u_formatter.check_term_q[9]``): their cones are untouched by the
+  patch, but the patched synthesis maps the CRC's XOR trees otherwise than
+  release 1.1's, and the check's SAT engine stops at its conflict limit on
+  such parity cones. The item stands in ``signoff/pending`` as a ``tool:``
+  row. The check's own remaining miter, collapsed into BDDs by ``make
+  equiv-collapse``, gives every output constant zero, and the rtl check
+  passes.
+- The clean run's sign-off, its ``--release`` run and the hand-off views
+  from its database are not in.
+- What release 1.1 leaves open stays open (``doc/release-1.1.rst``).
