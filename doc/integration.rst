@@ -14,6 +14,8 @@ up to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
 
+Release 1.2's run adds ``--variant eco1 --config brg_eco1``, so that the
+script reads the ECO's database and ``signoff/brg_eco1/report.json``.
 ``BUILD`` is the folder that the run's ``build/`` pointed to, and ``LOG`` is
 the output of its ``make signoff``. The script reads the make log (``make
 clock-report``, ``make hold-area``, ``make scan-timing`` and ``make
@@ -37,6 +39,18 @@ of the run that read that database, ``signoff/brg/report.json``
 without any of these files it stops and says so. The figures in this section
 are from ``make handoff`` on run r15's build folder (the release 1.1
 database), which passed every read-back.
+
+Release 1.2 changes a configuration field and the logic behind it (the
+interface document, Configuration word). Its ECO keeps the pins, pin order,
+outline and clock tree of release 1.1 and adds one register on the core
+tree. ``make handoff`` now reads release 1.2's database by default
+(``RELEASE=eco`` reads release 1.1's). On r16t's database, a trial of the
+ECO on release 1.1's layout, the layout, netlist, capture-mode, Liberty and
+pin-order read-backs passed, with the same 102 west, 72 east and 27 north
+pins. The func and shift timing read-backs stopped, as they must, because
+that sign-off run read its database from outside the checkout and its
+report names no database to match. The release 1.2 views from a clean run
+are not in yet.
 
 .. list-table::
    :header-rows: 1
