@@ -111,9 +111,16 @@ sign-off                         PASS (27)    FAIL: 28 pass,
                                               equiv fails
 ================================ ============ ===================
 
+The sign-off command's release run on r16t's database, in the working
+checkout, ended with::
+
+  SIGNOFF FAIL brg_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
 The ``[frozen]`` check passed on r16t: pins, pin order, outline and clock
 tree unchanged but for the one new sink, and no release cell moved; the
-40 removed cells are listed under ``except``. The repair round found
+40 removed cells are listed under ``except``. The check refuses an
+``except`` name that matches no change, and added cells change none of the
+kept figures, so the added cells are not named there. The repair round found
 nothing to change, so the ECO routed once.
 
 The router checker's markers

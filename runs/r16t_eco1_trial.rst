@@ -89,6 +89,17 @@ bench, all runs                  33.4 s     35.8 s
 coverage, lines and branches     99.2/98.0% 99.2/98.0%
 ================================ ========== ============
 
+The release run on the same database, in the working checkout so that the
+locked limits are compared (``signoff run signoff/brg_eco1.toml --release
+-j 6`` with the flow folder linked under ``build/``), ended with::
+
+  SIGNOFF FAIL brg_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Lock, coverage (99.2% of lines, 98.0% of branches) and mutants passed
+there, and the rtl check rests 95 of 32,776 compare points, the same CRC
+registers among them, on 20,000 random cycles. A release run allows no
+pending row, so the tool row fails it.
+
 The worst setup path now runs from ``u_ingress.capture_q[4]`` through the
 copied size and reserved-bit decode into ``cfg_enable_write``. Every own
 check passed on this database: latency, hold-cell area, SLVT share,
