@@ -33,9 +33,12 @@ def main():
         return 1
 
     # The figures hold only for the database and constraints that the run read.
-    databases = [name for name in inputs if os.path.basename(name) == os.path.basename(odb)]
+    # An ECO's report also lists its frozen start, which has the same file
+    # name, so the variant's folder is matched too.
+    tail = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(odb))), os.path.basename(odb))
+    databases = [name for name in inputs if name == tail or name.endswith(os.sep + tail)]
     if len(databases) != 1:
-        failures.append(f"the report lists {len(databases)} inputs named {os.path.basename(odb)}")
+        failures.append(f"the report lists {len(databases)} inputs named {tail}")
     elif not os.path.isfile(odb) or inputs[databases[0]] != digest(odb):
         failures.append(f"{odb} is not the database of the report ({databases[0]})")
     for mode, sdc in modes.items():
