@@ -86,7 +86,7 @@ include eco/eco1.mk
 # Pictures for the README: the routed layout from the flow's final report
 # (ImageMagick), and the placement coloured by unit from the tree database
 picture:
-	convert $(BUILD)/flow/reports/asap7/brg/eco/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
+	convert $(BUILD)/flow/reports/asap7/brg/$(RELEASE)/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
 	BRG_ODB=$(BUILD)/flow/results/asap7/brg/base/4_cts.odb BRG_BOXES=$(BUILD)/boxes.txt \
 	  $(OPENROAD) scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/placement.png
