@@ -740,6 +740,37 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        (``tests/negative/eco_route.sh``)
      - ``[ERROR FLW-0878] ECO: no no_spef.spef beside the input database``;
        ``[ERROR FLW-0877] ECO route: 1 nets without wires`` (net ``_00010_``)
+   * - ``flow/eco_slew.tcl``, the ECO's slew step
+     - the step stops on a violator line of the timer's report that it
+       cannot read, and when the timer counts violations that the report
+       does not name; the timer's own report on a clean design passes
+     - a one-buffer design with the report replaced by a line of another
+       layout, then by an empty report with a count of 3
+       (``tests/negative/eco_slew.sh``)
+     - ``[ERROR FLW-0884] ECO slew: unparsed line in the slew report``;
+       ``[ERROR FLW-0885] ECO slew: the timer counts 3 slew violations, the
+       report names none``
+   * - ``eco/eco1/cones.py``, release 1.2's patch
+     - the patched netlist keeps every endpoint of the release's, and every
+       source register is in it
+     - release 1.1's and the patched synthesis given the wrong way round,
+       and a source list naming a register that does not exist
+       (``tests/negative/eco1_patch.sh``)
+     - ``cones.py: the patched netlist has lost endpoints: ...``;
+       ``cones.py: source register ... is not in the patched netlist``
+   * - ``eco/eco1/eco1.tcl``, release 1.2's edit
+     - the edit stops on a net to route again that the database lacks, and
+       writes no database
+     - a reroute list naming ``no_such_net_anywhere``
+       (``tests/negative/eco1_edit.sh``, on r16t's flow folder)
+     - ``[ERROR FLW-0909] ECO1: no net no_such_net_anywhere of ...``
+   * - ``make equiv-collapse``, standing in for the equiv check's
+       undecided registers on release 1.2
+     - every output of the sign-off check's remaining miter collapses to
+       the constant zero
+     - a miter whose one output is the AND of two inputs
+       (``tests/negative/equiv_collapse.sh``)
+     - ``EQUIV_COLLAPSE FAIL: an output is not the constant zero``
    * - ``make scan-timing``
      - setup and hold met with scan_mode 1 and scan_en free (shift and
        capture), every register on scan_clk, at SS, TT and FF
