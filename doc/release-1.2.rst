@@ -145,5 +145,6 @@ Open
   equiv-collapse``, gives every output constant zero, and the rtl check
   passes.
 - The clean run's sign-off, its ``--release`` run and the hand-off views
-  from its database are not in.
+  from its database are not in. ``make handoff`` on r16t's database passed
+  every read-back (integration notes, Hand-off views).
 - What release 1.1 leaves open stays open (``doc/release-1.1.rst``).

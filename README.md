@@ -86,10 +86,12 @@ Open:
   undecided on the ECO database (`signoff/pending`, a `tool:` row); `make
   equiv-collapse` stands in for it and passes.
 - The clean `make signoff` of release 1.2 (release 1.1's rebuild from a
-  fresh clone, then the ECO) has not finished, so its release run, its
-  hand-off views and the integration notes' figures for release 1.2 are
-  not in. The figures of release 1.2 above come from r16t, whose input was
-  r15's build folder.
+  fresh clone, then the ECO) has not finished, so the figures of release
+  1.2 above come from r16t, whose input was r15's build folder. On r16t's
+  database the release run ended with `SIGNOFF FAIL brg_eco1 (not signed
+  off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels,
+  faults`, and `make handoff` passed every read-back. The integration
+  notes' generated tables are still r15's.
 - The router checker's markers on release 1.1 (194 on r15, from a bare
   `drt::check_drc`) all sit on the checker's tile margins, and none is a
   fault in the layout (`runs/r16_router_markers.rst`); no net needed
