@@ -215,6 +215,17 @@ All three failed::
   MARKERS FAIL: the checker wrote no report /var/cache/markers/noreport_out.rpt
   MARKERS FAIL: /var/cache/markers/damaged_out.rpt line 6, expected a box and layer: bbox = garbled
 
+The release 1.2 ECO's database
+------------------------------
+
+The same script on r16t's final database (release 1.2's ECO on this
+layout, ``runs/r16t_eco1_trial.rst``) ended with::
+
+  MARKERS: 193 in all, 193 within 0.05 um of a tile margin edge (tile 3.99 um, margin 2 um)
+
+The ECO's wires add no marker away from a tile margin. Those boxes were
+not measured in the GDS.
+
 Not checked
 -----------
 
