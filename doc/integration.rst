@@ -8,9 +8,9 @@ beyond the port specification in the interface document.
 The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
 ``doc/integration_figures.rst`` from one run's records, names that run, and
-is now run r15's, the release 1.1 run (commit 4f94f90,
-``runs/r15_release.rst``). After another run these tables are brought
-up to date with one command::
+is now run r16's, the release 1.2 run (commit ab2ad03,
+``runs/r16_release12.rst``); release 1.1's were r15's. After another run
+these tables are brought up to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
 
@@ -494,7 +494,8 @@ port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9 (see Power).
 
 The table below is generated from a final database by ``make pins-table``.
-It was last generated from run r15's final database.
+It was last generated from run r16's final database (release 1.2), with
+the same pins as r15's.
 
 .. include:: pins_table.rst
 

@@ -161,3 +161,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 0 (deck); 0 router violations left
      - 42,734 / 7,093
+   * - r16_release12
+     - 7fb4f66, then ab2ad03
+     - release 1.2: release 1.1 rebuilt byte for byte from an empty folder, then the ECO (one route pass, nothing to repair), SIGNOFF OPEN with equiv's tool row alone, every own check passing
+     - +0.060
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (deck); 0 router violations left
+     - 42,734 / 7,093
