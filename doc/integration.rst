@@ -45,16 +45,17 @@ interface document, Configuration word). Its ECO keeps the pins, pin order,
 outline and clock tree of release 1.1 and adds one register on the core
 tree. ``make handoff`` now reads release 1.2's database by default
 (``RELEASE=eco`` reads release 1.1's). On r16t's database, a trial of the
-ECO on release 1.1's layout, with the report of its release run, every
+ECO on release 1.1's layout, with the report of its release run, and on
+r16's, the release 1.2 run, with the report of its ``make signoff``, every
 read-back passed: LEF and GDS, the layout netlist (161,754 instances and
 44,009 nets, equal to the database's), func and shift timing equal to the
 sign-off report's within 0.01 ps (func SS setup +59.82 ps, hold +33.11
 ps), capture mode, the Liberty views of all 198 ports, and the pin order
 (102 west, 72 east and 27 north pins, ``doc/pins_table.rst`` unchanged but
-for its header). A first attempt stopped at the timing read-backs because
-the ECO's report also lists its frozen start under the name
+for its header). A first attempt on r16t stopped at the timing read-backs
+because the ECO's report also lists its frozen start under the name
 ``6_final.odb``; the read-back now matches the database with its variant
-folder. The release 1.2 views from a clean run are not in yet.
+folder.
 
 .. list-table::
    :header-rows: 1
