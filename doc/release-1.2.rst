@@ -88,15 +88,23 @@ at most 520 nets routed again.
 Runs
 ----
 
-The ECO ran once on release 1.1's final database, as run r16t
-(``runs/r16t_eco1_trial.rst``), with r15's build folder as its input. The
-clean run of release 1.2, ``make signoff FLOW_CORES=8`` from a fresh clone
-with an empty ``build/``, rebuilt release 1.1's base layout byte for byte
-(its ``6_final.def`` has the same digest as r15's) and has not finished.
+Release 1.2 is run r16 (``runs/r16_release12.rst``). A fresh clone whose
+``build/`` was an empty folder rebuilt release 1.1 with ``make eco
+FLOW_CORES=8`` at commit 7fb4f66, byte for byte r15's layout, and then,
+advanced to commit ab2ad03, ran ``make signoff FLOW_CORES=8``, which redid
+no stage of release 1.1. It ran the ECO, the sign-off command and every
+own check, and gave::
+
+  SIGNOFF OPEN brg_eco1 (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every own check passed, ``make equiv-collapse`` among them. The ECO's
+layout is the same, byte for byte, as that of its trial r16t
+(``runs/r16t_eco1_trial.rst``), which ran the same scripts on r15's
+folder.
 
 ================================ ============ ===================
-figure                           release 1.1  release 1.2 ECO
-                                 (r15)        (r16t)
+figure                           release 1.1  release 1.2
+                                 (r15)        (r16)
 ================================ ============ ===================
 cells added, removed, moved      \-           64, 40, 0 (goals 80,
                                               any, 0)
@@ -107,21 +115,26 @@ core clock insertion at SS       281.9-345.4  281.9-345.4 ps
                                  ps
 hold cells                       5.42%        5.41%
 router violations                0            0
-sign-off                         PASS (27)    FAIL: 28 pass,
-                                              equiv fails
+bench, all runs                  33.4 s       32.5 s
+sign-off                         PASS (27)    OPEN: 27 pass,
+                                              equiv open
 ================================ ============ ===================
 
-The sign-off command's release run on r16t's database, in the working
-checkout, ended with::
+The sign-off command's release run on r16's database, in the working
+checkout at commit ab2ad03, ended with::
 
   SIGNOFF FAIL brg_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
 
-The ``[frozen]`` check passed on r16t: pins, pin order, outline and clock
+Lock, bench (30.7 s in all), coverage (99.2% of lines, 98.0% of
+branches) and mutants (28 of 30, 19 of 20) passed there. A release run
+allows no open item, so the ``tool:`` row fails it.
+
+The ``[frozen]`` check passed on r16: pins, pin order, outline and clock
 tree unchanged but for the one new sink, and no release cell moved; the
 40 removed cells are listed under ``except``. The check refuses an
 ``except`` name that matches no change, and added cells change none of the
 kept figures, so the added cells are not named there. The repair round found
-nothing to change, so the ECO routed once.
+nothing to change, so the ECO routed once, in 48 minutes in all.
 
 The router checker's markers
 ----------------------------
@@ -130,7 +143,22 @@ A bare ``drt::check_drc`` on release 1.1's final database reports 194
 markers. Every box lies on the margin of the checker's own tiles, moving
 the tiles moves every marker, and KLayout finds no width or spacing fault
 at any of them in the GDS (``runs/r16_router_markers.rst``). They are
-artefacts of the bare check, so the ECO routes no net again for them.
+artefacts of the bare check, so the ECO routes no net again for them. On
+the ECO's database the same check gives 193 markers, every one on a tile
+margin.
+
+Hand-off
+--------
+
+``make handoff`` on r16's final database, with r16's sign-off report,
+passed every read-back: LEF and GDS, the layout netlist (161,754
+instances and 44,009 nets, equal to the database's), func and shift
+timing equal to the report's within 0.01 ps (func SS setup +59.82 ps, hold
++33.11 ps), capture mode, the Liberty views of all 198 ports, and the pin
+order, 102 west, 72 east and 27 north pins as in release 1.1. ``make
+pins-table`` wrote ``doc/pins_table.rst`` again with no change but its
+header. The views are those of release 1.1 in form (release 1.1 note,
+Contents).
 
 Open
 ----
@@ -144,7 +172,10 @@ Open
   row. The check's own remaining miter, collapsed into BDDs by ``make
   equiv-collapse``, gives every output constant zero, and the rtl check
   passes.
-- The clean run's sign-off, its ``--release`` run and the hand-off views
-  from its database are not in. ``make handoff`` on r16t's database passed
-  every read-back (integration notes, Hand-off views).
+- r16 is two commands in one folder, ``make eco`` at commit 7fb4f66 and
+  then ``make signoff`` at commit ab2ad03, and not one ``make signoff``
+  from an empty folder, because the ECO was written while release 1.1
+  rebuilt. Nothing was run by hand in between.
+- The setup slack at SS falls from +86.3 to +59.8 ps: the copied size and
+  reserved-bit decode into ``cfg_enable_write`` is now the worst path.
 - What release 1.1 leaves open stays open (``doc/release-1.1.rst``).

@@ -71,23 +71,23 @@ outputs constant zero, so the registers are equal. The item stands in
 ``signoff/pending`` as a ``tool:`` row, with ``make equiv-collapse`` among
 the own checks.
 
-================================ ========== ============
-figure                           release 1.1 r16t
-                                 (r15)
-================================ ========== ============
-setup WNS, func SS               +86.3 ps   +59.8 ps
-hold WNS, func FF                +10.0 ps   +10.0 ps
-hold WNS, shift FF               +10.0 ps   +10.0 ps
-cells placed                     42,710     42,734
-cell area                        7,091 um2  7,093 um2
-cells added, removed, moved      \-         64, 40, 0
-nets routed again                \-         476
-router violations                0          0
-power on the workload            70.7 mW    70.7 mW
-IR drop                          2.23%      2.23%
-bench, all runs                  33.4 s     35.8 s
-coverage, lines and branches     99.2/98.0% 99.2/98.0%
-================================ ========== ============
+================================ ============ ============
+figure                           release 1.1  r16t
+                                 (r15)        
+================================ ============ ============
+setup WNS, func SS               +86.3 ps     +59.8 ps
+hold WNS, func FF                +10.0 ps     +10.0 ps
+hold WNS, shift FF               +10.0 ps     +10.0 ps
+cells placed                     42,710       42,734
+cell area                        7,091 um2    7,093 um2
+cells added, removed, moved      \-           64, 40, 0
+nets routed again                \-           476
+router violations                0            0
+power on the workload            70.7 mW      70.7 mW
+IR drop                          2.23%        2.23%
+bench, all runs                  33.4 s       35.8 s
+coverage, lines and branches     99.2/98.0%   99.2/98.0%
+================================ ============ ============
 
 The release run on the same database, in the working checkout so that the
 locked limits are compared (``signoff run signoff/brg_eco1.toml --release

@@ -15,6 +15,9 @@ whose tearing-effect output is active low, as a functional ECO on release
 
 ## Targets and results
 
+The figures below come from runs r15 (release 1.1, commit 4f94f90) and r16
+(release 1.2, commit ab2ad03).
+
 Release 1.1 (`doc/release-1.1.rst`) is the signed-off block of run r15:
 `make signoff FLOW_CORES=8` ran once, without a stop, from a fresh clone at
 commit 4f94f90 whose `build/` was an empty folder
@@ -26,22 +29,31 @@ passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 Release 1.2 (`doc/release-1.2.rst`) adds a tearing-effect polarity setting
 (configuration word bits 34 and 35) as a functional ECO on release 1.1's
-layout. It is not signed off. Its ECO ran once on release 1.1's database
-(run r16t, `runs/r16t_eco1_trial.rst`, commit 6cfd5dc's scripts), and the
-sign-off run of `signoff/brg_eco1.toml` on it passed 28 checks and failed
-`equiv` alone: the check's SAT engine leaves 33 CRC registers undecided
-because the patched synthesis maps their XOR trees otherwise, and the
-check's own miter collapsed into BDDs proves them equal. That item stands
-in `signoff/pending` as a `tool:` row. The clean `make signoff` of release
-1.2 from a fresh clone has not finished.
+layout. It is not signed off. Run r16 (`runs/r16_release12.rst`) rebuilt
+release 1.1 with `make eco FLOW_CORES=8` in a fresh clone whose `build/`
+was an empty folder, byte for byte the layout of r15, and then, with the
+clone advanced to commit ab2ad03, ran `make signoff FLOW_CORES=8`, which
+redid no stage of release 1.1 and ran the ECO, sign-off and every own
+check. Sign-off ended with `SIGNOFF OPEN brg_eco1 (not signed off): 27
+passed; open: equiv; not applicable: lock, antenna, rebuilt, levels,
+faults, record`, and every own check passed. The equiv check's SAT engine
+leaves 33 CRC registers undecided, because the patched synthesis maps
+their XOR trees otherwise than release 1.1's; the check's own miter,
+collapsed into BDDs (`make equiv-collapse`), proves them equal. That item
+stands in `signoff/pending` as a `tool:` row, and the release run in the
+working checkout (commit ab2ad03, r16's flow folder) therefore ended with
+`SIGNOFF FAIL brg_eco1 (not signed off): 29 passed; failed: equiv; not
+applicable: antenna, rebuilt, levels, faults`. `make handoff` on r16's
+database passed every read-back. The ECO's layout is the same, byte for
+byte, as that of its trial on r15's folder (run r16t).
 
 The RTL of release 1.1 is frozen at commit 56a5ee8 (see the plan,
 Floorplan and RTL freeze). Timing is at SS (0.63 V, 100 C) with 5% OCV
-unless stated. The picture above is r15's routed layout from the flow's
-final report; `runs/placement.png` shows the placement coloured by unit
+unless stated. The picture above is r16's routed layout (release 1.2) from the
+flow's final report; `runs/placement.png` shows the placement coloured by unit
 (run r08).
 
-| target | specification | release 1.1 (r15) | release 1.2 ECO (r16t) | source |
+| target | specification | release 1.1 (r15) | release 1.2 (r16) | source |
 |---|---|---|---|---|
 | core_clk, setup | 0.900 ns | +86.3 ps at SS (func); +285.3 ps at TT, +318.4 ps at FF | +59.8 ps at SS; +280.8 ps at TT, +315.2 ps at FF | sign-off |
 | hold, all corners and modes | no violation | func +33.1 ps (SS), +17.5 ps (TT), +10.0 ps (FF); shift +24.2, +17.5 and +10.0 ps | func +33.1, +17.5, +10.0 ps; shift +24.3, +17.5, +10.0 ps | sign-off |
@@ -62,7 +74,7 @@ final report; `runs/placement.png` shows the placement coloured by unit
 | router violations | none | 0 after the ECO's last route pass | 0 after its one route pass | `make eco`, `make eco1` |
 | ECO size | set from the patch: at most 80 cells added, none moved, at most 520 nets routed again | | 64 added, 40 removed, 0 moved, 476 nets routed again | sign-off goals |
 | power | | 70.7 mW on the workload | 70.7 mW | sign-off |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass | SIGNOFF FAIL without the pending row: 28 pass, equiv fails (33 registers undecided, a `tool:` row) | sign-off |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass | SIGNOFF OPEN: 27 checks pass, equiv open (33 registers undecided, a `tool:` row) | sign-off |
 
 ## What is closed and what is open
 
@@ -77,21 +89,20 @@ Closed for release 1.2: the RTL, model and bench patches (`eco/eco1/`),
 with every bench run passing on the patched copy, coverage 99.2% and 98.0%
 and mutants 28 of 30 and 19 of 20 there; the ECO script on release 1.1's
 database (`make eco1`); its sign-off configuration with the locked limits,
-a `[frozen]` table and goals set from the patch; and, on r16t's database,
-every sign-off check but equiv and every own check.
+a `[frozen]` table and goals set from the patch; and, on r16's database,
+every sign-off check but equiv and every own check, with `make
+equiv-collapse` standing in for equiv, and `make handoff` with every
+read-back passing (the pin order is unchanged).
 
 Open:
 
 - Release 1.2 is not signed off. The equiv check leaves 33 CRC registers
   undecided on the ECO database (`signoff/pending`, a `tool:` row); `make
-  equiv-collapse` stands in for it and passes.
-- The clean `make signoff` of release 1.2 (release 1.1's rebuild from a
-  fresh clone, then the ECO) has not finished, so the figures of release
-  1.2 above come from r16t, whose input was r15's build folder. On r16t's
-  database the release run ended with `SIGNOFF FAIL brg_eco1 (not signed
-  off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels,
-  faults`, and `make handoff` passed every read-back. The integration
-  notes' generated tables are still r15's.
+  equiv-collapse` stands in for it and passes, and the rtl check passes.
+- r16 is two commands in one folder, `make eco` at commit 7fb4f66 and
+  then `make signoff` at commit ab2ad03, not one `make signoff` from an
+  empty folder, because the ECO was written while release 1.1 rebuilt.
+  Nothing was run by hand in between.
 - The router checker's markers on release 1.1 (194 on r15, from a bare
   `drt::check_drc`) all sit on the checker's tile margins, and none is a
   fault in the layout (`runs/r16_router_markers.rst`); no net needed
@@ -109,15 +120,15 @@ Open:
   statement of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the
   size. The cell limit is 70,000.
-- The bench took 33.4 s in all in release 1.1's release run and 35.8 s on
-  the patched copy in r16t's sign-off run, and up to 41 s on a loaded
+- The bench took 33.4 s in all in release 1.1's release run and 32.5 s on
+  the patched copy in r16's sign-off run, and up to 41 s on a loaded
   machine, against the 40 s that the sign-off command asks for.
 - Release 1.0 (`doc/release-1.0.rst`) describes r09's layout and stays as
   it was.
 
 The flow of release 1.1 at the head of the repository is the one that r15
-ran (commit 4f94f90). Release 1.2's ECO scripts are those that r16t ran
-(commit 6cfd5dc), apart from its make rules' stamps.
+and r16 ran (commit 4f94f90's). The figures of release 1.2 come from r16
+at commit ab2ad03, whose ECO scripts are those at the head.
 
 ## Using it
 
