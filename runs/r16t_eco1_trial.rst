@@ -73,7 +73,7 @@ the own checks.
 
 ================================ ============ ============
 figure                           release 1.1  r16t
-                                 (r15)        
+                                 (r15)
 ================================ ============ ============
 setup WNS, func SS               +86.3 ps     +59.8 ps
 hold WNS, func FF                +10.0 ps     +10.0 ps
