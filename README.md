@@ -120,8 +120,9 @@ Open:
   statement of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the
   size. The cell limit is 70,000.
-- The bench took 33.4 s in all in release 1.1's release run and 32.5 s on
-  the patched copy in r16's sign-off run, and up to 41 s on a loaded
+- The bench took 33.4 s in all in release 1.1's release run, and 32.5 s
+  and 30.7 s on the patched copy in r16's sign-off and release runs, and up
+  to 41 s on a loaded
   machine, against the 40 s that the sign-off command asks for.
 - Release 1.0 (`doc/release-1.0.rst`) describes r09's layout and stays as
   it was.
