@@ -9,20 +9,23 @@ import sys
 from types import SimpleNamespace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from brg_model import (BAND_LINES, CASET, COLUMNS, EXACT, TILE_PIXELS, WINDOW_SLOTS, Bridge, Burst,  # noqa: E402
-                       Expectation, Picture, config_word, coordinates, crc32, long_packet, signature_flip,
-                       tile_signature, windows)
+from brg_model import (BAND_LINES, CASET, COLUMNS, EXACT, TE_POLARITY_BIT, TILE_PIXELS, WINDOW_SLOTS,  # noqa: E402
+                       Bridge, Burst, Expectation, Picture, config_word, coordinates, crc32, long_packet,
+                       signature_flip, tile_signature, windows)
 
 PIX_NS = 13.468
 DSI_NS = 8.0
 COMMAND = "python3 model/gen_cases.py"
 
 # step flags
-FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE = 1, 2, 4, 8, 16, 32, 64
+FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE, SHORT_WAIT = 1, 2, 4, 8, 16, 32, 64, 128
 
 # actions
 (NONE, TE_SET, HOLD, DSI_CUT, CORE_RESET_BURST, PIXEL_RESET, RANDOM_RESET, CORE_RESET_IDLE, DSI_RESET_IDLE, ABANDON,
- LONG_LINES, SHORT_LINES, MEET, GRANT) = range(14)
+ LONG_LINES, SHORT_LINES, MEET, GRANT, TE_DECODE) = range(15)
+
+# TE_DECODE: the TE edge is detected in the decode cycle of the word under test, or in the cycle after
+DECODE_CYCLE, AFTER_DECODE = 0, 1
 
 # meeting kinds
 MEET_DONE, MEET_START, MEET_BUILD = 0, 1, 2
@@ -57,20 +60,31 @@ class Case:
 
     def step(self, picture=None, configs=(), action=NONE, params=(), disturbance=None, loose=None, injects=(),
              midframe=(), line=None, vblank=8, gap=8, ready=(READY_HIGH, 256), wait=True, checkpoint=None,
-             check_irq=True, start_now=False, te_pulse=False):
+             check_irq=True, start_now=False, te_pulse=False, short_wait=False):
         bridge = self.bridge
 
         if te_pulse:
-            bridge.cause |= 1 if self.te == 0 else 0
+            self.te_to(1)
+            self.te_to(0)
         if action == TE_SET:
-            bridge.cause |= 1 if params[0] and not self.te else 0
-            self.te = params[0]
+            self.te_to(params[0])
         if action == CORE_RESET_IDLE:
             bridge.core_reset()
             for word in injects:
                 bridge.config(word)
-        for word in configs:
-            bridge.config(word)
+        if action == TE_DECODE:
+            # A rejected word to find the decode cycle, then the word under test. The bench times both from
+            # irq_cause[2], so it must start clear, and the word under test clears it again.
+            assert len(configs) == 2 and not bridge.cause & 5 and configs[1] >> 32 & 1
+            assert not bridge.config(configs[0])
+            if params[0] == DECODE_CYCLE:
+                self.te_to(params[1])
+            bridge.config(configs[1])
+            if params[0] == AFTER_DECODE:
+                self.te_to(params[1])
+        else:
+            for word in configs:
+                bridge.config(word)
 
         expected = []
         if picture is not None and loose is not None:
@@ -87,6 +101,7 @@ class Case:
         flags |= CHECK_IRQ if check_irq and wait else 0
         flags |= START_NOW if start_now else 0
         flags |= TE_PULSE if te_pulse else 0
+        flags |= SHORT_WAIT if short_wait else 0
         if checkpoint is None:
             checkpoint = wait and picture is not None and loose is None and not disturbance
         flags |= CHECKPOINT if checkpoint else 0
@@ -99,6 +114,11 @@ class Case:
                                enable=bridge.enable))
         self.pixel_clocks += vblank + gap + len(configs) + height * total
         return expected
+
+    def te_to(self, level):
+        if level != self.te:
+            self.bridge.te_edge(level == 1)
+        self.te = level
 
     def bursts(self, picture, band):
         """The one burst that band brings in the next frame, where the model knows it exactly."""
@@ -296,7 +316,7 @@ def config():
     case.step(picture, configs=[size_word(96, 8)])
 
     # rejected words change nothing
-    rejected = [config_word(64, 4, True, reserved=1), config_word(64, 4, True, reserved=1 << 61),
+    rejected = [config_word(64, 4, True, reserved=1), config_word(64, 4, True, reserved=1 << 59),
                 config_word(30, 4, True), config_word(1924, 4, True), config_word(98, 4, True), config_word(0, 4, True),
                 config_word(64, 0, True), config_word(64, 2, True), config_word(64, 1084, True),
                 config_word(64, 6, True), config_word(4092, 4, True), config_word(64, 4095, True)]
@@ -658,7 +678,60 @@ def irq():
     case.step(picture)
     case.step(None, action=TE_SET, params=(0,))
     case.step(None, action=TE_SET, params=(1,))
+
+    te_polarity_steps(case, picture)
     return case
+
+
+def te_polarity_steps(case, picture):
+    """The TE polarity of release 1.2, from polarity 0 with TE high and every cause enabled."""
+    bridge = case.bridge
+    # Steps without a frame have nothing to drain, so they wait only eight idle dsi_clk cycles.
+    quick = dict(vblank=1, gap=1, short_wait=True)
+    case.step(None, configs=[config_word(clear=0xF)], **quick)
+
+    # each edge under each polarity, and writes with TE low and high, a rewrite among them
+    case.step(None, action=TE_SET, params=(0,), **quick)
+    case.step(None, configs=[config_word(te_polarity=1)], **quick)
+    case.step(None, action=TE_SET, params=(1,), **quick)
+    case.step(None, configs=[config_word(te_polarity=1)], **quick)
+    case.step(None, action=TE_SET, params=(0,), **quick)
+    case.step(None, configs=[config_word(clear=1)], **quick)
+    case.step(None, configs=[config_word(te_polarity=0)], **quick)
+    case.step(None, action=TE_SET, params=(1,), **quick)
+    case.step(None, configs=[config_word(clear=1)], **quick)
+    case.step(None, configs=[config_word(te_polarity=1)], **quick)
+    case.step(None, configs=[config_word(te_polarity=0)], **quick)
+
+    # Bit 34 without te_write, then te_write in words rejected for a reserved bit, a size and a frame in progress.
+    # The polarity must stay 0, so the rising edge counts and the falling one does not.
+    case.step(None, action=TE_SET, params=(0,), configs=[TE_POLARITY_BIT], **quick)
+    case.step(None, action=TE_SET, params=(1,), **quick)
+    case.step(picture, configs=[config_word(clear=1), config_word(te_polarity=1, reserved=1),
+                                config_word(30, 4, True, te_polarity=1)],
+              midframe=[(2, config_word(te_polarity=1))])
+    case.step(None, action=TE_SET, params=(0,), **quick)
+
+    # An edge in the decode cycle of a polarity write is judged by the old polarity, one in the cycle after by the
+    # new. Each write flips the polarity, with TE at either level before it and either outcome.
+    case.step(None, configs=[config_word(clear=4)], **quick)
+    for cycle, polarity, level in [(DECODE_CYCLE, 0, 1), (AFTER_DECODE, 1, 0), (AFTER_DECODE, 0, 1),
+                                   (DECODE_CYCLE, 1, 0), (DECODE_CYCLE, 0, 0), (AFTER_DECODE, 1, 1),
+                                   (AFTER_DECODE, 0, 0), (DECODE_CYCLE, 1, 1)]:
+        if bridge.te_polarity != polarity:
+            case.step(None, configs=[config_word(te_polarity=polarity)], **quick)
+        if case.te != level:
+            case.step(None, action=TE_SET, params=(level,), **quick)
+        if bridge.cause:
+            case.step(None, configs=[config_word(clear=bridge.cause)], **quick)
+        case.step(None, configs=[config_word(te_polarity=1 - polarity, reserved=1),
+                                 config_word(te_polarity=1 - polarity, clear=4)],
+                  action=TE_DECODE, params=(cycle, 1 - level), **quick)
+
+    # A core reset clears polarity 1 while TE is held low, which raises no event, and the next rising edge counts.
+    case.step(None, configs=[config_word(te_polarity=1, clear=bridge.cause)], **quick)
+    case.step(None, action=CORE_RESET_IDLE, injects=[size_word(64, 12), config_word(enable=0xF)])
+    case.step(None, action=TE_SET, params=(1,), **quick)
 
 
 def random_case():

@@ -101,6 +101,8 @@ module brg #(
   wire         cfg_enable_write;
   wire [3:0]   cfg_enable;
   wire [3:0]   cfg_clear;
+  wire         cfg_te_write;
+  wire         cfg_te_polarity;
   wire         fifo_overflow;
 
   brg_ingress u_ingress (
@@ -126,6 +128,8 @@ module brg #(
     .cfg_enable_write (cfg_enable_write),
     .cfg_enable       (cfg_enable),
     .cfg_clear        (cfg_clear),
+    .cfg_te_write     (cfg_te_write),
+    .cfg_te_polarity  (cfg_te_polarity),
     .fifo_overflow    (fifo_overflow)
   );
 
@@ -369,6 +373,8 @@ module brg #(
     .cfg_enable_write (cfg_enable_write),
     .cfg_enable       (cfg_enable),
     .cfg_clear        (cfg_clear),
+    .cfg_te_write     (cfg_te_write),
+    .cfg_te_polarity  (cfg_te_polarity),
     .fifo_overflow    (fifo_overflow),
     .irq              (irq),
     .irq_cause        (irq_cause)

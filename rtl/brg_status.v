@@ -8,12 +8,15 @@ module brg_status (
   input  wire       cfg_enable_write,
   input  wire [3:0] cfg_enable,
   input  wire [3:0] cfg_clear,
+  input  wire       cfg_te_write,
+  input  wire       cfg_te_polarity,
   input  wire       fifo_overflow,
   output reg        irq,
   output reg  [3:0] irq_cause
 );
 
   reg        te_level_q;
+  reg        te_polarity_q;
   reg  [3:0] irq_enable_q;
 
   wire       te_core;
@@ -31,7 +34,8 @@ module brg_status (
     te_level_q <= te_core;
   end
 
-  assign cause_event[0] = te_core & ~te_level_q;
+  // Rising edge, or falling edge with the polarity set
+  assign cause_event[0] = te_polarity_q ? te_level_q & ~te_core : te_core & ~te_level_q;
   assign cause_event[1] = drop_event;
   assign cause_event[2] = cfg_reject;
   assign cause_event[3] = fifo_overflow;
@@ -40,11 +44,15 @@ module brg_status (
     if (core_rst) begin
       irq_cause <= 4'd0;
       irq_enable_q <= 4'd0;
+      te_polarity_q <= 1'b0;
       irq <= 1'b0;
     end else begin
       irq_cause <= cause_event | (irq_cause & ~cfg_clear);
       if (cfg_enable_write) begin
         irq_enable_q <= cfg_enable;
+      end
+      if (cfg_te_write) begin
+        te_polarity_q <= cfg_te_polarity;
       end
       irq <= |(irq_cause & irq_enable_q);
     end

@@ -12,14 +12,16 @@ module brg_tb;
   localparam int BURST_BYTES = 32768;
   localparam int DRAIN_LIMIT = 25662;
   localparam int IDLE_CYCLES = 64;
+  localparam int SHORT_IDLE_CYCLES = 8;
   localparam real DRAIN_TIMEOUT_NS = 400000.0;
   localparam int MAX_ERRORS = 8;
 
   // step flags, actions, expectation kinds and options, as in model/gen_cases.py
-  localparam int FRAME = 1, WAIT = 2, CHECKPOINT = 4, LOOSE = 8, CHECK_IRQ = 16, START_NOW = 32, TE_PULSE = 64;
+  localparam int FRAME = 1, WAIT = 2, CHECKPOINT = 4, LOOSE = 8, CHECK_IRQ = 16, START_NOW = 32, TE_PULSE = 64,
+                 SHORT_WAIT = 128;
   localparam int NONE = 0, TE_SET = 1, HOLD = 2, DSI_CUT = 3, CORE_RESET_BURST = 4, PIXEL_RESET = 5,
                  RANDOM_RESET = 6, CORE_RESET_IDLE = 7, DSI_RESET_IDLE = 8, ABANDON = 9, LONG_LINES = 10,
-                 SHORT_LINES = 11, MEET = 12, GRANT = 13;
+                 SHORT_LINES = 11, MEET = 12, GRANT = 13, TE_DECODE = 14;
   localparam int EXACT = 0, CUT = 1, FILLER = 2, DROP = 3;
   localparam int ENDS_LAST = 0, ENDS_CUT = 1, ENDS_FILLER = 2;
   localparam int TRACK_IRQ = 1, DRAIN_FIGURE = 2;
@@ -870,11 +872,93 @@ module brg_tb;
     if (meet_start_trials > 0 && meet_start_hits == 0) fail("no burst started in the cycle of its drop");
   endfunction
 
+  // TE edges against the decode cycle of a polarity write
+  localparam int TE_REPEAT_MIN = 16;
+  localparam real TE_REPEAT_SLIP = 0.006;
+  real te_cause0_rise = -1.0;
+  real te_cause2_rise = -1.0;
+  real te_cause2_fall = -1.0;
+  real te_decode_edge = 0.0;
+  real te_planned_edge = 0.0;
+
+  always @(posedge irq_cause[0]) te_cause0_rise = $realtime;
+  always @(posedge irq_cause[2]) te_cause2_rise = $realtime;
+  always @(negedge irq_cause[2]) te_cause2_fall = $realtime;
+
+  function automatic real core_phase_of(real time_ns);
+    return time_ns - core_edge_after(time_ns) + core_period;
+  endfunction
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // TE_DECODE takes the cycle of the TE edge (0 for the decode cycle D, 1 for D+1) and the level that te_in goes
+  // to. A configuration word is decoded a fixed number of core_clk edges after the first one that follows the
+  // pix_clk edge that takes it, so we send the word under test at the same phase to core_clk as a rejected word
+  // just before it, whose irq_cause[2] shows the count. At 0.9 ns pix_clk returns to within 4 ps of a phase after
+  // 28 cycles. Both words are sent between 35% and 85% of a core_clk cycle, because each later pix_clk edge on
+  // their way through the ingress FIFO comes 32 ps earlier in the cycle and must stay clear of a core_clk edge.
+  task automatic te_decode();
+    int repeat_cycles = TE_REPEAT_MIN;
+    real calibration_pixel;
+    real te_time;
+
+    if (irq_cause[0] || irq_cause[2]) fail("irq_cause[0] or irq_cause[2] is set before the decode step");
+    while (repeat_cycles < 2000 && magnitude(real'(repeat_cycles) * PIX_PERIOD
+           - $floor(real'(repeat_cycles) * PIX_PERIOD / core_period + 0.5) * core_period) > TE_REPEAT_SLIP)
+      repeat_cycles++;
+    if (repeat_cycles == 2000) fail("pix_clk never returns to the phase of the rejected word");
+
+    // the rejected word marks its decode cycle D: irq_cause[2] rises on the edge that ends D+1
+    while (core_phase_of($realtime + 1.5 * PIX_PERIOD) < 0.35 * core_period
+           || core_phase_of($realtime + 1.5 * PIX_PERIOD) > 0.85 * core_period) pix_idle();
+    calibration_pixel = $realtime + 1.5 * PIX_PERIOD;
+    te_cause2_rise = -1.0;
+    pix_config(configs[0]);
+    repeat (repeat_cycles - 1) pix_idle();
+    if (te_cause2_rise < 0) begin
+      fail("the rejected word raised no irq_cause[2]");
+      pix_config(configs[1]);
+      return;
+    end
+
+    // the word under test, with the TE edge detected in D or D+1, two core_clk edges after te_in is sampled
+    te_decode_edge = core_edge_after(te_cause2_rise - 1.5 * core_period + real'(repeat_cycles) * PIX_PERIOD);
+    te_planned_edge = te_decode_edge + real'(params[0]) * core_period;
+    te_time = te_planned_edge - 2.5 * core_period;
+    if (magnitude($realtime + 1.5 * PIX_PERIOD - calibration_pixel - real'(repeat_cycles) * PIX_PERIOD) > 0.001)
+      fail("the word under test is not sent at the calibrated phase");
+    te_cause0_rise = -1.0;
+    te_cause2_fall = -1.0;
+    fork
+      begin
+        #(te_time - $realtime);
+        te_in = params[1][0];
+      end
+    join_none
+    pix_config(configs[1]);
+    if (verbose)
+      $display("decode step: repeat %0d pix_clk, rejection at %0.3f ns, decode edge %0.3f ns, TE at %0.3f ns",
+               repeat_cycles, te_cause2_rise, te_decode_edge, te_time);
+  endtask
+
+  // The word under test also clears irq_cause[2], which shows its decode cycle in the same way.
+  function automatic void te_decode_check();
+    if (magnitude(te_cause2_fall - te_decode_edge - core_period) > 0.01)
+      fail($sformatf("the word under test cleared irq_cause[2] at %0.3f ns, not on the edge after its decode edge %0.3f ns",
+                     te_cause2_fall, te_decode_edge));
+    if (te_cause0_rise >= 0 && magnitude(te_cause0_rise - te_planned_edge) > 0.01)
+      fail($sformatf("irq_cause[0] rose at %0.3f ns, not at the end of the planned cycle (%0.3f ns)", te_cause0_rise,
+                     te_planned_edge));
+  endfunction
+
   // sequencer
   task automatic drain_wait();
     real start = $realtime;
+    int idle_needed = (step_flags & SHORT_WAIT) ? SHORT_IDLE_CYCLES : IDLE_CYCLES;
     idle_cycles = 0;
-    while (mandatory_left() || idle_cycles < IDLE_CYCLES || in_burst || hold_active) begin
+    while (mandatory_left() || idle_cycles < idle_needed || in_burst || hold_active) begin
       pix_idle();
       if ($realtime - start > DRAIN_TIMEOUT_NS) begin
         fail($sformatf("no drain after %0.0f ns: %0d expectations left, burst open %0d with %0d words, hold %0d",
@@ -1026,7 +1110,8 @@ module brg_tb;
     end
 
     if (!(step_flags & START_NOW)) repeat (frame_vblank) pix_idle();
-    foreach (configs[index]) pix_config(configs[index]);
+    if (action == TE_DECODE) te_decode();
+    else foreach (configs[index]) pix_config(configs[index]);
     enable_known = expected_enable;
     if (!(step_flags & START_NOW)) repeat (frame_gap) pix_idle();
 
@@ -1110,6 +1195,7 @@ module brg_tb;
         if (irq_cause !== expected_cause[3:0]) fail($sformatf("irq_cause %04b, expected %04b", irq_cause, expected_cause[3:0]));
         if (irq !== expected_irq[0]) fail($sformatf("irq %0d, expected %0d", irq, expected_irq[0]));
       end
+      if (action == TE_DECODE) te_decode_check();
     end
   endtask
 
