@@ -377,8 +377,13 @@ integration notes (Port budgets) give the full set that the SoC works to.
 Floorplan and RTL freeze
 ------------------------
 
-The RTL is frozen at commit 56a5ee8. A later change needs a reason from a
-report, a review finding or a failing test, and is recorded in runs/.
+The RTL is frozen at the commit that brings the TE polarity setting into
+rtl/. Release 1.2 carried that setting as an ECO on release 1.1's layout, and
+its sign-off stays open because the equiv check left 33 CRC registers
+undecided (u_crc.data_term_q[31:0] and u_formatter.check_term_q[9]). The
+patched synthesis maps their XOR trees differently, so they are left to the
+next full build (release 1.3). A later change needs a reason from a report, a
+review finding or a failing test, and is recorded in runs/.
 
 Size
 ~~~~
