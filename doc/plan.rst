@@ -377,8 +377,8 @@ integration notes (Port budgets) give the full set that the SoC works to.
 Floorplan and RTL freeze
 ------------------------
 
-The RTL is frozen at the commit that brings the TE polarity setting into
-rtl/. Release 1.2 carried that setting as an ECO on release 1.1's layout, and
+The RTL is frozen at commit 6655ab5, which brings the TE polarity setting
+into rtl/. Release 1.2 carried that setting as an ECO on release 1.1's layout, and
 its sign-off stays open because the equiv check left 33 CRC registers
 undecided (u_crc.data_term_q[31:0] and u_formatter.check_term_q[9]). The
 patched synthesis maps their XOR trees differently, so they are left to the
