@@ -20,17 +20,34 @@ set hold_area 0.0
 set hold_count 0
 set delay_count 0
 set hold_cells {}
+set spare_count 0
+set spare_area 0.0
+set spare_core_count 0
+set spare_core_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set type [$master getType]
+  set is_spare [string match "spare_*" [$inst getName]]
+  if {$is_spare} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {$type ne "CORE"} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
+
+  # Spare cells stay in the standard-cell area but are never hold cells,
+  # even where a spare group holds an HB master.
+  if {$is_spare} {
+    incr spare_core_count
+    set spare_core_area [expr {$spare_core_area + $area}]
+    continue
+  }
   set is_delay [string match "HB*" [$master getName]]
   set is_hold [string match "hold*" [$inst getName]]
   if {$is_delay || $is_hold} {
@@ -306,6 +323,8 @@ puts [format "hold_cells %d (delay cells %d)" $hold_count $delay_count]
 puts [format "hold_area_um2 %.2f" $hold_area]
 puts [format "cell_area_um2 %.2f" $cell_area]
 puts [format "hold_area_pct %.2f (limit %.1f)" $pct $limit_pct]
+puts [format "spare_cells %d area_um2 %.2f, the %d other than tie cells (%.2f um2) in cell_area_um2 and none in hold_cells" \
+  $spare_count $spare_area $spare_core_count $spare_core_area]
 
 puts ""
 puts "Hold cells by risk, with their share of standard-cell area. Each cell's fan-out"

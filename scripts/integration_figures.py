@@ -113,6 +113,15 @@ def hold_area(lines):
             raise Missing(f"{record} has no row for {label.strip()}")
         rows.append((text,) + match.groups())
     figures["rows"] = rows
+    spare_lines = [line for line in section if line.startswith("spare_cells")]
+    figures["spares"] = None
+    if spare_lines:
+        pattern = (rf"spare_cells (\d+) area_um2 {NUMBER}, the (\d+) other than tie cells \({NUMBER} um2\) "
+                   rf"in cell_area_um2 and none in hold_cells$")
+        match = re.match(pattern, spare_lines[0])
+        if len(spare_lines) > 1 or match is None:
+            raise Missing(f"{record} has a spare-cell line that does not read as expected: {spare_lines[0]}")
+        figures["spares"] = match.groups()
     figures["verdict"] = section[-1]
     return figures
 
@@ -265,7 +274,7 @@ def database(build):
 
     chains, lockups, masters, loads = [], defaultdict(list), [], defaultdict(list)
     straps, pins = defaultdict(list), defaultdict(list)
-    totals = die = None
+    totals = die = spares = None
     for line in lines:
         words = line.split()
         if not words:
@@ -279,6 +288,11 @@ def database(build):
             totals = (int(words[1]), int(words[3]), int(words[5]))
         elif kind == "scan_master":
             masters.append((words[1], int(words[2])))
+        elif kind == "spare_cells":
+            match = re.match(rf"spare_cells (\d+) area_um2 {NUMBER} flops (\d+)$", line)
+            if match is None:
+                raise Missing(f"unreadable spare-cell line from {os.path.basename(HELPER)}: {line}")
+            spares = (int(match.group(1)), float(match.group(2)), int(match.group(3)))
         elif kind == "load":
             loads[words[1]].append(words[2:])
         elif kind == "strap":
@@ -289,6 +303,8 @@ def database(build):
             die = tuple(map(float, words[1:5]))
     if not chains or totals is None:
         raise Missing(f"no scan chain traced in {odb}")
+    if spares is None:
+        raise Missing(f"no count of spare cells in {odb}")
     for chain, latches in lockups.items():
         for latch in latches:
             if "?" in latch:
@@ -298,7 +314,7 @@ def database(build):
     if not pins:
         raise Missing(f"no supply pin shapes in {odb}")
     return {"chains": chains, "lockups": lockups, "totals": totals, "masters": masters, "loads": loads,
-            "straps": straps, "pins": pins, "die": die}
+            "straps": straps, "pins": pins, "die": die, "spares": spares}
 
 
 def layer_number(layer):
@@ -344,6 +360,14 @@ def pin_rows(pins):
                 else f"{bottoms[0]:g} to {tops[-1]:g}, uneven")
         rows.append((net, layer, str(len(boxes)), ", ".join(f"{width:g}" for width in widths), positions, span))
     return rows
+
+
+def spare_text(spares):
+    count, area, flops = spares
+    if count == 0:
+        return "The database has no spare cells."
+    return (f"Spare cells (spare_*) are left out of the counts above. The database contains {count:,} of them "
+            f"({area:.2f} um2, SDFH flops {flops:,}).")
 
 
 # RST
@@ -438,7 +462,8 @@ def render(args, clocks, layout, shift, timing, hold, power):
         ("chain", "flops", "lockup latch, launching clock to next", "inversions", "scan_out against scan_in",
          "make scan-shift"), rows)
         + [f"{chained:,} of the database's {scan_flops:,} SDFH scan flops are on the {chain_count} chains "
-           f"({masters}).", "", f"make scan-shift on the same database: ``{shift_verdict}``.", ""])
+           f"({masters}).", "", spare_text(layout["spares"]), "",
+           f"make scan-shift on the same database: ``{shift_verdict}``.", ""])
 
     rows = [(corner,) + tuple(timing[corner]) for corner in CORNERS]
     text += part("scan_timing", list_table(
@@ -472,11 +497,20 @@ def render(args, clocks, layout, shift, timing, hold, power):
     rows = [(text_label, f"{int(cells):,}", area, share) for text_label, cells, area, share in hold["rows"]]
     total_cells, delay_cells = hold["cells"]
     rows.append(("all hold buffers and delay cells", f"{int(total_cells):,}", hold["area"][0], hold["share"][0]))
+    if hold["spares"] is None:
+        spare_note = ("The log's hold-area run has no spare-cell row, so any spare cells in it were counted "
+                      "as ordinary cells.")
+    else:
+        _, _, counted, counted_area = hold["spares"]
+        share = 100.0 * float(counted_area) / float(hold["cell_area"][0])
+        rows.append(("spare cells, not hold cells", f"{int(counted):,}", counted_area, f"{share:.2f}"))
+        spare_note = "The standard-cell area includes the spare cells other than tie cells."
     text += part("hold_area", list_table(
         f"Hold cells by what they protect, run {run} (make hold-area)",
         ("hold cells", "cells", "area (um2)", "share of standard-cell area (%)"), rows)
         + [f"Delay cells (HB) are {int(delay_cells):,} of the {int(total_cells):,}. The standard-cell area is "
-           f"{hold['cell_area'][0]} um2, and the limit is {hold['share'][1]}% (``{hold['verdict']}``).", ""])
+           f"{hold['cell_area'][0]} um2, and the limit is {hold['share'][1]}% (``{hold['verdict']}``). "
+           + spare_note, ""])
     return "\n".join(text).rstrip("\n") + "\n"
 
 

@@ -1,4 +1,4 @@
-# Scan chains and supply straps of a final database, for integration_figures.py
+# Scan chains, spare cells and supply straps of a final database, for integration_figures.py
 # Env: BRG_ODB
 
 if {![info exists ::env(BRG_ODB)] || ![file exists $::env(BRG_ODB)]} {
@@ -132,10 +132,22 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   incr chain
 }
 
+# Spare SDFH flops are on no chain, so they go on the spare row only
 set scan_flops 0
 set scan_masters {}
+set spare_count 0
+set spare_area 0.0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    if {[string match SDFH* $master]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[string match SDFH* $master]} {
     incr scan_flops
     dict incr scan_masters $master
@@ -145,6 +157,7 @@ puts "scan_flops $scan_flops chained $chained chains $chain"
 dict for {master count} $scan_masters {
   puts "scan_master $master $count"
 }
+puts [format "spare_cells %d area_um2 %.2f flops %d" $spare_count $spare_area $spare_flops]
 
 # cells on the clock and scan_mode pins
 foreach port {core_clk pix_clk dsi_clk scan_clk scan_mode} {
