@@ -4,23 +4,21 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 ODB_PLACED := $(BUILD)/flow/results/asap7/brg/base/3_place.odb
-# The database that the own checks and the hand-off read: release 1.2's
-# ECO (eco1), or release 1.1's (RELEASE=eco)
-RELEASE ?= eco1
-FINAL := $(BUILD)/flow/results/asap7/brg/$(RELEASE)
+# The database that the own checks and the hand-off read: the timing
+# ECO's final layout
+FINAL := $(BUILD)/flow/results/asap7/brg/eco
 ODB_FINAL := $(FINAL)/6_final.odb
-SIGNOFF_NAME := $(if $(filter eco1,$(RELEASE)),brg_eco1,brg)
-DESIGN_JSON := $(if $(filter eco1,$(RELEASE)),build/eco1/src/design.json,design.json)
+SIGNOFF_NAME := brg
 OPENROAD := openroad -exit -no_init -threads 8
 
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-mutants early latency picture \
-        hold-area slvt reset-x scan-shift scan-timing clock-report signoff signoff-1.1 own-checks clean
+        hold-area slvt reset-x scan-shift scan-timing clock-report spares signoff own-checks clean
 
 # CI: everything that runs in about twenty minutes
-test: model-test bench-mutants eco1-bench ci-place early
-	@echo "make test: 5 passed, 0 failed"
+test: model-test bench-mutants ci-place early
+	@echo "make test: 4 passed, 0 failed"
 
 model-test:
 	python3 model/brg_model.py --selftest
@@ -36,7 +34,7 @@ early: ci-place
 	signoff run signoff/brg.toml --early $(ODB_PLACED)
 
 latency:
-	BRG_DESIGN=$(DESIGN_JSON) bash tests/latency/run.sh
+	BRG_DESIGN=design.json bash tests/latency/run.sh
 
 hold-area:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/hold_area.tcl
@@ -45,7 +43,7 @@ slvt:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/slvt_share.tcl
 
 reset-x:
-	BRG_DESIGN=$(DESIGN_JSON) bash tests/reset_x/run.sh
+	BRG_DESIGN=design.json bash tests/reset_x/run.sh
 
 scan-shift:
 	BRG_ODB=$${BRG_ODB:-$(wildcard $(ODB_FINAL))} bash tests/scan_shift/run.sh
@@ -54,39 +52,28 @@ scan-shift:
 first-stage-se:
 	BRG_ODB=$${BRG_ODB:-$(ODB_FINAL)} $(OPENROAD) scripts/first_stage_scan_enable.tcl
 
-own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report \
-  $(if $(filter eco1,$(RELEASE)),equiv-collapse)
+own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report spares
 
-# Stands in for the sign-off equiv check on the registers that its SAT
-# engine leaves undecided on the ECO (signoff/pending): the check's own
-# miter, collapsed into BDDs
-.PHONY: equiv-collapse
-equiv-collapse:
-	bash scripts/equiv_collapse.sh build/signoff/$(SIGNOFF_NAME)
+# spare groups on the final layout, as placed
+spares:
+	BRG_CHECK_ODB=$(ODB_FINAL) BRG_CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_spares.tcl
 
-# whole sign-off from a clean checkout: release 1.1's flow to GDS, release
-# 1.2's ECO on it, the command (which writes runs/signoff.csv), then every
-# own check, each run even when another has failed
-signoff: eco1
-	$(MAKE) --no-print-directory eco1-src
-	status=0; signoff run signoff/brg_eco1.toml --record || status=1; \
+# whole sign-off from a clean checkout: the flow to GDS, the timing ECO, the
+# command (which writes runs/signoff.csv), then every own check, each run
+# even when another has failed
+signoff: eco
+	status=0; signoff run signoff/brg.toml --record || status=1; \
 	$(MAKE) -k own-checks || status=1; exit $$status
-
-# release 1.1's sign-off, on its own database
-signoff-1.1: eco
-	status=0; signoff run signoff/brg.toml || status=1; \
-	$(MAKE) -k own-checks RELEASE=eco || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
 
 include flow/flow.mk
-include eco/eco1.mk
 
 # Pictures for the README: the routed layout from the flow's final report
 # (ImageMagick), and the placement coloured by unit from the tree database
 picture:
-	convert $(BUILD)/flow/reports/asap7/brg/$(RELEASE)/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
+	convert $(BUILD)/flow/reports/asap7/brg/eco/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
 	BRG_ODB=$(BUILD)/flow/results/asap7/brg/base/4_cts.odb BRG_BOXES=$(BUILD)/boxes.txt \
 	  $(OPENROAD) scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/placement.png

@@ -149,6 +149,7 @@ report_checks -path_delay max -corner slow -path_group core_clk -group_path_coun
 
 # cell mix
 set count 0
+set spares 0
 set area 0.0
 array set flavour {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
@@ -157,12 +158,15 @@ foreach inst [$block getInsts] {
     continue
   }
   incr count
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / 1e6}]
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     incr flavour($vt)
   }
 }
-puts [format "cells %d, area %.0f um2; LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $count $area \
+puts [format "cells %d (%d spares), area %.0f um2; LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $count $spares $area \
   [expr {100.0 * $flavour(L) / $count}] [expr {100.0 * $flavour(R) / $count}] [expr {100.0 * $flavour(SL) / $count}]]
 
 if {[llength $failures]} {

@@ -54,7 +54,18 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(BRG_FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(BRG_FLOW_DIR)/place_post.tcl
+# Spare groups for metal-only changes (flow/spares.tcl), one mix a group:
+# macro groups beside each macro's pins, the rest shared over the units by
+# their logic. Each group lies within BRG_SPARE_REACH um of what it serves.
+export BRG_SPARE_MIX = INVx1:3 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 XOR2x1:2 XNOR2x1:2 BUFx2:1 SDFHx1:1
+export BRG_SPARE_TIE = TIELOx1
+export BRG_SPARE_TIES = 2
+export BRG_SPARE_GROUPS = 40
+export BRG_SPARE_REACH = 10
+export BRG_SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
+export BRG_SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export PLACE_DENSITY = 0.62
 # Slew and capacitance are repaired with margin on estimated wires, since
 # routed nets came out longer (r08: 115 slew misses at SS after routing).

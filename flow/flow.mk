@@ -41,7 +41,7 @@ FLOW_SDC = $(BRG_ROOT)/constraints/brg_flow.sdc $(BRG_ROOT)/constraints/brg_func
 $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/parasitics.tcl,synthesis)
 $(call flow_stamp,floorplan,$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl \
   floorplan_post.tcl macros.tcl scan_stitch.tcl pdn.tcl pins/west.txt pins/east.txt pins/north.txt),floorplan)
-$(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place_session.tcl,placement)
+$(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place_session.tcl $(FLOW_DIR)/spares.tcl,placement)
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
@@ -188,3 +188,6 @@ ci-place: place
 	BRG_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BRG_CHECK_CONFIG=$(FLOW_CONFIG) \
 	  openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_floorplan.log \
 	  $(BRG_ROOT)/scripts/check_floorplan.tcl
+	BRG_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BRG_CHECK_CONFIG=$(FLOW_CONFIG) \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_spares.log \
+	  $(BRG_ROOT)/scripts/check_spares.tcl

@@ -345,7 +345,7 @@ proc chain_sinks {net} {
 set scan_flops {}
 set unstitched 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
       incr unstitched

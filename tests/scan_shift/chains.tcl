@@ -110,14 +110,20 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL"} {
 }
 close $report
 
-# every scan flop on a chain
+# every scan flop on a chain; spare flops stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
-puts "$chained of $scan_flops scan flops on $chain chains"
+puts "$chained of $scan_flops scan flops on $chain chains, $spare_flops spare flops on none"
 if {$errors == 0 && $chained != $scan_flops} {
   puts "[expr {$scan_flops - $chained}] scan flops on no chain"
   incr errors
