@@ -259,16 +259,16 @@ A word with pixel_valid and pixel_cfg both high is a configuration word.
    * - 34
      - te_polarity
      - TE edge that sets irq_cause[0], 0 rising and 1 falling, loaded when
-       te_write is 1 (from release 1.2)
+       te_write is 1
    * - 35
      - te_write
-     - 1 loads te_polarity (from release 1.2)
+     - 1 loads te_polarity
    * - 95:36
      - reserved
      - must be 0
 
-Bits 34 and 35 are present from release 1.2 (the ECO layout) on. Release
-1.1's layout has no TE polarity, and rejects a word with either bit set as
+The TE polarity field (bits 34 and 35) is part of the block from release 1.2
+on. Release 1.1 has no TE polarity, and rejects a word with either bit set as
 reserved.
 
 Legal sizes are widths that are multiples of 4 pixels from 32 to 1920, and
