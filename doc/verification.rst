@@ -191,17 +191,18 @@ Runs
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
 8.000 ns). The clock phases at start come from ``+seed``. The twelve runs
-simulate 3,169 us together, of which the drop run takes 420 us (319 us before
-its meeting steps, 3,068 us for all twelve). The sign-off bench check counts
-the runs' own CPU time (rtl_simulation_s) against a budget of 40 s, and that
-figure moves with the load of the machine by more than the meeting steps add.
-At commit 1d2ee01 it was 37.4 s in the run with coverage and mutants, and
-41.1 s and 39.8 s in two bench-only runs, at load averages between 15 and 27.
-Run just before the last of these, at the same load, commit 1d92d58 (without
-the meeting steps) took 38.2 s, and it had taken 36.4 s and 39.2 s in two
-earlier runs. So the meeting steps add about 1.6 s, and at a load average of
-16 or more the bench is within a second or two of its budget. The config,
-static and windows runs take 4.2 to 6.8 s each, and the drop run 4.9 to 6.4 s.
+simulate 3,183 us together, of which the drop run takes 420 us (319 us before
+its meeting steps) and the irq run 66 us (52 us before its TE polarity steps).
+The sign-off bench check counts the runs' own CPU time (rtl_simulation_s)
+against a budget of 40 s, and that figure moves with the load of the machine
+by more than the meeting steps add. At commit 1d2ee01 it was 37.4 s in the run
+with coverage and mutants, and 41.1 s and 39.8 s in two bench-only runs, at
+load averages between 15 and 27. Run just before the last of these, at the
+same load, commit 1d92d58 (without the meeting steps) took 38.2 s, and it had
+taken 36.4 s and 39.2 s in two earlier runs. So the meeting steps add about
+1.6 s, and at a load average of 16 or more the bench is within a second or two
+of its budget. The config, static and windows runs take 4.2 to 6.8 s each, and
+the drop run 4.9 to 6.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +315,9 @@ static and windows runs take 4.2 to 6.8 s each, and the drop run 4.9 to 6.4 s.
    * - ``+test=irq``
      - TE high through the first reset, then each cause alone (TE edge, drop,
        rejected word) and all together, clearing one at a time, enables one at
-       a time, and TE high through a core reset in mid-run.
-     - R7, m4
+       a time, and TE high through a core reset in mid-run. Then the TE
+       polarity steps (TE polarity below).
+     - R7, R12, m4
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random sizes, tile changes, single-byte changes and dsi_word_ready
        patterns (50 to 90% high with occasional long low stretches), with
@@ -374,13 +376,13 @@ Mutants that survive
 --------------------
 
 The sign-off mutation check catches 28 of the 30 mutants drawn over all
-modules and 19 of the 20 drawn in control logic, measured with
-``signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants`` at
-commit 1d2ee01, as at commit 1d92d58. Before the two cases below it caught 26
-of 30. In the run at commit 0c4c2d7, under a load average near 28, the proof
-that the brg_egress.v mutant of ``used[0]`` changes no output did not finish
-in its time, and that run counted it as a survivor (27 of 30). The other runs
-proved it.
+modules and 19 of the 20 drawn in control logic, measured with ``signoff run
+signoff/brg.toml --only lock,design,bench,coverage,mutants`` at commit
+1d2ee01, as at commit 1d92d58, and at commit 6655ab5 with the TE polarity in
+rtl/. Before the two cases below it caught 26 of 30. In the run at commit
+0c4c2d7, under a load average near 28, the proof that the brg_egress.v mutant
+of ``used[0]`` changes no output did not finish in its time, and that run
+counted it as a survivor (27 of 30). The other runs proved it.
 
 .. list-table::
    :header-rows: 1
@@ -451,30 +453,24 @@ the reasons below.
        has already dropped any waiting band of its buffer, so both slots are
        never full when a third band arrives, and the change cannot be reached.
 
-Release 1.2
+TE polarity
 -----------
 
-Release 1.2 adds the TE polarity setting (configuration word bits 34 and 35)
-as a functional ECO on release 1.1's layout. The release's RTL, model, bench
-and case files stay as they are. ``make eco1-src`` copies them to
-build/eco1/src, applies the patches in eco/eco1 in name order and writes the
-copy's case files with the copy's own model, and
-``signoff/brg_eco1.toml`` runs the sign-off checks on that copy.
-
-The model patch (eco/eco1/model.patch) decodes te_polarity and te_write,
-takes the reserved field from bit 36, and keeps the TE polarity, which a core
-reset clears. Each TE edge is judged by the polarity held when it is
-detected. The self-test adds the rules of the TE polarity register: bit 34
+The TE polarity setting (configuration word bits 34 and 35) came with release
+1.2 and is part of rtl/ from commit 6655ab5 on, so the bench runs its steps on
+the head's RTL directly. The model decodes te_polarity and te_write, takes the
+reserved field from bit 36 and holds the TE polarity, which a core reset
+clears. Each TE edge is judged by the polarity held in the cycle in which it
+is detected. The self-test adds the rules of the polarity register: bit 34
 alone, te_write in words rejected for a reserved bit, a size or a frame in
-progress, and the reset value. It passes on the copy.
+progress, and the reset value.
 
-The bench patch (eco/eco1/bench.patch) changes two case generators and the
-testbench. Without it the config run fails on the patched copy, because its
-rejected word with bit 34 set is accepted in release 1.2 and its size write
-goes through. That word now sets bit 36, and the word that set bit 35 now
-sets bit 37, so both are still rejected. The word with bit 95 is unchanged.
-The irq run keeps its release steps (0 to 22) and gets 34 new ones, which
-start from polarity 0, te_in high and every cause enabled.
+Bits 34 and 35 are no longer reserved, so the config run takes bits 36 and 37
+as its reserved examples. The size write with a reserved bit now sets bit 36
+instead of bit 34, and the word that tries to change the enables and clears
+sets bit 37 instead of bit 35, so both are still rejected. The word with bit
+95 is unchanged. The irq run keeps its steps 0 to 22 and adds 34 polarity
+steps, which start from polarity 0, te_in high and every cause enabled.
 
 .. list-table::
    :header-rows: 1
@@ -529,31 +525,30 @@ the interface specification (Interrupts). irq_cause[2] follows cfg_reject one
 edge later, just as irq_enable follows cfg_enable_write, and a clear in a
 word decoded in D acts on the same edge as a rejection would.
 
-The new steps without a frame have nothing to drain, so they wait for 8 idle
-dsi_clk cycles instead of 64 (step flag SHORT_WAIT). This keeps the irq run
-at 66 us of simulated time, against 52 us in release 1.1, and the twelve
-runs at 3,183 us.
+The polarity steps without a frame have nothing to drain, so they wait for 8
+idle dsi_clk cycles instead of 64 (step flag SHORT_WAIT). The irq run then
+simulates 66 us, against 52 us without the polarity steps, and the twelve
+runs 3,183 us.
 
-Results on the patched copy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the head's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from ``signoff run signoff/brg_eco1.toml`` on the
-patched copy with ``--only lock,design,bench`` and with
-``--only lock,design,bench,coverage,mutants``, at three threads, and are set
-against the release's figures on its own RTL.
+The figures below come from the bench on the head's RTL, ``signoff run
+signoff/brg.toml -j 3 --only lock,design,bench,coverage,mutants`` at commit
+6655ab5, and are set against release 1.1's figures on its own RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - release 1.2 copy
+     - commit 6655ab5
    * - bench runs passing
      - 12 of 12
      - 12 of 12
    * - bench time (rtl_simulation_s)
      - 33.4 s
-     - 30.6 s bench only, 36.5 s with coverage and mutants
+     - 30.8 s
    * - mutants caught, all modules
      - 28 of 30
      - 28 of 30
@@ -562,37 +557,31 @@ against the release's figures on its own RTL.
      - 19 of 20
    * - line coverage
      - 99.2%
-     - 99.2% (857 of 864)
+     - 99.19% (857 of 864)
    * - branch coverage
      - 98.0%
-     - 98.0% (339 of 346)
-
-The bench time moves with the load of the machine, whose load average was
-between 10 and 19 during these runs. With an earlier version of the new
-steps that waited 64 idle dsi_clk cycles each (80 us in the irq run), the
-bench took 39.3 s in a bench-only run and 40.4 s in a bad-input run, so the
-short wait was added.
+     - 97.98% (339 of 346)
 
 Three mutants survive, the same three as in release 1.1 (Mutants that
-survive above). One mutant of the draw lies in the changed logic. It holds
+survive above). One mutant of the draw lies in the polarity logic. It holds
 ``~te_level_q`` at 0 in the TE detector of brg_status.v, and the irq run
 catches it. What coverage leaves out lies in brg_formatter.v, brg_ingress.v
-and brg_window.v, outside the changed logic. In an earlier mutation run with
-the earlier version of the steps, the proof for the brg_egress.v mutant of
-``used[0]`` did not finish and that run counted it as a survivor (27 of 30).
-The final run proved it.
+(the pixel_lost branch) and brg_window.v, outside the polarity logic. Release
+1.2's patched copy, run with that release's own sign-off file, gave the same
+runs passing, mutant counts and coverage counts.
 
 Bad inputs
 ~~~~~~~~~~
 
-The new steps have been seen to fail on RTL that gets the polarity wrong. The
-first two bad inputs below were scratch edits of brg_status.v in
-build/eco1/src, run through ``signoff run signoff/brg_eco1.toml --only
-lock,design,bench``, and the copy was written again with ``make eco1-src``
-after each. In both, the irq run fails and the other eleven pass. The others
-were edits of a scratch copy of the patched RTL, run through the irq run
-alone with the bench built by the sign-off check's Verilator command. Step
-numbers are those of the irq run.
+The polarity steps have been seen to fail on RTL that gets the polarity
+wrong. These bad inputs were run on release 1.2's patched copy, whose RTL,
+bench and case files are the ones now in the head, and they were not
+repeated at commit 6655ab5. The first two were scratch edits of
+brg_status.v, run through that release's sign-off bench, and in both the
+irq run fails and the other eleven pass. The others were edits of a scratch
+copy of the patched RTL, run through the irq run alone with the bench built
+by the sign-off check's Verilator command. Step numbers are those of the irq
+run.
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +589,8 @@ numbers are those of the irq run.
    * - bad input
      - first failing step
    * - polarity mux inverted (sign-off bench)
-     - 1, a falling edge with polarity 0 among the release steps, then 17
-       and 21, and the new steps 24 and 25
+     - 1, a falling edge with polarity 0 among the release 1.1 steps, then
+       17 and 21, and the polarity steps 24 and 25
    * - polarity taken from the word in its decode cycle (sign-off bench)
      - 42, a falling edge in D of a write from 0 to 1
    * - polarity register delayed by one cycle
@@ -619,9 +608,10 @@ numbers are those of the irq run.
    * - no core reset of the polarity
      - 56, the rising edge after the reset
 
-Gate-level runs of the new steps, and runs of the irq case at other clock
-phases than those of seed 1 in the sign-off bench, were not part of these
-checks. By hand, the irq run also passed at seeds 2 to 9.
+Gate-level runs of the polarity steps, and runs of the irq case at other
+clock phases than those of seed 1 in the sign-off bench, are not part of
+these checks. Outside the sign-off bench, the irq run also passed at seeds 2
+to 9 on the patched copy.
 
 Latency
 -------
@@ -750,27 +740,6 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
      - ``[ERROR FLW-0884] ECO slew: unparsed line in the slew report``;
        ``[ERROR FLW-0885] ECO slew: the timer counts 3 slew violations, the
        report names none``
-   * - ``eco/eco1/cones.py``, release 1.2's patch
-     - the patched netlist keeps every endpoint of the release's, and every
-       source register is in it
-     - release 1.1's and the patched synthesis given the wrong way round,
-       and a source list naming a register that does not exist
-       (``tests/negative/eco1_patch.sh``)
-     - ``cones.py: the patched netlist has lost endpoints: ...``;
-       ``cones.py: source register ... is not in the patched netlist``
-   * - ``eco/eco1/eco1.tcl``, release 1.2's edit
-     - the edit stops on a net to route again that the database lacks, and
-       writes no database
-     - a reroute list naming ``no_such_net_anywhere``
-       (``tests/negative/eco1_edit.sh``, on r16t's flow folder)
-     - ``[ERROR FLW-0909] ECO1: no net no_such_net_anywhere of ...``
-   * - ``make equiv-collapse``, standing in for the equiv check's
-       undecided registers on release 1.2
-     - every output of the sign-off check's remaining miter collapses to
-       the constant zero
-     - a miter whose one output is the AND of two inputs
-       (``tests/negative/equiv_collapse.sh``)
-     - ``EQUIV_COLLAPSE FAIL: an output is not the constant zero``
    * - ``make scan-timing``
      - setup and hold met with scan_mode 1 and scan_en free (shift and
        capture), every register on scan_clk, at SS, TT and FF
@@ -779,6 +748,10 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
      - ``corner SS: setup WNS 4310.7 ps, hold WNS -20.2 ps, registers
        without scan_clk 0``, then ``SCAN_TIMING FAIL (SS)`` (TT -13.2 ps,
        FF -13.8 ps)
+
+The checks of release 1.2's ECO (eco/eco1/cones.py, eco/eco1/eco1.tcl and
+``make equiv-collapse``) and their negative tests belong to that release, and
+are kept with it at commit ab2ad03.
 
 On the unchanged inputs, ``make latency`` (16 cycles) and ``make reset-x``
 pass on the RTL, ``make floorplan-check`` passes on the placed database and
