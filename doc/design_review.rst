@@ -132,11 +132,14 @@ Serious findings
        word or te_write 0 leaves it as it is, and the core reset clears it to
        0. The interface specification gives the rules (Configuration word,
        Interrupts, Where requests meet).
-     - Bench run ``irq`` of the release 1.2 bench, TE polarity cases: both
-       polarities, a polarity write with te_in high and with it low, an edge
-       in the cycle of the write and in the next, te_write in a rejected
-       word, bit 34 without te_write, and a core reset while the polarity
-       is 1.
+     - Bench run ``irq``, its TE polarity steps (23 to 56) on the head's
+       RTL: both polarities, a polarity write with te_in high and with it
+       low, an edge in the cycle of the write and in the next, te_write in a
+       rejected word, bit 34 without te_write, and a core reset while the
+       polarity is 1. In ``signoff run signoff/brg.toml --only
+       lock,design,bench,coverage,mutants`` at commit 6655ab5 every run
+       passes, with 99.19% of lines, 97.98% of branches and 28 of 30 mutants
+       caught (19 of 20 in control logic).
 
 Minor findings
 --------------
