@@ -198,21 +198,25 @@ foreach unit $units {
 
 # Blocked spans by row: macros with their row halo, tap and end cells,
 # and every fixed cell, spares included as they are placed.
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
+# ORFS sources hooks inside a procedure, so what the procedures below share
+# lives in the global namespace.
+set ::spare_core [$block getCoreArea]
+set ::spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core $::spare_core
+set row_height $::spare_row_height
+set ::spare_rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] \
+  dict lappend ::spare_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] \
     [lindex [$row getOrigin] 0] [[$row getSite] getWidth]]
 }
-set blocked [dict create]
+set ::spare_blocked [dict create]
 proc block_box {x1 y1 x2 y2} {
-  global blocked core row_height
-  set first [expr {max(0, ($y1 - [$core yMin]) / $row_height)}]
-  set last [expr {($y2 - 1 - [$core yMin]) / $row_height}]
+  set bottom [$::spare_core yMin]
+  set first [expr {max(0, ($y1 - $bottom) / $::spare_row_height)}]
+  set last [expr {($y2 - 1 - $bottom) / $::spare_row_height}]
   for {set k $first} {$k <= $last} {incr k} {
-    dict lappend blocked [expr {[$core yMin] + $k * $row_height}] [list $x1 $x2]
+    dict lappend ::spare_blocked [expr {$bottom + $k * $::spare_row_height}] [list $x1 $x2]
   }
 }
 foreach inst [$block getInsts] {
@@ -232,17 +236,16 @@ foreach blockage [$block getBlockages] {
 
 # a span of the given width at x in row y, on the site grid and clear
 proc span_free {y x width} {
-  global rows blocked
-  if {![dict exists $rows $y]} {
+  if {![dict exists $::spare_rows $y]} {
     return ""
   }
-  foreach segment [dict get $rows $y] {
+  foreach segment [dict get $::spare_rows $y] {
     lassign $segment left right orient origin site
     if {($x - $origin) % $site != 0 || $x < $left || $x + $width > $right} {
       continue
     }
-    if {[dict exists $blocked $y]} {
-      foreach span [dict get $blocked $y] {
+    if {[dict exists $::spare_blocked $y]} {
+      foreach span [dict get $::spare_blocked $y] {
         lassign $span x1 x2
         if {$x < $x2 && $x1 < $x + $width} {
           return ""
