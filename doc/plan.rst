@@ -492,6 +492,71 @@ timing repair on core_clk paths. Against r08's 40,523 standard cells, 32%
 is 12,967 cells, and r08 used 3,627 (8.95%). We take the 32% from the
 specification as it stands and have not derived it from leakage.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cell groups, so that a late fix
+can be made by changing metal and vias only, with the base layers of the
+final layout kept. A group is a small cluster of standard-Vt cells with
+every input tied low through two tie cells of its own and every output
+left open. The mix follows the fixes that a metal-only change makes in this
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - used for
+   * - INVx1
+     - 3
+     - polarity fixes (release 1.2's TE polarity was one), and with NAND2
+       or NOR2 an AND or an OR
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - gating a strobe or an enable, decoding a new configuration bit
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select in front of a register, with an inverter
+   * - XOR2x1, XNOR2x1
+     - 2 each
+     - CRC and checksum terms, and a polarity selected by a register
+   * - BUFx2
+     - 1
+     - a repeater on a reconnected long net, or a hold fix
+   * - SDFHx1
+     - 1
+     - a new register bit, the same scan flop as the design's own
+   * - TIELOx1
+     - 2
+     - the ties, 16 inputs on each
+
+That is 15 spare cells and two ties, 17 cells in all, about 7.2 um of row in
+two rows of 0.27 um. The flop's clock, data, scan-in and scan-enable pins are
+tied low like the rest, so it is on no scan chain and no clock tree. A change
+that uses it connects its clock pin to the nearest leaf net of the register
+tree.
+
+We plan 40 groups, or 680 cells. Against the 42,734 cells of release 1.1's
+final layout (r15) that is 1.6%, inside the usual 1 to 2%. Ten groups stand
+beside the pin edges of the ten macros, because the channel registers there
+take most late fixes to the SRAM interfaces. The other 30 are shared over
+the units in proportion to the cells around each unit's registers after
+global placement, one group at least for every unit (the status and
+interrupt registers take only about 30 cells, for example, but get their
+group). Each group must lie within 10 um of a register of its unit, or
+within 10 um of its anchor beside the macro's pin edge, which keeps a
+reconnection to a few micrometres of M2 and M3.
+
+Spares are placed by the flow stage flow/spares.tcl right after global
+placement, on sites that it finds clear of the macro halos, the tap cells
+and other fixed cells. They are FIRM, and the logic cells, ties and tie
+nets are dont_touch, so no repair, resizing or buffering step can change
+them. The flop is left free of dont_touch, since a dont_touch flop stops
+the clock tree builder. The names begin with ``spare_`` (group, kind and
+index, for example ``spare_crc0_xor2_1``), and the tie nets are
+``spare_GROUP_low_N``.
+
 Power grid and IR drop
 ----------------------
 

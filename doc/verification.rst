@@ -748,6 +748,20 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
      - ``corner SS: setup WNS 4310.7 ps, hold WNS -20.2 ps, registers
        without scan_clk 0``, then ``SCAN_TIMING FAIL (SS)`` (TT -13.2 ps,
        FF -13.8 ps)
+   * - ``make spares``, and the spare check in ``make ci-place``
+     - 40 spare groups of 17 cells with the planned mix, each FIRM in two
+       rows within 10 um of what it serves and out of the macro halos, every
+       input on a tie of its own group, outputs open, dont_touch on all but
+       the flop
+     - a placed copy with one spare NAND2 removed, and one with a spare
+       NAND2 moved 5.4 um east (``tests/negative/check_spares.sh``)
+     - ``FAIL  40 groups and 679 spare cells (planned 40 groups of 17)``;
+       ``FAIL  group band0bank0 ... cells spread over 8.21 x 0.54 um``
+   * - ``flow/clock_size.tcl``, the ECO's clock sizing step
+     - the step stops when no core_clk sink has a clock arrival
+     - a one-flop design with no clock, then with core_clk on an input
+       that reaches no clock pin (``tests/negative/clock_size.sh``)
+     - ``[ERROR FLW-0888] clock sizing: no core_clk arrival at any sink``
 
 The checks of release 1.2's ECO (eco/eco1/cones.py, eco/eco1/eco1.tcl and
 ``make equiv-collapse``) and their negative tests belong to that release, and
