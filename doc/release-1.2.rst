@@ -171,7 +171,11 @@ Open
   such parity cones. The item stands in ``signoff/pending`` as a ``tool:``
   row. The check's own remaining miter, collapsed into BDDs by ``make
   equiv-collapse``, gives every output constant zero, and the rtl check
-  passes.
+  passes. The equiv check was run again with signoff 1.6d on r16's
+  database (``signoff run signoff/brg_eco1.toml --only equiv`` at commit
+  ab2ad03) and left the same 33 registers undecided. The pending row and
+  ``make equiv-collapse`` live at commit ab2ad03. The head carries the TE
+  polarity in its RTL (release 1.3), so no ECO is compared there.
 - r16 is two commands in one folder, ``make eco`` at commit 7fb4f66 and
   then ``make signoff`` at commit ab2ad03, and not one ``make signoff``
   from an empty folder, because the ECO was written while release 1.1
