@@ -56,6 +56,44 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
+
+# Spare flops have their clock pin tied low (flow/spares.tcl), so they are
+# the one kind of unclocked register that may stand.
+set kept {}
+set others {}
+set section ""
+set spare_clocks 0
+foreach line [split $setup_report "\n"] {
+  if {![string match " *" $line]} {
+    set section [expr {[string match "*unclocked register/latch pin*" $line] ? "unclocked" : ""}]
+    if {$section eq ""} {
+      lappend kept $line
+    }
+    continue
+  }
+  if {$section ne "unclocked"} {
+    lappend kept $line
+    continue
+  }
+  set driver ""
+  if {[regexp {^\s+(spare_\S+_sdfh_[0-9]+)/CLK$} $line -> name]} {
+    foreach iterm [[[[$block findInst $name] findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {[string match spare_*_tie_* $driver]} {
+    incr spare_clocks
+  } else {
+    lappend others $line
+  }
+}
+if {[llength $others] > 0} {
+  set kept [concat [list "Warning: [llength $others] unclocked register/latch pins other than spare flops."] $others $kept]
+}
+set setup_report [string trim [join $kept "\n"]]
+puts "check_setup: $spare_clocks spare flop clock pins tied low, left out"
 if {$setup_report ne ""} {
   puts $setup_report
   lappend failures "check_setup reports problems"

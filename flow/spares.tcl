@@ -290,6 +290,8 @@ for {set dr -40} {$dr <= 40} {incr dr} {
 set offsets [lsort -real -index 2 $offsets]
 set created 0
 set report {}
+set kept_cells {}
+set kept_nets {}
 foreach anchor $anchors {
   lassign $anchor tag point serves
   lassign $point ax ay
@@ -351,15 +353,13 @@ foreach anchor $anchors {
     $iterm connect [lindex $ties [expr {$index % $tie_count}]]
     incr index
   }
-  # A dont_touch flop stops the clock tree builder (ODB-0370), so the
-  # flops are left free and checked after each stage instead.
   foreach net $ties {
     $net setSigType SIGNAL
-    $net setDoNotTouch 1
+    lappend kept_nets $net
   }
   foreach inst $group {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
+      lappend kept_cells $inst
     }
   }
 
@@ -378,8 +378,16 @@ foreach anchor $anchors {
   lappend report [list $tag $serves $gx $gy [expr {$reach / $dbu}]]
 }
 
-# Spares stay where they are and keep their ties through every repair.
+# Spares keep their ties through every repair. Supplies first, because
+# global_connect skips dont_touch cells. A dont_touch flop stops the clock
+# tree builder (ODB-0370), so the flops are left free and checked instead.
 global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 set limit $::env(BRG_SPARE_REACH)
 set far 0
 foreach entry $report {
