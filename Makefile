@@ -71,12 +71,15 @@ clean:
 include flow/flow.mk
 
 # Pictures for the README: the routed layout from the flow's final report
-# (ImageMagick), and the placement coloured by unit from the tree database
+# (ImageMagick), the placement coloured by unit from the tree database, and
+# the spare groups on the final layout
 picture:
 	convert $(BUILD)/flow/reports/asap7/brg/eco/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
 	BRG_ODB=$(BUILD)/flow/results/asap7/brg/base/4_cts.odb BRG_BOXES=$(BUILD)/boxes.txt \
 	  $(OPENROAD) scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/placement.png
+	BRG_ODB=$(ODB_FINAL) BRG_BOXES=$(BUILD)/boxes_final.txt $(OPENROAD) scripts/placement_dump.tcl
+	python3 scripts/placement_picture.py $(BUILD)/boxes_final.txt runs/spares.png spares
 
 # scan-mode timing with scan_en free, on the routed database at each corner
 scan-timing:

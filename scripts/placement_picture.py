@@ -1,4 +1,6 @@
-"""Placement picture with the cells coloured by unit: python3 placement_picture.py BOXES PNG"""
+"""Placement picture with the cells coloured by unit: python3 placement_picture.py BOXES PNG [spares]
+
+With 'spares', the units are drawn pale and each spare group stands out in red."""
 import struct
 import sys
 import zlib
@@ -36,16 +38,30 @@ for row in rows[1:]:
     if row[0] == "macro":
         fill(*map(int, row[2:6]), (170, 170, 170))
 
+spares_only = len(sys.argv) > 3 and sys.argv[3] == "spares"
+
+
+def pale(colour):
+    return tuple(255 - (255 - value) // 4 for value in colour)
+
+
 for row in rows[1:]:
     name = row[1]
-    if row[0] == "cell":
+    if row[0] == "cell" and not name.startswith("spare_"):
         colour = (215, 215, 215)
         for unit, unit_colour in UNITS.items():
             if name.startswith(unit):
                 colour = unit_colour
         if name.startswith(CLOCK_PREFIXES):
             colour = (0, 0, 0)
-        fill(*map(int, row[2:6]), colour)
+        fill(*map(int, row[2:6]), pale(colour) if spares_only else colour)
+
+# spare groups, 1 um wider on every side so that a group of two rows shows
+for row in rows[1:]:
+    if row[0] == "cell" and row[1].startswith("spare_"):
+        x0, y0, x1, y1 = map(int, row[2:6])
+        pad = 1000 if spares_only else 0
+        fill(x0 - pad, y0 - pad, x1 + pad, y1 + pad, (230, 0, 0) if spares_only else (0, 0, 0))
     elif row[0] == "pin" and name not in ("VDD", "VSS"):
         x0, y0, x1, y1 = map(int, row[2:6])
         fill(x0 - 1500, y0 - 1500, x1 + 1500, y1 + 1500, (0, 0, 0))
