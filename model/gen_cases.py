@@ -9,9 +9,9 @@ import sys
 from types import SimpleNamespace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from brg_model import (BAND_LINES, CASET, COLUMNS, EXACT, TE_POLARITY_BIT, TILE_PIXELS, WINDOW_SLOTS,  # noqa: E402
-                       Bridge, Burst, Expectation, Picture, config_word, coordinates, crc32, long_packet,
-                       signature_flip, tile_signature, windows)
+from brg_model import (BAND_LINES, CASET, COLUMNS, DROP, EXACT, PASET, TE_POLARITY_BIT, TILE_PIXELS,  # noqa: E402
+                       WINDOW_SLOTS, Bridge, Burst, Expectation, Picture, burst, config_word, coordinates, crc32,
+                       long_packet, signature_flip, tile_signature, window_pixels, windows)
 
 PIX_NS = 13.468
 DSI_NS = 8.0
@@ -28,7 +28,7 @@ FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE, SHORT_WAIT = 1, 
 DECODE_CYCLE, AFTER_DECODE = 0, 1
 
 # meeting kinds
-MEET_DONE, MEET_START, MEET_BUILD = 0, 1, 2
+MEET_DONE, MEET_START, MEET_BUILD, MEET_START_AHEAD, MEET_WINDOW, MEET_WINDOW_AHEAD = range(6)
 
 # case options
 TRACK_IRQ, DRAIN_FIGURE = 1, 2
@@ -383,6 +383,7 @@ def drop():
     same_row_steps(case)
     burst_storm_steps(case)
     meeting_steps(case)
+    ahead_steps(case)
     return case
 
 
@@ -583,6 +584,65 @@ def full_list_steps(case):
         case.step(None, action=GRANT, params=(4,), wait=False, vblank=16)
         case.step(None, action=GRANT, params=(0,))
         case.step(picture, line=MEET_LINE)
+
+
+# Q's own burst is held after word 181 of the 196 of its first window, which leaves the formatter waiting to send
+# that window's checksum (words 179 to 182 all do at this size). The room for it comes with the second word taken
+# after the hold, so the second window's CASET meets the drop at -16 on this RTL, the bench's first guess.
+WINDOW_HOLD = 181
+MEET_GUESS_WINDOW = -16
+
+
+def window_cuts(picture, band, first, second):
+    """Q's burst when the drop meets its second window: the first window, then with the CASET, both headers, or all."""
+    head = burst(picture, band, [first])
+    x0, x1 = window_pixels(second, picture.width)
+    caset = long_packet(coordinates(CASET, x0, x1))
+    paset = long_packet(coordinates(PASET, BAND_LINES * band, BAND_LINES * band + BAND_LINES - 1))
+    shown = [window_pixels(first, picture.width)]
+    cuts = [SimpleNamespace(band=band, length=len(data), crc=crc32(data), windows=shown)
+            for data in (head, head + caset, head + caset + paset)]
+    return cuts + [Burst(picture, band, [first, second])]
+
+
+def ahead_steps(case):
+    """Drops one or two cycles ahead of the meeting that the port can see, where the formatter has taken a window.
+
+    The start meeting is aimed a cycle later, so that Q's window waits for room when the drop comes, and Q sends
+    nothing. Then Q is row 0 of 384 x 12 frames with windows at columns 0 and 2, and Q's own burst is held with
+    the formatter at the checksum of the first window. A drop in the cycle that sends the checksum or in the one
+    that takes the second window ends the burst after the first window, and the drop a cycle later lets the
+    second CASET through, which is the meeting that the bench finds first.
+    """
+    rng = random.Random(18)
+    width, height = 32, 12
+    picture = Picture(width, height, seeds_for(rng, height // BAND_LINES))
+    case.step(picture, configs=[size_word(width, height), config_word(clear=2)], line=MEET_LINE)
+    picture = changed(picture, [(1, 0)], rng=rng)
+    hold = words_of(case.bursts(picture, 1).length) - MEET_TAIL
+    case.step(picture, action=HOLD, params=(1, hold, 1000, 0), disturbance={"hold_replaced": [1]}, wait=False,
+              line=MEET_LINE, vblank=MEET_BLANK)
+    picture = changed(picture, [(0, 0)], rng=rng)
+    expected = case.step(picture, configs=[config_word(clear=2)], action=MEET,
+                         params=(1 << 2 * BAND_LINES, MEET_START_AHEAD, 1), disturbance={"drop": [0], "abandon": 2},
+                         wait=False, line=MEET_LINE)
+    assert expected[0].kind == DROP and expected[0].band == 0
+    del expected[0]
+    case.step(picture, line=MEET_LINE, vblank=MEET_BLANK)
+
+    width = 384
+    picture = Picture(width, height, seeds_for(rng, height // BAND_LINES))
+    case.step(picture, configs=[size_word(width, height)])
+    trials = [(MEET_WINDOW, MEET_GUESS_WINDOW)] * 2 + [(MEET_WINDOW_AHEAD, 1), (MEET_WINDOW_AHEAD, 2)]
+    for kind, aim in trials:
+        picture = changed(picture, [(0, 0), (0, 2)], rng=rng)
+        expected = case.step(picture, configs=[config_word(clear=2)], action=MEET,
+                             params=(1 << 2 * BAND_LINES, kind, aim, WINDOW_HOLD),
+                             disturbance={"drop": [0], "abandon": 2}, wait=False)
+        cuts = window_cuts(picture, 0, (0, 0), (2, 2))
+        assert expected[0].kind == DROP and words_of(cuts[0].length) == 196
+        expected[0].alternatives = cuts if kind == MEET_WINDOW else cuts[:1]
+        case.step(picture)
 
 
 def short_line_steps(case):

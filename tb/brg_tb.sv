@@ -26,9 +26,14 @@ module brg_tb;
   localparam int ENDS_LAST = 0, ENDS_CUT = 1, ENDS_FILLER = 2;
   localparam int TRACK_IRQ = 1, DRAIN_FIGURE = 2;
   localparam int READY_HIGH = 0, READY_RANDOM = 1;
-  // MEET takes the lines that start band R (a mask), the kind, and then the offsets to reach (MEET_DONE) or the
-  // first guess and the words to let through, 0 meaning all (MEET_START, MEET_BUILD)
-  localparam int MEET_DONE = 0, MEET_START = 1, MEET_BUILD = 2;
+  // MEET takes the lines that start band R (a mask), the kind and two values:
+  //   MEET_DONE               first and last offset to reach
+  //   MEET_START, MEET_BUILD  first guess, and the words to let through (0 for all)
+  //   MEET_START_AHEAD        cycles by which the drop comes ahead of the start meeting
+  //   MEET_WINDOW             first guess, and the word after which Q's own burst is held
+  //   MEET_WINDOW_AHEAD       cycles ahead of the window meeting, and the held word
+  localparam int MEET_DONE = 0, MEET_START = 1, MEET_BUILD = 2, MEET_START_AHEAD = 3, MEET_WINDOW = 4,
+                 MEET_WINDOW_AHEAD = 5;
 
   // a rejected configuration word: reserved bit 95, size write, enables and clears
   localparam logic [95:0] JUNK_WORD = {1'b1, 61'd0, 4'hF, 1'b1, 4'hF, 1'b1, 12'd4, 12'd32};
@@ -317,7 +322,12 @@ module brg_tb;
   int meet_start_hits = 0;
   int meet_start_trials = 0;
   int meet_start_length = -1;
+  int meet_base_length = -1;
   int meet_grant = 0;
+  int meet_window_target = 0;
+  bit meet_window_known = 0;
+  int meet_window_hits = 0;
+  int meet_window_trials = 0;
 
   // pixel port driver, one word per call
   task automatic pix_cycle(input logic valid, input logic [95:0] data, input logic sof, input logic eol, input logic cfg);
@@ -590,7 +600,10 @@ module brg_tb;
         end
         if (!matched) fail($sformatf("dropped band %0d burst of step %0d: seen %0d bytes, crc %08x, not one of the %0d expected",
                                      row, entry.step, length, crc, entry.alternatives));
-        if (meet_active && meet_kind == MEET_START && entry.step == meet_step) meet_start_length = length;
+        if (meet_active && meet_kind != MEET_DONE && entry.step == meet_step) begin
+          meet_start_length = length;
+          meet_base_length = entry.alternatives > 0 ? alternative_data[entry.base] : -1;
+        end
       end
       default: fail($sformatf("case file has expectation kind %0d", entry.kind));
     endcase
@@ -771,6 +784,28 @@ module brg_tb;
       meet_reached[offset] = 1;
       return;
     end
+    if (meet_kind == MEET_START_AHEAD || meet_kind == MEET_WINDOW_AHEAD) begin
+      if (offset != meet_target) fail($sformatf("meeting of step %0d landed at offset %0d, not %0d", meet_step, offset, meet_target));
+      return;
+    end
+
+    // Q's own burst was held at the checksum of its first window. The drop that lets the second window's CASET
+    // through is the one that the later trials are aimed from.
+    if (meet_kind == MEET_WINDOW) begin
+      int extra = meet_start_length - meet_base_length;
+      meet_window_trials++;
+      if (meet_start_length < 0 || meet_base_length < 0) fail($sformatf("meeting of step %0d: no dropped burst of Q", meet_step));
+      else if (extra == 11) begin
+        meet_window_hits++;
+        meet_window_known = 1;
+        meet_window_target = offset;
+      end else if (!meet_window_known) begin
+        if (extra == 0) meet_window_target = offset - 1;
+        else if (extra == 22) meet_window_target = offset + 1;
+        else meet_window_target = offset + 2;
+      end
+      return;
+    end
 
     // The dropped band's burst tells where it started: after its drop (no burst), in the same cycle (CASET
     // only), one cycle before (CASET and PASET) or earlier (a memory write).
@@ -802,7 +837,9 @@ module brg_tb;
     meet_kind = params[1];
     if (!hold_active) fail("no word is held for the meeting");
     if (irq_cause[1] && meet_kind != MEET_BUILD) fail("irq_cause[1] is already set when the meeting starts");
-    if (meet_kind == MEET_BUILD && !(known && meet_start_known)) fail("the meeting is built before its offset is known");
+    if ((meet_kind == MEET_BUILD || meet_kind == MEET_START_AHEAD) && !(known && meet_start_known))
+      fail("the meeting is built before its offset is known");
+    if (meet_kind == MEET_WINDOW_AHEAD && !(known && meet_window_known)) fail("the window meeting is aimed before its offset is known");
     if (meet_kind == MEET_DONE) begin
       meet_first = params[2];
       meet_last = params[3];
@@ -810,6 +847,13 @@ module brg_tb;
       // until the latency is known an offset may land one off, so aim at the middle
       meet_target = known ? meet_first : (meet_first + meet_last) / 2;
       while (meet_reached.exists(meet_target) && meet_target < meet_last) meet_target++;
+    end else if (meet_kind == MEET_WINDOW || meet_kind == MEET_WINDOW_AHEAD) begin
+      if (meet_window_trials == 0 && !meet_window_known) meet_window_target = params[2];
+      meet_target = meet_kind == MEET_WINDOW ? meet_window_target : meet_window_target + params[2];
+      meet_grant = 0;
+    end else if (meet_kind == MEET_START_AHEAD) begin
+      meet_target = meet_start_target + params[2];
+      meet_grant = 0;
     end else begin
       if (meet_start_trials == 0 && !meet_start_known) meet_start_target = params[2];
       meet_target = meet_start_target;
@@ -857,6 +901,7 @@ module brg_tb;
     meet_transfer_time = -1.0;
     meet_drop_time = -1.0;
     meet_start_length = -1;
+    meet_base_length = -1;
     repeat (delay) pix_idle();
   endtask
 
@@ -868,8 +913,12 @@ module brg_tb;
       if (!meet_reached.exists(offset)) missing = {missing, $sformatf(" %0d", offset)};
     $display("meetings: %0d trials, offsets %0d to %0d, burst starts in the drop cycle %0d of %0d", meet_trials,
              meet_first, meet_last, meet_start_hits, meet_start_trials);
+    if (meet_window_trials > 0)
+      $display("window meetings: second CASET through in %0d of %0d, aimed at %0d", meet_window_hits, meet_window_trials,
+               meet_window_target);
     if (missing != "") fail($sformatf("meeting offsets never reached:%s", missing));
     if (meet_start_trials > 0 && meet_start_hits == 0) fail("no burst started in the cycle of its drop");
+    if (meet_window_trials > 0 && meet_window_hits == 0) fail("no second window started in the cycle of its drop");
   endfunction
 
   // TE edges against the decode cycle of a polarity write
@@ -1128,6 +1177,18 @@ module brg_tb;
           hold_release_step = step_index + params[2];
           hold_release_pix = params[3];
         end
+        trigger_armed = 1;
+        trigger_time = 1.0e12;
+      end
+
+      // a window meeting holds Q's own burst, two rows ahead of R
+      if (action == MEET && (params[1] == MEET_WINDOW || params[1] == MEET_WINDOW_AHEAD)) begin
+        trigger_kind = HOLD;
+        trigger_row = -2;
+        for (int y = 31; y >= 0; y--) if (params[0][y]) trigger_row = y / 4 - 2;
+        trigger_count = params[3];
+        hold_release_step = step_index + 1000;
+        hold_release_pix = 0;
         trigger_armed = 1;
         trigger_time = 1.0e12;
       end
