@@ -293,7 +293,14 @@ the drop run 4.9 to 6.4 s.
        rest. A repeat of the round's last frame must send nothing. A round
        brings five bursts, so the four rounds put the replaced burst at the
        head in each entry of the list.
-     - R2, the meeting rows of the interface specification
+
+       Last, a start meeting aimed one cycle later than the one that ends
+       after the CASET, so that Q sends nothing, and four window meetings in
+       384 x 12 frames, in which Q's own burst is held at the checksum of its
+       first window and the drop meets the start of the second (Coverage
+       below). They add 153 us, so the run now simulates 573 us.
+     - R2, the meeting rows of the interface specification, the formatter's
+       cut branches
    * - ``+test=dsi_reset``
      - dsi_rst_n in each of the last 16 words of a band's burst, and at two
        earlier words, each followed by a static frame that must resend the
@@ -452,6 +459,114 @@ the reasons below.
      - A band is queued when its last word has been written. Its first word
        has already dropped any waiting band of its buffer, so both slots are
        never full when a third band arrives, and the change cannot be reached.
+
+Coverage
+--------
+
+The sign-off coverage check counts the lines and branches of rtl/ that the
+twelve runs execute. At commit 6655ab5 seven branches were never taken, which
+left branch coverage at 97.98%, just under the release bar of 98%. Four of
+them are the formatter's answers to a drop that comes after it has taken a
+window but before it has sent the window's first packet. The drop run now aims
+three more kinds of meeting trial at these cycles, built like the start
+meeting (Meetings above).
+
+A start meeting aimed one cycle later than the one that ends after the CASET
+brings the drop a cycle before Q's room. Q's window has been taken and waits
+in PREAMBLE0, so the formatter returns to IDLE without a packet. The model
+expects no burst of Q, and the frame after must send Q whole. On this RTL the
+CASET meeting lands at offset -5 and this trial at -4.
+
+In a window meeting, Q is row 0 of a 384 x 12 frame whose dirty columns 0
+and 2 give two windows of 1,565 bytes each. The bench holds Q's own burst after
+word 181, where the formatter waits to send the first window's checksum, and
+releases it against R's drop. The drop that lets the second window's CASET
+through (11 bytes after the first window) fixes the offset, as in a start
+meeting, and the bench fails if no window meeting finds it. Two more trials
+put the drop one cycle earlier, in the cycle that takes the second window,
+and two cycles earlier, in the cycle that sends the first window's checksum.
+Each must land at its planned offset, and Q's burst must be the first window
+alone, byte for byte. On this RTL the CASET lands at -16, and the two trials
+run at -15 and -14.
+
+At the ports these drops look like any earlier drop, so only the offsets and
+the bytes are checked there. The coverage report shows the branches reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - trial
+   * - brg_formatter.v, ``window_cut`` in PREAMBLE0
+     - start meeting one cycle later, and window meeting one cycle earlier
+   * - brg_formatter.v, the IDLE arm of ``started_q ? CLOSE : IDLE``
+     - start meeting one cycle later
+   * - brg_formatter.v, the CLOSE arm of ``started_q ? CLOSE : IDLE``
+     - window meeting one cycle earlier
+   * - brg_formatter.v, ``window_cut`` in NEXT
+     - window meeting two cycles earlier
+
+The three branches that are still not taken are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - branch
+     - why no run takes it
+   * - brg_formatter.v, NEXT
+     - neither a cut nor a window taken
+     - The formatter stays in NEXT only if the egress closes for a DSI reset
+       in the one cycle between a window's checksum and the hand-over of the
+       next window. The ports show nothing that tells that cycle from its
+       neighbours, and the outcome is that of any DSI reset during a burst,
+       which the dsi_reset run checks, so we add no case.
+   * - brg_ingress.v, ``pixel_lost``
+     - a pixel word arrives with the ingress FIFO full
+     - Not reachable with the clocks at their stated periods. The core side
+       reads a word every other core_clk cycle (1.8 ns) against one pixel
+       word per 13.468 ns, and it is closed only around a flush, while the
+       pixel side is closed too or can write a few words at most, far below
+       the 64 entries.
+   * - brg_window.v, ``drop_band_q``
+     - the band dropped is the one in slot 1
+     - Not reachable. A band waits in slot 1 only behind a band of the other
+       buffer, and the first band to start after it goes to that other
+       buffer, so its first word removes the band in slot 0 (as a drop, or
+       because that band finishes in the same cycle) before any band of the
+       waiting band's own buffer can start.
+
+The figures below come from ``signoff run signoff/brg.toml -j 3 --only
+lock,design,bench,coverage,mutants``, at commit 6655ab5 (Results on the head's
+RTL below) and at commit 79fee79 with these trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 6655ab5
+     - commit 79fee79
+   * - bench runs passing
+     - 12 of 12
+     - RUNS
+   * - drop run, simulated
+     - 420 us
+     - 573 us
+   * - bench time (rtl_simulation_s)
+     - 30.8 s
+     - BENCHTIME
+   * - line coverage
+     - 99.19% (857 of 864)
+     - LINES
+   * - branch coverage
+     - 97.98% (339 of 346)
+     - BRANCHES
+   * - mutants caught, all modules
+     - 28 of 30
+     - MUTALL
+   * - mutants caught, control logic
+     - 19 of 20
+     - MUTCTL
 
 TE polarity
 -----------
@@ -753,10 +868,17 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        rows within 10 um of what it serves and out of the macro halos, every
        input on a tie of its own group, outputs open, dont_touch on all but
        the flop
-     - a placed copy with one spare NAND2 removed, and one with a spare
-       NAND2 moved 5.4 um east (``tests/negative/check_spares.sh``)
+     - copies of run r17t's placed database with one spare NAND2 removed,
+       and with one moved 5.4 um east (``tests/negative/check_spares.sh``)
      - ``FAIL  40 groups and 679 spare cells (planned 40 groups of 17)``;
        ``FAIL  group band0bank0 ... cells spread over 8.21 x 0.54 um``
+   * - ``make ci-place``, check_setup with spare flops
+     - every register clock pin is clocked, but the CLK pins of spare flops
+       that a tie cell of their own group holds low
+     - a placed copy whose spare flop ``spare_crc0_sdfh_0`` is clocked from a
+       tie cell outside its group (``tests/negative/ci_spare_clock.sh``)
+     - ``Warning: 1 unclocked register/latch pins other than spare flops.``,
+       then ``CI FAIL: check_setup reports problems``
    * - ``flow/clock_size.tcl``, the ECO's clock sizing step
      - the step stops when no core_clk sink has a clock arrival
      - a one-flop design with no clock, then with core_clk on an input

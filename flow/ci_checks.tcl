@@ -192,19 +192,19 @@ set area 0.0
 array set flavour {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
   incr count
-  if {[string match spare_* [$inst getName]]} {
-    incr spares
-  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / 1e6}]
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     incr flavour($vt)
   }
 }
-puts [format "cells %d (%d spares), area %.0f um2; LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $count $spares $area \
+puts [format "cells %d of the core class (%d spares in all, ties included), area %.0f um2; LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $count $spares $area \
   [expr {100.0 * $flavour(L) / $count}] [expr {100.0 * $flavour(R) / $count}] [expr {100.0 * $flavour(SL) / $count}]]
 
 if {[llength $failures]} {
