@@ -548,25 +548,30 @@ RTL below) and at commit 79fee79 with these trials.
      - commit 79fee79
    * - bench runs passing
      - 12 of 12
-     - RUNS
+     - 12 of 12
    * - drop run, simulated
      - 420 us
      - 573 us
    * - bench time (rtl_simulation_s)
      - 30.8 s
-     - BENCHTIME
+     - 32.5 s
    * - line coverage
      - 99.19% (857 of 864)
-     - LINES
+     - 99.77% (862 of 864)
    * - branch coverage
      - 97.98% (339 of 346)
-     - BRANCHES
+     - 99.13% (343 of 346)
    * - mutants caught, all modules
      - 28 of 30
-     - MUTALL
+     - 28 of 30
    * - mutants caught, control logic
      - 19 of 20
-     - MUTCTL
+     - 19 of 20
+
+The same three mutants survive (Mutants that survive above). The bench time
+was taken at a load average near 13. The 153 us that the drop run gains cost
+about 1.4 s at its speed of 109 us/s in a coverage run at commit e0982af,
+whose bench is that of 6655ab5.
 
 TE polarity
 -----------
