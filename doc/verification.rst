@@ -146,7 +146,8 @@ irq_cause[1] rises to the first core_clk edge after the held word is taken.
 Until the bounds are narrow, the bench picks the delay that splits them best
 and counts whatever offset it gets.
 
-There are two kinds of trial. In a done meeting P's last word is held, so the
+There are two kinds of trial here, and the Coverage section adds three more
+meetings. In a done meeting P's last word is held, so the
 word taken is the one that ends P's burst and brings its done report. In a
 start meeting P's tail of 13 words is held in the egress FIFO, so that Q's
 burst waits for room, and the first word taken makes that room. Q's burst
@@ -191,8 +192,8 @@ Runs
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
 8.000 ns). The clock phases at start come from ``+seed``. The twelve runs
-simulate 3,183 us together, of which the drop run takes 420 us (319 us before
-its meeting steps) and the irq run 66 us (52 us before its TE polarity steps).
+simulate about 3,336 us together, of which the drop run takes 573 us (319 us
+before its meeting steps) and the irq run 66 us (52 us before its TE polarity steps).
 The sign-off bench check counts the runs' own CPU time (rtl_simulation_s)
 against a budget of 40 s, and that figure moves with the load of the machine
 by more than the meeting steps add. At commit 1d2ee01 it was 37.4 s in the run
@@ -647,8 +648,8 @@ word decoded in D acts on the same edge as a rejection would.
 
 The polarity steps without a frame have nothing to drain, so they wait for 8
 idle dsi_clk cycles instead of 64 (step flag SHORT_WAIT). The irq run then
-simulates 66 us, against 52 us without the polarity steps, and the twelve
-runs 3,183 us.
+simulates 66 us, against 52 us without the polarity steps. At commit 6655ab5
+the twelve runs simulated 3,183 us.
 
 Results on the head's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
