@@ -602,6 +602,104 @@ No ATPG was run, so there is no pattern set and no fault coverage figure,
 and the equivalence check compares the netlists with scan_mode and scan_en
 low only.
 
+Spare cells
+-----------
+
+The layout holds 40 groups of spare cells for metal-only changes, 680 cells
+in all (the plan, Spare cells, gives the mix and the reasons). Each group
+has three INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, two XOR2x1,
+two XNOR2x1, a BUFx2 and an SDFHx1, all standard-Vt (``_ASAP7_75t_R``), in
+two abutted rows, with two TIELOx1 cells that hold every input low. The
+outputs are left open. Ten groups stand in front of the pin edges of the ten
+macros, and the other 30 lie among the registers of the units, in proportion
+to the logic around them.
+
+.. figure:: ../runs/spares.png
+
+   Spare groups (red, drawn 1 um larger than they are) on the placement of
+   trial run r17t, with the cells coloured pale by unit. The spares are
+   FIRM from global placement on, so the final layout holds them in the same
+   places.
+
+The groups of trial run r17t, from ``scripts/check_spares.tcl`` on its placed
+database (centre of each group, and the macro or unit that it serves)::
+
+   group band0bank0   at (122.72, 44.28) um, 17 cells, u_band_buffer.u_band0_bank0.u_ram
+   group band0bank1   at (206.96, 44.28) um, 17 cells, u_band_buffer.u_band0_bank1.u_ram
+   group band0bank2   at (291.19, 44.28) um, 17 cells, u_band_buffer.u_band0_bank2.u_ram
+   group band1bank0   at (134.27, 44.28) um, 17 cells, u_band_buffer.u_band1_bank0.u_ram
+   group band1bank1   at (218.51, 44.28) um, 17 cells, u_band_buffer.u_band1_bank1.u_ram
+   group band1bank2   at (302.75, 44.28) um, 17 cells, u_band_buffer.u_band1_bank2.u_ram
+   group band_buffer0 at (127.52, 63.99) um, 17 cells, u_band_buffer
+   group band_buffer1 at (131.73, 20.79) um, 17 cells, u_band_buffer
+   group band_buffer2 at (209.82, 22.14) um, 17 cells, u_band_buffer
+   group band_buffer3 at (209.60, 63.99) um, 17 cells, u_band_buffer
+   group band_buffer4 at (293.36, 21.60) um, 17 cells, u_band_buffer
+   group band_buffer5 at (293.62, 63.45) um, 17 cells, u_band_buffer
+   group crc0         at (39.83, 97.20) um, 17 cells, u_crc
+   group crc1         at (69.42, 100.44) um, 17 cells, u_crc
+   group egress0      at (282.99, 103.68) um, 17 cells, u_egress
+   group egress1      at (285.36, 119.07) um, 17 cells, u_egress
+   group egress2      at (305.02, 111.24) um, 17 cells, u_egress
+   group fiforam0     at (11.15, 127.44) um, 17 cells, u_ingress.u_fifo_ram0.u_ram
+   group fiforam1     at (29.73, 127.44) um, 17 cells, u_ingress.u_fifo_ram1.u_ram
+   group formatter0   at (212.52, 33.21) um, 17 cells, u_formatter
+   group formatter1   at (212.95, 83.43) um, 17 cells, u_formatter
+   group formatter2   at (249.62, 101.52) um, 17 cells, u_formatter
+   group ingress0     at (11.15, 116.91) um, 17 cells, u_ingress
+   group ingress1     at (89.40, 115.02) um, 17 cells, u_ingress
+   group pack0        at (105.33, 95.31) um, 17 cells, u_pack
+   group pack1        at (105.44, 110.43) um, 17 cells, u_pack
+   group pack2        at (124.23, 105.30) um, 17 cells, u_pack
+   group sigbank0     at (38.48, 44.28) um, 17 cells, u_sigstore.u_sig_bank0.u_ram
+   group sigbank1     at (50.03, 44.28) um, 17 cells, u_sigstore.u_sig_bank1.u_ram
+   group sigstore0    at (29.94, 105.57) um, 17 cells, u_sigstore
+   group sigstore1    at (44.04, 65.88) um, 17 cells, u_sigstore
+   group sigstore2    at (46.14, 21.60) um, 17 cells, u_sigstore
+   group sigstore3    at (46.36, 88.29) um, 17 cells, u_sigstore
+   group sigstore4    at (43.28, 49.14) um, 17 cells, u_sigstore
+   group sigstore5    at (52.62, 116.10) um, 17 cells, u_sigstore
+   group sigstore6    at (69.69, 105.30) um, 17 cells, u_sigstore
+   group sigstore7    at (101.22, 129.87) um, 17 cells, u_sigstore
+   group status0      at (101.98, 131.22) um, 17 cells, u_status
+   group window0      at (112.72, 118.80) um, 17 cells, u_window
+   group window1      at (133.95, 113.67) um, 17 cells, u_window
+
+
+Names follow ``spare_GROUP_KIND_INDEX``, for example ``spare_crc0_xor2_1``
+or ``spare_band0bank1_sdfh_0``, and the ties of a group drive the nets
+``spare_GROUP_low_0`` and ``spare_GROUP_low_1``. ``make spares`` lists every
+group with its place and checks it against the plan on the final layout.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change keeps the base layers, that is the cells, their places
+and everything up to M1, where the ASAP7 cells have their pins. It may
+change V1 to V6 and M2 to M7, the signal routing layers of this block. M8
+and M9 carry the power grid and stay as they are.
+
+1. Pick the nearest group with the cells that the fix needs. Every group
+   lies within 10 um of the registers or macro pins that it serves.
+2. Cut each input that the fix uses from its tie. The tie reaches the pin
+   through a V1 and a short M2 wire, and removing that via frees the pin.
+   In OpenROAD the cell and its tie net are dont_touch, which must be
+   cleared (``$inst setDoNotTouch 0``, ``$net setDoNotTouch 0``) before the
+   pin can be disconnected and connected elsewhere. Inputs that the fix
+   does not use stay tied.
+3. Connect the output and the freed inputs to the nets of the fix, and route
+   them on M2 and above. An input that is left open is never acceptable.
+4. A spare flop is on no scan chain and its clock pin is tied low. For a new
+   register bit, its CLK pin moves to the nearest leaf net of the register
+   tree of the right clock (a leaf buffer's output), its D pin to the new
+   logic, and SE and SI stay tied, so the bit is not scanned. The leaf takes
+   one more clock pin of 0.48 fF (the TT Liberty), and its skew must be
+   checked again. QN is the only output, so the bit reads inverted.
+
+The change is then checked as an ECO of its own: sign-off with a [frozen]
+table that keeps base_layers, pins, pin_order and outline, and names the
+changed layers.
+
 Figures that rest on the macro views
 ------------------------------------
 
