@@ -8,8 +8,8 @@
 # The repairs are judged on the extracted wires of the routed database. Each
 # session keeps the global router's guides current for the nets it changes
 # (global_route -start_incremental / -end_incremental), and every net that
-# is new, lost or gained a pin, meets a new, resized or moved cell, or runs
-# over one on M1 to M3 loses its wires. flow/eco_route.tcl then routes those
+# is new, lost or gained a pin, meets a new, resized or moved cell, or
+# touches one on M1, V1 or M2 loses its wires. flow/eco_route.tcl then routes those
 # nets in a session of its own and keeps every other wire. Routing every net
 # again after each repair (r08, r09) lengthened other nets in the SRAM
 # channels: 57, then 36 slew misses at SS in r09.
@@ -153,7 +153,7 @@ global_route -end_incremental
 set pins_after [eco_net_pins $block]
 set changed_cells 0
 set changed [dict create]
-set boxes {}
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
@@ -161,8 +161,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -176,68 +175,130 @@ dict for {name pins} $pins_after {
   }
 }
 
-# Kept wires over a changed cell on M1 to M3 are routed again too. In r14's
-# last round a kept M2 wire ran over the D and SI pins of a resized flop, and
-# the router, which does not move a kept wire, left two shorts there.
-proc eco_nets_over {block boxes} {
-  set bin 10000
+# Kept wires touching a changed cell
+# A kept net is routed again when one of its M1, V1 or M2 shapes comes
+# within the layer's spacing of a signal pin or obstruction of a changed
+# cell, as placed. ASAP7 cells draw their pins and inner wiring on M1, with
+# M2 and V1 only in a few pins (D, SI and SE of the scan flops) and
+# obstructions, so a kept wire clear of those shapes cannot short the cell,
+# and the router reaches its pins around that wire as around any other. The
+# router does not move a kept wire: in r14's last round one on M2 over the
+# D and SI pins of a resized flop left two shorts.
+proc eco_nets_touching {block insts skip} {
+  set bin 2000
   set grid [dict create]
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-        dict lappend grid "$i,$j" $box
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+    }
+    lassign [$inst getOrigin] ox oy
+    set orient [$inst getOrient]
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2}} {
+        continue
+      }
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch $orient {
+        R0 {}
+        MX {lassign [list [expr {-$y2}] [expr {-$y1}]] y1 y2}
+        MY {lassign [list [expr {-$x2}] [expr {-$x1}]] x1 x2}
+        R180 {
+          lassign [list [expr {-$x2}] [expr {-$x1}]] x1 x2
+          lassign [list [expr {-$y2}] [expr {-$y1}]] y1 y2
+        }
+        default {
+          utl::error FLW 895 "ECO: [$inst getName] is placed $orient"
+        }
+      }
+      set space [$layer getSpacing]
+      set rect [list [expr {$ox + $x1 - $space}] [expr {$oy + $y1 - $space}] \
+        [expr {$ox + $x2 + $space}] [expr {$oy + $y2 + $space}]]
+      lassign $rect x1 y1 x2 y2
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          dict lappend grid "[$layer getName],$i,$j" $rect
+        }
       }
     }
   }
-  # decoder opcodes: 0 to 3 start a path, 4 and 5 are points, 12 ends
-  set decoder [odb::dbWireDecoder]
+
+  # shapes of every kept wire, vias by their layers
+  set vias [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   set nets {}
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skip [$net getName]]} {
       continue
     }
-    $decoder begin $wire
-    set last {}
     set hit 0
-    while {!$hit} {
-      set op [$decoder next]
-      if {$op == 12} {
-        break
-      } elseif {$op <= 3} {
-        set last {}
-        continue
-      } elseif {$op != 4 && $op != 5} {
-        continue
-      }
-      set point [$decoder getPoint]
-      if {$last eq ""} {
-        set last $point
-      }
-      if {[[$decoder getLayer] getName] in {M1 M2 M3}} {
-        lassign $last px py
-        lassign $point x y
-        set lx [expr {min($px, $x)}]
-        set hx [expr {max($px, $x)}]
-        set ly [expr {min($py, $y)}]
-        set hy [expr {max($py, $y)}]
-        for {set i [expr {$lx / $bin}]} {$i <= $hx / $bin && !$hit} {incr i} {
-          for {set j [expr {$ly / $bin}]} {$j <= $hy / $bin && !$hit} {incr j} {
-            if {![dict exists $grid "$i,$j"]} {
-              continue
+    $paths begin $wire
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set rects {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set name [$via getName]
+          if {![dict exists $vias $name]} {
+            set bbox [$via getBBox]
+            set parts {}
+            foreach box [$via getBoxes] {
+              set layer [[$box getTechLayer] getName]
+              if {$layer in {M1 V1 M2}} {
+                lappend parts [list $layer [expr {[$box xMin] - [$bbox xMin]}] \
+                  [expr {[$box yMin] - [$bbox yMin]}] [expr {[$box xMax] - [$bbox xMin]}] \
+                  [expr {[$box yMax] - [$bbox yMin]}]]
+              }
             }
-            foreach box [dict get $grid "$i,$j"] {
-              lassign $box x1 y1 x2 y2
-              if {$hx >= $x1 && $lx <= $x2 && $hy >= $y1 && $ly <= $y2} {
-                set hit 1
-                break
+            dict set vias $name $parts
+          }
+          set dx [$shape xMin]
+          set dy [$shape yMin]
+          foreach box [dict get $vias $name] {
+            lassign $box layer x1 y1 x2 y2
+            lappend rects [list $layer [expr {$dx + $x1}] [expr {$dy + $y1}] \
+              [expr {$dx + $x2}] [expr {$dy + $y2}]]
+          }
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer in {M1 M2}} {
+            lappend rects [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        foreach rect $rects {
+          lassign $rect layer lx ly hx hy
+          for {set i [expr {$lx / $bin}]} {$i <= $hx / $bin && !$hit} {incr i} {
+            for {set j [expr {$ly / $bin}]} {$j <= $hy / $bin && !$hit} {incr j} {
+              if {![dict exists $grid "$layer,$i,$j"]} {
+                continue
+              }
+              foreach box [dict get $grid "$layer,$i,$j"] {
+                lassign $box x1 y1 x2 y2
+                if {$hx > $x1 && $lx < $x2 && $hy > $y1 && $ly < $y2} {
+                  set hit 1
+                  break
+                }
               }
             }
           }
         }
       }
-      set last $point
     }
     if {$hit} {
       lappend nets [$net getName]
@@ -246,13 +307,11 @@ proc eco_nets_over {block boxes} {
   return $nets
 }
 set over 0
-foreach name [eco_nets_over $block $boxes] {
-  if {![dict exists $changed $name]} {
-    dict set changed $name 1
-    incr over
-  }
+foreach name [eco_nets_touching $block $changed_insts $changed] {
+  dict set changed $name 1
+  incr over
 }
-utl::info FLW 892 "ECO $mode: $over more nets run over a changed cell on M1 to M3"
+utl::info FLW 892 "ECO $mode: $over more nets touch a changed cell on M1, V1 or M2"
 
 set destroyed 0
 foreach name [dict keys $changed] {
