@@ -9,7 +9,7 @@
 # session keeps the global router's guides current for the nets it changes
 # (global_route -start_incremental / -end_incremental), and every net that
 # is new, lost or gained a pin, meets a new, resized or moved cell, or
-# touches one on M1, V1 or M2 loses its wires. flow/eco_route.tcl then routes those
+# touches one or its pin access on M1, V1 or M2 loses its wires. flow/eco_route.tcl then routes those
 # nets in a session of its own and keeps every other wire. Routing every net
 # again after each repair (r08, r09) lengthened other nets in the SRAM
 # channels: 57, then 36 slew misses at SS in r09.
@@ -178,22 +178,26 @@ dict for {name pins} $pins_after {
 # Kept wires touching a changed cell
 # A kept net is routed again when one of its M1, V1 or M2 shapes comes
 # within the layer's spacing of a signal pin or obstruction of a changed
-# cell, as placed. ASAP7 cells draw their pins and inner wiring on M1, with
-# M2 and V1 only in a few pins (D, SI and SE of the scan flops) and
-# obstructions, so a kept wire clear of those shapes cannot short the cell,
-# and the router reaches its pins around that wire as around any other. The
-# router does not move a kept wire: in r14's last round one on M2 over the
-# D and SI pins of a resized flop left two shorts.
+# cell on the same layer, or when its V1 or M2 shapes come that close to
+# one of the cell's M1 signal pins. ASAP7 cells draw their pins and inner
+# wiring on M1, with M2 and V1 only in a few pins (D, SI and SE of the scan
+# flops) and obstructions, so a kept wire clear of those shapes and of the
+# space above the M1 pins can neither short the cell nor block its pin
+# access. The router does not move a kept wire: in r17's trial without the
+# second clause, kept M2 wires over the M1 pins of new hold and wire
+# buffers left 20 shorts with the pins' V1 vias.
 proc eco_nets_touching {block insts skip} {
   set bin 2000
   set grid [dict create]
   foreach inst $insts {
     set master [$inst getMaster]
     set boxes [$master getObstructions]
+    set pins {}
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} {
         foreach mpin [$mterm getMPins] {
           lappend boxes {*}[$mpin getGeometry]
+          lappend pins {*}[$mpin getGeometry]
         }
       }
     }
@@ -220,13 +224,20 @@ proc eco_nets_touching {block insts skip} {
           utl::error FLW 895 "ECO: [$inst getName] is placed $orient"
         }
       }
-      set space [$layer getSpacing]
-      set rect [list [expr {$ox + $x1 - $space}] [expr {$oy + $y1 - $space}] \
-        [expr {$ox + $x2 + $space}] [expr {$oy + $y2 + $space}]]
-      lassign $rect x1 y1 x2 y2
-      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-          dict lappend grid "[$layer getName],$i,$j" $rect
+      set targets [list $layer]
+      if {[$layer getName] eq "M1" && $box in $pins} {
+        set tech [$layer getTech]
+        lappend targets [$tech findLayer V1] [$tech findLayer M2]
+      }
+      foreach target $targets {
+        set space [$target getSpacing]
+        set rect [list [expr {$ox + $x1 - $space}] [expr {$oy + $y1 - $space}] \
+          [expr {$ox + $x2 + $space}] [expr {$oy + $y2 + $space}]]
+        lassign $rect lx ly hx hy
+        for {set i [expr {$lx / $bin}]} {$i <= $hx / $bin} {incr i} {
+          for {set j [expr {$ly / $bin}]} {$j <= $hy / $bin} {incr j} {
+            dict lappend grid "[$target getName],$i,$j" $rect
+          }
         }
       }
     }
@@ -311,7 +322,7 @@ foreach name [eco_nets_touching $block $changed_insts $changed] {
   dict set changed $name 1
   incr over
 }
-utl::info FLW 892 "ECO $mode: $over more nets touch a changed cell on M1, V1 or M2"
+utl::info FLW 892 "ECO $mode: $over more nets touch a changed cell or its pin access on M1, V1 or M2"
 
 set destroyed 0
 foreach name [dict keys $changed] {

@@ -170,3 +170,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - 0 (deck); 0 router violations left
      - 42,734 / 7,093
+   * - r17_eco_touched_nets
+     - 5876f73 (routed), then the pin-access clause
+     - release 1.1's ECO on r16's database, kept nets reopened only where they touch a changed cell: 12 + 0 instead of 2,598 + 924, round 0 in three route passes, stopped at the start of fix round 1 (5 slew pins at SS)
+     - +0.104 (round 0)
+     - 0
+     - +0.0065 (FF, round 0)
+     -
+     - 0 router violations after pass 3 (20, then 3)
+     - 3,419 hold cells (r16: 3,729)
