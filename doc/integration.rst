@@ -617,11 +617,11 @@ to the logic around them.
 .. figure:: ../runs/spares.png
 
    Spare groups (red, drawn 1 um larger than they are) on the placement of
-   trial run r17t, with the cells coloured pale by unit. The spares are
+   trial run r19t, with the cells coloured pale by unit. The spares are
    FIRM from global placement on, so the final layout holds them in the same
    places.
 
-The groups of trial run r17t, from ``scripts/check_spares.tcl`` on its placed
+The groups of trial run r19t, from ``scripts/check_spares.tcl`` on its placed
 database (centre of each group, and the macro or unit that it serves)::
 
    group band0bank0   at (122.72, 44.28) um, 17 cells, u_band_buffer.u_band0_bank0.u_ram

@@ -874,7 +874,7 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        rows within 10 um of what it serves and out of the macro halos, every
        input on a tie of its own group, outputs open, dont_touch on all but
        the flop
-     - copies of run r17t's placed database with one spare NAND2 removed,
+     - copies of run r19t's placed database with one spare NAND2 removed,
        and with one moved 5.4 um east (``tests/negative/check_spares.sh``)
      - ``FAIL  40 groups and 679 spare cells (planned 40 groups of 17)``;
        ``FAIL  group band0bank0 ... cells spread over 8.21 x 0.54 um``

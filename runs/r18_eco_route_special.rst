@@ -1,4 +1,4 @@
-r17: ECO route with the kept nets held as special wires
+r18: ECO route with the kept nets held as special wires
 =======================================================
 
 After the main route, the timing ECO (``flow/eco.tcl``) destroys the wires
@@ -65,7 +65,7 @@ threads (load average 17 to 30 on 15 cores). CPU time is the fairer
 figure.
 
 ============================== ============== ============== ============== ==============
-pass                           r16, 85 nets   r17, 85 nets   r16, 6,075     r17, 6,075
+pass                           r16, 85 nets   r18, 85 nets   r16, 6,075     r18, 6,075
 ============================== ============== ============== ============== ==============
 threads                        8              4              8              4
 pin access (min)               5.2            2.7            5.8            11.6
