@@ -52,13 +52,53 @@ proc eco_report {path} {
 # a net of a new cell stayed while only the two nets of each were routed
 # again: the cells' other nets held the pin access.
 set report_name 5_eco_route_drc_$::env(BRG_ECO_OUT)
+set unit [$block getDbUnitsPerMicron]
+set named {}
+set boxes {}
+set count 0
 if {$pass > 1} {
   set previous $::env(REPORTS_DIR)/${report_name}_[expr {$pass - 1}].rpt
   if {![file exists $previous]} {
     utl::error FLW 893 "ECO route pass $pass: no report $previous from the pass before"
   }
   lassign [eco_report $previous] count named boxes
-  set unit [$block getDbUnitsPerMicron]
+}
+
+# Pins without an access point
+# The router can stop with DRT-1231 on the pin of a kept net beside a
+# changed cell (r19t: u_sigstore.old_q[413] SI, in iteration 2 of the first
+# pass). The pins of a failed attempt come in a file, and their nets and
+# the nets of the cells next to them are routed again, as for a marker.
+set access_pins 0
+if {[info exists ::env(BRG_ECO_ACCESS_FILE)] && [file exists $::env(BRG_ECO_ACCESS_FILE)]} {
+  set file [open $::env(BRG_ECO_ACCESS_FILE)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set inst_name [string range $line 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$slash < 0 || $inst eq "NULL"} {
+      utl::error FLW 896 "ECO route pass $pass: no instance for the pin $line in $::env(BRG_ECO_ACCESS_FILE)"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend named [[$iterm getNet] getName]
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \
+      [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}]]
+    incr access_pins
+  }
+  close $file
+}
+
+if {[llength $named] > 0 || [llength $boxes] > 0} {
   set halo $::env(BRG_ECO_RIPUP_HALO)
   set nets [dict create]
   foreach name $named {
@@ -91,7 +131,7 @@ if {$pass > 1} {
       incr reopened
     }
   }
-  utl::info FLW 882 "ECO route pass $pass: $count violations in pass [expr {$pass - 1}], [llength $named] nets named, $reopened nets reopened with the nets of the cells near them"
+  utl::info FLW 882 "ECO route pass $pass: $count violations in the pass before, $access_pins pins without access, [llength $named] nets named, $reopened nets reopened with the nets of the cells near them"
 }
 
 # Hide the guides of every net that has its wires

@@ -100,10 +100,26 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/brg/eco
 ECO_ROUTE_PASS = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
 	RUN_LOG_NAME_STEM=$(1)_route$(2) BRG_ECO_IN=$(3) BRG_ECO_OUT=5_route BRG_ECO_PASS=$(2) \
 	BRG_ECO_ROUTE_PASSES=$(BRG_ECO_ROUTE_PASSES)
+# A pass that stops on DRT-1231 (a pin without an access point) runs again
+# with the nets at those pins reopened, up to three attempts; the failed
+# attempt's log is kept with the attempt's number.
+ECO_ACCESS_FILE = $(ECO_RESULTS)/5_eco_access_pins.txt
+ECO_ROUTE_TRY = { rm -f $(ECO_ACCESS_FILE); attempt=1; \
+  until $(call ECO_ROUTE_PASS,$(1),$(2),$(3)) BRG_ECO_ACCESS_FILE=$(ECO_ACCESS_FILE); do \
+    log=$(ECO_LOGS)/$(1)_route$(2); mv $$log.log $$log.attempt$$attempt.log; \
+    before=$$(cat $(ECO_ACCESS_FILE) 2>/dev/null | sort -u | wc -l); \
+    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log.attempt$$attempt.log >> $(ECO_ACCESS_FILE); \
+    after=$$(sort -u $(ECO_ACCESS_FILE) | wc -l); \
+    if [ $$after -le $$before ] || [ $$attempt -ge 3 ]; then \
+      echo "ECO route: pass $(2) failed (attempt $$attempt, $$log.attempt$$attempt.log)" >&2; exit 1; \
+    fi; \
+    echo "ECO route: pass $(2) stopped on DRT-1231, again with $$after pins' nets reopened" >&2; \
+    attempt=$$((attempt + 1)); \
+  done; rm -f $(ECO_ACCESS_FILE); }
 # Later passes, up to BRG_ECO_ROUTE_PASSES in all, only while each removes
 # violations; any left fail the stage.
 BRG_ECO_ROUTE_PASSES ?= 3
-ECO_ROUTE = ( $(call ECO_ROUTE_PASS,$(1),1,$(2)) || exit 1; \
+ECO_ROUTE = ( $(call ECO_ROUTE_TRY,$(1),1,$(2)) || exit 1; \
   pass=1; before=; \
   while :; do \
     report=$(ECO_REPORTS)/5_eco_route_drc_5_route_$$pass.rpt; \
@@ -114,7 +130,7 @@ ECO_ROUTE = ( $(call ECO_ROUTE_PASS,$(1),1,$(2)) || exit 1; \
       echo "ECO route: $$left router violations left after pass $$pass ($$report)" >&2; exit 1; \
     fi; \
     before=$$left; pass=$$((pass + 1)); \
-    $(call ECO_ROUTE_PASS,$(1),$$pass,5_route) || exit 1; \
+    $(call ECO_ROUTE_TRY,$(1),$$pass,5_route) || exit 1; \
   done )
 ECO_CHECK = for corner in SS TT FF; do \
 	  BRG_ROOT=$(BRG_ROOT) BRG_ODB=$(ECO_RESULTS)/6_final.odb BRG_SPEF=$(ECO_RESULTS)/6_final.spef \
