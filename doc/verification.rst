@@ -885,6 +885,14 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        tie cell outside its group (``tests/negative/ci_spare_clock.sh``)
      - ``Warning: 1 unclocked register/latch pins other than spare flops.``,
        then ``CI FAIL: check_setup reports problems``
+   * - ``make eco``, the route pass's retry on DRT-1231
+     - a pass that stops on a pin without an access point runs again with
+       that pin's nets reopened, and the stage fails when an attempt names
+       no new pin or after three attempts
+     - a stub pass that always stops on the same pin
+       (``tests/negative/eco_access.sh``, which also shows the retry
+       mending a stub that routes once the pin is reopened)
+     - ``ECO route: pass 1 failed (attempt 2, ...5_5_eco_route1.attempt2.log)``
    * - ``flow/clock_size.tcl``, the ECO's clock sizing step
      - the step stops when no core_clk sink has a clock arrival
      - a one-flop design with no clock, then with core_clk on an input
