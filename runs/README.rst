@@ -179,3 +179,21 @@ named in the first column gives the cause, the fix and the figures.
      -
      - 0 router violations after pass 3 (20, then 3)
      - 3,419 hold cells (r16: 3,729)
+   * - r18_eco_route_special
+     - 330180c with trial scripts, not committed
+     - the ECO's route with kept nets held as special wires, on r16's ECO inputs: kept wires bit-identical, 85 nets in 11.6 instead of 26.8 minutes, 6,075 nets no faster; corner spacing against held wires unchecked by the router, so left out
+     -
+     -
+     -
+     -
+     - 24 and 801 corner spacing markers in drt::check_drc
+     -
+   * - r19t_release13_trial
+     - 242d249
+     - release 1.3's sources with the spares, in a fresh clone: placed, routed with 0 violations, stopped in the ECO's first route pass on DRT-1231; that pass again with the pin's nets reopened (commit 5b273f0) routed clean
+     - +0.014 (routed base, before the ECO)
+     - 0
+     - -0.032 (base, shift FF)
+     - 0
+     - pass on the routed base (126 of 630 windows); LVS pass
+     - 35,076 after synthesis; 680 spare cells
