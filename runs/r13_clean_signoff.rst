@@ -141,7 +141,7 @@ were then run by hand in the clone at commit 03e37e5, whose
 
 Electrical fails at SS only; TT and FF have no slew, capacitance or fanout
 violation. ``lock`` is not applicable in the clone's folder, which has no
-``../shared/lock``; ``signoff lock`` in the repository's own checkout
+lock folder beside it; ``signoff lock`` in the repository's own checkout
 compares the limits. ``runs/signoff.csv`` is this run's (setup +103.7 ps,
 hold +10.0 ps, 70.6 mW, 413,794 um of wire, 7,051.5 um2 of cells).
 

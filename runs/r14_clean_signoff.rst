@@ -181,7 +181,7 @@ Sign-off and own checks
         note: 57470 markers lie in 15 rules that stock blocks break too, and are not judged
   SIGNOFF PASS brg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``lock`` is not applicable in the clone, which has no ``../shared/lock``
+``lock`` is not applicable in the clone, which has no lock folder
 beside it; ``signoff lock`` in the repository's own checkout compares the
 limits (it passes). LVS passed with the two router markers of the last
 round in the layout, so they join no two nets; the DRC deck ran on a
