@@ -80,10 +80,12 @@ Closed for release 1.3, on the head's sources:
   spares and no entry for them, and its constrained check passes on the
   placed database.
 - The timing ECO reopens a kept net only where its wires touch a changed
-  cell's pins or obstructions, or its pin access (run r17). Holding kept
-  nets as special wires to speed up the ECO's route was tried and left
-  out, because the router does not check corner spacing against them (run
-  r18).
+  cell's pins or obstructions, or its pin access, in place of every kept
+  net over a changed cell (runs r17 and r20; not yet through a whole ECO,
+  see Open), and reruns a route pass that stops on a pin without an access
+  point. Holding kept nets as special wires to speed up the ECO's route
+  was tried and left out, because the router does not check corner
+  spacing against them (run r18).
 
 Open:
 
