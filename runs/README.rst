@@ -199,10 +199,10 @@ named in the first column gives the cause, the fix and the figures.
      - 35,076 after synthesis; 680 spare cells
    * - r20_eco_pin_access
      - 330180c with eco.tcl of 36c24b5
-     - release 1.1's ECO on r16's database with the pin-access clause: 1,329 + 353 kept nets reopened, first pass stopped on DRT-1231; run again with the pin's nets reopened (5b273f0), 7 violations left for a second pass, not run
+     - release 1.1's ECO on r16's database with the pin-access clause: 1,329 + 353 kept nets reopened, first pass stopped on DRT-1231; run again with the pin's nets reopened (5b273f0), 7 violations left, 0 after a second pass
      -
      -
      -
      -
-     - 7 router violations after pass 1
+     - 0 router violations after pass 2 (7 after pass 1)
      -

@@ -45,7 +45,7 @@ with trial r19t.
      - 4 violations left
      - 20 violations left
      - stopped on DRT-1231 in iteration 2; run again with the pin's nets
-       reopened, 7 violations left
+       reopened, 7 violations left, 0 after pass 2
 
 The stop is not a fault of the rule. The pin's net ``_05202_`` kept its
 wires, and the flop sits beside two hold buffers, which is the case that
@@ -68,7 +68,16 @@ Lef58SpacingEndOfLine), which the stage would give to a second pass::
   [INFO FLW-0881] ECO route pass 1: 7 violations, 4 nets named
 
 So with the pin-access clause the first pass leaves 7 violations, between
-r16's 4 and r17's 20. The second pass was not run.
+r16's 4 and r17's 20. The second pass was run the same way, from the first
+pass's database and report. It reopened 57 nets around the 7 markers and
+ended clean after 17 minutes of routing, 25 for the pass at 8 threads::
 
-Not checked: the rule's setup and hold after its route, the fix rounds, and
-whether r17's three passes shrink with the second clause.
+  [INFO FLW-0882] ECO route pass 2: 7 violations in the pass before, 0 pins without access, 4 nets named, 57 nets reopened with the nets of the cells near them
+  [INFO FLW-0881] ECO route pass 2: 0 violations, 0 nets named
+
+The first round's route thus took two passes and one retry, against r16's
+two passes and r17's three.
+
+Not checked: the rule's setup and hold after its route, the names step,
+the final report and the fix rounds, since the passes ran by hand outside
+the stage.

@@ -101,8 +101,8 @@ Open:
 - The ECO's rule with the pin-access clause (commit 36c24b5) has not been
   through a whole ECO: run r20 on release 1.1's database reopened 1,329
   and 353 kept nets, stopped on DRT-1231 in its first pass, and run again
-  with the pin's nets reopened left 7 violations for a second pass, which
-  was not run (`runs/r20_eco_pin_access.rst`). Setup after the ECO is therefore
+  with the pin's nets reopened routed clean in two passes; its timing and
+  fix rounds were not run (`runs/r20_eco_pin_access.rst`). Setup after the ECO is therefore
   unmeasured for release 1.3; at r19t's routed base it was +13.9 ps at SS
   (r16: +102.3 ps), on a signature-store select that the new netlist
   leaves unbuffered, and the ECO's repair raised it to +91.4 ps before its
