@@ -893,6 +893,19 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        (``tests/negative/eco_access.sh``, which also shows the retry
        mending a stub that routes once the pin is reopened)
      - ``ECO route: pass 1 failed (attempt 2, ...5_5_eco_route1.attempt2.log)``
+   * - ``make eco``, the route's pass loop
+     - a later pass runs only while the pass before removed violations, up
+       to three passes, and the stage fails on any left after the last; a
+       pass that stops on DRT-1231 and then routes counts as one pass
+     - stub passes (``tests/negative/eco_route_passes.sh``): 5 then 5
+       violations; 5, 2, then 1; a second pass that stops twice on the same
+       pin. The same script on the flow file of commit d76073b fails its
+       good case, 5 violations then a second pass that stops once and
+       leaves 2: the retry's pin count took the place of the last pass's
+       violation count
+     - ``ECO route: 5 router violations left after pass 2``; ``ECO route:
+       1 router violations left after pass 3``; ``ECO route: pass 2 failed
+       (attempt 2, ...)``
    * - ``flow/clock_size.tcl``, the ECO's clock sizing step
      - the step stops when no core_clk sink has a clock arrival
      - a one-flop design with no clock, then with core_clk on an input

@@ -102,18 +102,19 @@ ECO_ROUTE_PASS = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_route.t
 	BRG_ECO_ROUTE_PASSES=$(BRG_ECO_ROUTE_PASSES)
 # A pass that stops on DRT-1231 (a pin without an access point) runs again
 # with the nets at those pins reopened, up to three attempts; the failed
-# attempt's log is kept with the attempt's number.
+# attempt's log is kept with the attempt's number. Its counts have names of
+# their own: ECO_ROUTE below keeps the last pass's violations in 'before'.
 ECO_ACCESS_FILE = $(ECO_RESULTS)/5_eco_access_pins.txt
 ECO_ROUTE_TRY = { rm -f $(ECO_ACCESS_FILE); attempt=1; \
   until $(call ECO_ROUTE_PASS,$(1),$(2),$(3)) BRG_ECO_ACCESS_FILE=$(ECO_ACCESS_FILE); do \
     log=$(ECO_LOGS)/$(1)_route$(2); mv $$log.log $$log.attempt$$attempt.log; \
-    before=$$(cat $(ECO_ACCESS_FILE) 2>/dev/null | sort -u | wc -l); \
+    pins_before=$$(cat $(ECO_ACCESS_FILE) 2>/dev/null | sort -u | wc -l); \
     sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log.attempt$$attempt.log >> $(ECO_ACCESS_FILE); \
-    after=$$(sort -u $(ECO_ACCESS_FILE) | wc -l); \
-    if [ $$after -le $$before ] || [ $$attempt -ge 3 ]; then \
+    pins_after=$$(sort -u $(ECO_ACCESS_FILE) | wc -l); \
+    if [ $$pins_after -le $$pins_before ] || [ $$attempt -ge 3 ]; then \
       echo "ECO route: pass $(2) failed (attempt $$attempt, $$log.attempt$$attempt.log)" >&2; exit 1; \
     fi; \
-    echo "ECO route: pass $(2) stopped on DRT-1231, again with $$after pins' nets reopened" >&2; \
+    echo "ECO route: pass $(2) stopped on DRT-1231, again with $$pins_after pins' nets reopened" >&2; \
     attempt=$$((attempt + 1)); \
   done; rm -f $(ECO_ACCESS_FILE); }
 # Later passes, up to BRG_ECO_ROUTE_PASSES in all, only while each removes
