@@ -863,12 +863,17 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        report names none``
    * - ``make scan-timing``
      - setup and hold met with scan_mode 1 and scan_en free (shift and
-       capture), every register on scan_clk, at SS, TT and FF
+       capture), every register on scan_clk, at SS, TT and FF, but spare
+       flops whose clock pin a tie cell of their own group holds low
      - the routed database of r05 and its SPEF, whose scan inputs had no
-       hold repair in scan mode
+       hold repair in scan mode; a copy of r21's final database whose
+       spare flop ``spare_crc0_sdfh_0`` takes its clock from the tie net
+       of group crc1 (``tests/negative/scan_timing_spare.sh``)
      - ``corner SS: setup WNS 4310.7 ps, hold WNS -20.2 ps, registers
        without scan_clk 0``, then ``SCAN_TIMING FAIL (SS)`` (TT -13.2 ps,
-       FF -13.8 ps)
+       FF -13.8 ps); ``no scan_clk at spare_crc0_sdfh_0/CLK``, ``registers
+       without scan_clk 1``, ``SCAN_TIMING FAIL (SS)`` (r21's database
+       itself passes)
    * - ``make spares``, and the spare check in ``make ci-place``
      - 40 spare groups of 17 cells with the planned mix, each FIRM in two
        rows within 10 um of what it serves and out of the macro halos, every

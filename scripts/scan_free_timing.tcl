@@ -37,13 +37,42 @@ read_spef $::env(BRG_SPEF)
 set ::clock_tree_built 1
 source $::env(BRG_ROOT)/constraints/brg_scan_free.sdc
 
-# unclocked or unconstrained registers
-set unclocked [llength [all_registers -edge_triggered -clock_pins]]
-set clocked 0
+# Registers that no clock reaches. Spare flops (flow/spares.tcl) have their
+# clock pin tied low by a tie cell of their own group, and are the one kind
+# that may stand; any other unclocked register, or a spare flop clocked from
+# anything else, counts.
+set clocked [dict create]
 foreach clock [all_clocks] {
-  incr clocked [llength [all_registers -clock $clock -edge_triggered -clock_pins]]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
 }
-set missing [expr {$unclocked - $clocked}]
+set block [ord::get_db_block]
+set missing 0
+set spare_tied 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $clocked $name]} continue
+  set driver ""
+  if {[regexp {^(spare_(\S+)_sdfh_[0-9]+)/CLK$} $name -> inst_name group]} {
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  if {$driver ne "" && [string match "spare_${group}_tie_*" $driver]} {
+    incr spare_tied
+  } else {
+    incr missing
+    puts "no scan_clk at $name"
+  }
+}
+puts "spare flop clock pins tied low by their own group: $spare_tied"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
