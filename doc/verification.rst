@@ -789,13 +789,18 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        insertion delay at most 350 ps and skew at most 80 ps per domain at
        SS, TT and FF, and clock-pin slew at most 60 ps at TT, over every
        register, latch and macro clock pin of core_clk, pix_clk and dsi_clk,
-       with every clock net annotated
+       with every clock net annotated; the clock pins of spare flops that a
+       tie of their own group holds low are no sinks
      - no SPEF; the SPEF without the section of
-       ``clknet_leaf_10_core_clock``; limits of 50 ps, 1 ps and 5 ps at TT
+       ``clknet_leaf_10_core_clock``; limits of 50 ps, 1 ps and 5 ps at TT;
+       a copy of r21's final database whose spare flop
+       ``spare_crc0_sdfh_0`` takes its clock from the tie net of group crc1
+       (``tests/negative/clock_report_spare.sh``)
      - ``CLOCK_REPORT FAIL (SS): no file ...``, ``CLOCK_REPORT FAIL (SS): 1
        of 1536 clock nets have no parasitics, first
        clknet_leaf_10_core_clock`` and ``CLOCK_REPORT FAIL (TT): figures over
-       their limits: 9``
+       their limits: 9``; ``CLOCK_REPORT FAIL (SS): 1 sinks without a clock
+       arrival, first spare_crc0_sdfh_0/CLK``
    * - ``make clock-report-trial``
      - insertion delay at most 350 ps and skew at most 80 ps per domain and
        corner on the clock-tree database, with placement estimates
@@ -912,10 +917,15 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        1 router violations left after pass 3``; ``ECO route: pass 2 failed
        (attempt 2, ...)``
    * - ``flow/clock_size.tcl``, the ECO's clock sizing step
-     - the step stops when no core_clk sink has a clock arrival
+     - the step stops when no core_clk sink has a clock arrival, and when
+       the sign-off constraints give no late cell and net derate for the
+       whole design to measure with
      - a one-flop design with no clock, then with core_clk on an input
-       that reaches no clock pin (``tests/negative/clock_size.sh``)
-     - ``[ERROR FLW-0888] clock sizing: no core_clk arrival at any sink``
+       that reaches no clock pin; a copy of ``constraints/brg_func.sdc``
+       with one late derate on one cell only (``tests/negative/clock_size.sh``)
+     - ``[ERROR FLW-0888] clock sizing: no core_clk arrival at any sink``;
+       ``[ERROR FLW-0897] clock sizing: no late cell and net derate for the
+       whole design in ...``
 
 The checks of release 1.2's ECO (eco/eco1/cones.py, eco/eco1/eco1.tcl and
 ``make equiv-collapse``) and their negative tests belong to that release, and

@@ -196,11 +196,38 @@ proc clock_path {sink clock} {
   }
 }
 
-# sinks: register clock pins and the macros' clock pins
+# Driver of a spare flop's clock net, or "" (flow/spares.tcl ties the clock
+# pin of each spare flop low from a tie cell of its own group).
+proc spare_clock_driver {name} {
+  if {![regexp {^(spare_\S+_sdfh_[0-9]+)/CLK$} $name -> inst_name]} {
+    return ""
+  }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [set net [[$inst findITerm CLK] getNet]] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# sinks: register clock pins and the macros' clock pins; spare flops whose
+# clock a tie of their own group holds low are no sinks, and any other
+# spare flop is one
 set sinks {}
+set spare_tied 0
 foreach pin [sta::all_registers -clock_pins] {
   if {![string match ICG* [get_property [$pin instance] ref_name]]} {
-    dict set sinks [sta::get_full_name $pin] $pin
+    set name [sta::get_full_name $pin]
+    if {[regexp {^spare_(\S+)_sdfh_[0-9]+/CLK$} $name -> group]
+        && [string match "spare_${group}_tie_*" [spare_clock_driver $name]]} {
+      incr spare_tied
+      continue
+    }
+    dict set sinks $name $pin
   }
 }
 set macro_pins {}
@@ -291,6 +318,7 @@ puts "Clock tree at $corner: $::env(BRG_ODB) with $::env(BRG_SPEF)"
 puts "Latest arrival of the rising edge at each sink, from the clock port, with the"
 puts "constraints' derates. Skew is the spread of those arrivals in one domain."
 puts "Sinks: [dict size $sinks] register, latch and macro clock pins, [dict size $macro_pins] of them on macros."
+puts "Spare flop clock pins tied low by their own group, not sinks: $spare_tied"
 puts "Clock nets from the ports to the sinks: $tree_nets, all with extracted parasitics."
 foreach item $shared {
   puts "Sink on more than one clock, counted in each: $item"
