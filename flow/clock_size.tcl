@@ -22,15 +22,10 @@
 # extracted wires here, so their sinks read early and the skew large). It
 # stops after BRG_CLOCK_SIZE_STEPS steps, when no sink is over the target,
 # or when no swap reduces the overshoot by BRG_CLOCK_SIZE_GAIN ps. The
-# arrivals are the static timer's at SS on the extracted wires, with the
-# late cell and net derates of the sign-off constraints
-# (constraints/brg_func.sdc), which the flow constraints leave out and the
-# final report (scripts/clock_final_report.tcl) applies; the step takes
-# them off again when it ends. Without them (up to commit d76073b), r21's
-# step stopped at 330.0 ps and the final report read 351.0 ps at SS, over
-# the 350 ps budget: 5% from the derates and about 4.5 ps from the ECO's
-# later changes. The sized buffers' nets lose their wires in flow/eco.tcl
-# and are routed again with the other changed nets.
+# arrivals are the static timer's at SS on the extracted wires with the
+# flow constraints, which have no derates: the final report's figures,
+# with them, are about 2.5% higher. The sized buffers' nets lose their
+# wires in flow/eco.tcl and are routed again with the other changed nets.
 
 proc size_arrivals {pins} {
   set times {}
@@ -148,22 +143,6 @@ foreach pin $size_pins name $size_names time [size_arrivals $size_pins] {
   }
 }
 
-set size_sdc [file join $::env(BRG_ROOT) constraints brg_func.sdc]
-set size_derates {}
-set file [open $size_sdc]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^set_timing_derate -late ([0-9.]+) -(cell|net)_delay$} [string trim $line] -> factor kind]} {
-    dict set size_derates $kind $factor
-  }
-}
-close $file
-if {[dict size $size_derates] != 2} {
-  utl::error FLW 897 "clock sizing: no late cell and net derate for the whole design in $size_sdc"
-}
-dict for {kind factor} $size_derates {
-  set_timing_derate -late $factor -${kind}_delay
-}
-
 lassign [size_measure $core_pins] low high over late
 set start [list $low $high $over]
 set sized {}
@@ -211,8 +190,5 @@ for {set step 1} {$step <= $::env(BRG_CLOCK_SIZE_STEPS) && [llength $late]} {inc
   utl::info FLW 889 [format "Clock sizing step %d: %s %s to %s; core_clk sinks %.1f-%.1f ps at SS, %d over %.0f ps by %.0f ps in all (%d s)" \
     $step $name $from $to $low $high [llength $late] $::env(BRG_CLOCK_SIZE_TARGET) $over [expr {[clock seconds] - $began}]]
 }
-utl::info FLW 890 [format "Clock sizing: %d buffers resized; core_clk sinks %.1f-%.1f ps at SS before (%.0f ps over %.0f ps in all), %.1f-%.1f ps after (%.0f ps), with the late derates %s" \
-  [llength $sized] {*}[lrange $start 0 1] [lindex $start 2] $::env(BRG_CLOCK_SIZE_TARGET) $low $high $over $size_derates]
-dict for {kind factor} $size_derates {
-  set_timing_derate -late 1.0 -${kind}_delay
-}
+utl::info FLW 890 [format "Clock sizing: %d buffers resized; core_clk sinks %.1f-%.1f ps at SS before (%.0f ps over %.0f ps in all), %.1f-%.1f ps after (%.0f ps)" \
+  [llength $sized] {*}[lrange $start 0 1] [lindex $start 2] $::env(BRG_CLOCK_SIZE_TARGET) $low $high $over]

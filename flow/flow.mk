@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_size.tcl $(BRG_ROOT)/constraints/brg_func.sdc $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
+$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_size.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb

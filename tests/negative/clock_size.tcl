@@ -1,5 +1,4 @@
-# FLW-0888 and FLW-0897 of flow/clock_size.tcl on a one-flop design: no core_clk
-# sink, and sign-off constraints without the late derates
+# FLW-0888 of flow/clock_size.tcl on a one-flop design with no core_clk sink
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -33,22 +32,6 @@ if {[catch {source $script} message]} {
   puts "NEGATIVE FAIL: clock sizing stops with core_clk on the flop ($message)"
   set status 1
 }
-
-# sign-off constraints without the late derates that the step measures with
-set root $::env(BRG_ROOT)
-set bare $::env(BRG_NEGATIVE_DIR)/bare_root
-file mkdir $bare/constraints
-set file [open $bare/constraints/brg_func.sdc w]
-puts $file "# no derates\nset_timing_derate -late 1.05 -cell_delay \[get_lib_cells */INVx1_ASAP7_75t_R\]"
-close $file
-set ::env(BRG_ROOT) $bare
-if {[catch {source $script} message] && [string match "*FLW-0897*" $message]} {
-  puts "NEGATIVE PASS: FLW-0897 with no late derate for the whole design"
-} else {
-  puts "NEGATIVE FAIL: no FLW-0897 with no late derate for the whole design ($message)"
-  set status 1
-}
-set ::env(BRG_ROOT) $root
 
 # no clock at all
 delete_clock [get_clocks core_clk]
