@@ -917,15 +917,10 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        1 router violations left after pass 3``; ``ECO route: pass 2 failed
        (attempt 2, ...)``
    * - ``flow/clock_size.tcl``, the ECO's clock sizing step
-     - the step stops when no core_clk sink has a clock arrival, and when
-       the sign-off constraints give no late cell and net derate for the
-       whole design to measure with
+     - the step stops when no core_clk sink has a clock arrival
      - a one-flop design with no clock, then with core_clk on an input
-       that reaches no clock pin; a copy of ``constraints/brg_func.sdc``
-       with one late derate on one cell only (``tests/negative/clock_size.sh``)
-     - ``[ERROR FLW-0888] clock sizing: no core_clk arrival at any sink``;
-       ``[ERROR FLW-0897] clock sizing: no late cell and net derate for the
-       whole design in ...``
+       that reaches no clock pin (``tests/negative/clock_size.sh``)
+     - ``[ERROR FLW-0888] clock sizing: no core_clk arrival at any sink``
 
 The checks of release 1.2's ECO (eco/eco1/cones.py, eco/eco1/eco1.tcl and
 ``make equiv-collapse``) and their negative tests belong to that release, and
