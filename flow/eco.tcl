@@ -3,6 +3,7 @@
 #   BRG_ECO_MODE: func (flow constraints: slew, setup, hold) or scan (scan_mode
 #   1 with scan_en free, as for shift and capture: hold)
 #   BRG_ECO_TRIM: trim the delay chains first (flow/clock_trim.tcl)
+#   BRG_ECO_SIZE: size the clock buffers without a trim (flow/clock_size.tcl)
 #   BRG_ECO_SETUP: repair setup as well as slew, capacitance and hold
 #
 # The repairs are judged on the extracted wires of the routed database. Each
@@ -89,6 +90,12 @@ foreach inst [$block getInsts] {
 source [file join $::env(BRG_FLOW_DIR) eco_slew.tcl]
 if {$mode eq "func" && [eco_flag BRG_ECO_TRIM]} {
   source [file join $::env(BRG_FLOW_DIR) clock_trim.tcl]
+}
+
+# The nets that the trim merges have no extracted wires in this session, so
+# the sinks behind them read early here (r21: 331.6 ps estimated, 351.0 ps
+# once routed). The fix rounds size again without a trim, on every wire.
+if {$mode eq "func" && ([eco_flag BRG_ECO_TRIM] || [eco_flag BRG_ECO_SIZE])} {
   source [file join $::env(BRG_FLOW_DIR) clock_size.tcl]
 }
 
