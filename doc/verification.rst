@@ -921,6 +921,21 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
      - a one-flop design with no clock, then with core_clk on an input
        that reaches no clock pin (``tests/negative/clock_size.sh``)
      - ``[ERROR FLW-0888] clock sizing: no core_clk arrival at any sink``
+   * - ``scripts/eco_clock_check.sh``, the clock check in ``make eco``'s
+       repeat loop
+     - core_clk's latest sink at SS on the final extraction, read from the
+       final clock report, at most ``BRG_ECO_CLOCK_LIMIT`` (340 ps), or a
+       fix round sizes the clock buffers again; the stage stops when the
+       report gives no figure
+     - r21's final database with no SPEF, with its SPEF less the section
+       of one core_clk leaf net, with a limit of ``340ps``, and with a
+       limit of 250 ps (``tests/negative/eco_clock_check.sh``)
+     - ``ECO_CLOCK FAIL: the clock report stopped without its figures
+       (CLOCK_REPORT FAIL (SS): no file ...``, the same with ``1 of 2024
+       clock nets have no parasitics, first clknet_leaf_62_core_clock``,
+       ``ECO_CLOCK FAIL: limit 340ps is not a number``; ``ECO_CLOCK OVER:
+       core_clk latest sink 351.0 ps at SS
+       (u_formatter.word_q[4]$_DFF_P_/CLK), over 250 ps``
 
 The checks of release 1.2's ECO (eco/eco1/cones.py, eco/eco1/eco1.tcl and
 ``make equiv-collapse``) and their negative tests belong to that release, and

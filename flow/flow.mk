@@ -45,7 +45,7 @@ $(call flow_stamp,place,$(FLOW_SDC) $(FLOW_DIR)/place_post.tcl $(FLOW_DIR)/place
 $(call flow_stamp,cts,$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl channel_registers.tcl clock_balance.tcl) $(BRG_ROOT)/scripts/clock_tree_report.tcl,clock tree)
 $(call flow_stamp,route,$(FLOW_SDC),routing)
 $(call flow_stamp,final,$(FLOW_DIR)/layer_rc.tcl,finishing)
-$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_size.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl,routing|timing ECO)
+$(call flow_stamp,eco,$(FLOW_SDC) $(FLOW_DIR)/flow.mk $(BRG_ROOT)/constraints/brg_scan_free.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_names.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_size.tcl $(FLOW_DIR)/layer_rc.tcl $(BRG_ROOT)/scripts/electrical_check.tcl $(BRG_ROOT)/scripts/eco_clock_check.sh $(BRG_ROOT)/scripts/clock_final_report.tcl,routing|timing ECO)
 
 .PHONY: synth floorplan place cts route final eco
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -91,9 +91,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.su
 # the repairs changed are routed in sessions of their own (flow/eco_route.tcl)
 # and every other wire is kept. Then the stock report and GDS. The stage
 # fails if the last route pass leaves a router violation, or if slew,
-# capacitance or fanout is over its limit at any corner on the final
-# extraction after up to BRG_ECO_ROUNDS more rounds of repair and route on
-# that extraction.
+# capacitance or fanout is over its limit at any corner, or core_clk's
+# latest sink over BRG_ECO_CLOCK_LIMIT at SS, on the final extraction after
+# up to BRG_ECO_ROUNDS more rounds of repair and route on that extraction.
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 ECO_EXTRACT = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/brg/eco
@@ -143,9 +143,18 @@ ECO_FINAL = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco_names.tcl RU
 	$(ORFS) FLOW_VARIANT=eco do-final do-gds
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/brg/eco
 BRG_ECO_ROUNDS ?= 3
+
+# A fix round also runs while core_clk's latest sink at SS on the final
+# extraction is over BRG_ECO_CLOCK_LIMIT, and then sizes the clock buffers
+# again on that extraction (flow/clock_size.tcl, no trim). The limit keeps
+# 10 ps under the 350 ps budget for the route that follows the sizing.
+# A check that gives no figure stops the stage.
+BRG_ECO_CLOCK_LIMIT ?= 340
+ECO_CLOCK_CHECK = BRG_THREADS=$(FLOW_CORES) $(BRG_ROOT)/scripts/eco_clock_check.sh \
+	$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(BRG_ECO_CLOCK_LIMIT) $(ECO_LOGS)/clock_SS.log
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.gds $(ECO_LOGS)/electrical_*.log
+	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.gds $(ECO_LOGS)/electrical_*.log $(ECO_LOGS)/clock_SS*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
@@ -157,18 +166,25 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	$(call ECO_ROUTE,5_5_eco,5_eco_scan)
 	$(call ECO_FINAL,5_6_eco)
 	round=0; \
-	until ( $(ECO_CHECK) ); do \
-	  for corner in SS TT FF; do \
-	    [ ! -f $(ECO_LOGS)/electrical_$$corner.log ] || mv $(ECO_LOGS)/electrical_$$corner.log $(ECO_LOGS)/electrical_$${corner}_round$$round.log; \
+	while :; do \
+	  electrical=ok; ( $(ECO_CHECK) ) || electrical=broken; \
+	  $(ECO_CLOCK_CHECK); clock=$$?; \
+	  [ $$clock -le 1 ] || { mv $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_failed.odb; exit 1; }; \
+	  [ $$electrical = broken ] || [ $$clock -eq 1 ] || break; \
+	  for log in electrical_SS electrical_TT electrical_FF clock_SS; do \
+	    [ ! -f $(ECO_LOGS)/$$log.log ] || mv $(ECO_LOGS)/$$log.log $(ECO_LOGS)/$${log}_round$$round.log; \
 	  done; \
 	  round=$$((round + 1)); \
 	  if [ $$round -gt $(BRG_ECO_ROUNDS) ]; then \
 	    mv $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_failed.odb; \
-	    echo "ECO: electrical limits still broken after $(BRG_ECO_ROUNDS) more rounds" >&2; exit 1; \
+	    [ $$electrical = ok ] || echo "ECO: electrical limits still broken after $(BRG_ECO_ROUNDS) more rounds" >&2; \
+	    [ $$clock -eq 0 ] || echo "ECO: core_clk latest sink still over $(BRG_ECO_CLOCK_LIMIT) ps at SS after $(BRG_ECO_ROUNDS) more rounds" >&2; \
+	    exit 1; \
 	  fi; \
+	  size=0; [ $$clock -eq 0 ] || size=1; \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_fix$${round}_in.odb && \
 	  cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/5_fix$${round}_in.spef && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_fix$${round}_func BRG_ECO_MODE=func BRG_ECO_SETUP=1 \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_fix$${round}_func BRG_ECO_MODE=func BRG_ECO_SETUP=1 BRG_ECO_SIZE=$$size \
 	    BRG_ECO_IN=5_fix$${round}_in BRG_ECO_OUT=5_fix$${round}_func && \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_8_fix$${round}_extract BRG_ECO_IN=5_fix$${round}_func && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_fix$${round}_scan BRG_ECO_MODE=scan \
