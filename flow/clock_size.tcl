@@ -1,5 +1,5 @@
 # Clock buffers sized on the extracted tree, after flow/clock_trim.tcl in
-# the ECO's first func session
+# the ECO's first func session, and alone in a fix round
 #
 # On r13's final layout the latest core_clk sinks (256 over 350 ps at SS)
 # were the write registers of bank 2 in both bands, behind one trunk
@@ -23,9 +23,10 @@
 # stops after BRG_CLOCK_SIZE_STEPS steps, when no sink is over the target,
 # or when no swap reduces the overshoot by BRG_CLOCK_SIZE_GAIN ps. The
 # arrivals are the static timer's at SS on the extracted wires with the
-# flow constraints, which have no derates: the final report's figures,
-# with them, are about 2.5% higher. The sized buffers' nets lose their
-# wires in flow/eco.tcl and are routed again with the other changed nets.
+# flow constraints, which include the sign-off derates, so on a database
+# whose clock nets all carry parasitics they are the final report's
+# figures. The sized buffers' nets lose their wires in flow/eco.tcl and
+# are routed again with the other changed nets.
 
 proc size_arrivals {pins} {
   set times {}

@@ -115,10 +115,9 @@ export PRE_FINAL_REPORT_TCL = $(BRG_FLOW_DIR)/layer_rc.tcl
 export BRG_CLOCK_LIMIT = 335
 export BRG_CLOCK_SKEW = 72
 # Then the buffers on the latest core_clk sinks' paths are sized, one swap a
-# step, against the sinks' overshoot of the target (ps at SS without
-# derates, about 338 ps in the final report), while a swap reduces it by
-# this much (ps summed over the sinks), up to this many steps
-# (flow/clock_size.tcl)
+# step, against the sinks' overshoot of the target (ps at SS, with the
+# final report's derates), while a swap reduces it by this much (ps summed
+# over the sinks), up to this many steps (flow/clock_size.tcl)
 export BRG_CLOCK_SIZE_TARGET = 330
 export BRG_CLOCK_SIZE_STEPS = 10
 export BRG_CLOCK_SIZE_GAIN = 20

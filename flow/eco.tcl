@@ -92,9 +92,12 @@ if {$mode eq "func" && [eco_flag BRG_ECO_TRIM]} {
   source [file join $::env(BRG_FLOW_DIR) clock_trim.tcl]
 }
 
-# The nets that the trim merges have no extracted wires in this session, so
-# the sinks behind them read early here (r21: 331.6 ps estimated, 351.0 ps
-# once routed). The fix rounds size again without a trim, on every wire.
+# Sinks can read early in the first session. The base's SPEF gives no
+# parasitics to a net named after an instance (clock_entry_core and the
+# clock_delay_* nets until flow/eco_names.tcl renames them), and the nets
+# that the trim merges lose theirs. On r21's base the entry net alone hid
+# 13.7 ps from every core_clk sink. So a fix round sizes again, without a
+# trim, on the final extraction.
 if {$mode eq "func" && ([eco_flag BRG_ECO_TRIM] || [eco_flag BRG_ECO_SIZE])} {
   source [file join $::env(BRG_FLOW_DIR) clock_size.tcl]
 }
