@@ -84,9 +84,9 @@ Serious findings
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - The sign-off runs in r08 and r15, mode shift, hold at SS, TT and FF
-       (r15: +24.2, +17.5 and +10.0 ps); ``make scan-timing`` on r08 and
-       r15 with scan_en free. The flow's constraints
+     - The sign-off runs in r08, r15 and r21, mode shift, hold at SS, TT
+       and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6, +17.2 and +10.0
+       ps); ``make scan-timing`` on r08, r15 and r21 with scan_en free. The flow's constraints
        (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
@@ -100,7 +100,10 @@ Serious findings
        sizing on the extracted tree (``flow/clock_size.tcl``): core tree
        279.6-343.3 ps at SS with 63.7 ps of skew, and 281.9-345.4 ps with
        63.5 ps in r15 (r13: 354.1 ps and 65.3 ps; r09: 384.3 ps and 73.9 ps;
-       r08: 418.6 ps and 109.2 ps).
+       r08: 418.6 ps and 109.2 ps). Open again in r21 (release 1.3):
+       290.3-351.0 ps at SS with 60.7 ps of skew, 1.0 ps over the budget,
+       because the delay-chain trim's gain did not hold once the shortened
+       net was routed (``runs/r21_release13.rst``, Clock insertion).
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on
@@ -208,7 +211,10 @@ Second review
        shift. The case holds for the flow's own OpenSTA runs and for
        capture, which only the own run times. On r08, after the ECO's
        scan-mode round, it passes at SS, TT and FF (hold +30.7, +15.4 and
-       +3.9 ps), and on r15 with +21.0, +17.5 and +10.0 ps.
+       +3.9 ps), and on r15 with +21.0, +17.5 and +10.0 ps. In r21 it failed
+       on the 40 spare flops, whose clock pins their own group's ties hold
+       low; with the script mended to leave those out (commit 25b76d9) it
+       passes on r21's database with +31.6, +17.2 and +10.0 ps.
 
 Found in verification
 ---------------------

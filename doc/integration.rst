@@ -8,24 +8,27 @@ beyond the port specification in the interface document.
 The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
 ``doc/integration_figures.rst`` from one run's records, names that run, and
-is now run r16's, the release 1.2 run (commit ab2ad03,
-``runs/r16_release12.rst``); release 1.1's were r15's. After another run
-these tables are brought up to date with one command::
+is now run r21's, the release 1.3 run (commit d76073b,
+``runs/r21_release13.rst``). After another run these tables are brought up
+to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
 
-Release 1.2's run adds ``--variant eco1 --config brg_eco1``, so that the
-script reads the ECO's database and ``signoff/brg_eco1/report.json``.
 ``BUILD`` is the folder that the run's ``build/`` pointed to, and ``LOG`` is
 the output of its ``make signoff``. The script reads the make log (``make
-clock-report``, ``make hold-area``, ``make scan-timing`` and ``make
-scan-shift``), the sign-off report ``signoff/brg/report.json`` and the final
-database ``flow/results/asap7/brg/eco/6_final.odb``, which it opens in an
-OpenROAD session of ``scripts/integration_figures.tcl``. It will not mix
-runs. The database must be the one that the report read, and the log must
-print the report's figures. A record that is missing stops it with a message
-that names the record, and nothing is written. The figures in Hand-off views
-come from ``make handoff`` on run r15's final database.
+clock-report``, ``make hold-area``, ``make scan-timing``, ``make
+scan-shift`` and ``make spares``), the sign-off report
+``signoff/brg/report.json`` and the final database
+``flow/results/asap7/brg/eco/6_final.odb``, which it opens in an OpenROAD
+session of ``scripts/integration_figures.tcl``. It will not mix runs. The
+database must be the one that the report read, and the log must print the
+report's figures. A record that is missing stops it with a message that
+names the record, and nothing is written. For r21 the log is the run's own,
+with its scan-timing and clock-report sections replaced by the same two
+checks run again on r21's final database with the scripts of commit
+94c009e, since the run's own copies failed on the spare flops
+(``runs/r21_release13.rst``). The figures in Hand-off views come from
+``make handoff`` on run r21's final database.
 
 Hand-off views
 --------------
@@ -36,26 +39,23 @@ another folder) from the ECO's final database of the same build folder,
 each one back with the tool that uses it. It also needs the sign-off report
 of the run that read that database, ``signoff/brg/report.json``
 (``HANDOFF_SIGNOFF_REPORT=`` names another). It never starts a flow run, and
-without any of these files it stops and says so. The figures in this section
-are from ``make handoff`` on run r15's build folder (the release 1.1
-database), which passed every read-back.
+without any of these files it stops and says so.
 
-Release 1.2 changes a configuration field and the logic behind it (the
-interface document, Configuration word). Its ECO keeps the pins, pin order,
-outline and clock tree of release 1.1 and adds one register on the core
-tree. ``make handoff`` now reads release 1.2's database by default
-(``RELEASE=eco`` reads release 1.1's). On r16t's database, a trial of the
-ECO on release 1.1's layout, with the report of its release run, and on
-r16's, the release 1.2 run, with the report of its ``make signoff``, every
-read-back passed: LEF and GDS, the layout netlist (161,754 instances and
-44,009 nets, equal to the database's), func and shift timing equal to the
-sign-off report's within 0.01 ps (func SS setup +59.82 ps, hold +33.11
-ps), capture mode, the Liberty views of all 198 ports, and the pin order
-(102 west, 72 east and 27 north pins, ``doc/pins_table.rst`` unchanged but
-for its header). A first attempt on r16t stopped at the timing read-backs
-because the ECO's report also lists its frozen start under the name
-``6_final.odb``; the read-back now matches the database with its variant
-folder.
+``make handoff`` on run r21's final database (release 1.3), with the
+report of its ``make signoff``, passed every read-back: LEF and GDS (the
+same outline, 341.28 x 170.64 um, and 203 pins, supply pins on M9,
+obstructions on M1 to M8), the layout netlist (161,952 instances and
+44,441 nets, equal to the database's), func and shift timing equal to the
+sign-off report's within 0.01 ps (func SS setup +147.32 ps, hold +31.61
+ps), capture mode equal to the project's session on the database, the
+Liberty views of all 198 ports at each corner (margins on the arcs of 187
+ports), and the pin order (102 west, 72 east and 27 north pins,
+``doc/pins_table.rst`` unchanged but for its header). The spare cells are
+in every view: the GDS, the layout netlist and the logical netlist
+``brg.v`` hold them with their ties, and the abstract covers them with the
+other cells' obstructions. Where this section quotes the contents of a
+view as an example, the example is from release 1.1's views (run r15),
+whose form release 1.3 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +495,8 @@ port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9 (see Power).
 
 The table below is generated from a final database by ``make pins-table``.
-It was last generated from run r16's final database (release 1.2), with
-the same pins as r15's.
+It was last generated from run r21's final database (release 1.3), with
+the same pins as r15's and r16's.
 
 .. include:: pins_table.rst
 
@@ -616,55 +616,16 @@ to the logic around them.
 
 .. figure:: ../runs/spares.png
 
-   Spare groups (red, drawn 1 um larger than they are) on the placement of
-   trial run r19t, with the cells coloured pale by unit. The spares are
-   FIRM from global placement on, so the final layout holds them in the same
-   places.
+   Spare groups (red, drawn 1 um larger than they are) on the final layout
+   of run r21, with the cells coloured pale by unit. The spares are FIRM
+   from global placement on, so every later stage leaves them in place.
 
-The groups of trial run r19t, from ``scripts/check_spares.tcl`` on its placed
-database (centre of each group, and the macro or unit that it serves)::
+The groups of run r21, from ``make spares`` on its final database (centre
+of each group, and the macro or unit that it serves):
 
-   group band0bank0   at (122.72, 44.28) um, 17 cells, u_band_buffer.u_band0_bank0.u_ram
-   group band0bank1   at (206.96, 44.28) um, 17 cells, u_band_buffer.u_band0_bank1.u_ram
-   group band0bank2   at (291.19, 44.28) um, 17 cells, u_band_buffer.u_band0_bank2.u_ram
-   group band1bank0   at (134.27, 44.28) um, 17 cells, u_band_buffer.u_band1_bank0.u_ram
-   group band1bank1   at (218.51, 44.28) um, 17 cells, u_band_buffer.u_band1_bank1.u_ram
-   group band1bank2   at (302.75, 44.28) um, 17 cells, u_band_buffer.u_band1_bank2.u_ram
-   group band_buffer0 at (127.52, 63.99) um, 17 cells, u_band_buffer
-   group band_buffer1 at (131.73, 20.79) um, 17 cells, u_band_buffer
-   group band_buffer2 at (209.82, 22.14) um, 17 cells, u_band_buffer
-   group band_buffer3 at (209.60, 63.99) um, 17 cells, u_band_buffer
-   group band_buffer4 at (293.36, 21.60) um, 17 cells, u_band_buffer
-   group band_buffer5 at (293.62, 63.45) um, 17 cells, u_band_buffer
-   group crc0         at (39.83, 97.20) um, 17 cells, u_crc
-   group crc1         at (69.42, 100.44) um, 17 cells, u_crc
-   group egress0      at (282.99, 103.68) um, 17 cells, u_egress
-   group egress1      at (285.36, 119.07) um, 17 cells, u_egress
-   group egress2      at (305.02, 111.24) um, 17 cells, u_egress
-   group fiforam0     at (11.15, 127.44) um, 17 cells, u_ingress.u_fifo_ram0.u_ram
-   group fiforam1     at (29.73, 127.44) um, 17 cells, u_ingress.u_fifo_ram1.u_ram
-   group formatter0   at (212.52, 33.21) um, 17 cells, u_formatter
-   group formatter1   at (212.95, 83.43) um, 17 cells, u_formatter
-   group formatter2   at (249.62, 101.52) um, 17 cells, u_formatter
-   group ingress0     at (11.15, 116.91) um, 17 cells, u_ingress
-   group ingress1     at (89.40, 115.02) um, 17 cells, u_ingress
-   group pack0        at (105.33, 95.31) um, 17 cells, u_pack
-   group pack1        at (105.44, 110.43) um, 17 cells, u_pack
-   group pack2        at (124.23, 105.30) um, 17 cells, u_pack
-   group sigbank0     at (38.48, 44.28) um, 17 cells, u_sigstore.u_sig_bank0.u_ram
-   group sigbank1     at (50.03, 44.28) um, 17 cells, u_sigstore.u_sig_bank1.u_ram
-   group sigstore0    at (29.94, 105.57) um, 17 cells, u_sigstore
-   group sigstore1    at (44.04, 65.88) um, 17 cells, u_sigstore
-   group sigstore2    at (46.14, 21.60) um, 17 cells, u_sigstore
-   group sigstore3    at (46.36, 88.29) um, 17 cells, u_sigstore
-   group sigstore4    at (43.28, 49.14) um, 17 cells, u_sigstore
-   group sigstore5    at (52.62, 116.10) um, 17 cells, u_sigstore
-   group sigstore6    at (69.69, 105.30) um, 17 cells, u_sigstore
-   group sigstore7    at (101.22, 129.87) um, 17 cells, u_sigstore
-   group status0      at (101.98, 131.22) um, 17 cells, u_status
-   group window0      at (112.72, 118.80) um, 17 cells, u_window
-   group window1      at (133.95, 113.67) um, 17 cells, u_window
-
+.. include:: integration_figures.rst
+   :start-after: .. begin spare_groups
+   :end-before: .. end spare_groups
 
 Names follow ``spare_GROUP_KIND_INDEX``, for example ``spare_crc0_xor2_1``
 or ``spare_band0bank1_sdfh_0``, and the ties of a group drive the nets

@@ -537,8 +537,10 @@ tied low like the rest, so it is on no scan chain and no clock tree. A change
 that uses it connects its clock pin to the nearest leaf net of the register
 tree.
 
-We plan 40 groups, or 680 cells. Against the 42,734 cells of release 1.1's
-final layout (r15) that is 1.6%, inside the usual 1 to 2%. Ten groups stand
+We plan 40 groups, or 680 cells. Against the 42,710 cells of release 1.1's
+final layout (r15) that is 1.6%, inside the usual 1 to 2%, and release 1.3's
+final layout (r21) has 43,756 cells with the spares, of which they are 1.6%
+too. Ten groups stand
 beside the pin edges of the ten macros, because the channel registers there
 take most late fixes to the SRAM interfaces. The other 30 are shared over
 the units in proportion to the cells around each unit's registers after
