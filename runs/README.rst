@@ -206,3 +206,12 @@ named in the first column gives the cause, the fix and the figures.
      -
      - 0 router violations after pass 2 (7 after pass 1)
      -
+   * - r21_release13
+     - d76073b
+     - release 1.3: one clean make signoff from a fresh clone, SIGNOFF PASS; ECO round 0 with 1,611 kept nets reopened, first route pass run again after DRT-1231, one fix round; core clock insertion 351.0 ps at SS (over 350)
+     - +0.147
+     - 0
+     - +0.010 (FF)
+     - 0
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 43,756 with 680 spares / 7,214
