@@ -126,7 +126,7 @@ Open
   351.0 ps at SS with the constraints' derates, 1.0 ps over the 350 ps
   budget; TT and FF are within it. The ECO's clock sizing step measured
   without the derates and stopped at 330.0 ps by that measure. The row
-  ``brg:clock-report:core_clk_insertion_SS`` in ``signoff/pending`` holds
+  ``own:clock-report:core_clk_insertion_SS`` in ``signoff/pending`` holds
   the figure and the cause. Commit 8897e2e makes the step measure with the
   derates; it has not been through a whole build.
 - Scan-mode timing and the clock report passed on r21's database only
