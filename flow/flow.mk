@@ -146,9 +146,11 @@ BRG_ECO_ROUNDS ?= 3
 
 # A fix round also runs while core_clk's latest sink at SS on the final
 # extraction is over BRG_ECO_CLOCK_LIMIT, and then sizes the clock buffers
-# again on that extraction (flow/clock_size.tcl, no trim). The limit keeps
-# 10 ps under the 350 ps budget for the route that follows the sizing.
-# A check that gives no figure stops the stage.
+# again on that extraction (flow/clock_size.tcl, no trim). The limit is
+# 10 ps under the 350 ps budget, about three times what the route after
+# such a sizing moved the latest sink on r21's final database (330.1 ps in
+# the sizing, 333.5 ps routed). A round without sizing moved no sink by
+# more than 0.7 ps there. A check that gives no figure stops the stage.
 BRG_ECO_CLOCK_LIMIT ?= 340
 ECO_CLOCK_CHECK = BRG_THREADS=$(FLOW_CORES) $(BRG_ROOT)/scripts/eco_clock_check.sh \
 	$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(BRG_ECO_CLOCK_LIMIT) $(ECO_LOGS)/clock_SS.log
