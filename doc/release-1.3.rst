@@ -124,11 +124,15 @@ Open
 
 - The core clock's latest sink, ``u_formatter.word_q[4]``, arrives at
   351.0 ps at SS with the constraints' derates, 1.0 ps over the 350 ps
-  budget; TT and FF are within it. The ECO's clock sizing step measured
-  without the derates and stopped at 330.0 ps by that measure. The row
+  budget; TT and FF are within it. The ECO's trim and clock sizing read
+  the routed base with 297 clock and entry nets unannotated (their SPEF
+  names clash with instance names), so they stopped at 330.0 ps by a
+  measure 21 ps early, and no later round sized the clock. The row
   ``own:clock-report:core_clk_insertion_SS`` in ``signoff/pending`` holds
-  the figure and the cause. Commit 8897e2e makes the step measure with the
-  derates; it has not been through a whole build.
+  the figure and the cause. The head's ECO now repeats a fix round with
+  clock sizing while the latest sink at SS is over 340 ps; one such round
+  on a copy of r21's database gave 333.5 ps (``runs/r22t_clock_trials.rst``),
+  but it has not been through a whole build.
 - Scan-mode timing and the clock report passed on r21's database only
   with their mended scripts, run after the run ended; in the run itself
   they failed on the spare flops.

@@ -215,3 +215,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - pass (126 of 630 windows); LVS pass; 0 router violations
      - 43,756 with 680 spares / 7,214
+   * - r22t_clock_trials
+     - 8897e2e (reverted), then 87f78b1 and 1f87a91
+     - trials on copies of r21's folder: sizing with derates changed nothing (the flow constraints have them); one clock fix round on r21's final database took core_clk at SS from 351.0 to 333.5 ps
+     - +0.138 (own OpenSTA session)
+     - 0
+     - +0.010 (FF)
+     -
+     - 0 router violations (one pass, 956 nets)
+     - hold cells 5.97%

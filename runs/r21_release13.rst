@@ -243,18 +243,40 @@ group, not sinks: 40``).
 
 The core clock's latest sink, ``u_formatter.word_q[4]`` behind the
 formatter's word gate, arrives at 351.0 ps at SS, 1.0 ps over the 350 ps
-budget of the statement of work; r15's latest was 345.4 ps. With the flow
-constraints, which carry the same derates, that sink read 354.5 ps on the
-routed base at the start of the ECO and 351.0 ps after it. The ECO's
+budget of the statement of work; r15's latest was 345.4 ps. The ECO's
 delay-chain trim reported ``latest sink behind a chain 354.5 ps at SS
-before, about 331.6 ps after``, and its clock sizing then stopped at
-330.0 ps by its own measure. Both measure the merged clock net that a
-removed chain buffer leaves without extracted wires, so the sinks behind
-it read early; once that net was routed and extracted, 3.5 ps of the
-estimated 23 ps remained. A change that made the sizing step apply the
-derates (commit 8897e2e) assumed the flow constraints had none; a trial
-ECO on r21's base gave the same figures with it, and it was reverted
-(5f04bd7).
+before, about 331.6 ps after``, and its clock sizing then stopped at 330.0
+ps by its own measure. Two things made that measure early:
+
+- The routed base's SPEF has 297 nets whose names are also instance names
+  (the 293 ``clock_delay_*`` output nets, ``clock_entry_core``, ``_pix``,
+  ``_dsi`` and ``scan_mode_entry``). OpenSTA reads their nodes, such as
+  ``clock_entry_core:34``, as instance pins and drops them (the first
+  session's 1,001 STA-1652 warnings), so ``clock_entry_core`` read 0.5 fF
+  in place of 9.06 fF, without its wire, and every core_clk sink read
+  13.7 ps early. ``flow/eco_names.tcl`` renames those nets before the
+  final extraction, so the final SPEF and the fix rounds read them whole.
+- The trim removed ``clock_delay_80``, one of two chain buffers on the way
+  to that sink. On the base it gains 29.5 ps, since the merged net has no
+  extracted wire; routed, it gains 18.5 ps, because the merged wire is
+  longer and ``clock_delay_81`` slows with the slower slew at its input.
+
+So 354.5 ps at the start, 13.7 ps for the entry net, -18.5 ps for the
+chain and 1.3 ps elsewhere make 351.0 ps. The fix round that followed
+measured the same 290.3 to 351.0 ps as the final report, but r21's fix
+round sized no clock buffer, since only electrical violations started it.
+The flow constraints carry the sign-off derates, so derates were not a
+cause (a change on that premise, commit 8897e2e, made no difference in a
+trial and was reverted in 5f04bd7).
+
+The head's ECO now repeats its fix rounds also while the core clock's
+latest sink at SS on the final extraction is over 340 ps, and such a round
+sizes the clock buffers again on the extracted wires (commits 87f78b1,
+53022c1 and 9f02968, after the run). One such round on a copy of r21's
+final database gave 281.1 to 333.5 ps at SS (run r22t,
+``runs/r22t_clock_trials.rst``), so release
+1.3's miss would have been closed inside its ECO. The first session's
+clashing SPEF names are not yet mended.
 
 The own checks that failed in the run
 -------------------------------------
@@ -330,7 +352,8 @@ What failed or went unchecked
 -----------------------------
 
 - The core clock's insertion is 351.0 ps at SS against 350 ps; it stays
-  open in ``signoff/pending``.
+  open in ``signoff/pending``. The head's clock fix round was tried on a
+  copy of r21's database (r22t), not in a whole build.
 - Scan-mode timing and the clock report failed in the run on the spare
   flops; their passing figures come from the mended scripts, run by hand
   on the run's database after it ended.

@@ -30,8 +30,9 @@ Each command runs in a fresh clone whose `build/` is an empty folder. At
 command (`signoff run signoff/brg.toml --release`, `brg_eco1.toml` for
 release 1.2) in a checkout that has the locked limits beside it, `make
 handoff` and `make pins-table` follow on the same database. The head
-differs from commit d76073b in its own checks and the ECO's route script
-(below, What is closed and what is open).
+differs from commit d76073b in two own checks, the ECO route's retry count
+and a clock-sizing fix round in the ECO, so it no longer rebuilds release
+1.3 byte for byte (below, What is closed and what is open).
 
 ## Targets and results
 
@@ -84,16 +85,20 @@ Closed in release 1.3:
 Open:
 
 - The core clock's insertion delay on the final layout is 351.0 ps at SS,
-  1.0 ps over the 350 ps budget (`signoff/pending`). The ECO's delay-chain
-  trim counted on a gain that did not hold once the shortened clock net
-  was routed (`runs/r21_release13.rst`, Clock insertion). The fix is not
-  yet in the flow.
+  1.0 ps over the 350 ps budget (`signoff/pending`). The ECO's first
+  session read the routed base with the clock entry and delay-chain nets
+  unannotated, so its trim and sizing stopped 21 ps early, and no later
+  round sized the clock (`runs/r21_release13.rst`, Clock insertion). The
+  head's ECO now adds a clock-sizing fix round while the latest sink at SS
+  is over 340 ps; one such round on a copy of r21's database gave 333.5 ps
+  (`runs/r22t_clock_trials.rst`), but no whole build has used it, and the
+  first session's unannotated nets are not yet mended.
 - In r21's own `make signoff`, scan-mode timing and the clock report
   failed on the 40 spare flops, whose clock pins the spares' own ties hold
   low. Both scripts were mended after the run (commits 25b76d9 and
   94c009e) and pass on r21's database, but for the one clock figure above.
 - The head mends the ECO route's retry count (commit 83d8cde), which r21
-  did not meet. Neither change alters release 1.3's layout.
+  did not meet, and adds the clock fix round above.
 - Every ECO route pass still sweeps the whole die, 20 to 30 minutes at 8
   threads, however few nets it routes.
 - Release 1.2 stays not signed off (its note); the equiv check, run again
@@ -129,7 +134,7 @@ this repository.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks (constraints, macros, supplies, spare groups, floorplan and scan targets), and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. Placement places the spare groups right after global placement. `make eco` trims the clock delay chains and sizes the latest branch's clock buffers on the routed tree, repairs the routed database (sizing drivers for slew on the extracted wires), routes only the nets that the repairs changed and the kept nets whose wires touch a changed cell or its pin access (every other wire is kept, each pass in a session of its own, a pass that stops on a pin without an access point run again with that pin's nets reopened, failing if the last pass leaves a router violation), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation, failing after that |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. Placement places the spare groups right after global placement. `make eco` trims the clock delay chains and sizes the latest branch's clock buffers on the routed tree, repairs the routed database (sizing drivers for slew on the extracted wires), routes only the nets that the repairs changed and the kept nets whose wires touch a changed cell or its pin access (every other wire is kept, each pass in a session of its own, a pass that stops on a pin without an access point run again with that pin's nets reopened, failing if the last pass leaves a router violation), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation or core_clk's latest sink at SS is over 340 ps (such a round sizes the clock buffers again), failing after that |
 | `make signoff` | every stage from a clean checkout to the ECO's final database, then `signoff run signoff/brg.toml --record` and every own check |
 | `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, the clock tree measured on the final layout at SS, TT and FF, and the spare groups (`make spares`) |
 | `make clock-report-trial` | the clock tree at the tree stage, on placement estimates |
