@@ -102,8 +102,10 @@ Serious findings
        63.5 ps in r15 (r13: 354.1 ps and 65.3 ps; r09: 384.3 ps and 73.9 ps;
        r08: 418.6 ps and 109.2 ps). Open again in r21 (release 1.3):
        290.3-351.0 ps at SS with 60.7 ps of skew, 1.0 ps over the budget,
-       because the delay-chain trim's gain did not hold once the shortened
-       net was routed (``runs/r21_release13.rst``, Clock insertion).
+       because the ECO's trim and sizing read the base with the clock entry
+       and delay-chain nets unannotated (``runs/r21_release13.rst``, Clock
+       insertion). A clock-sizing fix round, now in the ECO, took a copy of
+       r21's database to 333.5 ps (``runs/r22t_clock_trials.rst``).
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on
