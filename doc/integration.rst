@@ -8,8 +8,8 @@ beyond the port specification in the interface document.
 The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
 ``doc/integration_figures.rst`` from one run's records, names that run, and
-is now run r21's, the release 1.3 run (commit d76073b,
-``runs/r21_release13.rst``). After another run these tables are brought up
+is now run r23's, the release 1.3 run (commit 72e1db2,
+``runs/r23_release13.rst``). After another run these tables are brought up
 to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
@@ -23,12 +23,9 @@ scan-shift`` and ``make spares``), the sign-off report
 session of ``scripts/integration_figures.tcl``. It will not mix runs. The
 database must be the one that the report read, and the log must print the
 report's figures. A record that is missing stops it with a message that
-names the record, and nothing is written. For r21 the log is the run's own,
-with its scan-timing and clock-report sections replaced by the same two
-checks run again on r21's final database with the scripts of commit
-94c009e, since the run's own copies failed on the spare flops
-(``runs/r21_release13.rst``). The figures in Hand-off views come from
-``make handoff`` on run r21's final database.
+names the record, and nothing is written. For r23 the log is the run's own
+``make signoff`` output, unchanged. The figures in Hand-off views come from
+``make handoff`` on run r23's final database.
 
 Hand-off views
 --------------
@@ -41,12 +38,13 @@ of the run that read that database, ``signoff/brg/report.json``
 (``HANDOFF_SIGNOFF_REPORT=`` names another). It never starts a flow run, and
 without any of these files it stops and says so.
 
-``make handoff`` on run r21's final database (release 1.3), with the
-report of its ``make signoff``, passed every read-back: LEF and GDS (the
+``make handoff`` on run r23's final database (release 1.3), with the
+report of its ``make signoff``, run in the run's clone at commit 72e1db2,
+passed every read-back: LEF and GDS (the
 same outline, 341.28 x 170.64 um, and 203 pins, supply pins on M9,
-obstructions on M1 to M8), the layout netlist (161,952 instances and
-44,441 nets, equal to the database's), func and shift timing equal to the
-sign-off report's within 0.01 ps (func SS setup +147.32 ps, hold +31.61
+obstructions on M1 to M8), the layout netlist (162,078 instances and
+44,699 nets, equal to the database's), func and shift timing equal to the
+sign-off report's within 0.01 ps (func SS setup +128.90 ps, hold +31.61
 ps), capture mode equal to the project's session on the database, the
 Liberty views of all 198 ports at each corner (margins on the arcs of 187
 ports), and the pin order (102 west, 72 east and 27 north pins,
@@ -495,8 +493,8 @@ port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9 (see Power).
 
 The table below is generated from a final database by ``make pins-table``.
-It was last generated from run r21's final database (release 1.3), with
-the same pins as r15's and r16's.
+It was last generated from run r23's final database (release 1.3), with
+the same pins as r15's, r16's and r21's.
 
 .. include:: pins_table.rst
 
@@ -617,10 +615,10 @@ to the logic around them.
 .. figure:: ../runs/spares.png
 
    Spare groups (red, drawn 1 um larger than they are) on the final layout
-   of run r21, with the cells coloured pale by unit. The spares are FIRM
+   of run r23, with the cells coloured pale by unit. The spares are FIRM
    from global placement on, so every later stage leaves them in place.
 
-The groups of run r21, from ``make spares`` on its final database (centre
+The groups of run r23, from ``make spares`` on its final database (centre
 of each group, and the macro or unit that it serves):
 
 .. include:: integration_figures.rst
