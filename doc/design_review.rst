@@ -84,9 +84,10 @@ Serious findings
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - The sign-off runs in r08, r15 and r21, mode shift, hold at SS, TT
-       and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6, +17.2 and +10.0
-       ps); ``make scan-timing`` on r08, r15 and r21 with scan_en free. The flow's constraints
+     - The sign-off runs in r08, r15, r21 and r23, mode shift, hold at SS,
+       TT and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6, +17.2 and
+       +10.0 ps; r23: +31.6, +17.2 and +9.8 ps); ``make scan-timing`` on
+       r08, r15, r21 and r23 with scan_en free. The flow's constraints
        (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
@@ -100,12 +101,16 @@ Serious findings
        sizing on the extracted tree (``flow/clock_size.tcl``): core tree
        279.6-343.3 ps at SS with 63.7 ps of skew, and 281.9-345.4 ps with
        63.5 ps in r15 (r13: 354.1 ps and 65.3 ps; r09: 384.3 ps and 73.9 ps;
-       r08: 418.6 ps and 109.2 ps). Open again in r21 (release 1.3):
+       r08: 418.6 ps and 109.2 ps). Open again in r21 (a first build of release 1.3's sources):
        290.3-351.0 ps at SS with 60.7 ps of skew, 1.0 ps over the budget,
        because the ECO's trim and sizing read the base with the clock entry
        and delay-chain nets unannotated (``runs/r21_release13.rst``, Clock
        insertion). A clock-sizing fix round, now in the ECO, took a copy of
-       r21's database to 333.5 ps (``runs/r22t_clock_trials.rst``).
+       r21's database to 333.5 ps (``runs/r22t_clock_trials.rst``). Closed
+       again in r23 (release 1.3's build): that fix round took the core
+       tree from 351.0 ps to 281.2-333.8 ps at SS with 52.6 ps of skew
+       (220.0-262.2 ps at TT, 186.0-226.5 ps at FF), by ``make
+       clock-report`` in the run (``runs/r23_release13.rst``).
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on
@@ -216,7 +221,8 @@ Second review
        +3.9 ps), and on r15 with +21.0, +17.5 and +10.0 ps. In r21 it failed
        on the 40 spare flops, whose clock pins their own group's ties hold
        low; with the script mended to leave those out (commit 25b76d9) it
-       passes on r21's database with +31.6, +17.2 and +10.0 ps.
+       passes on r21's database with +31.6, +17.2 and +10.0 ps, and in
+       r23's own run, as committed, with +31.6, +17.2 and +9.8 ps.
 
 Found in verification
 ---------------------

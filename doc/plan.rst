@@ -539,8 +539,7 @@ tree.
 
 We plan 40 groups, or 680 cells. Against the 42,710 cells of release 1.1's
 final layout (r15) that is 1.6%, inside the usual 1 to 2%, and release 1.3's
-final layout (r21) has 43,756 cells with the spares, of which they are 1.6%
-too. Ten groups stand
+final layout (r23) has 44,014 cells with the spares, of which they are 1.5%. Ten groups stand
 beside the pin edges of the ten macros, because the channel registers there
 take most late fixes to the SRAM interfaces. The other 30 are shared over
 the units in proportion to the cells around each unit's registers after

@@ -224,3 +224,12 @@ named in the first column gives the cause, the fix and the figures.
      -
      - 0 router violations (one pass, 956 nets)
      - hold cells 5.97%
+   * - r23_release13
+     - 72e1db2
+     - release 1.3: one clean make signoff from a fresh clone, SIGNOFF PASS and every own check passing; ECO round 0 as r21's (1,611 kept nets, DRT-1231 retry), clock fix round sized 10 clock buffers (core_clk at SS 351.0 to 333.8 ps) and added 275 hold buffers; release run SIGNOFF PASS at 9eecf3f; hand-off read back
+     - +0.129
+     - 0
+     - +0.0098 (FF)
+     - 0
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 44,014 with 680 spares / 7,241

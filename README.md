@@ -13,59 +13,59 @@ late fix in metal only.
 
 ![routed layout](runs/layout.png)
 
-The picture is release 1.3's routed layout (run r21). `runs/spares.png`
+The picture is release 1.3's routed layout (run r23). `runs/spares.png`
 shows the spare groups on the same layout.
 
 ## Releases
 
 | release | what it is | state | rebuilt by |
 |---|---|---|---|
-| 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches (`doc/release-1.3.rst`, run r21) | SIGNOFF PASS and release run passing; one target missed: core clock insertion 351.0 ps at SS against 350 ps | `make signoff FLOW_CORES=8` at commit d76073b |
+| 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches and sizing the clock again when the core clock's latest sink is late (`doc/release-1.3.rst`, run r23) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 72e1db2 |
 | 1.2 | release 1.1's layout with the TE polarity as a functional ECO (`doc/release-1.2.rst`, run r16) | not signed off: equiv leaves 33 CRC registers undecided (a `tool:` row of that release) | `make signoff FLOW_CORES=8` at commit ab2ad03 |
 | 1.1 | the signed-off block (`doc/release-1.1.rst`, run r15) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 4f94f90 |
 | 1.0 | r09's layout (`doc/release-1.0.rst`) | not signed off | `make signoff` at commit ab5d91c |
 
 Each command runs in a fresh clone whose `build/` is an empty folder. At
-8 threads release 1.3 took 3 h 35 min. The release run of the sign-off
+8 threads release 1.3 took 4 h 17 min. The release run of the sign-off
 command (`signoff run signoff/brg.toml --release`, `brg_eco1.toml` for
 release 1.2) in a checkout that has the locked limits beside it, `make
 handoff` and `make pins-table` follow on the same database. The head
-differs from commit d76073b in two own checks, the ECO route's retry count
-and a clock-sizing fix round in the ECO, so it no longer rebuilds release
-1.3 byte for byte (below, What is closed and what is open).
+differs from commit 72e1db2 only in documents, run records and the
+recorded figures of `runs/signoff.csv`, so `make signoff` at the head
+builds release 1.3.
 
 ## Targets and results
 
-Release 1.3's figures come from run r21 (commit d76073b) and its release
-run (commit 5050fdb); release 1.1's from run r15 (commit 4f94f90).
+Release 1.3's figures come from run r23 (commit 72e1db2) and its release
+run (commit 9eecf3f); release 1.1's from run r15 (commit 4f94f90).
 Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
-| target | specification | release 1.1 (r15) | release 1.3 (r21) | source |
+| target | specification | release 1.1 (r15) | release 1.3 (r23) | source |
 |---|---|---|---|---|
-| core_clk, setup | 0.900 ns | +86.3 ps at SS (func); +285.3 ps at TT, +318.4 ps at FF | +147.3 ps at SS (func); +297.0 ps at TT, +335.7 ps at FF | sign-off |
-| hold, all corners and modes | no violation | func +33.1 ps (SS), +17.5 ps (TT), +10.0 ps (FF); shift +24.2, +17.5 and +10.0 ps | func and shift +31.6 ps (SS), +17.2 ps (TT), +10.0 ps (FF) | sign-off |
-| scan mode with scan_en free (shift and capture) | no violation | hold +21.0, +17.5 and +10.0 ps at SS, TT and FF; setup above +4.3 ns | hold +31.6, +17.2 and +10.0 ps at SS, TT and FF; setup above +4.3 ns (the mended script, after the run) | `make scan-timing` |
+| core_clk, setup | 0.900 ns | +86.3 ps at SS (func); +285.3 ps at TT, +318.4 ps at FF | +128.9 ps at SS (func); +294.4 ps at TT, +334.2 ps at FF | sign-off |
+| hold, all corners and modes | no violation | func +33.1 ps (SS), +17.5 ps (TT), +10.0 ps (FF); shift +24.2, +17.5 and +10.0 ps | func and shift +31.6 ps (SS), +17.2 ps (TT), +9.8 ps (FF) | sign-off |
+| scan mode with scan_en free (shift and capture) | no violation | hold +21.0, +17.5 and +10.0 ps at SS, TT and FF; setup above +4.3 ns | hold +31.6, +17.2 and +9.8 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing` |
 | drain of a fully dirty band | at most 25,662 core cycles | 25,627 | 25,627 | bench run `workload` |
 | first payload word after a band's last word | at most 20 core cycles | 16 | 16 | `make latency` |
-| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,710 placed | 35,076 after synthesis; 43,756 placed, of which 680 spares (43,076 without them) | sign-off |
-| spare cells | none in the specification; the plan gives 40 groups, about 1 to 2% of the placed cells | none | 680 in 40 groups of 17 (1.6% of the placed cells), all passing `make spares` on the final layout | `make spares`, sign-off |
-| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.6% (7,091 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | 53.9% (7,214 um2 of cells with 80 um2 of spares); same outline | sign-off |
+| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,710 placed | 35,076 after synthesis; 44,014 placed, of which 680 spares (43,334 without them) | sign-off |
+| spare cells | none in the specification; the plan gives 40 groups, about 1 to 2% of the placed cells | none | 680 in 40 groups of 17 (1.5% of the placed cells), all passing `make spares` on the final layout | `make spares`, sign-off |
+| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.6% (7,091 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | 53.9% (7,241 um2 of cells with 80 um2 of spares); same outline | sign-off |
 | scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | the same: 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern; the 40 spare flops on none | `make scan-shift` |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.9-345.4 ps, 63.5 ps skew at SS (220.8-273.0 at TT, 187.2-237.5 at FF); pix 144.4-169.5 ps, 25.1 ps; dsi 148.7-177.4 ps, 28.8 ps | core 290.3-351.0 ps, 60.7 ps skew at SS, **1.0 ps over** (226.6-277.4 at TT, 191.4-238.9 at FF); pix 142.9-173.4 ps, 30.6 ps; dsi 150.2-183.4 ps, 33.2 ps | `make clock-report` on the final layout |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.9-345.4 ps, 63.5 ps skew at SS (220.8-273.0 at TT, 187.2-237.5 at FF); pix 144.4-169.5 ps, 25.1 ps; dsi 148.7-177.4 ps, 28.8 ps | core 281.2-333.8 ps, 52.6 ps skew at SS (220.0-262.2 at TT, 186.0-226.5 at FF); pix 142.8-173.4 ps, 30.6 ps; dsi 150.2-183.4 ps, 33.2 ps | `make clock-report` on the final layout |
 | clock-pin slew | at most 60 ps at TT | 39.9 ps | 39.9 ps | `make clock-report` and sign-off |
 | signal slew and capacitance | Liberty's and the SDC's limits | no violation at SS, TT or FF | no violation at SS, TT or FF | sign-off and the ECO's electrical check |
 | clock-domain crossings | every crossing synchronised or listed | pass | pass | sign-off |
-| hold buffers and delay cells | at most 10% of cell area | 5.42% (3,759 cells) | 5.62% (3,968 cells) | `make hold-area` |
-| SLVT cells | at most 32% | 10.03% (4,268 of 42,545 cells) | 12.19% (5,305 of 43,511 cells) | `make slvt` |
+| hold buffers and delay cells | at most 10% of cell area | 5.42% (3,759 cells) | 5.97% (4,226 cells) | `make hold-area` |
+| SLVT cells | at most 32% | 10.03% (4,268 of 42,545 cells) | 12.12% (5,305 of 43,769 cells) | `make slvt` |
 | static IR drop | at most 3% per rail | 2.23% at the stated macro powers | 2.23% | sign-off |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,687 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | pass (no violation; 57,133 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,687 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | pass (no violation; 57,706 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
 | router violations | none | 0 after the ECO's last route pass | 0 after the ECO's last route pass | `make eco` |
 | power |  | 70.7 mW on the workload | 70.6 mW on the workload | sign-off |
 | sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass | SIGNOFF PASS: 27 checks pass; release run SIGNOFF PASS, 29 checks pass (lock and record among them) | sign-off |
 
 ## What is closed and what is open
 
-Closed in release 1.3:
+Closed in release 1.3 (run r23):
 
 - The TE polarity is in the RTL (commit 6655ab5, the new RTL freeze; the
   plan, Floorplan and RTL freeze). The bench passes every run on it, with
@@ -76,31 +76,31 @@ Closed in release 1.3:
   placement check and `make spares` hold their count, mix, ties, fixed
   state and reach, and sign-off needed no entry for them.
 - The timing ECO reopens a kept net only where its wires touch a changed
-  cell's pins or its pin access (1,611 kept nets in r21's first round,
-  3,522 in r15's) and runs a route pass again when it stops on a pin
-  without an access point, which r21's first pass needed.
-- Release 1.3 is signed off by the sign-off command, with its release run
-  passing, and its hand-off views read back (`doc/release-1.3.rst`).
+  cell's pins or its pin access (1,611 kept nets reopened in r23's first
+  round, as in r21's, against 3,522 in r15's),
+  and runs a route pass again when it stops on a pin without an access
+  point, which both of r23's route passes needed.
+- The core clock's insertion delay is within its budget: the ECO's
+  clock-sizing fix round took the latest sink at SS from 351.0 ps to
+  333.8 ps (`runs/r23_release13.rst`).
+- Scan-mode timing and the clock report take the spare flops, whose clock
+  pins their own ties hold low, and passed in the run itself.
+- Release 1.3 is signed off by the sign-off command, every own check passes,
+  its release run passes, and its hand-off views read back
+  (`doc/release-1.3.rst`).
 
 Open:
 
-- The core clock's insertion delay on the final layout is 351.0 ps at SS,
-  1.0 ps over the 350 ps budget (`signoff/pending`). The ECO's first
-  session read the routed base with the clock entry and delay-chain nets
-  unannotated, so its trim and sizing stopped 21 ps early, and no later
-  round sized the clock (`runs/r21_release13.rst`, Clock insertion). The
-  head's ECO now adds a clock-sizing fix round while the latest sink at SS
-  is over 340 ps; one such round on a copy of r21's database gave 333.5 ps
-  (`runs/r22t_clock_trials.rst`), but no whole build has used it, and the
-  first session's unannotated nets are not yet mended.
-- In r21's own `make signoff`, scan-mode timing and the clock report
-  failed on the 40 spare flops, whose clock pins the spares' own ties hold
-  low. Both scripts were mended after the run (commits 25b76d9 and
-  94c009e) and pass on r21's database, but for the one clock figure above.
-- The head mends the ECO route's retry count (commit 83d8cde), which r21
-  did not meet, and adds the clock fix round above.
-- Every ECO route pass still sweeps the whole die, 20 to 30 minutes at 8
+- The ECO's first session reads the routed base's SPEF with 297 clock and
+  entry nets unannotated (their SPEF names clash with instance names), so
+  its clock sizing stops early; the fix round makes up for it at the cost
+  of about an hour and a half, but the names are not mended.
+- Every ECO route pass still sweeps the whole die, 18 to 27 minutes at 8
   threads, however few nets it routes.
+- Hold at FF is +9.8 ps, 0.2 ps under the 10 ps margin that the ECO's hold
+  repair aims at (sign-off's limit, no violation, is met). The clock fix
+  round added 252 hold buffers on scan inputs, so hold cells are 5.97%
+  against r21's 5.62%, and setup at SS is 18.4 ps below r21's.
 - Release 1.2 stays not signed off (its note); the equiv check, run again
   with signoff 1.6d, leaves the same 33 registers undecided.
 - The sign-off DRC deck runs on a sample of the die's windows (126 of
@@ -120,7 +120,10 @@ Open:
   cell limit is 70,000.
 - Three branches stay uncovered: two argued unreachable and one reachable
   only in a single cycle of a DSI reset (verification, Coverage).
-- The bench takes 33 s in a whole sign-off run, against the 40 s that the
+- The rtl check of the sign-off command compares 93 of 32,776 points (CRC
+  registers) on 20,000 random cycles rather than by proof, as its note
+  says.
+- The bench takes 33.8 s in the release run, against the 40 s that the
   sign-off command asks for, and up to 41 s has been seen on a loaded
   machine.
 
