@@ -262,14 +262,19 @@ A word with pixel_valid and pixel_cfg both high is a configuration word.
        te_write is 1
    * - 35
      - te_write
-     - 1 loads te_polarity
-   * - 95:36
+     - 1 loads te_polarity and te_both
+   * - 36
+     - te_both
+     - 1 makes every TE edge set irq_cause[0], whatever te_polarity holds,
+       loaded when te_write is 1 (from release 1.4)
+   * - 95:37
      - reserved
      - must be 0
 
 The TE polarity field (bits 34 and 35) is part of the block from release 1.2
-on. Release 1.1 has no TE polarity, and rejects a word with either bit set as
-reserved.
+on, and te_both (bit 36) from release 1.4. Release 1.1 rejects a word with
+any of bits 34 to 36 set as reserved, and releases 1.2 and 1.3 reject one
+with bit 36 set.
 
 Legal sizes are widths that are multiples of 4 pixels from 32 to 1920, and
 heights that are multiples of 4 lines from 4 to 1080.
@@ -326,6 +331,11 @@ resets these registers.
      - write, with te_write (bit 35) = 1
      - 0
      - selects the TE edge for irq_cause[0], see Interrupts
+   * - TE both edges (u_status.te_both_q)
+     - 36 (te_both)
+     - write, with te_write (bit 35) = 1
+     - 0
+     - 1 takes both TE edges for irq_cause[0], see Interrupts
    * - irq_cause[3:0]
      - 33:30 (irq_clear)
      - read on the irq_cause port, write 1 to clear
@@ -348,12 +358,16 @@ For example, a word with bit 24 set, width 1280 and height 720 (bits 11:0 =
 blanking and takes effect at the next pixel_sof. A word with only bits 29
 and 25 set makes irq_enable 0001, which enables the TE interrupt alone, and
 clears nothing. A word with only bits 35 and 34 set makes the TE interrupt
-follow falling edges of te_in. Fields of a rejected word change nothing,
-irq_enable keeps its value when enable_write is 0, and the TE polarity keeps
-its value when te_write is 0, whatever bit 34 holds.
+follow falling edges of te_in, and one with bits 36 and 35 set makes it
+follow both edges, for a panel that toggles te_in once a frame. Fields of a
+rejected word change nothing, irq_enable keeps its value when enable_write
+is 0, and the TE polarity and te_both keep their values when te_write is 0,
+whatever bits 34 and 36 hold. A word with bit 36 set and bit 35 clear is
+accepted and changes neither.
 
 After a core reset the size is 1920 x 1080, irq_enable is 0000, irq_cause is
-0000, the TE polarity is 0, no size is pending, and every band is invalid.
+0000, the TE polarity and te_both are 0, no size is pending, and every band
+is invalid.
 
 Tiles, bands and signatures
 ---------------------------
@@ -511,8 +525,8 @@ Interrupts
    * - irq_cause bit
      - event
    * - 0
-     - edge of the synchronised te_in, rising with TE polarity 0 and falling
-       with 1
+     - edge of the synchronised te_in: with te_both at 0, rising with TE
+       polarity 0 and falling with 1; with te_both at 1, either edge
    * - 1
      - a band was dropped
    * - 2
@@ -529,12 +543,14 @@ outputs of core_clk registers.
 In u_status, te_in passes a two-register synchroniser whose second stage is
 te_core, and te_level_q holds te_core one core_clk cycle later. An edge is
 detected in the cycle in which te_core and te_level_q differ. It is judged
-with the TE polarity held in that cycle, and sets irq_cause[0] at the edge
-that ends the cycle. Polarity 0 keeps the rising edge of release 1.1.
+with the TE polarity and te_both held in that cycle, and sets irq_cause[0]
+at the edge that ends the cycle. With te_both at 1 every edge counts and the
+polarity is not used. With te_both at 0, polarity 0 keeps the rising edge of
+release 1.1 and polarity 1 takes the falling edge.
 
 A configuration word is decoded in the core cycle in which the ingress
-capture register holds it, called cycle D below. The TE polarity is loaded at
-the edge that ends cycle D, the same edge that loads cfg_reject and
+capture register holds it, called cycle D below. The TE polarity and te_both
+are loaded at the edge that ends cycle D, the same edge that loads cfg_reject and
 cfg_enable_write, so irq_enable written by the same word takes effect one
 edge later than the polarity.
 
@@ -640,6 +656,24 @@ Where requests meet
      - a core reset with te_in held low and the polarity at 1
      - the polarity is 0 after reset, and no event is seen when reset ends.
        The next rising edge of te_in sets irq_cause[0].
+   * - irq_cause[0]
+     - a write that sets te_both (release 1.4), with te_in high or low
+     - no event
+   * - irq_cause[0]
+     - a TE edge detected in cycle D of a te_both write, or in cycle D+1
+     - an edge in cycle D is judged by the old te_both and polarity, one in
+       cycle D+1 by the new
+   * - te_both
+     - te_write in a rejected word (a reserved bit, an illegal size, or a
+       frame in progress)
+     - te_both and the polarity keep their values, and irq_cause[2] is set
+   * - te_both
+     - bit 36 set with te_write at 0
+     - the word is accepted and te_both keeps its value
+   * - te_both and irq_cause[0]
+     - te_in toggling through a core reset with te_both at 1
+     - no edge inside reset sets irq_cause[0], and te_both is 0 after
+       reset, so from the first cycle out of reset only rising edges set it
 
 The row for P and Q needs no timing of its own. Q can only be dropped after it
 has completed, and a report of P that comes after Q's completion changes
@@ -658,4 +692,6 @@ a change of polarity cannot raise an event by itself. For example, after a
 word that writes polarity 1, a falling edge detected in cycle D+1 sets
 irq_cause[0], while one detected in cycle D does not. After a core reset with
 te_in held low, a falling edge of te_in is not an event until polarity 1 is
-written again.
+written again. te_both works the same way. It only widens the set of
+differences that count, so a write of te_both raises no event by itself,
+and an edge in cycle D of that write is judged as before it.

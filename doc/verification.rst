@@ -192,8 +192,9 @@ Runs
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
 8.000 ns). The clock phases at start come from ``+seed``. The twelve runs
-simulate about 3,336 us together, of which the drop run takes 573 us (319 us
-before its meeting steps) and the irq run 66 us (52 us before its TE polarity steps).
+simulate about 3,362 us together, of which the drop run takes 573 us (319 us
+before its meeting steps) and the irq run 92 us (52 us before its TE polarity
+steps and 66 us before its te_both steps).
 The sign-off bench check counts the runs' own CPU time (rtl_simulation_s)
 against a budget of 40 s, and that figure moves with the load of the machine
 by more than the meeting steps add. At commit 1d2ee01 it was 37.4 s in the run
@@ -203,7 +204,8 @@ same load, commit 1d92d58 (without the meeting steps) took 38.2 s, and it had
 taken 36.4 s and 39.2 s in two earlier runs. So the meeting steps add about
 1.6 s, and at a load average of 16 or more the bench is within a second or two
 of its budget. The config, static and windows runs take 4.2 to 6.8 s each, and
-the drop run 4.9 to 6.4 s.
+the drop run 4.9 to 6.4 s. With the te_both steps the figure was 27.6 s at a
+load average near 13 (TE both edges below), of which the irq run took 0.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +254,9 @@ the drop run 4.9 to 6.4 s.
    * - ``+test=config``
      - Several size writes in one blanking, a rewrite of the same size, twelve
        rejected words, a rejected word that tries to change the enables and
-       clears, a size write inside a frame, the smallest and largest width,
-       and a burst held across the next frame start with a size write before
+       clears, a size write inside a frame, the smallest and largest width
+       (the smallest written by a word with bit 36 set and te_write 0, which
+       is accepted), and a burst held across the next frame start with a size write before
        it. Last come three 32 x 1080 frames with at most one idle pix_clk per
        line. The first is sent whole, the second changes five tiles in bands
        137 to 269 and leaves every other band clean, and the third is sent
@@ -324,7 +327,8 @@ the drop run 4.9 to 6.4 s.
      - TE high through the first reset, then each cause alone (TE edge, drop,
        rejected word) and all together, clearing one at a time, enables one at
        a time, and TE high through a core reset in mid-run. Then the TE
-       polarity steps (TE polarity below).
+       polarity steps (TE polarity below) and the te_both steps (TE both
+       edges below).
      - R7, R12, m4
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random sizes, tile changes, single-byte changes and dsi_word_ready
@@ -355,6 +359,10 @@ Where the specification leaves a point open, the bench takes the reading below.
   between the pixel words of a line.
 * The ingress FIFO cannot fill with the clocks at their stated periods, so
   irq_cause[3] is only checked to stay low.
+* te_in and core_rst_n each pass a two-register synchroniser on core_clk, so
+  a te_in edge made together with the rise of core_rst_n is detected in the
+  first cycle out of reset, where it is judged with the reset values of the
+  TE polarity and te_both.
 * A drop shows on irq_cause[1] a fixed number of core_clk edges after the
   pix_clk edge that brings the band's first words, and a done report reaches
   the core a fixed number of edges after the burst's last word is taken. The
@@ -386,8 +394,8 @@ Mutants that survive
 The sign-off mutation check catches 28 of the 30 mutants drawn over all
 modules and 19 of the 20 drawn in control logic, measured with ``signoff run
 signoff/brg.toml --only lock,design,bench,coverage,mutants`` at commit
-1d2ee01, as at commit 1d92d58, and at commit 6655ab5 with the TE polarity in
-rtl/. Before the two cases below it caught 26 of 30. In the run at commit
+1d2ee01, as at commit 1d92d58, at commit 6655ab5 with the TE polarity in
+rtl/, and with te_both in rtl/ (TE both edges below). Before the two cases below it caught 26 of 30. In the run at commit
 0c4c2d7, under a load average near 28, the proof that the brg_egress.v mutant
 of ``used[0]`` changes no output did not finish in its time, and that run
 counted it as a survivor (27 of 30). The other runs proved it.
@@ -579,19 +587,19 @@ TE polarity
 
 The TE polarity setting (configuration word bits 34 and 35) came with release
 1.2 and is part of rtl/ from commit 6655ab5 on, so the bench runs its steps on
-the head's RTL directly. The model decodes te_polarity and te_write, takes the
-reserved field from bit 36 and holds the TE polarity, which a core reset
-clears. Each TE edge is judged by the polarity held in the cycle in which it
+the head's RTL directly. The model decodes te_polarity and te_write and holds
+the TE polarity, which a core reset clears. Each TE edge is judged by the polarity held in the cycle in which it
 is detected. The self-test adds the rules of the polarity register: bit 34
 alone, te_write in words rejected for a reserved bit, a size or a frame in
 progress, and the reset value.
 
-Bits 34 and 35 are no longer reserved, so the config run takes bits 36 and 37
-as its reserved examples. The size write with a reserved bit now sets bit 36
-instead of bit 34, and the word that tries to change the enables and clears
-sets bit 37 instead of bit 35, so both are still rejected. The word with bit
-95 is unchanged. The irq run keeps its steps 0 to 22 and adds 34 polarity
-steps, which start from polarity 0, te_in high and every cause enabled.
+The reserved field starts at bit 37 since release 1.4 (TE both edges below),
+so the config run's reserved examples are bits 37, 38 and 95. The size write
+with a reserved bit sets bit 37, and the word that tries to change the
+enables and clears sets bit 38. The irq run keeps its steps 0 to 22 and adds
+34 polarity steps, which start from polarity 0, te_in high and every cause
+enabled. Its rejected words with a reserved bit, here and in the te_both
+steps, set bit 37 unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +617,7 @@ steps, which start from polarity 0, te_in high and every cause enabled.
      - a word with bit 34 set and te_write 0, then a rising edge
      - the word is accepted, the polarity stays 0 and the edge counts
    * - 37 and 38
-     - te_write with te_polarity 1 in a word with bit 36 set, in a size write
+     - te_write with te_polarity 1 in a word with bit 37 set, in a size write
        of width 30 and in a word inside a 64 x 12 frame, then a falling edge
      - irq_cause[2], and the edge raises nothing because the polarity is
        still 0
@@ -733,6 +741,175 @@ Gate-level runs of the polarity steps, and runs of the irq case at other
 clock phases than those of seed 1 in the sign-off bench, are not part of
 these checks. Outside the sign-off bench, the irq run also passed at seeds 2
 to 9 on the patched copy.
+
+TE both edges
+-------------
+
+Release 1.4 turns reserved bit 36 into te_both. te_write loads it together
+with the TE polarity, and while it is 1 every edge of the synchronised te_in
+sets irq_cause[0] and the polarity is not used. rtl/ already carries it, so
+the figures below come from the working tree with te_both in rtl/, before it
+was committed.
+
+In the model, ``config_word`` takes a ``te_both`` argument. Either TE field
+sets te_write, and the one that is not given is written as 0. The bridge
+decodes bit 36 only with te_write, rejects any of bits 37 to 95, clears
+te_both at a core reset and counts every edge while it is 1. ``config_word``
+raises an error for a reserved value that does not fit bits 37 to 95. This
+is needed because the old bit-95 example (``1 << 59``) would otherwise move
+past the word and leave an accepted word. It is now ``1 << 58``. The
+self-test adds bits 34 and 36 without te_write, bits 37 and 95 rejected,
+te_write with te_both in words rejected for a reserved bit, a size or a frame
+in progress, both edges counted under either polarity, a TE write that clears
+te_both, and the reset value.
+
+The irq run keeps its steps 0 to 56 and adds 78 te_both steps, which start
+from polarity 0, te_in high and every cause enabled. Each edge step is
+preceded by a clear, so its outcome shows at the step's check, and each TE
+write also clears whatever is set, so an event raised by the write itself
+would stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - what they drive
+     - expected
+   * - 57 to 77
+     - te_both set with te_in high (57) and low (67), a rewrite of the same
+       value (68), both edges with te_both 1 under polarity 0 and under
+       polarity 1, and te_both cleared under each polarity. Steps 59 and 61
+       clear irq_cause with te_write 0 before the falling edge of step 62.
+     - no event from any write, every edge counts while te_both is 1, and
+       after it is cleared only the polarity's own edge counts
+   * - 78 to 81
+     - a word with bits 34 and 36 set and te_write 0, then a falling and a
+       rising edge
+     - the word is accepted, the falling edge raises nothing and the rising
+       one counts
+   * - 82 to 85
+     - te_write with te_polarity 1 and te_both 1 in a word with bit 37 set,
+       in a size write of width 30 and in a word inside a 64 x 12 frame,
+       then a falling and a rising edge
+     - irq_cause[2], and only the rising edge counts, so neither field
+       changed
+   * - 86 to 91
+     - from polarity 1 and te_both 1, te_write with te_both 0 in a word with
+       bit 95 set, in a size write of height 1084 and in a word inside a
+       frame, then a rising edge
+     - irq_cause[2], and the rising edge counts because te_both is still 1
+   * - 92 to 124
+     - ten TE writes with the edge detected in cycle D or in D+1: te_both 0
+       to 1 and 1 to 0 under each polarity, and polarity 1 with te_both 0
+       changed to polarity 0 with te_both 1. Each takes the edge whose
+       outcome differs between the old and the new fields.
+     - an edge in D is judged by the old fields and one in D+1 by the new,
+       so five of the ten set irq_cause[0]
+   * - 125 to 134
+     - te_both 1 with polarity 0, a core reset in which te_in toggles five
+       times and once more as core_rst_n rises, then a falling and a rising
+       edge. Then te_both 1 with polarity 1 and a reset with six toggles and
+       the one at the release, then a rising and a falling edge.
+     - The edge at the first release is rising and sets irq_cause[0], the
+       one at the second is falling and does not. After each reset only the
+       rising edge counts.
+
+For example, when te_both goes from 0 to 1 under polarity 0 with te_in high,
+a falling edge detected in cycle D raises nothing (step 97), and the same
+edge detected in D+1 sets irq_cause[0] (step 93).
+
+The decode-cycle steps use TE_DECODE as described under TE polarity. The
+resets use CORE_RESET_IDLE with three parameters: the number of toggles
+inside the reset, their spacing in pix_clk cycles, and whether te_in toggles
+once more as core_rst_n rises. The toggles start 2 pix_clk cycles (27 ns)
+after the pin falls and are spaced 2 cycles apart, so each is detected well
+inside the reset. The bench fails if a toggle would come after the release.
+The last toggle is made in the same time step as the release, and the model
+judges it as the first edge out of reset (Readings of the specification).
+
+The twelve runs of ``signoff run signoff/brg.toml --only
+lock,design,bench,coverage,mutants --out OUT`` all pass. The check printed
+these lines, at a load average near 13::
+
+   PASS  bench        18 of 18 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 290 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 79fee79
+     - te_both in rtl/
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - irq run, simulated
+     - 66 us
+     - 92 us
+   * - bench time (rtl_simulation_s)
+     - 32.5 s
+     - 27.6 s
+   * - line coverage
+     - 99.77% (862 of 864)
+     - 99.77% (865 of 867)
+   * - branch coverage
+     - 99.13% (343 of 346)
+     - 99.14% (345 of 348)
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+The three survivors are the known ones (Mutants that survive above), as
+mutants 5 (drop_pending_q), 24 (update_q) and 108 (slot1_fill). Coverage
+misses the same three branches as before and the line of the pixel_lost
+branch, none of them in brg_status.v. One mutant of the draw lies in the
+te_both logic. It holds te_write at 1 as the condition that loads te_both_q,
+so bit 36 of every captured word is loaded, and the irq run fails at step 1.
+
+The te_both steps have been seen to fail on RTL that gets te_both wrong. Each
+bad input is one edit to a scratch copy of rtl/, built with the bench by the
+Verilator command of the meeting probe (Meetings above) and run on the irq and
+config cases. Two edits hit the bench's error limit in the polarity steps
+before the te_both steps, so every edit was also run on a scratch irq case
+without the polarity steps. The table gives the first failing step in the
+irq run's numbering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first failing step
+   * - bit 36 not decoded (te_both written as 0)
+     - 58, the falling edge after te_both is set
+   * - te_both not used by the detector
+     - 58
+   * - no core reset of te_both
+     - 128, the falling edge after the first reset
+   * - reserved field from bit 36, as in release 1.3
+     - 57, the te_both write rejected, and config step 8
+   * - reserved field from bit 38
+     - 38 in the polarity steps, and config step 4. With the te_both steps
+       alone, 84.
+   * - bit 36 alone acts as te_write
+     - 80, the falling edge after the word with bits 34 and 36
+   * - te_both taken from the word in its decode cycle
+     - 97, a falling edge in D of a write from 0 to 1
+   * - te_both register delayed by one cycle
+     - 93, a falling edge in D+1 of the same write
+   * - te_write not gated by the word's acceptance
+     - 38 in the polarity steps. With the te_both steps alone, 84, the
+       falling edge after the rejected words.
+   * - irq_cause held in reset for one more cycle
+     - 126, the rising edge at the first release
+
+The config run fails only for the two edits of the reserved field. Outside
+the sign-off bench, the irq run passed at seeds 2 to 12 with the bench built
+by hand. Gate-level runs of the te_both steps, and te_in edges between the
+fall of core_rst_n and the domain entering reset, are not checked.
 
 Latency
 -------

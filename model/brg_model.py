@@ -275,15 +275,24 @@ class Expectation:
 # configuration word
 
 TE_POLARITY_BIT = 1 << 34
-RESERVED_LOW = 36
+TE_BOTH_BIT = 1 << 36
+RESERVED_LOW = 37
+RESERVED_BITS = 96 - RESERVED_LOW
 
 
-def config_word(width=0, height=0, size_write=False, enable=None, clear=0, reserved=0, te_polarity=None):
+def config_word(width=0, height=0, size_write=False, enable=None, clear=0, reserved=0, te_polarity=None,
+                te_both=None):
+    """A configuration word. reserved is shifted to bit 37, so bit 95 is 1 << 58.
+
+    te_write is set when either TE field is given, and the other one is then written as 0.
+    """
+    if reserved >> RESERVED_BITS:
+        raise ValueError(f"reserved value {reserved:#x} does not fit bits 95:{RESERVED_LOW}")
     word = width & 0xFFF | (height & 0xFFF) << 12 | int(size_write) << 24
     if enable is not None:
         word |= (enable & 0xF) << 25 | 1 << 29
-    if te_polarity is not None:
-        word |= (te_polarity & 1) << 34 | 1 << 35
+    if te_polarity is not None or te_both is not None:
+        word |= ((te_polarity or 0) & 1) << 34 | 1 << 35 | ((te_both or 0) & 1) << 36
     return word | (clear & 0xF) << 30 | reserved << RESERVED_LOW
 
 
@@ -328,6 +337,7 @@ class Bridge:
         self.enable = 0
         self.cause = 0
         self.te_polarity = 0
+        self.te_both = 0
         self.bands = {}
 
     @property
@@ -338,6 +348,8 @@ class Bridge:
         return self.bands.get(band, {INVALID})
 
     def config(self, word, in_frame=False):
+        if word >> 96:
+            raise ValueError(f"configuration word {word:#x} is wider than 96 bits")
         width, height = word & 0xFFF, word >> 12 & 0xFFF
         size_write, enable_write, te_write = word >> 24 & 1, word >> 29 & 1, word >> 35 & 1
         if word >> RESERVED_LOW or in_frame or (size_write and not legal_size(width, height)):
@@ -349,12 +361,13 @@ class Bridge:
             self.enable = word >> 25 & 0xF
         if te_write:
             self.te_polarity = word >> 34 & 1
+            self.te_both = word >> 36 & 1
         self.cause &= ~(word >> 30 & 0xF)
         return True
 
     def te_edge(self, rising):
-        """An edge of the synchronised te_in, judged by the polarity held in the cycle in which it is detected."""
-        if rising != bool(self.te_polarity):
+        """An edge of the synchronised te_in, judged by te_both and the polarity held in the cycle of its detection."""
+        if self.te_both or rising != bool(self.te_polarity):
             self.cause |= 1
 
     def frame_start(self):
@@ -526,6 +539,36 @@ def selftest():
     check("falling edge after reset", bridge.cause, 0)
     bridge.te_edge(True)
     check("rising edge after reset", bridge.cause, 1)
+
+    # te_both: loaded with the polarity, every edge counts while it is 1, cleared by a core reset
+    check("te_both word", config_word(te_both=1), 3 << 35)
+    check("bit 95", config_word(reserved=1 << 58) >> 95, 1)
+    bridge = Bridge()
+    check("bit 36 alone accepted", bridge.config(TE_BOTH_BIT | TE_POLARITY_BIT), True)
+    check("bit 36 alone keeps te_both", (bridge.te_both, bridge.te_polarity, bridge.cause), (0, 0, 0))
+    check("bit 37 rejected", bridge.config(1 << 37), False)
+    check("bit 95 rejected", bridge.config(1 << 95), False)
+    check("reserved te_both rejected", bridge.config(config_word(te_polarity=1, te_both=1, reserved=1)), False)
+    check("illegal size te_both rejected", bridge.config(config_word(30, 4, True, te_polarity=1, te_both=1)), False)
+    check("te_both in a frame rejected", bridge.config(config_word(te_both=1), in_frame=True), False)
+    check("rejected te_both keeps both fields", (bridge.te_both, bridge.te_polarity), (0, 0))
+    for polarity in (0, 1):
+        bridge.config(config_word(te_polarity=polarity, te_both=1, clear=0xF))
+        check(f"te_both with polarity {polarity}", (bridge.te_both, bridge.te_polarity), (1, polarity))
+        for rising in (True, False):
+            bridge.te_edge(rising)
+            check(f"{'rising' if rising else 'falling'} edge with te_both and polarity {polarity}", bridge.cause, 1)
+            bridge.config(config_word(clear=1))
+    check("te_write without te_both clears it", bridge.config(config_word(te_polarity=1)), True)
+    bridge.te_edge(True)
+    check("rising edge with polarity 1 after te_both", bridge.cause, 0)
+    bridge.config(config_word(te_both=1))
+    check("rejected te_write keeps te_both at 1", bridge.config(config_word(te_polarity=1, reserved=1 << 58)), False)
+    check("te_both held", bridge.te_both, 1)
+    bridge.core_reset()
+    check("te_both after reset", (bridge.te_both, bridge.te_polarity), (0, 0))
+    bridge.te_edge(False)
+    check("falling edge after reset with te_both", bridge.cause, 0)
 
     # A done report of band P after the drop of Q, the next band of P's buffer: in frames of three bands P is row 1
     # of one frame and Q row 0 of the next, and the two rows share signature word 1. Both end invalid, and only

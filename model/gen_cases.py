@@ -9,9 +9,9 @@ import sys
 from types import SimpleNamespace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from brg_model import (BAND_LINES, CASET, COLUMNS, DROP, EXACT, PASET, TE_POLARITY_BIT, TILE_PIXELS,  # noqa: E402
-                       WINDOW_SLOTS, Bridge, Burst, Expectation, Picture, burst, config_word, coordinates, crc32,
-                       long_packet, signature_flip, tile_signature, window_pixels, windows)
+from brg_model import (BAND_LINES, CASET, COLUMNS, DROP, EXACT, PASET, TE_BOTH_BIT, TE_POLARITY_BIT,  # noqa: E402
+                       TILE_PIXELS, WINDOW_SLOTS, Bridge, Burst, Expectation, Picture, burst, config_word, coordinates,
+                       crc32, long_packet, signature_flip, tile_signature, window_pixels, windows)
 
 PIX_NS = 13.468
 DSI_NS = 8.0
@@ -69,7 +69,13 @@ class Case:
         if action == TE_SET:
             self.te_to(params[0])
         if action == CORE_RESET_IDLE:
+            # Edges of te_in inside the reset are lost. One that comes with the release is detected in the first
+            # cycle out of reset, because both pins pass synchronisers of the same depth.
             bridge.core_reset()
+            toggles, at_release = (params[0], params[2]) if params else (0, 0)
+            self.te ^= toggles & 1
+            if at_release:
+                self.te_to(1 - self.te)
             for word in injects:
                 bridge.config(word)
         if action == TE_DECODE:
@@ -316,7 +322,7 @@ def config():
     case.step(picture, configs=[size_word(96, 8)])
 
     # rejected words change nothing
-    rejected = [config_word(64, 4, True, reserved=1), config_word(64, 4, True, reserved=1 << 59),
+    rejected = [config_word(64, 4, True, reserved=1), config_word(64, 4, True, reserved=1 << 58),
                 config_word(30, 4, True), config_word(1924, 4, True), config_word(98, 4, True), config_word(0, 4, True),
                 config_word(64, 0, True), config_word(64, 2, True), config_word(64, 1084, True),
                 config_word(64, 6, True), config_word(4092, 4, True), config_word(64, 4095, True)]
@@ -326,9 +332,9 @@ def config():
     case.step(picture, configs=[config_word(clear=4)], midframe=[(2, size_word(64, 4))])
     case.step(picture, configs=[config_word(enable=0, clear=0xF)])
 
-    # smallest and largest width
+    # smallest and largest width, the first with bit 36 set and te_write clear, which is accepted
     picture = Picture(32, 4, seeds_for(rng, 1))
-    case.step(picture, configs=[size_word(32, 4)])
+    case.step(picture, configs=[size_word(32, 4) | TE_BOTH_BIT])
     picture = Picture(1920, 4, seeds_for(rng, 1))
     case.step(picture, configs=[size_word(1920, 4)])
 
@@ -740,6 +746,7 @@ def irq():
     case.step(None, action=TE_SET, params=(1,))
 
     te_polarity_steps(case, picture)
+    te_both_steps(case, picture)
     return case
 
 
@@ -792,6 +799,96 @@ def te_polarity_steps(case, picture):
     case.step(None, configs=[config_word(te_polarity=1, clear=bridge.cause)], **quick)
     case.step(None, action=CORE_RESET_IDLE, injects=[size_word(64, 12), config_word(enable=0xF)])
     case.step(None, action=TE_SET, params=(1,), **quick)
+
+
+def te_both_steps(case, picture):
+    """te_both of release 1.4, from polarity 0 with TE high and every cause enabled."""
+    bridge = case.bridge
+    quick = dict(vblank=1, gap=1, short_wait=True)
+
+    # A TE write also clears the causes, which leaves any event that the write raises by itself set. An edge is
+    # preceded by a clear of its own, so that its outcome shows.
+    def te_write(polarity, both):
+        case.step(None, configs=[config_word(te_polarity=polarity, te_both=both, clear=bridge.cause)], **quick)
+
+    def clear():
+        case.step(None, configs=[config_word(clear=bridge.cause)], **quick)
+
+    def edge(level):
+        if bridge.cause:
+            clear()
+        case.step(None, action=TE_SET, params=(level,), **quick)
+
+    # te_both set with TE high and with TE low, a rewrite, and each edge under polarity 0 and 1. The clears in
+    # between have te_write 0, and the falling edge after them shows that te_both is still 1.
+    te_write(0, 1)
+    edge(0)
+    edge(1)
+    edge(0)
+    te_write(0, 0)
+    edge(1)
+    edge(0)
+    te_write(0, 1)
+    te_write(0, 1)
+    edge(1)
+    te_write(1, 1)
+    edge(0)
+    edge(1)
+    te_write(1, 0)
+    edge(0)
+    edge(1)
+
+    # bits 34 and 36 without te_write are accepted and load nothing
+    te_write(0, 0)
+    case.step(None, configs=[TE_BOTH_BIT | TE_POLARITY_BIT], **quick)
+    edge(0)
+    edge(1)
+
+    # te_write with bit 36 in words rejected for bit 37, a size and a frame in progress changes neither field
+    case.step(picture, configs=[config_word(clear=bridge.cause), config_word(te_polarity=1, te_both=1, reserved=1),
+                                config_word(30, 4, True, te_polarity=1, te_both=1)],
+              midframe=[(2, config_word(te_polarity=1, te_both=1))])
+    edge(0)
+    edge(1)
+
+    # the same from polarity 1 and te_both 1, with words that would clear te_both, so the rising edge must count
+    edge(0)
+    te_write(1, 1)
+    case.step(picture, configs=[config_word(te_polarity=1, reserved=1 << 58),
+                                config_word(64, 1084, True, te_polarity=1)],
+              midframe=[(5, config_word(te_polarity=1))])
+    edge(1)
+
+    # An edge detected in cycle D of a TE write is judged by the old fields and one in D+1 by the new. Each trial
+    # takes the edge whose outcome differs between the two, so each pair sees one event.
+    trials = [((0, 0), (0, 1), 1), ((0, 1), (0, 0), 1), ((1, 0), (1, 1), 0), ((1, 1), (1, 0), 0), ((1, 0), (0, 1), 0)]
+    for index, (before, after, level) in enumerate(trials):
+        for cycle in (DECODE_CYCLE, AFTER_DECODE) if index % 2 else (AFTER_DECODE, DECODE_CYCLE):
+            if (bridge.te_polarity, bridge.te_both) != before:
+                te_write(*before)
+            if case.te != level:
+                edge(level)
+            if bridge.cause:
+                clear()
+            case.step(None, configs=[config_word(te_polarity=after[0], te_both=after[1], reserved=1),
+                                     config_word(te_polarity=after[0], te_both=after[1], clear=4)],
+                      action=TE_DECODE, params=(cycle, 1 - level), **quick)
+
+    # te_in toggles through a core reset with te_both at 1, five times and then six, and toggles once more as the
+    # reset ends. That last edge is rising after the first reset and counts, and falling after the second.
+    injects = [size_word(64, 12), config_word(enable=0xF)]
+    if case.te != 1:
+        edge(1)
+    te_write(0, 1)
+    case.step(None, action=CORE_RESET_IDLE, params=(5, 2, 1), injects=injects)
+    assert case.te == 1 and bridge.cause == 1
+    edge(0)
+    edge(1)
+    te_write(1, 1)
+    case.step(None, action=CORE_RESET_IDLE, params=(6, 2, 1), injects=injects)
+    assert case.te == 0 and bridge.cause == 0
+    edge(1)
+    edge(0)
 
 
 def random_case():

@@ -103,6 +103,7 @@ module brg #(
   wire [3:0]   cfg_clear;
   wire         cfg_te_write;
   wire         cfg_te_polarity;
+  wire         cfg_te_both;
   wire         fifo_overflow;
 
   brg_ingress u_ingress (
@@ -130,6 +131,7 @@ module brg #(
     .cfg_clear        (cfg_clear),
     .cfg_te_write     (cfg_te_write),
     .cfg_te_polarity  (cfg_te_polarity),
+    .cfg_te_both      (cfg_te_both),
     .fifo_overflow    (fifo_overflow)
   );
 
@@ -375,6 +377,7 @@ module brg #(
     .cfg_clear        (cfg_clear),
     .cfg_te_write     (cfg_te_write),
     .cfg_te_polarity  (cfg_te_polarity),
+    .cfg_te_both      (cfg_te_both),
     .fifo_overflow    (fifo_overflow),
     .irq              (irq),
     .irq_cause        (irq_cause)

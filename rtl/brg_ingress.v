@@ -33,6 +33,7 @@ module brg_ingress (
   output reg  [3:0]  cfg_clear,
   output wire        cfg_te_write,
   output wire        cfg_te_polarity,
+  output wire        cfg_te_both,
   output reg         fifo_overflow
 );
 
@@ -348,17 +349,18 @@ module brg_ingress (
   wire        cfg_size_write = capture_data[24];
   wire        cfg_enable_bit = capture_data[29];
   wire        cfg_te_bit = capture_data[35];
-  wire        cfg_reserved = |capture_data[95:36];
+  wire        cfg_reserved = |capture_data[95:37];
   wire        width_legal = (cfg_width[1:0] == 2'd0) & (cfg_width >= 12'd32) & (cfg_width <= 12'd1920);
   wire        height_legal = (cfg_height[1:0] == 2'd0) & (cfg_height >= 12'd4) & (cfg_height <= 12'd1080);
   wire        cfg_bad = cfg_reserved | frame_active_q | (cfg_size_write & ~(width_legal & height_legal));
   wire        cfg_accept = config_word & ~cfg_bad;
   wire        size_write = cfg_accept & cfg_size_write;
 
-  // The polarity goes to the status unit unregistered, so that the only new
-  // register of this field is the polarity itself.
+  // The TE fields go to the status unit unregistered, so that their only
+  // registers are the two in u_status.
   assign cfg_te_write = cfg_accept & cfg_te_bit;
   assign cfg_te_polarity = capture_data[34];
+  assign cfg_te_both = capture_data[36];
 
   always @(posedge core_clk) begin
     cfg_enable <= capture_data[28:25];

@@ -10,6 +10,7 @@ module brg_status (
   input  wire [3:0] cfg_clear,
   input  wire       cfg_te_write,
   input  wire       cfg_te_polarity,
+  input  wire       cfg_te_both,
   input  wire       fifo_overflow,
   output reg        irq,
   output reg  [3:0] irq_cause
@@ -17,6 +18,7 @@ module brg_status (
 
   reg        te_level_q;
   reg        te_polarity_q;
+  reg        te_both_q;
   reg  [3:0] irq_enable_q;
 
   wire       te_core;
@@ -34,8 +36,10 @@ module brg_status (
     te_level_q <= te_core;
   end
 
-  // Rising edge, or falling edge with the polarity set
-  assign cause_event[0] = te_polarity_q ? te_level_q & ~te_core : te_core & ~te_level_q;
+  // Every edge with te_both set, else the rising edge, or the falling edge
+  // with the polarity set
+  assign cause_event[0] = te_both_q ? te_level_q ^ te_core :
+                          te_polarity_q ? te_level_q & ~te_core : te_core & ~te_level_q;
   assign cause_event[1] = drop_event;
   assign cause_event[2] = cfg_reject;
   assign cause_event[3] = fifo_overflow;
@@ -45,6 +49,7 @@ module brg_status (
       irq_cause <= 4'd0;
       irq_enable_q <= 4'd0;
       te_polarity_q <= 1'b0;
+      te_both_q <= 1'b0;
       irq <= 1'b0;
     end else begin
       irq_cause <= cause_event | (irq_cause & ~cfg_clear);
@@ -53,6 +58,7 @@ module brg_status (
       end
       if (cfg_te_write) begin
         te_polarity_q <= cfg_te_polarity;
+        te_both_q <= cfg_te_both;
       end
       irq <= |(irq_cause & irq_enable_q);
     end

@@ -255,6 +255,7 @@ module brg_tb;
   int inject_count = 0;
   real irq_quiet_until = 0.0;
   int enable_known = 0;
+  bit te_toggle_at_release = 0;
 
   always @(posedge pix_clk) begin
     pix_count++;
@@ -284,6 +285,8 @@ module brg_tb;
     if (!dsi_rst_n && $realtime >= dsi_release_time) dsi_rst_n = 1;
     if (!core_rst_n && $realtime >= core_release_time) begin
       core_rst_n = 1;
+      if (te_toggle_at_release) te_in = ~te_in;
+      te_toggle_at_release = 0;
       core_junk = 0;
       irq_quiet_until = $realtime + 400.0;
     end
@@ -921,7 +924,7 @@ module brg_tb;
     if (meet_window_trials > 0 && meet_window_hits == 0) fail("no second window started in the cycle of its drop");
   endfunction
 
-  // TE edges against the decode cycle of a polarity write
+  // TE edges against the decode cycle of a TE write
   localparam int TE_REPEAT_MIN = 16;
   localparam real TE_REPEAT_SLIP = 0.006;
   real te_cause0_rise = -1.0;
@@ -1141,11 +1144,20 @@ module brg_tb;
       te_in = 0;
     end
     if (action == TE_SET) te_in = params[0][0];
+    // CORE_RESET_IDLE may toggle te_in params[0] times, every params[1] pix_clk cycles, and once more as
+    // core_rst_n rises (params[2]). Both pins then pass their synchronisers together, so that last edge is
+    // detected in the first cycle out of reset.
     if (action == CORE_RESET_IDLE) begin
       assert_resets(2);
       core_junk = 1;
       inject_index = 0;
       inject_count = injects.size();
+      te_toggle_at_release = params[2][0];
+      repeat (params[0]) begin
+        repeat (params[1]) pix_idle();
+        if (core_rst_n) fail("te_in toggles past the end of the core reset");
+        te_in = ~te_in;
+      end
       while (inject_index < inject_count) pix_idle();
     end
     if (action == GRANT) begin
