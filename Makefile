@@ -4,17 +4,29 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 ODB_PLACED := $(BUILD)/flow/results/asap7/brg/base/3_place.odb
-# The database that the own checks and the hand-off read: the timing
-# ECO's final layout
-FINAL := $(BUILD)/flow/results/asap7/brg/eco
-ODB_FINAL := $(FINAL)/6_final.odb
-SIGNOFF_NAME := brg
 OPENROAD := openroad -exit -no_init -threads 8
+
+# Final databases: eco is release 1.3's layout after the timing ECO, eco2
+# release 1.4's metal-only change on it. The own checks and the hand-off read
+# FINAL, eco2 unless make signoff-1.3 names eco.
+FINAL_1_3 := $(BUILD)/flow/results/asap7/brg/eco
+FINAL_1_4 := $(BUILD)/flow/results/asap7/brg/eco2
+FINAL ?= $(FINAL_1_4)
+ODB_FINAL = $(FINAL)/6_final.odb
+ifeq ($(FINAL),$(FINAL_1_3))
+FINAL_DESIGN := build/base/design.json
+SIGNOFF_NAME := brg
+else
+FINAL_DESIGN := design.json
+SIGNOFF_NAME := brg_eco2
+SPARE_PATCH := eco/eco2/te_both.patch
+endif
 
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-mutants early latency picture \
-        hold-area slvt reset-x scan-shift scan-timing clock-report spares signoff own-checks clean
+        hold-area slvt reset-x scan-shift scan-timing clock-report spares signoff signoff-1.3 \
+        own-checks base-patch base-source clean
 
 # CI: everything that runs in about twenty minutes
 test: model-test bench-mutants ci-place early
@@ -24,17 +36,17 @@ model-test:
 	python3 model/brg_model.py --selftest
 
 bench:
-	signoff run signoff/brg.toml --only lock,design,bench
+	signoff run signoff/brg_eco2.toml --only lock,design,bench
 
 # coverage joined at RTL freeze
 bench-mutants:
-	signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/brg_eco2.toml --only lock,design,bench,coverage,mutants
 
 early: ci-place
 	signoff run signoff/brg.toml --early $(ODB_PLACED)
 
 latency:
-	BRG_DESIGN=design.json bash tests/latency/run.sh
+	BRG_DESIGN=$(FINAL_DESIGN) bash tests/latency/run.sh
 
 hold-area:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/hold_area.tcl
@@ -43,10 +55,10 @@ slvt:
 	BRG_ODB=$(ODB_FINAL) $(OPENROAD) scripts/slvt_share.tcl
 
 reset-x:
-	BRG_DESIGN=design.json bash tests/reset_x/run.sh
+	BRG_DESIGN=$(FINAL_DESIGN) bash tests/reset_x/run.sh
 
 scan-shift:
-	BRG_ODB=$${BRG_ODB:-$(wildcard $(ODB_FINAL))} bash tests/scan_shift/run.sh
+	BRG_ODB=$${BRG_ODB:-$(ODB_FINAL)} bash tests/scan_shift/run.sh
 
 .PHONY: first-stage-se
 first-stage-se:
@@ -54,27 +66,61 @@ first-stage-se:
 
 own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report spares
 
-# spare groups on the final layout, as placed
+# spare groups on the final layout, as placed, less those that a metal-only
+# change uses
 spares:
-	BRG_CHECK_ODB=$(ODB_FINAL) BRG_CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_spares.tcl
+	BRG_CHECK_ODB=$(ODB_FINAL) BRG_CHECK_CONFIG=flow/config.mk $(if $(SPARE_PATCH),BRG_SPARE_PATCH=$(SPARE_PATCH)) \
+	  $(OPENROAD) scripts/check_spares.tcl
 
-# whole sign-off from a clean checkout: the flow to GDS, the timing ECO, the
-# command (which writes runs/signoff.csv), then every own check, each run
-# even when another has failed
-signoff: eco
+# Whole sign-off from a clean checkout: release 1.3's flow to GDS and its
+# timing ECO, release 1.4's metal-only change, the command (which writes
+# runs/signoff.csv), then every own check on eco2, each run even when
+# another has failed
+signoff: eco eco2
+	status=0; signoff run signoff/brg_eco2.toml --record || status=1; \
+	$(MAKE) -k own-checks FINAL=$(FINAL_1_4) || status=1; exit $$status
+
+# release 1.3's sign-off on its own final database
+signoff-1.3: eco
 	status=0; signoff run signoff/brg.toml --record || status=1; \
-	$(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) -k own-checks FINAL=$(FINAL_1_3) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
 
+# Release 1.3's sources in build/base, from the head's and a reverse patch.
+# The copy is made while make reads this file, because flow.mk takes its
+# stage digests at that point. A sub-make would leave the outer make's
+# digests on missing files, and a digest that moves reruns synthesis. A copy
+# that fails its check stops the flow stages only. The RTL list is never
+# empty, so that flow.mk cannot fall back to the head's RTL.
+BASE := $(BUILD)/base
+BASE_STATUS := $(shell bash scripts/base_source.sh && echo ok)
+BASE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(BASE)/design.json 2>/dev/null)
+BRG_VERILOG_FILES := $(or $(addprefix $(ROOT)/,$(BASE_RTL)),$(BASE)/rtl/missing.v)
+
 include flow/flow.mk
+include flow/eco2.mk
+
+$(FLOW_RESULTS)/1_synth.odb: | base-source
+
+base-source:
+	@[ "$(BASE_STATUS)" = ok ] || { echo "make: release 1.3's sources in $(BASE) failed their check (BASE_SOURCE above)." \
+	  "After a change to the head's sources, make base-patch renews the patch." >&2; exit 1; }
+
+# Reverse patch and digests of release 1.3, regenerated from the working
+# tree just before a commit that changes any of its sources
+BASE_COMMIT := 72e1db2
+base-patch:
+	bash scripts/base_patch.sh $(BASE_COMMIT) eco/eco2/release-1.3.patch eco/eco2/release-1.3.sha256
+	bash scripts/base_source.sh
 
 # Pictures for the README: the routed layout from the flow's final report
 # (ImageMagick), the placement coloured by unit from the tree database, and
 # the spare groups on the final layout
 picture:
-	convert $(BUILD)/flow/reports/asap7/brg/eco/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
+	convert $(BUILD)/flow/reports/asap7/brg/$(notdir $(FINAL))/final_all.webp.png -resize 1000x -colors 128 PNG8:runs/layout.png
 	BRG_ODB=$(BUILD)/flow/results/asap7/brg/base/4_cts.odb BRG_BOXES=$(BUILD)/boxes.txt \
 	  $(OPENROAD) scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/placement.png
@@ -97,9 +143,9 @@ clock-report:
 	  BRG_CORNER=$$corner $(OPENROAD) scripts/clock_final_report.tcl || status=1; \
 	done; exit $$status
 
-# Hand-off views for the SoC from the ECO's final database, each read back by
-# the tool that uses it. It never starts a flow run: without the database or
-# its sign-off report it stops. Sessions and logs are under HANDOFF/readback.
+# Hand-off views for the SoC from the final database, each read back by the
+# tool that uses it. It never starts a flow run: without the database or its
+# sign-off report it stops. Sessions and logs are under HANDOFF/readback.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
@@ -117,7 +163,7 @@ HANDOFF_LOGS = $(HANDOFF)/readback
 .PHONY: handoff pins-table
 handoff:
 	@for file in $(ODB_FINAL) $(FINAL)/6_final.spef $(FINAL)/6_final.gds $(HANDOFF_SIGNOFF_REPORT); do \
-	  [ -f $$file ] || { echo "make handoff: no $$file. The final database comes from make eco and its report from make signoff, which this target never runs." >&2; exit 1; }; \
+	  [ -f $$file ] || { echo "make handoff: no $$file. The final database comes from make $(notdir $(FINAL)) and its report from the sign-off run, which this target never starts." >&2; exit 1; }; \
 	done
 	@[ -n "$(HANDOFF)" ] || { echo "make handoff: HANDOFF is empty" >&2; exit 1; }
 	rm -rf $(HANDOFF)

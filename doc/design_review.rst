@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 by reading it through concrete cases. Each finding below was shown with a
 failing case, and the plan was fixed before the RTL was written. A second
-review added S1, verification added V1, and R12 came with the TE polarity
-setting of release 1.2. The last column names the test or run that covers
+review added S1, verification added V1, R12 came with the TE polarity
+setting of release 1.2, and R13 with te_both in release 1.4. The last column names the test or run that covers
 each finding. The README says which of these runs have been made and which
 are still open.
 
@@ -150,6 +150,26 @@ Serious findings
        lock,design,bench,coverage,mutants`` at commit 6655ab5 every run
        passes, with 99.19% of lines, 97.98% of branches and 28 of 30 mutants
        caught (19 of 20 in control logic).
+   * - R13
+     - A te_both write while te_in is high raises irq_cause[0] if te_both
+       turns the level into an event. An edge in cycle D of the write, a
+       te_write in a rejected word, bit 36 without te_write, or te_in
+       toggling through a core reset can leave te_both or irq_cause[0]
+       wrong.
+     - te_both only widens the set of differences of te_core and te_level_q
+       that count, so a write raises no event by itself. It is loaded with
+       the polarity at the edge that ends cycle D, an edge in D is judged by
+       the old value and one in D+1 by the new, a rejected word or te_write
+       0 leaves it, and the core reset clears it. The interface
+       specification gives the rules (Configuration word, Interrupts, Where
+       requests meet).
+     - Bench run ``irq``, its te_both steps (57 to 134), and the config
+       run's reserved bits 37, 38 and 95. In ``signoff run
+       signoff/brg.toml --only lock,design,bench,coverage,mutants`` on the
+       release 1.4 RTL (commit 523f90d) every run passes, with 99.77% of
+       lines, 99.14% of branches and 28 of 30 mutants caught (19 of 20 in
+       control logic). The layout's patch is compared with this RTL by the
+       rtl check of the release 1.4 sign-off.
 
 Minor findings
 --------------

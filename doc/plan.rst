@@ -377,13 +377,18 @@ integration notes (Port budgets) give the full set that the SoC works to.
 Floorplan and RTL freeze
 ------------------------
 
-The RTL is frozen at commit 6655ab5, which brings the TE polarity setting
-into rtl/. Release 1.2 carried that setting as an ECO on release 1.1's layout, and
-its sign-off stays open because the equiv check left 33 CRC registers
-undecided (u_crc.data_term_q[31:0] and u_formatter.check_term_q[9]). The
-patched synthesis maps their XOR trees differently, so they are left to the
-next full build (release 1.3). A later change needs a reason from a report, a
-review finding or a failing test, and is recorded in runs/.
+The RTL is frozen at commit 523f90d, which brings te_both (configuration
+bit 36) into rtl/ for release 1.4. Some micro-OLED panels toggle their
+tearing-effect output once a frame instead of pulsing it, so every edge of
+te_in has to count, and the change is made in metal on release 1.3's layout
+(see Release 1.4 below). Release 1.3's layout was built from the RTL of
+commit 72e1db2, frozen at 6655ab5 with the TE polarity setting, and make
+rebuilds it from that RTL. Release 1.2 carried the polarity as an ECO on
+release 1.1's layout, and its sign-off stays open because the equiv check
+left 33 CRC registers undecided (u_crc.data_term_q[31:0] and
+u_formatter.check_term_q[9]) after a fresh synthesis mapped their XOR trees
+differently. A later change needs a reason from a report, a review finding or
+a failing test, and is recorded in runs/.
 
 Size
 ~~~~
@@ -557,6 +562,84 @@ them. The flop is left free of dont_touch, since a dont_touch flop stops
 the clock tree builder. The names begin with ``spare_`` (group, kind and
 index, for example ``spare_crc0_xor2_1``), and the tie nets are
 ``spare_GROUP_low_N``.
+
+Release 1.4: a metal-only change
+--------------------------------
+
+Release 1.4 adds te_both with eleven spare cells of release 1.3's layout and
+changes metal and vias only. Its base is release 1.3's final layout, rebuilt
+by make from committed files. The base stages and their scripts are those of
+commit 72e1db2 and stay unchanged, and the base's RTL is a copy of rtl/ with
+the reverse patch eco/eco2/release-1.3.patch applied under build/base/. A
+digest list of release 1.3's files guards the copy, so no second RTL tree is
+kept beside rtl/. The synthesis of that copy matches release 1.3's netlist
+apart from the source paths in its attributes, and the run record compares
+the rebuilt layout with r23's.
+
+The logical patch, eco/eco2/te_both.patch, is written against release 1.3's
+synthesis netlist. It names the spares it uses, the tie pins it cuts, the
+live pins it moves and the function of each new net. We take the register
+and the decode from group ingress1, whose flop lies 4.5 um from
+u_status.te_polarity_q, and the edge logic from group status0, beside
+irq_cause[0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - group
+   * - te_write of an accepted word, and its complement
+     - NOR2, INV
+     - ingress1
+   * - the register's next state, cleared by the core reset
+     - AOI22, NAND2, INV
+     - ingress1
+   * - u_status.te_both_q
+     - SDFHx1, on te_polarity_q's clock leaf, stitched into scan chain 7
+     - ingress1
+   * - constant 1 on the reserved check's bit 36 input (active low)
+     - INV, input left on its tie
+     - ingress1
+   * - an edge of either direction with te_both, ORed into the set term
+       of irq_cause[0]
+     - XOR2, two NOR2, INV
+     - status0
+
+The reserved check takes the inverted capture bits, so bit 36 leaves it
+through a constant 1, which the spare inverter makes from its tied input.
+The set term of irq_cause[0] becomes the old term ORed with te_both and an
+edge. With te_both at 0 this is the old term, and with te_both at 1 it is
+every edge, because the rising or falling edge that the old term takes is
+one of them. The core reset still clears the bit through the existing AND2.
+
+flow/eco2.tcl applies the patch to release 1.3's final database. A spare
+input is tapped from the nearest buffered copy of its synthesis net whose
+wires stay at or below M5. The register goes in front of the flop nearest
+it on a shortest chain, preferring one on its own clock net, so the eight
+chains stay within one flop of each other (1,259 or 1,258 flops). No cell
+is added, removed, moved or resized, fill included.
+
+Only metal from V1 to M5 may change, so eight masks (V1, M2, V2, M3, V3,
+M4, V4, M5) are new, and V0, M1, and V5 to M9 are kept. A net that gains a
+pin is routed again on M2 to M5 with every other wire kept. A net that only
+loses a pin keeps its wires less the stub to that pin, which lets net4958
+(a buffered copy of capture bit 36 with an M6 segment) lose the reserved
+check's input without a new route. Nets whose M1, V1 or M2 wires come within
+spacing of a used spare's pins are routed again too. The edit finds 30 nets
+to route and one stub on release 1.3's database, so the nets_rerouted goal
+is 40, which leaves room for the stub and a few more nets that a rebuilt
+base may bring. Hold and slew on the new paths must be met by the spares
+and their wires alone.
+
+The sign-off configuration signoff/brg_eco2.toml compares two things. equiv
+compares the layout with release 1.3's synthesis netlist with the same patch
+applied by eco/eco2/synth_patch.py (make eco2-synth), which holds the same
+gates, so every point can be decided. rtl compares the layout with the
+release 1.4 RTL, and the CRC points it cannot prove rest on its random runs,
+as in release 1.3. The [frozen] table starts from release 1.3's final
+database and keeps base_layers, pins, pin_order and outline, with the kept
+layers named. Its goals allow no added, removed, moved or resized cell.
 
 Power grid and IR drop
 ----------------------
