@@ -53,12 +53,31 @@ set die_height [um [$die dy]]
 result [expr {abs($die_width / $die_height - 2.0) < 0.01}] \
   [format "outline %.3f x %.3f um is 2:1 with the long side west to east" $die_width $die_height]
 
+# A spare is in use once an output drives a load or an input leaves the tie
+# nets of its own group (spare_GROUP_low_N), as after a metal-only change.
+proc spare_in_use {inst} {
+  if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL" || [string match "spare_${group}_low_*" [$net getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # utilisation
 set macro_area 0.0
 set cell_area 0.0
 set tap_area 0.0
 set macros {}
 set cells {}
+set spares {unused {0 0.0} used {0 0.0}}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -71,6 +90,11 @@ foreach inst [$block getInsts] {
   } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      set kind [expr {[spare_in_use $inst] ? "used" : "unused"}]
+      lassign [dict get $spares $kind] count spare_area
+      dict set spares $kind [list [incr count] [expr {$spare_area + $area}]]
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -78,6 +102,9 @@ set utilisation [expr {100.0 * ($macro_area + $cell_area + $tap_area) / $core_ar
 result [expr {abs($utilisation - $target_utilisation) <= $tolerance}] \
   [format "utilisation %.1f%% (macros %.0f, cells %.0f, taps %.0f um2 in %.0f um2) within %.1f of %.0f%%" \
     $utilisation $macro_area $cell_area $tap_area $core_area $tolerance $target_utilisation]
+foreach kind {unused used} {
+  puts [format "      %-6s spares %4d cells, %5.1f um2 of the cells" $kind {*}[dict get $spares $kind]]
+}
 
 # macro row along the south edge
 proc macro_named {pattern} {

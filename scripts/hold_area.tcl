@@ -15,6 +15,24 @@ read_db $db_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A spare is in use once an output drives a load or an input leaves the tie
+# nets of its own group (spare_GROUP_low_N), as after a metal-only change.
+proc spare_in_use {inst} {
+  if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL" || [string match "spare_${group}_low_*" [$net getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -24,6 +42,8 @@ set spare_count 0
 set spare_area 0.0
 set spare_core_count 0
 set spare_core_area 0.0
+set used_count 0
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -32,7 +52,11 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set type [$master getType]
   set is_spare [string match "spare_*" [$inst getName]]
-  if {$is_spare} {
+  set is_used [expr {$is_spare && [spare_in_use $inst]}]
+  if {$is_used} {
+    incr used_count
+    set used_area [expr {$used_area + $area}]
+  } elseif {$is_spare} {
     incr spare_count
     set spare_area [expr {$spare_area + $area}]
   }
@@ -43,6 +67,9 @@ foreach inst [$block getInsts] {
 
   # Spare cells stay in the standard-cell area but are never hold cells,
   # even where a spare group holds an HB master.
+  if {$is_used} {
+    continue
+  }
   if {$is_spare} {
     incr spare_core_count
     set spare_core_area [expr {$spare_core_area + $area}]
@@ -325,6 +352,8 @@ puts [format "cell_area_um2 %.2f" $cell_area]
 puts [format "hold_area_pct %.2f (limit %.1f)" $pct $limit_pct]
 puts [format "spare_cells %d area_um2 %.2f, the %d other than tie cells (%.2f um2) in cell_area_um2 and none in hold_cells" \
   $spare_count $spare_area $spare_core_count $spare_core_area]
+puts [format "used_spares %d area_um2 %.2f, not among spare_cells, in cell_area_um2 and none in hold_cells" \
+  $used_count $used_area]
 
 puts ""
 puts "Hold cells by risk, with their share of standard-cell area. Each cell's fan-out"

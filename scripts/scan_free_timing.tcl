@@ -40,11 +40,17 @@ source $::env(BRG_ROOT)/constraints/brg_scan_free.sdc
 # Registers that no clock reaches. Spare flops (flow/spares.tcl) have their
 # clock pin tied low by a tie cell of their own group, and are the one kind
 # that may stand; any other unclocked register, or a spare flop clocked from
-# anything else, counts.
+# anything else, counts. A spare flop that a metal-only change has put on
+# the clock tree is an ordinary register.
 set clocked [dict create]
+set spare_clocked 0
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    dict set clocked [get_full_name $pin] 1
+    set name [get_full_name $pin]
+    if {![dict exists $clocked $name] && [string match spare_*_sdfh_*/CLK $name]} {
+      incr spare_clocked
+    }
+    dict set clocked $name 1
   }
 }
 set block [ord::get_db_block]
@@ -73,6 +79,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 puts "spare flop clock pins tied low by their own group: $spare_tied"
+puts "spare flops clocked as registers: $spare_clocked"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 set flop [$block findInst [lindex [lsort $names] 0]]
 set tie ""
 foreach inst [$block getInsts] {
-  if {[string match TIELO* [[$inst getMaster] getName]]} {
+  if {[string match TIELO* [[$inst getMaster] getName]] && ![[[$inst findITerm L] getNet] isDoNotTouch]} {
     set tie [[$inst findITerm L] getNet]
     break
   }

@@ -20,9 +20,9 @@ set names {}
 set tie ""
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDFH* $master_name] && ![string match *_sync* [$inst getName]]} {
+  if {[string match SDFH* $master_name] && ![regexp {_sync|^spare_} [$inst getName]]} {
     lappend names [$inst getName]
-  } elseif {$tie eq "" && [string match TIELO* $master_name]} {
+  } elseif {$tie eq "" && [string match TIELO* $master_name] && ![[[$inst findITerm L] getNet] isDoNotTouch]} {
     set tie [[$inst findITerm L] getNet]
   }
 }

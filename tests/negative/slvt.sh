@@ -31,6 +31,9 @@ foreach inst $cells {
   if {$slvt >= 0.35 * [llength $cells]} {
     break
   }
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {[regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin_name]} {
     set twin [$db findMaster $twin_name]

@@ -55,6 +55,7 @@ set report [open $::env(BRG_CHAINS) w]
 set chain 0
 set errors 0
 set chained 0
+set on_chain [dict create]
 while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL"} {
   set net [$scan_in getNet]
   set length 0
@@ -90,6 +91,7 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL"} {
       set first [$target getName]
     }
     set last [$target getName]
+    dict set on_chain $last 1
     incr length
     incr inversions
     set net [[$target findITerm QN] getNet]
@@ -110,20 +112,37 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] != "NULL"} {
 }
 close $report
 
-# every scan flop on a chain; spare flops stay off the chains
+# Every scan flop on a chain. An unused spare flop has SI, SE and CLK on
+# its group's ties (spare_GROUP_low_N) and stays off the chains; one that a
+# metal-only change has put to use counts as a scan flop.
+proc spare_unused {inst} {
+  regexp {^spare_(.+)_sdfh_[0-9]+$} [$inst getName] -> group
+  foreach pin {SI SE CLK} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match "spare_${group}_low_*" [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops
-  } else {
+  if {![string match spare_* [$inst getName]]} {
     incr scan_flops
+  } elseif {[dict exists $on_chain [$inst getName]] || ![spare_unused $inst]} {
+    incr scan_flops
+    incr used_flops
+  } else {
+    incr spare_flops
   }
 }
-puts "$chained of $scan_flops scan flops on $chain chains, $spare_flops spare flops on none"
+puts "$chained of $scan_flops scan flops on $chain chains, spare flops: $used_flops in use, $spare_flops on none"
 if {$errors == 0 && $chained != $scan_flops} {
   puts "[expr {$scan_flops - $chained}] scan flops on no chain"
   incr errors
