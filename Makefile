@@ -127,6 +127,22 @@ picture:
 	BRG_ODB=$(ODB_FINAL) BRG_BOXES=$(BUILD)/boxes_final.txt $(OPENROAD) scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(BUILD)/boxes_final.txt runs/spares.png spares
 
+# the metal-only change's new paths and its register's clock, SS and FF
+.PHONY: eco2-paths
+eco2-paths:
+	for corner in SS FF; do \
+	  BRG_ROOT=$(ROOT) BRG_ODB=$(FINAL_1_4)/6_final.odb BRG_SPEF=$(FINAL_1_4)/6_final.spef \
+	  BRG_CORNER=$$corner $(OPENROAD) scripts/eco2_paths.tcl > $(BUILD)/eco2_paths_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^ECO2_PATH|CLK \(SDFH' $(BUILD)/eco2_paths_$$corner.log | grep -v 'data_arrival' ; \
+	done
+
+# The metal-only change's region: used spares and the changed nets' wires
+.PHONY: eco2-picture
+eco2-picture:
+	BRG_ODB=$(FINAL_1_4)/6_final.odb BRG_PATCH_REPORT=$(BUILD)/flow/reports/asap7/brg/eco2/5_eco2_patch.txt \
+	  BRG_WINDOW="76 108 116 128" BRG_BOXES=$(BUILD)/eco2_boxes.txt $(OPENROAD) scripts/eco2_picture.tcl
+	python3 scripts/eco2_picture.py $(BUILD)/eco2_boxes.txt runs/eco2_change.png
+
 # scan-mode timing with scan_en free, on the routed database at each corner
 scan-timing:
 	for corner in SS TT FF; do \

@@ -620,13 +620,19 @@ it on a shortest chain, preferring one on its own clock net, so the eight
 chains stay within one flop of each other (1,259 or 1,258 flops). No cell
 is added, removed, moved or resized, fill included.
 
-Only metal from V1 to M5 may change, so eight masks (V1, M2, V2, M3, V3,
-M4, V4, M5) are new, and V0, M1, and V5 to M9 are kept. A net that gains a
+Only M1 to M5 and the vias between them may change, so nine masks (M1, V1,
+M2, V2, M3, V3, M4, V4, M5) are new, and V0 and V5 to M9 are kept. M1 takes
+only the landings of new V1 vias on the cells' pins, since every new
+connection reaches a pin through V1 (the first trial on r23's database,
+r24t, showed 27 such landings where the plan had kept M1). A net that gains a
 pin is routed again on M2 to M5 with every other wire kept. A net that only
 loses a pin keeps its wires less the stub to that pin, which lets net4958
 (a buffered copy of capture bit 36 with an M6 segment) lose the reserved
 check's input without a new route. Nets whose M1, V1 or M2 wires come within
-spacing of a used spare's pins are routed again too. The edit finds 30 nets
+spacing of a used spare's pins are routed again too. The router writes
+back some kept clock nets with a non-default rule without their TAPER
+segments (19 in r24t), so their wires are saved before it runs and put
+back afterwards. The edit finds 30 nets
 to route and one stub on release 1.3's database, so the nets_rerouted goal
 is 40, which leaves room for the stub and a few more nets that a rebuilt
 base may bring. Hold and slew on the new paths must be met by the spares

@@ -1113,6 +1113,39 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
        ``ECO_CLOCK FAIL: limit 340ps is not a number``; ``ECO_CLOCK OVER:
        core_clk latest sink 351.0 ps at SS
        (u_formatter.word_q[4]$_DFF_P_/CLK), over 250 ps``
+   * - ``make spares`` on release 1.4's layout
+     - the unused spares as before, and each used spare connected as the
+       patch's list has it; an unlisted spare in use fails
+     - the patch less the cell line of ``spare_ingress1_inv_2``, on r24t's
+       database (``tests/negative/check_spares_patch.sh``)
+     - ``FAIL  group ingress1 ... spare_ingress1_inv_2 is in use but has no
+       cell line``, then ``CHECK_SPARES FAIL``
+   * - ``make scan-shift`` with the used spare flop
+     - every scan flop, the used spare flop among them, on a chain
+     - r24t's database with the used flop cut out of chain 7
+       (``tests/negative/scan_shift_spare.sh``)
+     - ``1 scan flops on no chain``
+   * - ``scripts/base_source.sh``, release 1.3's sources for the base
+     - the head's files with the reverse patch applied must match release
+       1.3's digests, or no flow stage runs
+     - a copy of the tree with one line added to rtl/brg_crc.v
+       (``tests/negative/base_source.sh``)
+     - ``- digest differs: rtl/brg_crc.v``, then ``BASE_SOURCE FAIL: the
+       patched copy is not release 1.3``
+   * - ``make eco2``'s edit and ``make eco2-synth``
+     - each spare pin is on the tie that the patch names, and each moved
+       pin on the old net or a buffered copy of it
+     - the patch with a wrong tie and with a wrong old net, on r23's final
+       database and synthesis netlist (``tests/negative/eco2_patch.sh``)
+     - ``[ERROR FLW-0964] ECO2: spare_ingress1_nor2_0/A is not on its tie
+       net spare_ingress1_low_1``; ``[ERROR FLW-0969] ECO2: _46904_/B is not
+       on _22802_ or a buffered copy of it``; ``synth_patch: _46904_/B is on
+       _22803_, not _22802_``
+
+In the first sign-off of run r24t, which ran beside a flow run, mutant 20
+(``u_egress.used[0]`` inverted) was reported as a survivor, and in the
+second it was proved equivalent. Its equivalence proof seems to run out of
+time under load, so a loaded release run may list it again.
 
 The checks of release 1.2's ECO (eco/eco1/cones.py, eco/eco1/eco1.tcl and
 ``make equiv-collapse``) and their negative tests belong to that release, and

@@ -39,6 +39,26 @@ foreach net [$block getNets] {
 }
 utl::info FLW 977 "ECO2 route: [llength $to_route] nets to route, [dict size $hidden] nets keep their wires"
 
+# Kept wires of nets with a non-default rule
+# On r23's database the router wrote back 19 kept clock nets near the new
+# routes without their TAPER segments, which widens them to the rule's
+# width, so their wires are copied here and put back where they differ.
+proc wire_stream {wire} {
+  set stream {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend stream [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $stream
+}
+set saved [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set saved [$net getName] [list $copy [wire_stream [$net getWire]]]
+  }
+}
+
 # Route
 set report $::env(REPORTS_DIR)/5_eco2_route_drc.rpt
 file delete $report
@@ -55,6 +75,24 @@ set file [open $report]
 set left [regexp -all -line {^violation type:} [read $file]]
 close $file
 utl::info FLW 979 "ECO2 route: $left violations"
+
+set restored 0
+dict for {name entry} $saved {
+  lassign $entry copy stream
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [wire_stream [$net getWire]] ne $stream} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append $copy
+    if {[wire_stream [$net getWire]] ne $stream} {
+      utl::error FLW 982 "ECO2 route: the kept wires of $name could not be put back"
+    }
+    incr restored
+  }
+  odb::dbWire_destroy $copy
+}
+utl::info FLW 983 "ECO2 route: kept wires of $restored nets with a non-default rule put back as they were"
 
 # Guides back
 dict for {name guides} $hidden {

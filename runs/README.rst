@@ -233,3 +233,21 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - pass (126 of 630 windows); LVS pass; 0 router violations
      - 44,014 with 680 spares / 7,241
+   * - r24t_eco2_trial
+     - eae0edc, 2e3e1aa
+     - release 1.4's metal-only change on r23's final database, steps by hand: 11 spares, 30 nets routed on M2 to M5 and one stub cut, 0 router violations; sign-off 29 checks pass, frozen and goals among them (0 cells changed, 31 nets), only the record failing
+     - +0.129
+     - 0
+     - +0.0098 (FF)
+     - 0
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 44,014 with 680 spares, 11 in use / 7,241
+   * - r24 (no record of its own; r24t and the README give its figures)
+     - bd3a215, release 1.3's sources copied to build/base
+     - base and timing ECO rebuilt in a fresh clone with the RTL read from build/base/rtl: base and ECO final DEF identical to r23's (digests d47b8e9a... and 1e1196f9...)
+     - as r23
+     - 0
+     - as r23
+     - 0
+     - as r23
+     - as r23

@@ -16,12 +16,12 @@ synth = "$flow/results/asap7/brg/eco2/1_2_yosys_eco2.v"
 odb = "$flow/results/asap7/brg/$variant/$stage.odb"
 gds = "$flow/results/asap7/brg/$variant/6_final.gds"
 
-# Release 1.3's final layout is the start. Nothing but metal from V1 to M5
-# may change: M1, V0 and M6 up hold every shape.
+# Release 1.3's final layout is the start. Only M1 to M5 and the vias
+# between them may change; M1 takes only the landings of new V1 vias.
 [frozen]
 start = "$flow/results/asap7/brg/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Goals set from the patch before the ECO ran. The edit routes 30 nets and
 # cuts one stub on release 1.3's database; 40 leaves room for a few more

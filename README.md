@@ -7,9 +7,11 @@ tiles of each frame to a command-mode micro-OLED panel as DSI CASET, PASET and
 memory-write packets, so the link idles on static content. It is one flat
 block, `brg`, in ASAP7 at 1.11 GHz, with eight 256x256 SRAM macros (two
 ping-pong band buffers and the signature store) and two 64x64 two-clock
-register files (the ingress FIFO). A configuration bit selects the polarity
-of the panel's tearing-effect input, and 40 groups of spare cells allow a
-late fix in metal only.
+register files (the ingress FIFO). Configuration bits select the polarity
+of the panel's tearing-effect input or take both of its edges, and 40
+groups of spare cells allow a late fix in metal only. The head's RTL is
+release 1.4, which adds the both-edges bit (te_both) and makes it in metal
+on release 1.3's layout with eleven of those spares.
 
 ![routed layout](runs/layout.png)
 
@@ -20,6 +22,7 @@ shows the spare groups on the same layout.
 
 | release | what it is | state | rebuilt by |
 |---|---|---|---|
+| 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets on M1 to M5, no cell added, removed, moved or resized (the plan, Release 1.4; trial run r24t) | not released: the trial on r23's database gives every check but the record, and the clean `make signoff` that rebuilds the base first has not been run | `make signoff FLOW_CORES=8` at the head |
 | 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches and sizing the clock again when the core clock's latest sink is late (`doc/release-1.3.rst`, run r23) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 72e1db2 |
 | 1.2 | release 1.1's layout with the TE polarity as a functional ECO (`doc/release-1.2.rst`, run r16) | not signed off: equiv leaves 33 CRC registers undecided (a `tool:` row of that release) | `make signoff FLOW_CORES=8` at commit ab2ad03 |
 | 1.1 | the signed-off block (`doc/release-1.1.rst`, run r15) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 4f94f90 |
@@ -64,6 +67,30 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 | sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass | SIGNOFF PASS: 27 checks pass; release run SIGNOFF PASS, 29 checks pass (lock and record among them) | sign-off |
 
 ## What is closed and what is open
+
+Release 1.4, at the head (trial run r24t, on r23's database, at commits
+eae0edc and 2e3e1aa):
+
+- The RTL, reference model, bench and interface specification carry
+  te_both (commit 523f90d, the new RTL freeze). The bench passes every run,
+  with 99.77% line and 99.14% branch coverage and the same mutant
+  survivors as before.
+- `make eco2` applies the logical patch (`eco/eco2/te_both.patch`) to
+  release 1.3's final database and routes it in metal only. In r24t the
+  sign-off command passed 29 checks, frozen (base layers, pins, pin order,
+  outline, V0 and V5 up) and the goals (0 cells added, removed, moved or
+  resized; 31 nets rerouted against 40) among them, equiv with every point
+  decided and rtl against the new RTL. Only the record failed, as that run
+  recorded nothing. Setup at SS and hold at FF are release 1.3's (+128.9
+  and +9.8 ps); the new paths have +204.6 ps setup at SS and at least
+  +33.9 ps hold at FF.
+- The own checks know the used spares, and passed on r24t's database when
+  run outside make.
+- Open: release 1.4 needs one clean `make signoff FLOW_CORES=8`, its
+  `--release` run, `make handoff` and `make pins-table`; its release note,
+  the integration notes' worked change and this README's figures wait for
+  that run. Run r24, a rebuild of the base at the head in a fresh clone,
+  gave release 1.3's final DEF of the flow's base stages byte for byte.
 
 Closed in release 1.3 (run r23):
 
