@@ -76,7 +76,7 @@ spares:
 # timing ECO, release 1.4's metal-only change, the command (which writes
 # runs/signoff.csv), then every own check on eco2, each run even when
 # another has failed
-signoff: eco eco2
+signoff: eco eco2 eco2-synth
 	status=0; signoff run signoff/brg_eco2.toml --record || status=1; \
 	$(MAKE) -k own-checks FINAL=$(FINAL_1_4) || status=1; exit $$status
 
