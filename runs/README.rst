@@ -242,12 +242,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - pass (126 of 630 windows); LVS pass; 0 router violations
      - 44,014 with 680 spares, 11 in use / 7,241
-   * - r24 (no record of its own; r24t and the README give its figures)
-     - bd3a215, release 1.3's sources copied to build/base
-     - base and timing ECO rebuilt in a fresh clone with the RTL read from build/base/rtl: base and ECO final DEF identical to r23's (digests d47b8e9a... and 1e1196f9...)
-     - as r23
+   * - r24_rebuild_eco2
+     - bd3a215 (base and timing ECO), then ebf9ad5 (make signoff)
+     - base and timing ECO rebuilt in a fresh clone from release 1.3's sources in build/base, final DEF identical to r23's; then make signoff ran make eco2 (DEF identical to r24t's), SIGNOFF PASS brg_eco2 (28 passed) and every own check passing; make eco2-synth by hand in between
+     - +0.129
      - 0
-     - as r23
+     - +0.0098 (FF)
      - 0
-     - as r23
-     - as r23
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 44,014 with 680 spares, 11 in use / 7,241

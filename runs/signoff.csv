@@ -27,3 +27,17 @@ brg_eco1,setup_slack_ns,0.059825
 brg_eco1,synth_cells,35076
 brg_eco1,timed_endpoints,45342
 brg_eco1,wire_length_um,417207
+brg_eco2,bench_drain_cycles,25627
+brg_eco2,cell_area_um2,7241.05
+brg_eco2,core_area_um2,56043.2
+brg_eco2,die_area_um2,58236
+brg_eco2,excepted_endpoints,284
+brg_eco2,exceptions,29
+brg_eco2,hold_slack_ns,0.009812
+brg_eco2,max_delays_ns,37.368
+brg_eco2,period_ns,0.9
+brg_eco2,power_mw,70.5731
+brg_eco2,setup_slack_ns,0.128905
+brg_eco2,synth_cells,35087
+brg_eco2,timed_endpoints,45346
+brg_eco2,wire_length_um,421001

@@ -22,7 +22,7 @@ shows the spare groups on the same layout.
 
 | release | what it is | state | rebuilt by |
 |---|---|---|---|
-| 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets on M1 to M5, no cell added, removed, moved or resized (the plan, Release 1.4; trial run r24t) | not released: the trial on r23's database gives every check but the record, and the clean `make signoff` that rebuilds the base first has not been run | `make signoff FLOW_CORES=8` at the head |
+| 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets on M1 to M5, no cell added, removed, moved or resized (the plan, Release 1.4; trial run r24t) | not released: run r24 (base rebuilt at the head, then `make signoff` in the same clone) gives SIGNOFF PASS with every own check passing, but the one clean `make signoff` from an empty folder, its `--release` run and the hand-off have not been run | `make signoff FLOW_CORES=8` at the head |
 | 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches and sizing the clock again when the core clock's latest sink is late (`doc/release-1.3.rst`, run r23) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 72e1db2 |
 | 1.2 | release 1.1's layout with the TE polarity as a functional ECO (`doc/release-1.2.rst`, run r16) | not signed off: equiv leaves 33 CRC registers undecided (a `tool:` row of that release) | `make signoff FLOW_CORES=8` at commit ab2ad03 |
 | 1.1 | the signed-off block (`doc/release-1.1.rst`, run r15) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 4f94f90 |
@@ -68,8 +68,8 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
 ## What is closed and what is open
 
-Release 1.4, at the head (trial run r24t, on r23's database, at commits
-eae0edc and 2e3e1aa):
+Release 1.4, at the head (trial run r24t on r23's database, at commits
+eae0edc and 2e3e1aa, and run r24 at commits bd3a215 and ebf9ad5):
 
 - The RTL, reference model, bench and interface specification carry
   te_both (commit 523f90d, the new RTL freeze). The bench passes every run,
@@ -84,13 +84,19 @@ eae0edc and 2e3e1aa):
   recorded nothing. Setup at SS and hold at FF are release 1.3's (+128.9
   and +9.8 ps); the new paths have +204.6 ps setup at SS and at least
   +33.9 ps hold at FF.
-- The own checks know the used spares, and passed on r24t's database when
-  run outside make.
+- The base rebuilt by make at the head is release 1.3's: in run r24 the
+  final DEF of the base stages and of the timing ECO equal r23's byte for
+  byte, and `make eco2` on it gave r24t's DEF. `make signoff` in that clone
+  then gave `SIGNOFF PASS brg_eco2: 28 passed`, and every own check passed,
+  the spare check with 11 spares in use as the patch has them and scan
+  shift through 10,068 flops (`runs/r24_rebuild_eco2.rst`).
 - Open: release 1.4 needs one clean `make signoff FLOW_CORES=8`, its
   `--release` run, `make handoff` and `make pins-table`; its release note,
   the integration notes' worked change and this README's figures wait for
-  that run. Run r24, a rebuild of the base at the head in a fresh clone,
-  gave release 1.3's final DEF of the flow's base stages byte for byte.
+  that run. r24 was two make commands with `make eco2-synth` by hand
+  between them, now a prerequisite of `make signoff`. Release 1.3's base,
+  timing ECO and release-1.3 sign-off took 4 h 20 min in r24, and the
+  metal-only change with its sign-off and own checks 65 min more.
 
 Closed in release 1.3 (run r23):
 
