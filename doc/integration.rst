@@ -7,10 +7,12 @@ beyond the port specification in the interface document.
 
 The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
-``doc/integration_figures.rst`` from one run's records, names that run, and
-is now run r23's, the release 1.3 run (commit 72e1db2,
-``runs/r23_release13.rst``). After another run these tables are brought up
-to date with one command::
+``doc/integration_figures.rst`` from one run's records and names that run.
+The tables describe release 1.4, the metal-only change on release 1.3's
+layout, and are now from run r24 (commit e822814,
+``runs/r24_rebuild_eco2.rst``), whose ``make signoff`` ran release 1.4's
+sign-off and every own check on the changed layout. After another run they
+are brought up to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
 
@@ -18,28 +20,36 @@ to date with one command::
 the output of its ``make signoff``. The script reads the make log (``make
 clock-report``, ``make hold-area``, ``make scan-timing``, ``make
 scan-shift`` and ``make spares``), the sign-off report
-``signoff/brg/report.json`` and the final database
-``flow/results/asap7/brg/eco/6_final.odb``, which it opens in an OpenROAD
-session of ``scripts/integration_figures.tcl``. It will not mix runs. The
-database must be the one that the report read, and the log must print the
-report's figures. A record that is missing stops it with a message that
-names the record, and nothing is written. For r23 the log is the run's own
-``make signoff`` output, unchanged. The figures in Hand-off views come from
-``make handoff`` on run r23's final database.
+``signoff/brg_eco2/report.json`` and release 1.4's final database
+``flow/results/asap7/brg/eco2/6_final.odb``, which it opens in an OpenROAD
+session of ``scripts/integration_figures.tcl``. With ``--release 1.3`` it
+reads release 1.3's database ``flow/results/asap7/brg/eco/6_final.odb`` and
+``signoff/brg/report.json`` instead, with the log of ``make signoff-1.3``.
+It will not mix runs. The database must be the one that the report read,
+the log must print the report's figures, and the spares in use must be the
+same in the log and in the database. A record that is missing stops it with
+a message that names the record, and nothing is written. For r24 the log is
+the output of the run's ``make signoff``. The figures in Hand-off views come
+from ``make handoff`` on run r23's final database (release 1.3).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` (``HANDOFF=`` sets
-another folder) from the ECO's final database of the same build folder,
-``flow/results/asap7/brg/eco/6_final.odb``, with its SPEF and GDS, and reads
-each one back with the tool that uses it. It also needs the sign-off report
-of the run that read that database, ``signoff/brg/report.json``
-(``HANDOFF_SIGNOFF_REPORT=`` names another). It never starts a flow run, and
-without any of these files it stops and says so.
+another folder) from a final database of the same build folder, with its
+SPEF and GDS, and reads each one back with the tool that uses it. It also
+needs the sign-off report of the run that read that database
+(``HANDOFF_SIGNOFF_REPORT=`` names another). By default these are release
+1.4's ``flow/results/asap7/brg/eco2/6_final.odb`` and
+``signoff/brg_eco2/report.json``. With ``FINAL`` set to release 1.3's
+folder (``FINAL=$PWD/build/flow/results/asap7/brg/eco``, run from the top
+of the checkout) it reads ``flow/results/asap7/brg/eco/6_final.odb`` and
+``signoff/brg/report.json``. It never starts a flow run, and without any of
+these files it stops and says so.
 
-``make handoff`` on run r23's final database (release 1.3), with the
-report of its ``make signoff``, run in the run's clone at commit 72e1db2,
+The views have not yet been made from release 1.4's database. ``make
+handoff`` on run r23's final database (release 1.3), with the report of its
+``make signoff``, run in the run's clone at commit 72e1db2,
 passed every read-back: LEF and GDS (the
 same outline, 341.28 x 170.64 um, and 203 pins, supply pins on M9,
 obstructions on M1 to M8), the layout netlist (162,078 instances and
@@ -559,16 +569,27 @@ chain with an odd number of inversions returns the complement of what was
 shifted in, and one with an even number returns it unchanged. The lockup
 latches and the delay cells of the hold repair do not invert.
 
+Release 1.4's metal-only change stitched one more flop into chain 7, the
+spare flop that holds u_status.te_both_q (``spare_ingress1_sdfh_0``, an
+SDFHx1 of standard Vt, see Using a spare). It went in front of the nearest
+flop of one of the shortest chains, so the chains still differ by one flop
+at most. The extra flop adds an inversion, and chain 7 has changed polarity
+with it. In run r23 (release 1.3) it returned the pattern unchanged, and in
+run r24 it returns the complement. A chain test written for release 1.3
+must be changed to expect the complement on scan_out[7].
+
 The chains are traced in the final database. Each trace starts at a
 scan_in pin and follows the net through buffers, delay cells and inverters
 to the next SI pin or lockup latch D pin, and goes on from that flop's QN or
 that latch's Q until it reaches scan_out. A chain's flops are the SDFH
-cells it reaches, and its inversions are those flops plus the inverters
-passed. A lockup latch's clocks are those of its own clock pin and of the
-flop after it, each followed back to its clock mux. The script fails on a
+cells it reaches, spare flops included, and its inversions are those flops
+plus the inverters passed. A lockup latch's clocks are those of its own
+clock pin and of the flop after it, each followed back to its clock mux.
+The script fails on a
 net with no scan successor or more than one, and on a chain that ends on
 another chain's scan_out. The line under the table counts the scan flops
-that the chains reach against all of them. The last column is the result
+that the chains reach against all of them, where a spare flop in use counts
+as a scan flop and an unused one does not. The last column is the result
 of ``make scan-shift``, which simulates a pattern through every chain of
 the same database.
 
@@ -612,14 +633,21 @@ outputs are left open. Ten groups stand in front of the pin edges of the ten
 macros, and the other 30 lie among the registers of the units, in proportion
 to the logic around them.
 
+Release 1.4 used 11 of the spares, seven of group ingress1 and four of
+status0, for the te_both register and its interrupt logic (see Using a
+spare). The other 669, the 80 tie cells among them, are still as release
+1.3 placed them.
+
 .. figure:: ../runs/spares.png
 
    Spare groups (red, drawn 1 um larger than they are) on the final layout
-   of run r23, with the cells coloured pale by unit. The spares are FIRM
-   from global placement on, so every later stage leaves them in place.
+   of run r23 (release 1.3, before any spare was used), with the cells
+   coloured pale by unit. The spares are FIRM from global placement on, so
+   every later stage leaves them in place.
 
-The groups of run r23, from ``make spares`` on its final database (centre
-of each group, and the macro or unit that it serves):
+The table gives each group's centre, the macro or unit that it serves and
+its spares in use, from ``make spares`` on the final database of the run
+that the table names:
 
 .. include:: integration_figures.rst
    :start-after: .. begin spare_groups
@@ -628,36 +656,152 @@ of each group, and the macro or unit that it serves):
 Names follow ``spare_GROUP_KIND_INDEX``, for example ``spare_crc0_xor2_1``
 or ``spare_band0bank1_sdfh_0``, and the ties of a group drive the nets
 ``spare_GROUP_low_0`` and ``spare_GROUP_low_1``. ``make spares`` lists every
-group with its place and checks it against the plan on the final layout.
+group with its place and checks it against the plan on the final layout. On
+release 1.4's database the Makefile also passes it the patch
+(``BRG_SPARE_PATCH=eco/eco2/te_both.patch``). It then checks each used
+spare against the patch and lists it on a line of its own, and every other
+spare must still be tied and open.
 
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only change keeps the base layers, that is the cells, their places
-and everything up to M1, where the ASAP7 cells have their pins. It may
-change V1 to V6 and M2 to M7, the signal routing layers of this block. M8
-and M9 carry the power grid and stay as they are.
+A metal-only change keeps the cells and their places and changes wires and
+vias only. We take release 1.4's change as the example. It adds te_both,
+configuration bit 36, which makes either edge of te_in set irq_cause[0]
+(see the interface document). It may change only M1 to M5 and the vias V1
+to V4 between them, which is nine masks (M1, V1, M2, V2, M3, V3, M4, V4 and
+M5, see the plan, Release 1.4). M1 takes only the landings of new V1 vias on the cells'
+pins, because every new connection reaches a pin through V1, and the new
+wires run on M2 to M5. V0 and every layer from V5 up are kept, so nothing
+above M5 changes.
 
-1. Pick the nearest group with the cells that the fix needs. Every group
-   lies within 10 um of the registers or macro pins that it serves.
-2. Cut each input that the fix uses from its tie. The tie reaches the pin
-   through a V1 and a short M2 wire, and removing that via frees the pin.
-   In OpenROAD the cell and its tie net are dont_touch, which must be
-   cleared (``$inst setDoNotTouch 0``, ``$net setDoNotTouch 0``) before the
-   pin can be disconnected and connected elsewhere. Inputs that the fix
-   does not use stay tied.
-3. Connect the output and the freed inputs to the nets of the fix, and route
-   them on M2 and above. An input that is left open is never acceptable.
-4. A spare flop is on no scan chain and its clock pin is tied low. For a new
-   register bit, its CLK pin moves to the nearest leaf net of the register
-   tree of the right clock (a leaf buffer's output), its D pin to the new
-   logic, and SE and SI stay tied, so the bit is not scanned. The leaf takes
-   one more clock pin of 0.48 fF (the TT Liberty), and its skew must be
-   checked again. QN is the only output, so the bit reads inverted.
+1. Pick the groups. The register and the configuration decode use group
+   ingress1, whose flop lies 4.5 um from u_status.te_polarity_q, and the
+   edge logic uses group status0, beside irq_cause[0]. Every group lies
+   within 10 um of the registers or macro pins that it serves.
+2. Write the logical patch against release 1.3's synthesis netlist
+   (``eco/eco2/te_both.patch``). It names the spares, the tie that each
+   connection cuts, the live pins that move and the function of each new
+   net. The table below gives the spares it uses, with the nets as the
+   patch names them.
+3. Cut the ties. Every input that the patch uses leaves its tie net
+   (``spare_ingress1_low_0`` or ``_1``, ``spare_status0_low_0`` or ``_1``).
+   These are 18 data inputs, the flop's D among them, and the flop's CLK,
+   SI and SE, 21 in all.
+   ``spare_ingress1_inv_2`` keeps its input on the tie, because its output
+   must be the constant 1 that the reserved check takes on its bit 36 input
+   (active low). No input of a used spare is left open. The logic spares
+   and the tie nets are dont_touch, so ``flow/eco2.tcl`` clears that while
+   it edits and sets it again afterwards. In run r24 the four tie nets of
+   the two groups fell apart without their cut stubs and were routed again.
+4. Connect the spares. An input on an existing net is tapped from the
+   nearest buffered copy of that net whose wires stay at or below M5, for
+   example ``spare_ingress1_nand2_0/A`` on net5393, a copy of ``_20443_``,
+   in run r24. Two live pins move to new nets. ``_30192_/D``, the reserved
+   check's bit 36 input (an AND4), goes from ``_09375_`` to
+   reserved_bit36_off, and ``_46904_/B``, the AND2 through which the core
+   reset still clears irq_cause[0], goes from ``_22803_`` to te_cause_set.
+5. Clock the flop and stitch it in. Its CLK leaves ``spare_ingress1_low_0``
+   for the clock net of u_status.te_polarity_q (``clock_delay_177_net`` in
+   run r24). The leaf takes one more clock pin of 0.48 fF (the TT Liberty),
+   so its skew must be checked again. In run r24t the new flop's clock
+   arrived 0.3 ps after te_polarity_q's at SS and at FF. The flop then goes
+   into a scan chain in front of the nearest flop of one of the shortest
+   chains, preferring one on its own clock net. That is chain 7 in front of
+   ``u_ingress.cfg_clear[1]`` in run r24. The spare's SI takes that flop's
+   scan-in net and its SE that flop's scan-enable net, and its QN drives
+   that flop's SI. QN is the flop's only output, so the bit is held
+   inverted on te_both_qn, which the AOI22 and status0's first NOR2 take as
+   it is.
+6. Route with ``make eco2``. ``flow/eco2.tcl`` applies the patch to release
+   1.3's final database and takes guides on M2 to M5 from the global
+   router, ``flow/eco2_route.tcl`` routes the nets without wires on M2 to
+   M5 with every other wire kept, and the stock final report and GDS
+   follow. A net that gains a pin is routed again, and so is a net whose
+   M1, V1 or M2 wires come within spacing of a used spare's pins. A net
+   that only loses a pin keeps its wires less the stub to that pin. That is
+   how net4958, a buffered copy of capture bit 36 with an M6 segment, loses
+   the reserved check's input without a new route. The router writes back
+   some kept clock nets with a non-default rule without their TAPER
+   segments, so their wires are saved before it runs and put back after.
+   No cell is added, removed, moved or resized, fill included, and there is
+   no repair round. Hold and slew on the new paths must be met by the
+   spares and their wires alone, and the stage fails on a router violation,
+   on slew, capacitance or fanout over its limit at any corner, or on
+   core_clk's latest sink over its limit at SS. In run r24 the edit found
+   30 nets to route and the stub of net4958, and the route ended with 0
+   violations and 19 kept clock nets put back.
+7. Sign the change off as an ECO of its own, with
+   ``signoff/brg_eco2.toml``. Its [frozen] table starts from release 1.3's
+   final database, keeps base_layers, pins, pin_order and outline, and
+   names the kept layers (V0, V5 to V9, M6 to M9 and Pad). Its goals allow
+   no cell added, removed, moved or resized and at most 40 rerouted nets.
+   equiv compares the layout with release 1.3's synthesis netlist with the
+   same patch applied (``make eco2-synth``), which holds the same gates,
+   and rtl compares it with the release 1.4 RTL. ``make signoff`` then runs
+   every own check on the changed database, ``make spares`` with the patch
+   among them.
 
-The change is then checked as an ECO of its own: sign-off with a [frozen]
-table that keeps base_layers, pins, pin_order and outline, and names the
-changed layers.
+.. list-table:: Spares used by release 1.4 (eco/eco2/te_both.patch)
+   :header-rows: 1
+
+   * - spare
+     - drives
+     - function
+     - inputs taken off their ties (net)
+   * - spare_ingress1_nor2_0
+     - te_both_write
+     - te_write (capture bit 35) of an accepted word
+     - A (_11952_), B (_09376_)
+   * - spare_ingress1_inv_0
+     - te_both_write_n
+     - its complement, for the select
+     - A (te_both_write)
+   * - spare_ingress1_aoi22_0
+     - te_both_next
+     - capture bit 36 on a write, else the register
+     - A1 (te_both_write), A2 (_09375_), B1 (te_both_write_n), B2
+       (te_both_qn)
+   * - spare_ingress1_nand2_0
+     - te_both_d_n
+     - the next state, cleared by the core reset, inverted
+     - A (_20443_), B (te_both_next)
+   * - spare_ingress1_inv_1
+     - te_both_d
+     - the register's input
+     - A (te_both_d_n)
+   * - spare_ingress1_sdfh_0
+     - te_both_qn
+     - u_status.te_both_q, inverted at QN
+     - D (te_both_d), CLK, SI and SE (step 5)
+   * - spare_ingress1_inv_2
+     - reserved_bit36_off
+     - constant 1 on the reserved check's bit 36 input
+     - none, A stays tied
+   * - spare_status0_xor2_0
+     - te_edge_n
+     - high while te_core equals te_level_q, so low on an edge
+     - A (u_status.u_te_sync.q[0]), B (_10041_)
+   * - spare_status0_nor2_0
+     - te_both_edge
+     - an edge of either direction while te_both is set
+     - A (te_both_qn), B (te_edge_n)
+   * - spare_status0_nor2_1
+     - te_cause_set_n
+     - release 1.3's set term of irq_cause[0] or te_both_edge, inverted
+     - A (_22803_), B (te_both_edge)
+   * - spare_status0_inv_0
+     - te_cause_set
+     - the new set term of irq_cause[0], before the core reset
+     - A (te_cause_set_n)
+
+.. figure:: ../runs/eco2_change.png
+
+   Release 1.4's change on run r24t's layout (``make eco2-picture``, 76 to
+   116 um by 108 to 128 um), whose final DEF run r24 repeated. The used
+   spares are dark red and the other spares pale, and the changed nets'
+   wires are on M2 (blue), M3 (green), M4 (orange) and M5 (purple). Group
+   ingress1 is at the lower left and status0 at the upper right.
 
 Figures that rest on the macro views
 ------------------------------------

@@ -15,8 +15,13 @@ from collections import Counter, defaultdict
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT = os.path.join(ROOT, "doc", "integration_figures.rst")
 HELPER = os.path.join(ROOT, "scripts", "integration_figures.tcl")
-FINAL_ODB = "flow/results/asap7/brg/eco/6_final.odb"
-REPORT = "signoff/brg/report.json"
+RELEASES = {
+    "1.4": {"variant": "eco2", "config": "brg_eco2", "patch": "eco/eco2/te_both.patch"},
+    "1.3": {"variant": "eco", "config": "brg", "patch": None},
+}
+FINAL_ODB = "flow/results/asap7/brg/eco2/6_final.odb"
+REPORT = "signoff/brg_eco2/report.json"
+PATCH = "eco/eco2/te_both.patch"
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("core_clk", "pix_clk", "dsi_clk")
 NUMBER = r"(-?\d+(?:\.\d+)?)"
@@ -39,6 +44,29 @@ def find_one(lines, pattern, record):
 def check_final(path, record):
     if not path.endswith(FINAL_ODB):
         raise Missing(f"{record} ran on {path}, not on the final database")
+
+
+def command(lines, script, record):
+    """The make command that ran a script, its continued lines joined, and the index of its last line."""
+    pattern = re.compile(rf".*scripts/{re.escape(script)}\b")
+    found = [index for index, line in enumerate(lines) if pattern.match(line)]
+    if not found:
+        raise Missing(f"no command of the {record} in the log")
+    if len(found) > 1:
+        raise Missing(f"the command of the {record} appears {len(found)} times in the log, so the run is ambiguous")
+    end = found[0]
+    start = end
+    while start > 0 and lines[start - 1].endswith("\\"):
+        start -= 1
+    text = " ".join(line.rstrip("\\").strip() for line in lines[start:end + 1])
+    return text, end
+
+
+def setting(text, name, record):
+    match = re.search(rf"(?:^|\s){name}=(\S+)", text)
+    if match is None:
+        raise Missing(f"the command of the {record} sets no {name}")
+    return match.group(1)
 
 
 # make clock-report (scripts/clock_final_report.tcl)
@@ -85,9 +113,8 @@ HOLD_RISKS = (
 
 def hold_area(lines):
     record = "hold-cell area (make hold-area)"
-    command = find_one(lines, r"BRG_ODB=(\S+) .*scripts/hold_area\.tcl", f"command of the {record}")
-    check_final(command.group(1), record)
-    start = lines.index(command.string)
+    text, start = command(lines, "hold_area.tcl", record)
+    check_final(setting(text, "BRG_ODB", record), record)
     section = lines[start:]
     end = next((index for index, line in enumerate(section) if re.match(r"HOLD_AREA (PASS|FAIL)$", line)), None)
     if end is None:
@@ -122,43 +149,79 @@ def hold_area(lines):
         if len(spare_lines) > 1 or match is None:
             raise Missing(f"{record} has a spare-cell line that does not read as expected: {spare_lines[0]}")
         figures["spares"] = match.groups()
+    used_lines = [line for line in section if line.startswith("used_spares")]
+    figures["used"] = None
+    if used_lines:
+        match = re.match(rf"used_spares (\d+) area_um2 {NUMBER}, not among spare_cells, in cell_area_um2 "
+                         rf"and none in hold_cells$", used_lines[0])
+        if len(used_lines) > 1 or match is None:
+            raise Missing(f"{record} has a used-spare line that does not read as expected: {used_lines[0]}")
+        figures["used"] = match.groups()
+    elif PATCH:
+        raise Missing(f"{record} has no used_spares line, which a metal-only release needs")
     figures["verdict"] = section[-1]
     return figures
 
 
-# make scan-timing (scripts/scan_free_timing.tcl)
+# make spares (scripts/check_spares.tcl)
 
 def spare_groups(lines):
-    """Groups from make spares: tag, place, cells, what each serves, and the verdict."""
+    """make spares: the groups, the used spares by group and kind, and the verdict."""
     record = "spare groups (make spares)"
-    command = find_one(lines, r"BRG_CHECK_ODB=(\S+) .*scripts/check_spares\.tcl", f"command of the {record}")
-    check_final(command.group(1), record)
-    section = lines[lines.index(command.string):]
+    text, start = command(lines, "check_spares.tcl", record)
+    check_final(setting(text, "BRG_CHECK_ODB", record), record)
+    patch = re.search(r"(?:^|\s)BRG_SPARE_PATCH=(\S+)", text)
+    if PATCH and (patch is None or not patch.group(1).endswith(PATCH)):
+        raise Missing(f"{record} ran without the patch {PATCH}")
+    if not PATCH and patch is not None:
+        raise Missing(f"{record} ran with the patch {patch.group(1)}, which this release does not have")
+    section = lines[start + 1:]
     end = next((index for index, line in enumerate(section) if re.match(r"CHECK_SPARES (PASS|FAIL)", line)), None)
     if end is None:
         raise Missing(f"{record} has no CHECK_SPARES result line")
+    verdict = section[end]
+
     groups = []
-    for line in section[1:end]:
-        if not re.match(r"(PASS|FAIL)  group ", line):
-            continue
-        match = re.match(rf"(PASS|FAIL)  group (\S+) +at \({NUMBER}, {NUMBER}\) um, (\d+) cells, (\S+?)(: .*)?$", line)
-        if match is None:
-            raise Missing(f"{record} has a group line that does not read as expected: {line}")
-        groups.append(match.groups())
+    used = []
+    for line in section[:end]:
+        if re.match(r"(PASS|FAIL)  group ", line):
+            match = re.match(rf"(PASS|FAIL)  group (\S+) +at \({NUMBER}, {NUMBER}\) um, (\d+) cells, (\S+?)(: .*)?$", line)
+            if match is None:
+                raise Missing(f"{record} has a group line that does not read as expected: {line}")
+            groups.append(match.groups())
+        elif re.match(r"(PASS|FAIL)  used ", line):
+            match = re.match(r"(PASS|FAIL)  used (spare_(.+)_[a-z0-9]+_\d+) \((\S+)\): .+$", line)
+            if match is None:
+                raise Missing(f"{record} has a used-spare line that does not read as expected: {line}")
+            used.append(match.groups())
     if not groups:
         raise Missing(f"{record} lists no group")
-    return groups, section[end]
+    tags = {group[1] for group in groups}
+    for _, name, tag, _ in used:
+        if tag not in tags:
+            raise Missing(f"{record} lists the used spare {name} of a group it does not list")
+    if PATCH and not used:
+        raise Missing(f"{record} lists no used spare, although it ran with the patch")
 
+    if verdict.startswith("CHECK_SPARES PASS"):
+        counted = re.match(r"CHECK_SPARES PASS: (\d+) cells in (\d+) groups(?:, (\d+) in use as (\S+) has them)?$",
+                           verdict)
+        if counted is None:
+            raise Missing(f"{record} has a result line that does not read as expected: {verdict}")
+        cells, group_count, in_use, _ = counted.groups()
+        if int(group_count) != len(groups) or int(cells) != sum(int(group[4]) for group in groups):
+            raise Missing(f"{record} counts {cells} cells in {group_count} groups, not those of its group lines")
+        if int(in_use or 0) != len(used):
+            raise Missing(f"{record} counts {in_use or 0} spares in use but lists {len(used)}")
+    return groups, used, verdict
+
+
+# make scan-timing (scripts/scan_free_timing.tcl)
 
 def scan_timing(lines):
     record = "scan-mode timing (make scan-timing)"
-    command = find_one(lines, r".*scripts/scan_free_timing\.tcl", f"command of the {record}")
-    index = lines.index(command.string)
-    database = next((re.search(r"BRG_ODB=(\S+)", line) for line in lines[max(0, index - 3):index + 1]
-                     if re.search(r"BRG_ODB=(\S+)", line)), None)
-    if database is None:
-        raise Missing(f"the command of the {record} names no database")
-    check_final(database.group(1), record)
+    text, _ = command(lines, "scan_free_timing.tcl", record)
+    check_final(setting(text, "BRG_ODB", record), record)
     figures = {}
     for corner in CORNERS:
         match = find_one(lines, rf"corner {corner}: setup WNS {NUMBER} ps, hold WNS {NUMBER} ps, "
@@ -207,9 +270,12 @@ def load_report(build):
         raise Missing(f"no sign-off report {path}")
     with open(path) as handle:
         report = json.load(handle)
-    for key in ("verdict", "figures", "checks", "inputs"):
+    for key in ("name", "verdict", "figures", "checks", "inputs"):
         if key not in report:
             raise Missing(f"sign-off report {path} has no '{key}'")
+    expected = os.path.basename(os.path.dirname(REPORT))
+    if report["name"] != expected:
+        raise Missing(f"sign-off report {path} is of the configuration {report['name']}, not {expected}")
     return report
 
 
@@ -296,6 +362,7 @@ def database(build):
 
     chains, lockups, masters, loads = [], defaultdict(list), [], defaultdict(list)
     straps, pins = defaultdict(list), defaultdict(list)
+    chained_spares, used = defaultdict(list), {}
     totals = die = spares = None
     for line in lines:
         words = line.split()
@@ -306,15 +373,25 @@ def database(build):
             chains.append((words[1], int(words[3]), int(words[5])))
         elif kind == "lockup":
             lockups[words[1]].append(words[2:])
+        elif kind == "chain_spare":
+            match = re.match(r"chain_spare (\d+) (spare_\S+) (\S+)$", line)
+            if match is None:
+                raise Missing(f"unreadable chained-spare line from {os.path.basename(HELPER)}: {line}")
+            chained_spares[match.group(1)].append(match.group(2))
+        elif kind == "spare_used":
+            match = re.match(r"spare_used (spare_\S+) (\S+)$", line)
+            if match is None:
+                raise Missing(f"unreadable used-spare line from {os.path.basename(HELPER)}: {line}")
+            used[match.group(1)] = match.group(2)
         elif kind == "scan_flops":
             totals = (int(words[1]), int(words[3]), int(words[5]))
         elif kind == "scan_master":
             masters.append((words[1], int(words[2])))
         elif kind == "spare_cells":
-            match = re.match(rf"spare_cells (\d+) area_um2 {NUMBER} flops (\d+)$", line)
+            match = re.match(rf"spare_cells (\d+) area_um2 {NUMBER} flops (\d+) ties (\d+)$", line)
             if match is None:
                 raise Missing(f"unreadable spare-cell line from {os.path.basename(HELPER)}: {line}")
-            spares = (int(match.group(1)), float(match.group(2)), int(match.group(3)))
+            spares = (int(match.group(1)), float(match.group(2)), int(match.group(3)), int(match.group(4)))
         elif kind == "load":
             loads[words[1]].append(words[2:])
         elif kind == "strap":
@@ -327,6 +404,10 @@ def database(build):
         raise Missing(f"no scan chain traced in {odb}")
     if spares is None:
         raise Missing(f"no count of spare cells in {odb}")
+    for chain, names in chained_spares.items():
+        for name in names:
+            if name not in used:
+                raise Missing(f"{name} is on chain {chain} of {odb} but not counted as a used spare")
     for chain, latches in lockups.items():
         for latch in latches:
             if "?" in latch:
@@ -336,7 +417,8 @@ def database(build):
     if not pins:
         raise Missing(f"no supply pin shapes in {odb}")
     return {"chains": chains, "lockups": lockups, "totals": totals, "masters": masters, "loads": loads,
-            "straps": straps, "pins": pins, "die": die, "spares": spares}
+            "straps": straps, "pins": pins, "die": die, "spares": spares, "used": used,
+            "chained_spares": chained_spares}
 
 
 def layer_number(layer):
@@ -384,12 +466,28 @@ def pin_rows(pins):
     return rows
 
 
-def spare_text(spares):
-    count, area, flops = spares
+def short(master):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+
+
+def spare_text(layout):
+    count, area, flops, _ = layout["spares"]
     if count == 0:
         return "The database has no spare cells."
-    return (f"Spare cells (spare_*) are left out of the counts above. The database contains {count:,} of them "
-            f"({area:.2f} um2, SDFH flops {flops:,}).")
+    text = f"The database contains {count:,} spare cells (spare_*, {area:.2f} um2), {flops:,} of them SDFH flops."
+    chain_of = {name: chain for chain, names in layout["chained_spares"].items() for name in names}
+    used_flops = sorted(name for name, master in layout["used"].items() if master.startswith("SDFH"))
+    if not used_flops:
+        return text + " None is in use, and they are left out of the counts above."
+    placed = ", ".join(f"{name} (chain {chain_of[name]})" if name in chain_of else f"{name} (on no chain)"
+                       for name in used_flops)
+    return (text + f" A used spare flop is a register like any other and is counted above: {placed}. "
+            f"The other {flops - len(used_flops):,} spare flops are on no chain and are left out.")
+
+
+def kinds(masters):
+    counted = sorted(Counter(short(master) for master in masters).items())
+    return ", ".join(kind if number == 1 else f"{number} {kind}" for kind, number in counted)
 
 
 # RST
@@ -420,7 +518,8 @@ def ps(value):
 def render(args, clocks, layout, shift, timing, hold, power, spares):
     run = args.run
     text = [
-        f".. Generated by scripts/integration_figures.py from run {run} (commit {args.commit}).",
+        f".. Generated by scripts/integration_figures.py from run {run} (commit {args.commit}), "
+        f"release {args.release}.",
         "   Do not edit by hand: run the script again on the run's records.",
         f"   Build folder: {os.path.abspath(args.build)}",
         f"   Log: {os.path.abspath(args.log)}",
@@ -474,17 +573,18 @@ def render(args, clocks, layout, shift, timing, hold, power, spares):
         if chain not in shift_chains:
             raise Missing(f"make scan-shift in the log has no result for chain {chain}")
         simulated_flops, simulated, bits = shift_chains[chain]
-        rows.append((chain, f"{flops:,}", latch_text or "none", f"{inversions:,}", polarity,
+        spare_flops = ", ".join(layout["chained_spares"].get(chain, [])) or "none"
+        rows.append((chain, f"{flops:,}", spare_flops, latch_text or "none", f"{inversions:,}", polarity,
                      f"{simulated}, {bits} bits checked" if int(simulated_flops) == flops
                      else f"{simulated}, on {int(simulated_flops):,} flops"))
     scan_flops, chained, chain_count = layout["totals"]
-    masters = ", ".join(f"{master} {count:,}" for master, count in layout["masters"])
+    masters = ", ".join(f"{master} {count:,}" for master, count in sorted(layout["masters"]))
     text += part("scan_chains", list_table(
         f"Scan chains, run {run} (final database; last column from make scan-shift)",
-        ("chain", "flops", "lockup latch, launching clock to next", "inversions", "scan_out against scan_in",
-         "make scan-shift"), rows)
+        ("chain", "flops", "spare flops among them", "lockup latch, launching clock to next", "inversions",
+         "scan_out against scan_in", "make scan-shift"), rows)
         + [f"{chained:,} of the database's {scan_flops:,} SDFH scan flops are on the {chain_count} chains "
-           f"({masters}).", "", spare_text(layout["spares"]), "",
+           f"({masters}).", "", spare_text(layout), "",
            f"make scan-shift on the same database: ``{shift_verdict}``.", ""])
 
     rows = [(corner,) + tuple(timing[corner]) for corner in CORNERS]
@@ -525,8 +625,17 @@ def render(args, clocks, layout, shift, timing, hold, power, spares):
     else:
         _, _, counted, counted_area = hold["spares"]
         share = 100.0 * float(counted_area) / float(hold["cell_area"][0])
-        rows.append(("spare cells, not hold cells", f"{int(counted):,}", counted_area, f"{share:.2f}"))
+        label = "spare cells, not hold cells" if hold["used"] is None else "unused spare cells, not hold cells"
+        rows.append((label, f"{int(counted):,}", counted_area, f"{share:.2f}"))
         spare_note = "The standard-cell area includes the spare cells other than tie cells."
+    if hold["used"] is not None:
+        used_count, used_area = hold["used"]
+        if int(used_count) != len(layout["used"]):
+            raise Missing(f"make hold-area counts {used_count} spares in use, the final database "
+                          f"{len(layout['used'])}, so the log is of another database")
+        share = 100.0 * float(used_area) / float(hold["cell_area"][0])
+        rows.append(("spare cells in use, not hold cells", f"{int(used_count):,}", used_area, f"{share:.2f}"))
+        spare_note = "The standard-cell area includes the spare cells other than tie cells, in use or not."
     text += part("hold_area", list_table(
         f"Hold cells by what they protect, run {run} (make hold-area)",
         ("hold cells", "cells", "area (um2)", "share of standard-cell area (%)"), rows)
@@ -534,12 +643,34 @@ def render(args, clocks, layout, shift, timing, hold, power, spares):
            f"{hold['cell_area'][0]} um2, and the limit is {hold['share'][1]}% (``{hold['verdict']}``). "
            + spare_note, ""])
 
-    groups, verdict = spares
-    rows = [(tag, serves, x, y, cells, result + (problem or "")) for result, tag, x, y, cells, serves, problem in groups]
+    groups, used, verdict = spares
+    logged = {name for _, name, _, _ in used}
+    if logged != set(layout["used"]):
+        raise Missing(f"make spares in the log has {len(logged)} spares in use and the final database "
+                      f"{len(layout['used'])}, not the same ones, so the log is of another database")
+    total = sum(int(group[4]) for group in groups)
+    if total != layout["spares"][0]:
+        raise Missing(f"make spares in the log counts {total} spare cells and the final database "
+                      f"{layout['spares'][0]}, so the log is of another database")
+    by_group = defaultdict(list)
+    for _, _, tag, master in used:
+        by_group[tag].append(master)
+    rows = []
+    for result, tag, x, y, cells, serves, problem in groups:
+        masters = by_group.get(tag, [])
+        in_use = f"{len(masters)} ({kinds(masters)})" if masters else "0"
+        rows.append((tag, serves, x, y, cells, in_use, result + (problem or "")))
+    ties = layout["spares"][3]
+    if used:
+        where = ", ".join(f"{len(masters)} in {tag}" for tag, masters in by_group.items())
+        summary = (f"{len(used)} of the {total:,} spare cells are in use ({where}), as {PATCH} has them, "
+                   f"and {total - len(used):,} are left, {ties} of them tie cells.")
+    else:
+        summary = f"None of the {total:,} spare cells is in use. {ties} of them are tie cells."
     text += part("spare_groups", list_table(
         f"Spare groups on the final layout, run {run} (make spares)",
-        ("group", "serves", "x of centre (um)", "y of centre (um)", "cells", "check"), rows)
-        + [f"make spares on the same database: ``{verdict}``.", ""])
+        ("group", "serves", "x of centre (um)", "y of centre (um)", "cells", "in use", "check"), rows)
+        + [summary, "", f"make spares on the same database: ``{verdict}``.", ""])
     return "\n".join(text).rstrip("\n") + "\n"
 
 
@@ -550,14 +681,15 @@ def main():
     parser.add_argument("--run", required=True, help="run name, for example r14")
     parser.add_argument("--commit", required=True, help="commit that the run built")
     parser.add_argument("--output", default=OUTPUT, help="file to write (default doc/integration_figures.rst)")
-    parser.add_argument("--variant", default="eco", help="flow variant of the final database: eco (release 1.1) "
-                        "or eco1 (release 1.2)")
-    parser.add_argument("--config", default="brg", help="sign-off configuration's name: brg or brg_eco1")
+    parser.add_argument("--release", default="1.4", choices=sorted(RELEASES),
+                        help="1.4 reads the eco2 database and brg_eco2's report, 1.3 the eco database and brg's")
     args = parser.parse_args()
 
-    global FINAL_ODB, REPORT
-    FINAL_ODB = f"flow/results/asap7/brg/{args.variant}/6_final.odb"
-    REPORT = f"signoff/{args.config}/report.json"
+    global FINAL_ODB, REPORT, PATCH
+    release = RELEASES[args.release]
+    FINAL_ODB = f"flow/results/asap7/brg/{release['variant']}/6_final.odb"
+    REPORT = f"signoff/{release['config']}/report.json"
+    PATCH = release["patch"]
 
     try:
         if not os.path.isdir(args.build):

@@ -88,6 +88,7 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set flops 0
   set inversions 0
   set latches {}
+  set chained_spares {}
   while {1} {
     set found [scan_next $net]
     if {[llength $found] != 1} {
@@ -112,6 +113,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     if {[llength $latches] && [llength [lindex $latches end]] == 3} {
       lset latches end [list {*}[lindex $latches end] $clock]
     }
+    if {[string match spare_* [$target getName]]} {
+      lappend chained_spares [list [$target getName] [[$target getMaster] getName]]
+    }
     incr flops
     incr inversions
     set net [[$target findITerm QN] getNet]
@@ -128,16 +132,39 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     }
     puts "lockup $chain $name $master $from $to"
   }
+  foreach spare $chained_spares {
+    puts "chain_spare $chain [join $spare]"
+  }
   incr chained $flops
   incr chain
 }
 
-# Spare SDFH flops are on no chain, so they go on the spare row only
+# Spare cells
+# A spare is in use once an output drives a load or an input leaves the tie
+# nets of its own group, as make hold-area counts it. A used spare flop is a
+# register like any other, so it counts as a scan flop, on a chain or not.
+proc spare_in_use {inst} {
+  if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL" || [string match "spare_${group}_low_*" [$net getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set scan_masters {}
 set spare_count 0
 set spare_area 0.0
 set spare_flops 0
+set spare_ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]]} {
@@ -146,7 +173,13 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* $master]} {
       incr spare_flops
     }
-    continue
+    if {[string match TIE* $master]} {
+      incr spare_ties
+    }
+    if {![spare_in_use $inst]} {
+      continue
+    }
+    puts "spare_used [$inst getName] $master"
   }
   if {[string match SDFH* $master]} {
     incr scan_flops
@@ -157,7 +190,7 @@ puts "scan_flops $scan_flops chained $chained chains $chain"
 dict for {master count} $scan_masters {
   puts "scan_master $master $count"
 }
-puts [format "spare_cells %d area_um2 %.2f flops %d" $spare_count $spare_area $spare_flops]
+puts [format "spare_cells %d area_um2 %.2f flops %d ties %d" $spare_count $spare_area $spare_flops $spare_ties]
 
 # cells on the clock and scan_mode pins
 foreach port {core_clk pix_clk dsi_clk scan_clk scan_mode} {
