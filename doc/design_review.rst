@@ -84,10 +84,10 @@ Serious findings
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - The sign-off runs in r08, r15, r21 and r23, mode shift, hold at SS,
-       TT and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6, +17.2 and
-       +10.0 ps; r23: +31.6, +17.2 and +9.8 ps); ``make scan-timing`` on
-       r08, r15, r21 and r23 with scan_en free. The flow's constraints
+     - The sign-off runs in r08, r15, r21, r23 and r25, mode shift, hold at
+       SS, TT and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6, +17.2 and
+       +10.0 ps; r23 and r25: +31.6, +17.2 and +9.8 ps); ``make
+       scan-timing`` on r08, r15, r21, r23 and r25 with scan_en free. The flow's constraints
        (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
@@ -169,7 +169,8 @@ Serious findings
        release 1.4 RTL (commit 523f90d) every run passes, with 99.77% of
        lines, 99.14% of branches and 28 of 30 mutants caught (19 of 20 in
        control logic). The layout's patch is compared with this RTL by the
-       rtl check of the release 1.4 sign-off.
+       rtl check of the release 1.4 sign-off, which passed in run r25
+       (``runs/r25_release14.rst``).
 
 Minor findings
 --------------

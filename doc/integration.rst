@@ -9,9 +9,9 @@ The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
 ``doc/integration_figures.rst`` from one run's records and names that run.
 The tables describe release 1.4, the metal-only change on release 1.3's
-layout, and are now from run r24 (commit e822814,
-``runs/r24_rebuild_eco2.rst``), whose ``make signoff`` ran release 1.4's
-sign-off and every own check on the changed layout. After another run they
+layout, and are now from run r25, the release 1.4 run (commit e822814,
+``runs/r25_release14.rst``), whose ``make signoff`` built the layout from an
+empty folder and ran release 1.4's sign-off and every own check on it. After another run they
 are brought up to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
@@ -28,9 +28,9 @@ reads release 1.3's database ``flow/results/asap7/brg/eco/6_final.odb`` and
 It will not mix runs. The database must be the one that the report read,
 the log must print the report's figures, and the spares in use must be the
 same in the log and in the database. A record that is missing stops it with
-a message that names the record, and nothing is written. For r24 the log is
+a message that names the record, and nothing is written. For r25 the log is
 the output of the run's ``make signoff``. The figures in Hand-off views come
-from ``make handoff`` on run r23's final database (release 1.3).
+from ``make handoff`` on run r25's final database.
 
 Hand-off views
 --------------
@@ -47,21 +47,21 @@ of the checkout) it reads ``flow/results/asap7/brg/eco/6_final.odb`` and
 ``signoff/brg/report.json``. It never starts a flow run, and without any of
 these files it stops and says so.
 
-The views have not yet been made from release 1.4's database. ``make
-handoff`` on run r23's final database (release 1.3), with the report of its
-``make signoff``, run in the run's clone at commit 72e1db2,
+``make handoff`` on run r25's final database (release 1.4), with the
+report of its ``make signoff``, run in the run's clone at commit e822814,
 passed every read-back: LEF and GDS (the
 same outline, 341.28 x 170.64 um, and 203 pins, supply pins on M9,
 obstructions on M1 to M8), the layout netlist (162,078 instances and
-44,699 nets, equal to the database's), func and shift timing equal to the
+44,710 nets, equal to the database's), func and shift timing equal to the
 sign-off report's within 0.01 ps (func SS setup +128.90 ps, hold +31.61
 ps), capture mode equal to the project's session on the database, the
 Liberty views of all 198 ports at each corner (margins on the arcs of 187
 ports), and the pin order (102 west, 72 east and 27 north pins,
 ``doc/pins_table.rst`` unchanged but for its header). The spare cells are
 in every view: the GDS, the layout netlist and the logical netlist
-``brg.v`` hold them with their ties, and the abstract covers them with the
-other cells' obstructions. Where this section quotes the contents of a
+``brg.v`` hold them, the eleven used ones as ordinary cells and the others
+with their ties, and the abstract covers them with the other cells'
+obstructions. Where this section quotes the contents of a
 view as an example, the example is from release 1.1's views (run r15),
 whose form release 1.3 keeps.
 
@@ -503,8 +503,8 @@ port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9 (see Power).
 
 The table below is generated from a final database by ``make pins-table``.
-It was last generated from run r23's final database (release 1.3), with
-the same pins as r15's, r16's and r21's.
+It was last generated from run r25's final database (release 1.4), with
+the same pins as r15's, r16's, r21's and r23's.
 
 .. include:: pins_table.rst
 
@@ -575,7 +575,7 @@ SDFHx1 of standard Vt, see Using a spare). It went in front of the nearest
 flop of one of the shortest chains, so the chains still differ by one flop
 at most. The extra flop adds an inversion, and chain 7 has changed polarity
 with it. In run r23 (release 1.3) it returned the pattern unchanged, and in
-run r24 it returns the complement. A chain test written for release 1.3
+run r25 (release 1.4) it returns the complement. A chain test written for release 1.3
 must be changed to expect the complement on scan_out[7].
 
 The chains are traced in the final database. Each trace starts at a
@@ -692,23 +692,23 @@ above M5 changes.
    must be the constant 1 that the reserved check takes on its bit 36 input
    (active low). No input of a used spare is left open. The logic spares
    and the tie nets are dont_touch, so ``flow/eco2.tcl`` clears that while
-   it edits and sets it again afterwards. In run r24 the four tie nets of
+   it edits and sets it again afterwards. In run r25 the four tie nets of
    the two groups fell apart without their cut stubs and were routed again.
 4. Connect the spares. An input on an existing net is tapped from the
    nearest buffered copy of that net whose wires stay at or below M5, for
    example ``spare_ingress1_nand2_0/A`` on net5393, a copy of ``_20443_``,
-   in run r24. Two live pins move to new nets. ``_30192_/D``, the reserved
-   check's bit 36 input (an AND4), goes from ``_09375_`` to
-   reserved_bit36_off, and ``_46904_/B``, the AND2 through which the core
+   in run r25. Two live pins move to new nets. ``_30192_/D``, the reserved
+   check's bit 36 input (an AND4), goes from ``_09375_`` (on the layout
+   its buffered copy net4958) to reserved_bit36_off, and ``_46904_/B``, the AND2 through which the core
    reset still clears irq_cause[0], goes from ``_22803_`` to te_cause_set.
 5. Clock the flop and stitch it in. Its CLK leaves ``spare_ingress1_low_0``
    for the clock net of u_status.te_polarity_q (``clock_delay_177_net`` in
-   run r24). The leaf takes one more clock pin of 0.48 fF (the TT Liberty),
-   so its skew must be checked again. In run r24t the new flop's clock
+   run r25). The leaf takes one more clock pin of 0.48 fF (the TT Liberty),
+   so its skew must be checked again. In run r25 the new flop's clock
    arrived 0.3 ps after te_polarity_q's at SS and at FF. The flop then goes
    into a scan chain in front of the nearest flop of one of the shortest
    chains, preferring one on its own clock net. That is chain 7 in front of
-   ``u_ingress.cfg_clear[1]`` in run r24. The spare's SI takes that flop's
+   ``u_ingress.cfg_clear[1]`` in run r25. The spare's SI takes that flop's
    scan-in net and its SE that flop's scan-enable net, and its QN drives
    that flop's SI. QN is the flop's only output, so the bit is held
    inverted on te_both_qn, which the AOI22 and status0's first NOR2 take as
@@ -728,7 +728,7 @@ above M5 changes.
    no repair round. Hold and slew on the new paths must be met by the
    spares and their wires alone, and the stage fails on a router violation,
    on slew, capacitance or fanout over its limit at any corner, or on
-   core_clk's latest sink over its limit at SS. In run r24 the edit found
+   core_clk's latest sink over its limit at SS. In run r25 the edit found
    30 nets to route and the stub of net4958, and the route ended with 0
    violations and 19 kept clock nets put back.
 7. Sign the change off as an ECO of its own, with
@@ -797,8 +797,8 @@ above M5 changes.
 
 .. figure:: ../runs/eco2_change.png
 
-   Release 1.4's change on run r24t's layout (``make eco2-picture``, 76 to
-   116 um by 108 to 128 um), whose final DEF run r24 repeated. The used
+   Release 1.4's change on run r25's layout (``make eco2-picture``, 76 to
+   116 um by 108 to 128 um). The used
    spares are dark red and the other spares pale, and the changed nets'
    wires are on M2 (blue), M3 (green), M4 (orange) and M5 (purple). Group
    ingress1 is at the lower left and status0 at the upper right.

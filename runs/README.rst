@@ -251,3 +251,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - pass (126 of 630 windows); LVS pass; 0 router violations
      - 44,014 with 680 spares, 11 in use / 7,241
+   * - r25_release14
+     - e822814
+     - release 1.4: one clean make signoff from an empty folder (5 h 25 min), base and timing ECO byte for byte r23's, make eco2 on 11 spares with 30 nets routed on M2 to M5 and 0 router violations; SIGNOFF PASS brg_eco2 (28 passed, frozen and goals among them: 0 cells changed, 31 nets) and every own check passing; release run SIGNOFF PASS (30 passed); hand-off read back
+     - +0.129
+     - 0
+     - +0.0098 (FF)
+     - 0
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 44,014 with 680 spares, 11 in use / 7,241

@@ -9,131 +9,107 @@ block, `brg`, in ASAP7 at 1.11 GHz, with eight 256x256 SRAM macros (two
 ping-pong band buffers and the signature store) and two 64x64 two-clock
 register files (the ingress FIFO). Configuration bits select the polarity
 of the panel's tearing-effect input or take both of its edges, and 40
-groups of spare cells allow a late fix in metal only. The head's RTL is
-release 1.4, which adds the both-edges bit (te_both) and makes it in metal
-on release 1.3's layout with eleven of those spares.
+groups of spare cells allow a late fix in metal only. Release 1.4 adds the
+both-edges bit (te_both) and makes it in metal on release 1.3's layout with
+eleven of those spares.
 
 ![routed layout](runs/layout.png)
 
-The picture is release 1.3's routed layout (run r23). `runs/spares.png`
-shows the spare groups on the same layout.
+The picture is release 1.4's routed layout (run r25). `runs/spares.png`
+shows the spare groups on release 1.3's layout, before any was used, and
+`runs/eco2_change.png` the region that release 1.4 changed.
 
 ## Releases
 
 | release | what it is | state | rebuilt by |
 |---|---|---|---|
-| 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets on M1 to M5, no cell added, removed, moved or resized (the plan, Release 1.4; trial run r24t) | not released: run r24 (base rebuilt at the head, then `make signoff` in the same clone) gives SIGNOFF PASS with every own check passing, but the one clean `make signoff` from an empty folder, its `--release` run and the hand-off have not been run | `make signoff FLOW_CORES=8` at the head |
+| 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets rerouted on M1 to M5, no cell added, removed, moved or resized (`doc/release-1.4.rst`, run r25) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit e822814 |
 | 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches and sizing the clock again when the core clock's latest sink is late (`doc/release-1.3.rst`, run r23) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 72e1db2 |
 | 1.2 | release 1.1's layout with the TE polarity as a functional ECO (`doc/release-1.2.rst`, run r16) | not signed off: equiv leaves 33 CRC registers undecided (a `tool:` row of that release) | `make signoff FLOW_CORES=8` at commit ab2ad03 |
 | 1.1 | the signed-off block (`doc/release-1.1.rst`, run r15) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 4f94f90 |
 | 1.0 | r09's layout (`doc/release-1.0.rst`) | not signed off | `make signoff` at commit ab5d91c |
 
 Each command runs in a fresh clone whose `build/` is an empty folder. At
-8 threads release 1.3 took 4 h 17 min. The release run of the sign-off
-command (`signoff run signoff/brg.toml --release`, `brg_eco1.toml` for
-release 1.2) in a checkout that has the locked limits beside it, `make
-handoff` and `make pins-table` follow on the same database. At the head,
-`make signoff-1.3` builds release 1.3 again: the flow stages always read
-release 1.3's sources, which make restores in `build/base` from the head's
-files and a reverse patch checked against release 1.3's digests.
+8 threads release 1.4 took 5 h 25 min: release 1.3's layout and timing ECO
+4 h 15 min, and the metal-only change with its sign-off and own checks 71
+min. The release run of the sign-off command (`signoff run
+signoff/NAME.toml --release`, with `brg_eco2` for release 1.4, `brg` for
+1.3 and `brg_eco1` for 1.2) in a checkout that has the locked limits
+beside it, `make handoff` and `make pins-table` follow on the same
+database. At the head the flow stages always read release 1.3's sources,
+which make restores in `build/base` from the head's files and a reverse
+patch checked against release 1.3's digests.
 
 ## Targets and results
 
-Release 1.3's figures come from run r23 (commit 72e1db2) and its release
-run (commit 9eecf3f); release 1.1's from run r15 (commit 4f94f90).
+Release 1.4's figures come from run r25 (commit e822814) and its release
+run (commit 59be3b5); release 1.3's from run r23 (commit 72e1db2).
 Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
-| target | specification | release 1.1 (r15) | release 1.3 (r23) | source |
+| target | specification | release 1.3 (r23) | release 1.4 (r25) | source |
 |---|---|---|---|---|
-| core_clk, setup | 0.900 ns | +86.3 ps at SS (func); +285.3 ps at TT, +318.4 ps at FF | +128.9 ps at SS (func); +294.4 ps at TT, +334.2 ps at FF | sign-off |
-| hold, all corners and modes | no violation | func +33.1 ps (SS), +17.5 ps (TT), +10.0 ps (FF); shift +24.2, +17.5 and +10.0 ps | func and shift +31.6 ps (SS), +17.2 ps (TT), +9.8 ps (FF) | sign-off |
-| scan mode with scan_en free (shift and capture) | no violation | hold +21.0, +17.5 and +10.0 ps at SS, TT and FF; setup above +4.3 ns | hold +31.6, +17.2 and +9.8 ps at SS, TT and FF; setup above +4.3 ns | `make scan-timing` |
+| core_clk, setup | 0.900 ns | +128.9 ps at SS (func); +294.4 ps at TT, +334.2 ps at FF | +128.9 ps at SS (func); +294.8 ps at TT, +333.9 ps at FF | sign-off |
+| hold, all corners and modes | no violation | func and shift +31.6 ps (SS), +17.2 ps (TT), +9.8 ps (FF) | the same: +31.6, +17.2 and +9.8 ps | sign-off |
+| scan mode with scan_en free (shift and capture) | no violation | hold +31.6, +17.2 and +9.8 ps at SS, TT and FF; setup above +4.3 ns | the same | `make scan-timing` |
 | drain of a fully dirty band | at most 25,662 core cycles | 25,627 | 25,627 | bench run `workload` |
 | first payload word after a band's last word | at most 20 core cycles | 16 | 16 | `make latency` |
-| cells | about 50,000 (limit 70,000) | 35,026 after synthesis, 42,710 placed | 35,076 after synthesis; 44,014 placed, of which 680 spares (43,334 without them) | sign-off |
-| spare cells | none in the specification; the plan gives 40 groups, about 1 to 2% of the placed cells | none | 680 in 40 groups of 17 (1.5% of the placed cells), all passing `make spares` on the final layout | `make spares`, sign-off |
-| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.6% (7,091 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | 53.9% (7,241 um2 of cells with 80 um2 of spares); same outline | sign-off |
-| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern | the same: 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern; the 40 spare flops on none | `make scan-shift` |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.9-345.4 ps, 63.5 ps skew at SS (220.8-273.0 at TT, 187.2-237.5 at FF); pix 144.4-169.5 ps, 25.1 ps; dsi 148.7-177.4 ps, 28.8 ps | core 281.2-333.8 ps, 52.6 ps skew at SS (220.0-262.2 at TT, 186.0-226.5 at FF); pix 142.8-173.4 ps, 30.6 ps; dsi 150.2-183.4 ps, 33.2 ps | `make clock-report` on the final layout |
+| cells | about 50,000 (limit 70,000) | 35,076 after synthesis; 44,014 placed, of which 680 spares (43,334 without them) | 35,087 after synthesis of the release 1.4 RTL; the layout's 44,014 placed cells, no cell added | sign-off |
+| spare cells | none in the specification; the plan gives 40 groups, about 1 to 2% of the placed cells | 680 in 40 groups of 17 (1.5% of the placed cells), all passing `make spares` on the final layout | 11 in use as the patch lists them (7 of group ingress1, 4 of status0), 669 left | `make spares`, sign-off |
+| metal-only change | base layers, pins, pin order and outline kept; no cell added, removed, moved or resized; at most 40 nets rerouted (the plan, Release 1.4) | | 0 changes in the base layers, pins, pin order, outline and V0, V5 to V9, M6 to M9; 0 cells added, removed, moved or resized; 31 nets rerouted | sign-off (frozen, goals) |
+| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.9% (7,241 um2 of cells with 80 um2 of spares, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | the same | sign-off |
+| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern; the 40 spare flops on none | 8 chains, four of 1,259 and four of 1,258 flops, all returning the pattern; te_both's spare flop on chain 7, which now returns the complement | `make scan-shift` |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.2-333.8 ps, 52.6 ps skew at SS (220.0-262.2 at TT, 186.0-226.5 at FF); pix 142.8-173.4 ps, 30.6 ps; dsi 150.2-183.4 ps, 33.2 ps | core 281.2-333.8 ps, 52.6 ps skew at SS (220.0-262.2 at TT, 185.9-226.5 at FF); pix and dsi as release 1.3 | `make clock-report` on the final layout |
 | clock-pin slew | at most 60 ps at TT | 39.9 ps | 39.9 ps | `make clock-report` and sign-off |
 | signal slew and capacitance | Liberty's and the SDC's limits | no violation at SS, TT or FF | no violation at SS, TT or FF | sign-off and the ECO's electrical check |
 | clock-domain crossings | every crossing synchronised or listed | pass | pass | sign-off |
-| hold buffers and delay cells | at most 10% of cell area | 5.42% (3,759 cells) | 5.97% (4,226 cells) | `make hold-area` |
-| SLVT cells | at most 32% | 10.03% (4,268 of 42,545 cells) | 12.12% (5,305 of 43,769 cells) | `make slvt` |
-| static IR drop | at most 3% per rail | 2.23% at the stated macro powers | 2.23% | sign-off |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,687 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | pass (no violation; 57,706 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
-| router violations | none | 0 after the ECO's last route pass | 0 after the ECO's last route pass | `make eco` |
-| power |  | 70.7 mW on the workload | 70.6 mW on the workload | sign-off |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass | SIGNOFF PASS: 27 checks pass; release run SIGNOFF PASS, 29 checks pass (lock and record among them) | sign-off |
+| hold buffers and delay cells | at most 10% of cell area | 5.97% (4,226 cells) | 5.97% (4,226 cells; the 11 used spares are not among them) | `make hold-area` |
+| SLVT cells | at most 32% | 12.12% (5,305 of 43,769 cells) | 12.12% (5,305 of 43,769 cells) | `make slvt` |
+| static IR drop | at most 3% per rail | 2.23% | 2.23% | sign-off |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,706 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | pass (no violation; 57,705 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
+| router violations | none | 0 after the ECO's last route pass | 0 after `make eco2`'s route | `make eco`, `make eco2` |
+| power |  | 70.6 mW on the workload | 70.6 mW on the workload | sign-off |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass; release run SIGNOFF PASS, 29 checks pass (lock and record among them) | SIGNOFF PASS brg_eco2: 28 checks pass; release run SIGNOFF PASS, 30 checks pass (lock and record among them) | sign-off |
 
 ## What is closed and what is open
 
-Release 1.4, at the head (trial run r24t on r23's database, at commits
-eae0edc and 2e3e1aa, and run r24 at commits bd3a215 and ebf9ad5):
+Closed in release 1.4 (run r25):
 
 - The RTL, reference model, bench and interface specification carry
   te_both (commit 523f90d, the new RTL freeze). The bench passes every run,
   with 99.77% line and 99.14% branch coverage and the same mutant
-  survivors as before.
-- `make eco2` applies the logical patch (`eco/eco2/te_both.patch`) to
-  release 1.3's final database and routes it in metal only. In r24t the
-  sign-off command passed 29 checks, frozen (base layers, pins, pin order,
-  outline, V0 and V5 up) and the goals (0 cells added, removed, moved or
-  resized; 31 nets rerouted against 40) among them, equiv with every point
-  decided and rtl against the new RTL. Only the record failed, as that run
-  recorded nothing. Setup at SS and hold at FF are release 1.3's (+128.9
-  and +9.8 ps); the new paths have +204.6 ps setup at SS and at least
-  +33.9 ps hold at FF.
-- The base rebuilt by make at the head is release 1.3's: in run r24 the
-  final DEF of the base stages and of the timing ECO equal r23's byte for
-  byte, and `make eco2` on it gave r24t's DEF. `make signoff` in that clone
-  then gave `SIGNOFF PASS brg_eco2: 28 passed`, and every own check passed,
-  the spare check with 11 spares in use as the patch has them and scan
-  shift through 10,068 flops (`runs/r24_rebuild_eco2.rst`).
-- Open: release 1.4 needs one clean `make signoff FLOW_CORES=8`, its
-  `--release` run, `make handoff` and `make pins-table`; its release note,
-  the integration notes' worked change and this README's figures wait for
-  that run. r24 was two make commands with `make eco2-synth` by hand
-  between them, now a prerequisite of `make signoff`. Release 1.3's base,
-  timing ECO and release-1.3 sign-off took 4 h 20 min in r24, and the
-  metal-only change with its sign-off and own checks 65 min more.
-
-Closed in release 1.3 (run r23):
-
-- The TE polarity is in the RTL (commit 6655ab5, the new RTL freeze; the
-  plan, Floorplan and RTL freeze). The bench passes every run on it, with
-  99.77% line and 99.13% branch coverage and mutants 28 of 30 and 19 of 20.
-- Spare cells: 40 groups of 17 standard-Vt cells, placed right after
-  global placement, FIRM, beside the macro pin edges and over the units
-  (the plan, Spare cells; the integration notes, Spare cells). CI's
-  placement check and `make spares` hold their count, mix, ties, fixed
-  state and reach, and sign-off needed no entry for them.
-- The timing ECO reopens a kept net only where its wires touch a changed
-  cell's pins or its pin access (1,611 kept nets reopened in r23's first
-  round, as in r21's, against 3,522 in r15's),
-  and runs a route pass again when it stops on a pin without an access
-  point, which both of r23's route passes needed.
-- The core clock's insertion delay is within its budget: the ECO's
-  clock-sizing fix round took the latest sink at SS from 351.0 ps to
-  333.8 ps (`runs/r23_release13.rst`).
-- Scan-mode timing and the clock report take the spare flops, whose clock
-  pins their own ties hold low, and passed in the run itself.
-- Release 1.3 is signed off by the sign-off command, every own check passes,
-  its release run passes, and its hand-off views read back
-  (`doc/release-1.3.rst`).
+  survivors as before (5, 24 and 108).
+- One `make signoff FLOW_CORES=8` from an empty folder rebuilt release 1.3's
+  layout from release 1.3's sources (final DEFs of the base and the timing
+  ECO byte for byte r23's), applied the logical patch
+  `eco/eco2/te_both.patch` with `make eco2` on eleven spares, routed 30 nets
+  on M2 to M5 with every other wire kept and 0 router violations, and gave
+  `SIGNOFF PASS brg_eco2: 28 passed` with every own check passing
+  (`runs/r25_release14.rst`).
+- frozen passed all 15 items (base layers, pins, pin order, outline, and
+  V0 and V5 to Pad unchanged), and the goals held: 0 cells added, removed,
+  moved or resized, and 31 nets rerouted against 40. equiv decided every
+  point against release 1.3's synthesis netlist with the same patch, and
+  rtl compared the layout with the release 1.4 RTL.
+- The new paths have +204.6 ps setup at SS and at least +33.9 ps hold at
+  FF, met by the spares and their wires alone. The new register's clock
+  arrives 0.3 ps after te_polarity_q's on the same leaf.
+- The release run passed with the locked limits compared, `make handoff`
+  passed every read-back on r25's database, and `make pins-table` changed
+  only the header of `doc/pins_table.rst`, so the pin order is release
+  1.1's (`doc/release-1.4.rst`).
 
 Open:
 
-- The ECO's first session reads the routed base's SPEF with 297 clock and
-  entry nets unannotated (their SPEF names clash with instance names), so
-  its clock sizing stops early; the fix round makes up for it at the cost
-  of about an hour and a half, but the names are not mended.
+- The timing ECO's first session reads the routed base's SPEF with 297
+  clock and entry nets unannotated (their SPEF names clash with instance
+  names), so its clock sizing stops early; the fix round makes up for it
+  at the cost of about an hour and a half, but the names are not mended.
+  No base stage changed in release 1.4, so this waits for the next full
+  build.
 - Every ECO route pass still sweeps the whole die, 18 to 27 minutes at 8
-  threads, however few nets it routes.
+  threads in the timing ECO and 16.5 minutes for `make eco2`'s 30 nets.
 - Hold at FF is +9.8 ps, 0.2 ps under the 10 ps margin that the ECO's hold
-  repair aims at (sign-off's limit, no violation, is met). The clock fix
-  round added 252 hold buffers on scan inputs, so hold cells are 5.97%
-  against r21's 5.62%, and setup at SS is 18.4 ps below r21's.
+  repair aims at (sign-off's limit, no violation, is met).
 - Release 1.2 stays not signed off (its note); the equiv check, run again
   with signoff 1.6d, leaves the same 33 registers undecided.
 - The sign-off DRC deck runs on a sample of the die's windows (126 of
@@ -146,19 +122,22 @@ Open:
   without the early view reads output hold better than the database, and
   the Liberty margins were fitted under the constraints' board model only
   (integration notes, Hand-off views).
-- The design synthesises to 35,076 cells, not the 50,000 that the statement
+- The design synthesises to 35,087 cells, not the 50,000 that the statement
   of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the size.
   The 680 spare cells are counted apart and never stand in for logic. The
   cell limit is 70,000.
 - Three branches stay uncovered: two argued unreachable and one reachable
   only in a single cycle of a DSI reset (verification, Coverage).
-- The rtl check of the sign-off command compares 93 of 32,776 points (CRC
+- The rtl check of the sign-off command compares 93 of 32,779 points (CRC
   registers) on 20,000 random cycles rather than by proof, as its note
   says.
-- The bench takes 33.8 s in the release run, against the 40 s that the
-  sign-off command asks for, and up to 41 s has been seen on a loaded
-  machine.
+- The bench took 36.5 s in the release run and 42.0 s in r25's own
+  sign-off, against the 40 s that the sign-off command asks for; it runs
+  over that on a loaded machine.
+- Mutant 20 (`u_egress.used[0]` inverted) was proved equivalent in r24 and
+  r25, but was a survivor in one sign-off of the trial r24t that ran beside
+  a flow run. Its proof seems to run out of time under load.
 
 ## Using it
 
@@ -190,5 +169,5 @@ this repository.
 - `doc/design_review.rst`: review findings and the test or run for each
 - `doc/integration.rst`: hand-off views, clocks, pins, power, scan and spare cells
 - `doc/pins_table.rst`: pin, layer and offset of every pin, generated from the final database
-- `doc/release-1.3.rst`, `doc/release-1.2.rst`, `doc/release-1.1.rst`, `doc/release-1.0.rst`: each release, and what it leaves open
+- `doc/release-1.4.rst`, `doc/release-1.3.rst`, `doc/release-1.2.rst`, `doc/release-1.1.rst`, `doc/release-1.0.rst`: each release, and what it leaves open
 - `runs/`: the table of runs and a record of each run that decided something
