@@ -6,27 +6,18 @@ BUILD := $(ROOT)/build
 ODB_PLACED := $(BUILD)/flow/results/asap7/brg/base/3_place.odb
 OPENROAD := openroad -exit -no_init -threads 8
 
-# Final databases: eco is release 1.3's layout after the timing ECO, eco2
-# release 1.4's metal-only change on it. The own checks and the hand-off read
-# FINAL, eco2 unless make signoff-1.3 names eco.
-FINAL_1_3 := $(BUILD)/flow/results/asap7/brg/eco
-FINAL_1_4 := $(BUILD)/flow/results/asap7/brg/eco2
-FINAL ?= $(FINAL_1_4)
+# Final database: the routed layout after the timing ECO. The own checks and
+# the hand-off read FINAL.
+FINAL ?= $(BUILD)/flow/results/asap7/brg/eco
 ODB_FINAL = $(FINAL)/6_final.odb
-ifeq ($(FINAL),$(FINAL_1_3))
-FINAL_DESIGN := build/base/design.json
-SIGNOFF_NAME := brg
-else
 FINAL_DESIGN := design.json
-SIGNOFF_NAME := brg_eco2
-SPARE_PATCH := eco/eco2/te_both.patch
-endif
+SIGNOFF_NAME := brg
 
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-mutants early latency picture \
-        hold-area slvt reset-x scan-shift scan-timing clock-report spares signoff signoff-1.3 \
-        own-checks base-patch base-source clean
+        hold-area slvt reset-x scan-shift scan-timing clock-report spares signoff \
+        own-checks clean
 
 # CI: everything that runs in about twenty minutes
 test: model-test bench-mutants ci-place early
@@ -36,11 +27,11 @@ model-test:
 	python3 model/brg_model.py --selftest
 
 bench:
-	signoff run signoff/brg_eco2.toml --only lock,design,bench
+	signoff run signoff/brg.toml --only lock,design,bench
 
 # coverage joined at RTL freeze
 bench-mutants:
-	signoff run signoff/brg_eco2.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants
 
 early: ci-place
 	signoff run signoff/brg.toml --early $(ODB_PLACED)
@@ -66,55 +57,21 @@ first-stage-se:
 
 own-checks: latency hold-area slvt reset-x scan-shift first-stage-se scan-timing clock-report spares
 
-# spare groups on the final layout, as placed, less those that a metal-only
-# change uses
+# spare groups on the final layout, as placed
 spares:
-	BRG_CHECK_ODB=$(ODB_FINAL) BRG_CHECK_CONFIG=flow/config.mk $(if $(SPARE_PATCH),BRG_SPARE_PATCH=$(SPARE_PATCH)) \
-	  $(OPENROAD) scripts/check_spares.tcl
+	BRG_CHECK_ODB=$(ODB_FINAL) BRG_CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_spares.tcl
 
-# Whole sign-off from a clean checkout: release 1.3's flow to GDS and its
-# timing ECO, release 1.4's metal-only change, the command (which writes
-# runs/signoff.csv), then every own check on eco2, each run even when
-# another has failed
-signoff: eco eco2 eco2-synth
-	status=0; signoff run signoff/brg_eco2.toml --record || status=1; \
-	$(MAKE) -k own-checks FINAL=$(FINAL_1_4) || status=1; exit $$status
-
-# release 1.3's sign-off on its own final database
-signoff-1.3: eco
+# Whole sign-off from a clean checkout: the flow to GDS and its timing ECO,
+# the command (which writes runs/signoff.csv), then every own check on the
+# final database, each run even when another has failed
+signoff: eco
 	status=0; signoff run signoff/brg.toml --record || status=1; \
-	$(MAKE) -k own-checks FINAL=$(FINAL_1_3) || status=1; exit $$status
+	$(MAKE) -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
 
-# Release 1.3's sources in build/base, from the head's and a reverse patch.
-# The copy is made while make reads this file, because flow.mk takes its
-# stage digests at that point. A sub-make would leave the outer make's
-# digests on missing files, and a digest that moves reruns synthesis. A copy
-# that fails its check stops the flow stages only. The RTL list is never
-# empty, so that flow.mk cannot fall back to the head's RTL.
-BASE := $(BUILD)/base
-BASE_STATUS := $(shell bash scripts/base_source.sh && echo ok)
-BASE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(BASE)/design.json 2>/dev/null)
-BRG_VERILOG_FILES := $(or $(addprefix $(ROOT)/,$(BASE_RTL)),$(BASE)/rtl/missing.v)
-
 include flow/flow.mk
-include flow/eco2.mk
-
-$(FLOW_RESULTS)/1_synth.odb: | base-source
-
-base-source:
-	@[ "$(BASE_STATUS)" = ok ] || { echo "make: release 1.3's sources in $(BASE) failed their check (BASE_SOURCE above)." \
-	  "After a change to the head's sources, make base-patch renews the patch." >&2; exit 1; }
-
-# Reverse patch and digests of release 1.3, regenerated from the working
-# tree just before a commit that changes any of its sources
-BASE_COMMIT := 72e1db2
-base-patch:
-	bash scripts/base_patch.sh $(BASE_COMMIT) eco/eco2/release-1.3.patch eco/eco2/release-1.3.sha256
-	bash scripts/base_source.sh
 
 # Pictures for the README: the routed layout from the flow's final report
 # (ImageMagick), the placement coloured by unit from the tree database, and
@@ -126,22 +83,6 @@ picture:
 	python3 scripts/placement_picture.py $(BUILD)/boxes.txt runs/placement.png
 	BRG_ODB=$(ODB_FINAL) BRG_BOXES=$(BUILD)/boxes_final.txt $(OPENROAD) scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(BUILD)/boxes_final.txt runs/spares.png spares
-
-# the metal-only change's new paths and its register's clock, SS and FF
-.PHONY: eco2-paths
-eco2-paths:
-	for corner in SS FF; do \
-	  BRG_ROOT=$(ROOT) BRG_ODB=$(FINAL_1_4)/6_final.odb BRG_SPEF=$(FINAL_1_4)/6_final.spef \
-	  BRG_CORNER=$$corner $(OPENROAD) scripts/eco2_paths.tcl > $(BUILD)/eco2_paths_$$corner.log 2>&1 || exit 1; \
-	  grep -E '^ECO2_PATH|CLK \(SDFH' $(BUILD)/eco2_paths_$$corner.log | grep -v 'data_arrival' ; \
-	done
-
-# The metal-only change's region: used spares and the changed nets' wires
-.PHONY: eco2-picture
-eco2-picture:
-	BRG_ODB=$(FINAL_1_4)/6_final.odb BRG_PATCH_REPORT=$(BUILD)/flow/reports/asap7/brg/eco2/5_eco2_patch.txt \
-	  BRG_WINDOW="76 108 116 128" BRG_BOXES=$(BUILD)/eco2_boxes.txt $(OPENROAD) scripts/eco2_picture.tcl
-	python3 scripts/eco2_picture.py $(BUILD)/eco2_boxes.txt runs/eco2_change.png
 
 # scan-mode timing with scan_en free, on the routed database at each corner
 scan-timing:

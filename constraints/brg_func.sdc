@@ -113,8 +113,12 @@ set_false_path -hold -from [get_ports dsi_rst_n]
 
 # Clock domain crossings. Each lands on the first stage of a synchroniser,
 # except the egress storage, which the DSI side reads only after the Gray
-# write pointer that exposes a word has crossed. The bound is one destination
-# period, which keeps the bits of a Gray pointer within one capture cycle.
+# write pointer that exposes a word has crossed. A Gray pointer is read right
+# only while the skew between its bits is under the time between two of its
+# steps, and a request must not overtake the pointer that it releases, so
+# every pointer and handshake crossing is bounded by no more than its source
+# period. We use 900 ps both ways: out of core_clk the egress write pointer
+# can step every cycle, and into core_clk one capture period is shorter still.
 set ingress_sync [get_pins {u_ingress*_sync*meta_q*/D}]
 set egress_sync [get_pins {u_egress*_sync*meta_q*/D}]
 
@@ -124,12 +128,12 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks pix_clk] -to $ingress_
 set_false_path -hold -from [get_clocks pix_clk] -to $ingress_sync
 
 # ingress FIFO read pointer and flush handshake, core_clk to pix_clk
-set_max_delay 13468 -ignore_clock_latency -from [get_clocks core_clk] -to $ingress_sync
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to $ingress_sync
 # synchronised in pix_clk
 set_false_path -hold -from [get_clocks core_clk] -to $ingress_sync
 
 # egress FIFO write pointer and flush request, core_clk to dsi_clk
-set_max_delay 8000 -ignore_clock_latency -from [get_clocks core_clk] -to $egress_sync
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to $egress_sync
 # synchronised in dsi_clk
 set_false_path -hold -from [get_clocks core_clk] -to $egress_sync
 
@@ -138,7 +142,10 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks dsi_clk] -to $egress_s
 # synchronised in core_clk
 set_false_path -hold -from [get_clocks dsi_clk] -to $egress_sync
 
-# egress FIFO storage, written in core_clk and read into dsi_clk registers
+# egress FIFO storage, written in core_clk and read into dsi_clk registers.
+# A word is written a core cycle before its pointer moves, and the DSI side
+# reads it at least two dsi_clk cycles after the pointer reaches its
+# synchroniser, so one dsi_clk period is a safe bound.
 set egress_storage [get_cells {u_egress*storage_q*}]
 set_max_delay 8000 -ignore_clock_latency -from $egress_storage -to [get_clocks dsi_clk]
 # each word is stable for a core cycle before its write pointer moves

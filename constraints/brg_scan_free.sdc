@@ -40,10 +40,12 @@ set_input_delay -min 0 {*}$scan_clock $inputs
 set_output_delay -max 4000 {*}$scan_clock [all_outputs]
 set_output_delay -min 0 {*}$scan_clock [all_outputs]
 
-# Synchroniser first stages. OpenSTA times their D inputs in shift too,
-# although scan_en deselects D, and the launching flops now sit on another
-# domain's tree: a dsi or pix flop launches a few hundred ps before a core
-# flop is clocked, so hold would fail on a path that carries no data.
+# Synchroniser first stages. In shift, scan_en deselects D, and in capture
+# the launching flop may sit on another domain's tree, whose leaves come 100
+# to 190 ps ahead of core_clk's at SS. A core_clk first stage fed from a
+# pix_clk or dsi_clk flop can then take the new value in the same capture
+# pulse, so ATPG masks the first stages that capture from another domain
+# (integration notes, Scan) and hold to them is not checked.
 set first_stages [get_pins {*_sync*meta_q*/D}]
-# D is deselected while scan_en is high
+# shift: D deselected; capture: masked by ATPG
 set_false_path -hold -to $first_stages

@@ -271,6 +271,7 @@ module brg #(
   wire         burst_open;
   wire         band_finished;
   wire         egress_open;
+  wire         egress_flush;
   wire         egress_space;
   wire         burst_done;
   wire         egress_write;
@@ -311,6 +312,7 @@ module brg #(
     .burst_open           (burst_open),
     .band_finished        (band_finished),
     .egress_open          (egress_open),
+    .egress_flush         (egress_flush),
     .burst_done           (burst_done)
   );
 
@@ -357,6 +359,7 @@ module brg #(
     .egress_bytes   (egress_bytes),
     .egress_space   (egress_space),
     .egress_open    (egress_open),
+    .egress_flush   (egress_flush),
     .burst_done     (burst_done),
     .dsi_word_data  (dsi_word_data),
     .dsi_word_valid (dsi_word_valid),

@@ -16,6 +16,7 @@ module brg_egress (
   input  wire [2:0]  egress_bytes,
   output reg         egress_space,
   output reg         egress_open,
+  output reg         egress_flush,
   output reg         burst_done,
 
   output reg  [63:0] dsi_word_data,
@@ -41,6 +42,7 @@ module brg_egress (
   reg  [4:0]  read_binary_q;
   reg         core_request_q;
   reg         core_release_q;
+  reg         core_zeroed_q;
   reg         core_acknowledge_q;
   reg         done_seen_q;
 
@@ -115,28 +117,39 @@ module brg_egress (
     .q   (core_acknowledge_sync)
   );
 
-  // Core flush handshake
-  wire core_clear = (core_request_q & dsi_acknowledge_sync) | dsi_request_sync;
+  // Core flush handshake. The write pointer returns to zero a cycle before the
+  // request falls, so the DSI side, which starts reading when it sees the
+  // request fall, never meets the old pointer.
+  wire core_handshake = core_request_q & dsi_acknowledge_sync;
+  wire core_clear = core_handshake | dsi_request_sync;
   wire write_enable = egress_write & egress_open & ~core_rst;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       core_request_q <= 1'b1;
       core_release_q <= 1'b0;
-    end else if (core_request_q & dsi_acknowledge_sync) begin
-      core_request_q <= 1'b0;
-      core_release_q <= 1'b1;
-    end else if (core_release_q & ~dsi_acknowledge_sync) begin
-      core_release_q <= 1'b0;
+      core_zeroed_q <= 1'b0;
+    end else begin
+      core_zeroed_q <= core_handshake;
+      if (core_handshake & core_zeroed_q) begin
+        core_request_q <= 1'b0;
+        core_release_q <= 1'b1;
+      end else if (core_release_q & ~dsi_acknowledge_sync) begin
+        core_release_q <= 1'b0;
+      end
     end
   end
 
-  // A cycle late on both edges, which only delays the formatter
+  // A cycle late on both edges, which only delays the formatter. Only the DSI
+  // side's flush retires the bands that the window holds.
   always @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst) begin
       egress_open <= 1'b0;
-    else
+      egress_flush <= 1'b0;
+    end else begin
       egress_open <= ~core_request_q & ~core_release_q & ~dsi_request_sync & ~core_acknowledge_q;
+      egress_flush <= dsi_request_sync | core_acknowledge_q;
+    end
   end
 
   // The write pointer is left alone through a core reset, because the DSI side

@@ -1,10 +1,13 @@
 // Tile signatures of the previous frame, the dirty decision and the band valid bits.
 // When a band starts, its fifteen stored signatures are fetched one tile at a
-// time, and when its CRCs are done each column is compared with them. A dirty
-// band's new signatures wait in the hold register of its buffer until the
-// window reports its burst. An accepted report writes them back one tile at a
-// time (read the word, replace the lane, write it) and then marks the band
-// valid. Every other report leaves the band invalid, and so does the next band
+// time, and when its CRCs are done each column is compared with the signatures
+// stored at that moment. A dirty band's new signatures wait in the hold
+// register of its buffer until the window reports its burst. An accepted report
+// stores them from the cycle it arrives: its write-back (read the word, replace
+// the lane, write it) then copies them into the RAM, and into the fetched
+// signatures when the band being written is of the same row, and marks the band
+// valid. A band whose row still has a burst waiting for its report is judged
+// invalid. Every other report leaves the band invalid, and so does the next band
 // of the same buffer completing while the report is still awaited.
 module brg_sigstore (
   input  wire         core_clk,
@@ -64,6 +67,8 @@ module brg_sigstore (
   reg  [2:0]   return_lane3_q;
   reg  [14:0]  changed;
   reg  [255:0] merged;
+  reg  [1:0]   kill_history_q;
+  reg  [1:0]   set_history_q;
 
   wire [255:0] bank_data0;
   wire [255:0] bank_data1;
@@ -83,11 +88,11 @@ module brg_sigstore (
 
   always @(*) begin
     for (column = 0; column < 15; column = column + 1) begin
-      changed[column] = (crc_state[32 * column +: 32] != old_q[32 * column +: 32]);
+      changed[column] = (crc_state[32 * column +: 32] != reference[32 * column +: 32]);
     end
   end
 
-  wire [14:0]  dirty_now = column_present & ({15{~row_valid_q}} | changed);
+  wire [14:0]  dirty_now = column_present & ({15{~reference_valid}} | changed);
 
   always @(posedge core_clk) begin
     row_valid_q <= valid_all[band_row];
@@ -173,6 +178,35 @@ module brg_sigstore (
   wire         write_back_step = (job_q == WRITE_BACK) & (step_q == 2'd3) & ~write_back_abort;
   wire         write_back_done = write_back_step & (count_q == 5'd14);
   wire [8:0]   job_row = job_buffer_q ? hold_row1_q : hold_row0_q;
+
+  // Reference for the band being written. A hold register of its row whose
+  // report was accepted holds what the panel shows until its write-back ends,
+  // and one still waiting for its report may yet change the panel, so the band
+  // is then invalid.
+  wire         same_row0 = hold_full_q[0] & (hold_row0_q == band_row);
+  wire         same_row1 = hold_full_q[1] & (hold_row1_q == band_row);
+  wire         stored0 = same_row0 & write_back_busy0;
+  wire         stored1 = same_row1 & write_back_busy1;
+  wire         waiting = (same_row0 & ~write_back_busy0) | (same_row1 & ~write_back_busy1);
+  wire [479:0] reference = stored0 ? hold0_q : (stored1 ? hold1_q : old_q);
+
+  // The row's valid bit reaches row_valid_q three cycles after the event that
+  // changes it, so events of this row in those cycles are applied here.
+  wire         kill_now = config_advance | (band_result & (band_result_row == band_row))
+                        | ((takeover0 | takeover1) & ((band_complete_buffer ? hold_row1_q : hold_row0_q) == band_row));
+  wire         set_now = write_back_done & (job_row == band_row);
+  wire         row_valid = ~kill_now & ~(|kill_history_q) & (row_valid_q | (|set_history_q));
+  wire         reference_valid = ~waiting & ~(stored0 & stored1) & (stored0 | stored1 | row_valid);
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      kill_history_q <= 2'b00;
+      set_history_q <= 2'b00;
+    end else begin
+      kill_history_q <= {kill_history_q[0], kill_now};
+      set_history_q <= {set_history_q[0], set_now};
+    end
+  end
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -355,7 +389,7 @@ module brg_sigstore (
     .read_data  (bank_data1)
   );
 
-  // Fetched signatures shift in column by column
+  // Fetched signatures shift in tile by tile
   wire [255:0] return_word = return_bank_q[2] ? bank_data1 : bank_data0;
 
   always @(posedge core_clk) begin
@@ -370,15 +404,20 @@ module brg_sigstore (
     return_lane3_q <= return_lane2_q;
   end
 
+  // A write-back of the band's own row after its fetch shifts in the same way,
+  // in the same tile order, so the fetched signatures follow the RAM.
+  wire         old_copy = write_back_step & (job_row == band_row);
+  wire [31:0]  old_in = return_valid_q[2] ? return_word[32 * return_lane3_q +: 32] : job_signature;
+
   brg_clock_gate u_old_gate (
     .clk       (core_clk),
-    .enable    (return_valid_q[2]),
+    .enable    (return_valid_q[2] | old_copy),
     .scan_en   (scan_en),
     .gated_clk (old_clk)
   );
 
   always @(posedge old_clk) begin
-    old_q <= {return_word[32 * return_lane3_q +: 32], old_q[479:32]};
+    old_q <= {old_in, old_q[479:32]};
   end
 
 endmodule

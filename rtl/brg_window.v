@@ -47,6 +47,7 @@ module brg_window #(
   input  wire        band_finished,
 
   input  wire        egress_open,
+  input  wire        egress_flush,
   input  wire        burst_done
 );
 
@@ -265,9 +266,9 @@ module brg_window #(
   wire         head_live = list_live_q[list_head_q];
   wire         done_pop = burst_done & ~list_empty;
 
-  // With the egress closed by a DSI reset, every band still held is retired
-  // as not sent, one per cycle.
-  wire         walking = ~egress_open & ~band_start_q & ~drop_pending_q;
+  // While a DSI reset's flush runs, every band still held is retired as not
+  // sent, one per cycle. A core reset's flush only holds bands back.
+  wire         walking = egress_flush & ~band_start_q & ~drop_pending_q;
   wire         walk_list = walking & ~list_empty;
   wire         walk_slot = walking & list_empty & slot0_valid_q;
   wire         list_pop = done_pop | walk_list;

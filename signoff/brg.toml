@@ -1,6 +1,6 @@
-# Daydream-BRG release 1.3 sign-off configuration: the implementation's part
+# Daydream-BRG sign-off configuration: the implementation's part
 include = "signoff/brg.limits.toml"
-design = "build/base/design.json"
+design = "design.json"
 patience = 4
 
 [vars]
