@@ -244,6 +244,11 @@ Second review
        low; with the script mended to leave those out (commit 25b76d9) it
        passes on r21's database with +31.6, +17.2 and +10.0 ps, and in
        r23's own run, as committed, with +31.6, +17.2 and +9.8 ps.
+       These figures leave out hold into every synchroniser first stage,
+       which ``brg_scan_free.sdc`` cuts. In capture a core_clk first stage
+       fed from a pix_clk or dsi_clk flop can take the new value in the same
+       pulse, so capture is not timed without violation on those 34 flops;
+       ATPG must mask them (integration notes, Scan).
 
 Found in verification
 ---------------------

@@ -477,18 +477,19 @@ while a reset is asserted.
    * - pix_rst_n
      - pix_clk
      - 2
-     - 216 ns, 16 pix_clk cycles
+     - 16 pix_clk cycles
    * - core_rst_n
      - core_clk
      - 2
-     - 216 ns, 240 core_clk cycles
+     - 240 core_clk cycles
    * - dsi_rst_n
      - dsi_clk
      - 2
-     - 216 ns, 27 dsi_clk cycles
+     - 27 dsi_clk cycles
 
-The minimum low time is the same 216 ns for every reset (see the interface
-document, Resets), with all three clocks running, because a reset of either
+Each reset must be held low for at least 16 pix_clk, 240 core_clk and 27
+dsi_clk cycles (216 ns at the rated clocks), with all three clocks running,
+because a reset of either
 side of a FIFO flushes it through a request and acknowledge that cross into
 the other domain. The resets need no order among themselves and may be
 asserted alone or together. What each reset does at the ports is given in
@@ -616,6 +617,63 @@ database and its SPEF at SS, TT and FF.
 .. include:: integration_figures.rst
    :start-after: .. begin scan_timing
    :end-before: .. end scan_timing
+
+Hold into the first stage of every synchroniser is not timed in
+``brg_scan_free.sdc``. In shift, scan_en deselects D. In capture D is
+selected, and one scan_clk pulse reaches the pix_clk and dsi_clk leaves 100
+to 190 ps ahead of the core_clk leaves at SS, so a core_clk first stage fed
+from a pix_clk or dsi_clk flop can take the new value in the same pulse,
+where ATPG expects the old one. ATPG must therefore mask the values that
+these flops capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first stages (``meta_q``)
+     - flops
+     - domain
+     - fed from
+   * - ``u_ingress.u_write_pointer_sync`` (ingress write pointer)
+     - 7
+     - core_clk
+     - pix_clk
+   * - ``u_ingress.u_pixel_request_sync``, ``u_ingress.u_pixel_ack_sync``
+       (pixel flush request and acknowledge)
+     - 2
+     - core_clk
+     - pix_clk
+   * - ``u_ingress.u_overflow_sync`` (overflow toggle)
+     - 1
+     - core_clk
+     - pix_clk
+   * - ``u_egress.u_read_pointer_sync`` (egress read pointer)
+     - 5
+     - core_clk
+     - dsi_clk
+   * - ``u_egress.u_dsi_request_sync``, ``u_egress.u_dsi_acknowledge_sync``
+       (DSI flush request and acknowledge)
+     - 2
+     - core_clk
+     - dsi_clk
+   * - ``u_egress.u_done_sync`` (burst-done toggle)
+     - 1
+     - core_clk
+     - dsi_clk
+   * - ``u_ingress.u_read_pointer_sync``, ``u_ingress.u_core_request_sync``,
+       ``u_ingress.u_core_ack_sync``
+     - 9
+     - pix_clk
+     - core_clk
+   * - ``u_egress.u_write_pointer_sync``, ``u_egress.u_core_request_sync``,
+       ``u_egress.u_core_acknowledge_sync``
+     - 7
+     - dsi_clk
+     - core_clk
+
+The first 18 are the ones at risk. The last 16 capture from core_clk flops,
+whose leaves come later, but their hold is not timed either, so they are
+masked as well. The reset synchronisers and ``u_status.u_te_sync`` take D
+from pins, which the tester holds still through capture.
 
 No ATPG was run, so there is no pattern set and no fault coverage figure,
 and the equivalence check compares the netlists with scan_mode and scan_en

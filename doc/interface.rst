@@ -222,7 +222,8 @@ each line. pixel_sof and pixel_eol are ignored on configuration words.
 * Lines are counted from pixel_eol. Words past W/4 in a line are ignored. A
   line that ends early leaves the rest of its band-buffer words as they were
   and out of the tile signature, so a tile that gets no word in a band has the
-  signature of no bytes.
+  signature of no bytes. The word that holds the last received bytes is
+  written with zeros after them, and it is part of the signature.
 * After the last line of the configured height the frame is complete, and
   pixel words are ignored until the next pixel_sof. Pixel words before the
   first pixel_sof after reset are ignored too.
@@ -386,13 +387,24 @@ Tile index t = 15b + c, whatever the width.
 Each tile's signature is a CRC-32 (polynomial 0x04C11DB7, reflected, initial
 value 0xFFFFFFFF, final complement) of the band words written into it in this
 band, in write order: line 0's words of the tile, then line 1, 2 and 3, each
-word's bytes 0 to 31. The signature is only compared, never sent, so any exact
-change of a tile's bytes is taken as a change. The reference model compares the
-bytes themselves.
+word's bytes 0 to 31. A change that leaves a tile's CRC-32 unchanged leaves the
+tile clean.
 
-Each band has a valid bit. When a band's last word has been written, each of
-its tile columns is dirty if the band is invalid, or its new signature differs
-from the one stored for the same tile in the previous frame.
+Each band has a valid bit. A band completes when its last word (word W/4 of
+its fourth line) is written, whether or not pixel_eol has come, and it is
+judged at that moment. Each of its tile columns is dirty if the band is
+invalid, or its new signature differs from the one stored for the same tile.
+The stored signatures are those of the last done report of the band's row
+that was accepted before the band completed. A report stores them from the
+cycle it arrives, even while its write-back into the signature RAM is still
+running. A band whose row still has a burst waiting for its
+done report, in either buffer, is judged invalid and sent whole, because that
+burst may still change the panel.
+
+For example, with one band to a frame, row 0 takes buffer 0 and buffer 1 in
+turn. If frame 3's burst ends while frame 4 is being written, frame 4 is
+compared with frame 3's signatures. If the host holds frame 3's burst until
+frame 4 has completed, frame 4 is sent whole.
 
 Windows
 -------
@@ -502,9 +514,14 @@ time.
 A band's new signatures wait in one hold register per buffer until its burst is
 reported done. If the next band in the same buffer completes first, the waiting
 band is marked invalid instead, and its report, when it comes, changes nothing:
-a report only ever stores the band whose burst it ends. A done report is
-discarded, and the band marked invalid, when the configuration number has
-changed since the band was written.
+a report only ever stores the band whose burst it ends. When that next band is
+of the same row, it is judged invalid as well (Tiles, bands and signatures),
+so it is sent whole. A done report is discarded, and the band marked invalid,
+when a pixel_sof has applied a size since the band was written.
+
+Only the first write of a later band into its buffer drops a band, so bands
+that complete while the core waits for a core reset's flush acknowledge are
+kept until it comes or this rule drops them.
 
 Latency
 -------
@@ -515,6 +532,14 @@ cycles after the band-buffer write of the band's last word. The first payload
 word is the egress word that holds the first pixel byte of the first memory
 write packet; with CASET, PASET, a four-byte header and the command byte ahead
 of it, that is the burst's fourth word.
+
+The two crossings around that bound are short. A pixel word taken at a
+pix_clk edge is written into the band buffer at most 1 pix_clk cycle plus 9
+core_clk cycles later. A word written into the egress FIFO is presented on an
+idle DSI word port at most 1 core_clk cycle plus 3 dsi_clk cycles later. Both
+figures are those of the RTL at the rated clocks. On the layout the wire into
+each synchroniser takes up to 900 ps more, which can add one cycle of the
+receiving clock.
 
 Interrupts
 ----------
@@ -567,9 +592,9 @@ own domain by two registers without an asynchronous reset, so assertion is
 synchronised as well as release. A domain enters reset on the second rising
 edge of its clock after its pin falls, its registers take their reset values
 on the third, and it leaves reset on the second rising edge after the pin
-rises. Each reset must be held low for at least 216 ns, which is 16 pix_clk,
-240 core_clk or 27 dsi_clk cycles, with all three clocks running, which
-covers the flush handshakes below. No port takes or presents a transfer while
+rises. Each reset must be held low for at least 16 pix_clk, 240 core_clk and
+27 dsi_clk cycles (216 ns at the rated clocks), with all three clocks
+running, which covers the flush handshakes below. No port takes or presents a transfer while
 the logic behind it is in reset.
 
 .. list-table::
@@ -581,7 +606,9 @@ the logic behind it is in reset.
      - Stops the pixel port taking words and flushes the ingress FIFO. The core
        abandons the frame in progress and waits for the next pixel_sof. The
        pixel port takes words again from the third rising edge of pix_clk
-       after pix_rst_n rises; words at the first two are ignored.
+       after pix_rst_n rises; words at the first two are ignored. A word at
+       the first rising edge of pix_clk after pix_rst_n falls is still taken
+       and reaches the core.
    * - core_rst_n
      - Resets the core: configuration to its reset values, every band invalid,
        the window queue and the formatter emptied, both FIFOs flushed. The DSI
@@ -589,15 +616,21 @@ the logic behind it is in reset.
        with one filler word (all zero, dsi_word_last high, dsi_word_bytes 0),
        held until the host takes it, and only then acknowledges the flush. The
        core writes nothing to the egress FIFO until that acknowledge has
-       reached it. The pixel port ignores words while the ingress FIFO is being
+       reached it. Bands that complete in the meantime wait, and are sent
+       after the acknowledge or dropped as in Band buffer and drops. The
+       pixel port ignores words while the ingress
+       FIFO is being
        flushed, and takes them again no later than the eighth rising edge of
        pix_clk after core_rst_n rises.
    * - dsi_rst_n
      - Resets the DSI side: dsi_word_valid is low from the third rising edge
        of dsi_clk after dsi_rst_n falls until new data is ready, and the
-       egress FIFO is flushed. The core abandons the band that it is sending,
-       and every band whose burst has not been reported done is marked
-       invalid, so each is sent whole in the next frame.
+       egress FIFO is flushed. The core abandons the band that it is sending
+       and every band queued behind it, and sends no band that completes
+       before the flush handshake has ended. Each of these is marked invalid,
+       so it is sent whole in the next frame. None of them sets irq_cause[1].
+       Every band whose burst has not been reported done is marked invalid
+       as well.
 
 A two-clock FIFO is flushed as a whole when either of its sides is reset. The
 side in reset sends a flush request to the other, and each side holds its
@@ -638,6 +671,12 @@ Where requests meet
        when one word holds tiles of P and Q
      - every tile's stored signature is that of the pixels the panel holds,
        and every tile of Q is sent whole in the next frame
+   * - a band's judgement
+     - the completion of band Q and the done report of P, an earlier band of
+       Q's row, in either buffer
+     - a report accepted before Q completes has stored P, so Q is compared
+       with P's signatures, also while P's write-back runs; while P's burst
+       still waits for its report, Q is judged invalid and sent whole
    * - a band's burst
      - the start of its first packet and the drop of the band in the same
        cycle
@@ -680,7 +719,8 @@ has completed, and a report of P that comes after Q's completion changes
 nothing, whether it comes before or after Q's drop report, so P is sent whole
 in the next frame too. A report of P that comes before Q's completion stores P,
 unless its write-back is still running when Q completes, which abandons the
-write-back and leaves P invalid. A write-back only replaces the lanes of its
+write-back and leaves P's row invalid. When Q is of P's row, Q has been
+compared with P's signatures, and its own report later stores Q's. A write-back only replaces the lanes of its
 own band's tiles in each word, so a word shared with another band keeps that
 band's signatures. For example, with three bands to a frame, row 1 of one frame
 and row 0 of the next take the same buffer, and signature word 1 holds tiles 8

@@ -377,11 +377,16 @@ integration notes (Port budgets) give the full set that the SoC works to.
 Floorplan and RTL freeze
 ------------------------
 
-The RTL is frozen at commit 523f90d, which brings te_both (configuration
-bit 36) into rtl/ for release 1.4. Some micro-OLED panels toggle their
-tearing-effect output once a frame instead of pulsing it, so every edge of
-te_in has to count, and the change is made in metal on release 1.3's layout
-(see Release 1.4 below). Release 1.3's layout was built from the RTL of
+The RTL is frozen at commit 35e83df for release 1.5. It mends the dirty
+judgement (a band is compared with the signatures stored when it completes,
+and is sent whole while a burst of its row waits for its report), keeps the
+bands that complete during a core reset's flush wait, and clears the egress
+write pointer a cycle before the flush request falls. These changes add
+logic, so release 1.5 is a new layout built by make from rtl/, with te_both
+in it. Release 1.4 brought te_both (configuration bit 36, commit 523f90d)
+in metal on release 1.3's layout (see Release 1.4 below), because some
+micro-OLED panels toggle their tearing-effect output once a frame instead of
+pulsing it, so every edge of te_in has to count. Release 1.3's layout was built from the RTL of
 commit 72e1db2, frozen at 6655ab5 with the TE polarity setting, and make
 rebuilds it from that RTL. Release 1.2 carried the polarity as an ECO on
 release 1.1's layout, and its sign-off stays open because the equiv check
@@ -565,6 +570,12 @@ index, for example ``spare_crc0_xor2_1``), and the tie nets are
 
 Release 1.4: a metal-only change
 --------------------------------
+
+Release 1.5's layout is built from rtl/ and holds te_both in its own
+logic, so the stage below is no longer part of the build. Its files stay in
+the tree (flow/eco2.mk, flow/eco2*.tcl, eco/eco2/, scripts/base_*.sh,
+scripts/eco2_* and signoff/brg_eco2.toml), and ``make signoff`` at commit
+3fbed66 runs it.
 
 Release 1.4 adds te_both with eleven spare cells of release 1.3's layout and
 changes metal and vias only. Its base is release 1.3's final layout, rebuilt

@@ -192,9 +192,10 @@ Runs
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
 8.000 ns). The clock phases at start come from ``+seed``. The twelve runs
-simulate about 3,362 us together, of which the drop run takes 573 us (319 us
-before its meeting steps) and the irq run 92 us (52 us before its TE polarity
-steps and 66 us before its te_both steps).
+simulate about 3,625 us together, of which the drop run takes 783 us (319 us
+before its meeting steps and 573 us before its report steps), the resets run
+216 us (163 us before its flush steps) and the irq run 92 us (52 us before its
+TE polarity steps and 66 us before its te_both steps).
 The sign-off bench check counts the runs' own CPU time (rtl_simulation_s)
 against a budget of 40 s, and that figure moves with the load of the machine
 by more than the meeting steps add. At commit 1d2ee01 it was 37.4 s in the run
@@ -206,6 +207,11 @@ taken 36.4 s and 39.2 s in two earlier runs. So the meeting steps add about
 of its budget. The config, static and windows runs take 4.2 to 6.8 s each, and
 the drop run 4.9 to 6.4 s. With the te_both steps the figure was 27.6 s at a
 load average near 13 (TE both edges below), of which the irq run took 0.6 s.
+The report and flush steps of release 1.5 add 263 us of simulated time. In
+back-to-back sign-off runs on the release 1.5 RTL, at load averages between 3
+and 11, the figure was 21.5 s and 23.2 s with them and 17.3 s and 22.9 s with
+the case files before them. Run alone, the drop run took about 0.9 s more
+and the resets run 0.15 s more.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +309,13 @@ load average near 13 (TE both edges below), of which the irq run took 0.6 s.
        384 x 12 frames, in which Q's own burst is held at the checksum of its
        first window and the drop meets the start of the second (Coverage
        below). They add 153 us, so the run now simulates 573 us.
+
+       Last, three report steps in 512 x 4 and 512 x 8 frames, where a done
+       report lands while the next band of its row is being written, or is
+       still awaited when that band completes (Done reports and the judgement
+       below). They add 210 us.
      - R2, the meeting rows of the interface specification, the formatter's
-       cut branches
+       cut branches, the judgement rule of release 1.5
    * - ``+test=dsi_reset``
      - dsi_rst_n in each of the last 16 words of a band's burst, and at two
        earlier words, each followed by a static frame that must resend the
@@ -316,8 +327,10 @@ load average near 13 (TE both edges below), of which the irq run took 0.6 s.
        filler word, and the next burst start with a header), pix_rst_n in
        mid-band with the next frame on the third edge, core_rst_n with nothing
        in flight, and the first configuration word on the eighth edge after
-       core_rst_n.
-     - R5
+       core_rst_n. Last, a core reset in a burst of 256 x 16 frames whose
+       filler is held while the next frame's first bands complete (Done
+       reports and the judgement below).
+     - R5, the flush wait of release 1.5
    * - ``+test=reset_random +seed=3``
      - Twelve resets at the minimum length at random times in traffic, each
        reset alone, in pairs and all three together, each followed by a frame
@@ -911,20 +924,141 @@ the sign-off bench, the irq run passed at seeds 2 to 12 with the bench built
 by hand. Gate-level runs of the te_both steps, and te_in edges between the
 fall of core_rst_n and the domain entering reset, are not checked.
 
+Done reports and the judgement
+------------------------------
+
+Release 1.5 changes what a band is compared with. A band is judged when its
+last word is written, against the signatures stored at that moment. A done
+report accepted before then counts as stored, even while its write-back into
+the signature RAM is still running. A band whose row still has a burst
+waiting for its done report, in either buffer, is judged invalid and sent
+whole. Bands that complete while the core waits for a core reset's flush
+acknowledge are kept, and sent after it unless the usual drop rule drops
+them, so only a DSI reset's flush retires bands unsent.
+
+The model already stored every report before the next band of its row was
+judged, which is the new rule whenever the report comes first. A report that
+comes later is now given to the model with the frame, as the key
+``awaited``, and the next band of that row is judged invalid. A band that is
+replaced in its buffer before its report (``hold_replaced``) was already left
+invalid, which gives the same outcome when the band that replaces it is of the
+same row, and the third test below names both. The self-test adds a repeated frame
+after its report, a frame judged against the report before it, and one
+judged while that report is awaited. The other case files come out
+unchanged. Every earlier step that holds a burst past the completion of the
+next band of its row also has that burst's band replaced in its buffer or
+dropped, so the model already judged the row invalid there.
+
+We added four tests at the end of two runs rather than new runs, since the
+bench check allows twelve runs and the bench has twelve. Each test repeats
+the timing of its defect report where that timing matters. Where the defect
+report's idle time only lets the port drain and the done reports land (1,000
+idle pix_clk cycles, for example), the step waits for the drain instead,
+which leaves the same state and saves about 80 us. Frames have 8 pix_clk of horizontal blanking. B and C
+differ from A in one byte of tile column 0 and of column 2 of row 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - what they drive
+     - expected
+   * - drop 116 to 121
+     - 512 x 4 frames A, A, B, C, C, C, so row 0 takes buffer 0 and buffer 1
+       in turn. Frame 2 follows frame 1 after 40 idle cycles and completes
+       about 1.7 us after frame 1's report. Frame 4 follows frame 3 after 4
+       idle cycles, so frame 3's burst (window 0-0, 196 words) ends about
+       1.4 us into frame 4.
+     - Frame 2 sends nothing. Frame 4 is compared with B, so columns 0 and 2
+       are sent as two windows, and the panel ends on C.
+   * - drop 122 to 127
+     - 512 x 4 frames A, A, B, C, C, C. The host holds frame 3's last word
+       until 40 pix_clk cycles after frame 4's last word, so frame 4
+       completes in the other buffer while frame 3's burst waits.
+     - Frame 4 is sent whole (pixels 0 to 511), and frames 5 and 6 send
+       nothing.
+   * - drop 128 to 133
+     - 512 x 8 frames A, A, B, C, C, C, so row 0 always takes buffer 0. The
+       host takes 194 of the 196 words of frame 3's row 0 and holds the last
+       two in the egress FIFO until 3 us after frame 4's row 0 has completed.
+       The band has been passed to the FIFO in full, so nothing is dropped.
+     - Frame 4's row 0 is sent whole, and the panel ends on C.
+   * - resets 26 to 28
+     - A size write of 256 x 16 and a frame whose four bands are all dirty.
+       core_rst_n falls after word 50 of band 0's burst, for 240 core_clk
+       cycles, and the host holds dsi_word_ready low from then until 20.6 us
+       after the rise. The next frame comes 80 idle cycles after the last
+       one, so its band 0 completes 15.9 us after the rise, band 1 3.9 us
+       later, and band 2's first word comes 0.7 us before the filler is
+       taken. The frame is then repeated.
+     - Band 0 waits in buffer 0 until band 2's first word drops it, without
+       a burst, and irq_cause[1] is set. Bands 1, 2 and 3 follow the filler
+       in order, whole. The repeat sends band 0 whole and nothing else.
+
+A design that judges frame 4 of the second test against A, which frame 2
+stored, sends column 2 alone. Frame 3's report then stores B and frame 4's
+report C, and the panel keeps B's column 0 for good. On release 1.4's RTL (commit 3fbed66, copied out of the tree and run with
+``signoff run ... --only design,bench`` on a copy of design.json), the other
+ten runs pass and these two fail. The drop run stops at the bench's limit of
+8 errors on the first error of the third test::
+
+   test drop step 117: burst for band 0 (6173 bytes) where none was expected
+   test drop step 119: band 0 burst of step 119: seen 1565 bytes, crc cb3fc94a,
+     windows 256-383; expected [3130 bytes, crc 34e5e38e, windows 0-127 256-383]
+   test drop step 125: band 0 burst of step 125: seen 1565 bytes, crc 3701ddee,
+     windows 256-383; expected [6173 bytes, crc 87d2f304, windows 0-511]
+   test drop step 131: band 0 burst of step 131: seen 1565 bytes, crc 319503ee,
+     windows 256-383; expected [6173 bytes, crc 2efffcc9, windows 0-511]
+   test resets step 27: burst for band 2 where step 27 expected band 1
+   test resets step 27: irq_cause 0000, expected 0010
+
+Each test run alone, as a case of its own, fails the same way at seeds 1 to
+7, and passes on the mended RTL at the same seeds. The first three tests also
+fail at their panel checks (``panel image differs from the frame in 1
+pixels``, pixel (5, 1)).
+
+The tests leave some points open. The reports of the first test land 1.7 us
+and 5.8 us before the judgement, long after their write-back has ended, so no
+test judges a band while a write-back of its row is still running. A scratch
+sweep of the second test's frames at 384 pixels, with the held word released
+from 8 pix_clk cycles before to 3 after the next frame's last word, sent
+columns 0 and 2 for every release up to the last word and the whole band for
+the later ones on the mended RTL, and never column 2 alone. A scratch probe of
+u_sigstore showed that the releases 2, 1 and 0 pix_clk cycles before the last
+word were judged while the report's write-back was still running (stored1
+high), so the rule holds there too, though no run in the bench aims at it. In
+the flush test, band 1's burst leaves the band buffer only about 0.1 us before
+band 3's first word would drop it, so a formatter that is slower by that much
+fails the test for the wrong band.
+
+On the release 1.5 RTL the sign-off coverage check gives the same figures with
+these steps and without them: lines 99.77% (880 of 882) and branches 99.16%
+(354 of 357), with the three branches listed under Coverage still not taken.
+Coverage alone therefore does not show these defects. The mutation check was
+not run with these steps.
+
 Latency
 -------
 
 The latency bound is measured by a separate simulation,
-``tests/latency/run.sh [LIMIT]``, which builds its own top around ``brg`` and
-reads two internal strobes by hierarchical name: the band buffer taking a
-band's last word (``u_band_buffer.write_valid`` with ``u_pack.band_end``) and
-the egress FIFO write (``u_egress.write_enable``). It counts core_clk cycles
-from the first of these to the fourth egress word of the band's burst, which
-is the first payload word, with dsi_word_ready high and every burst drained
-before the next band completes. Ten bands are measured at widths 1920 and 1000, with the first
-window at pixel 0, 384, 896 and 1792. The script fails above LIMIT (20 by
-default), and with a limit of 5 it is seen to fail. The kit cells come from
-the platform's Verilog models and the macros from tb/macros.
+``tests/latency/run.sh [LIMIT [INGRESS [EGRESS]]]``, which builds its own top
+around ``brg`` and reads internal strobes by hierarchical name: the band
+buffer taking a word (``u_band_buffer.write_valid``, with ``u_pack.band_end``
+for a band's last word) and the egress FIFO write (``u_egress.write_enable``).
+It counts core_clk cycles from a band's last word to the fourth egress word of
+the band's burst, which is the first payload word, with dsi_word_ready high
+and every burst drained before the next band completes. It also times the two
+crossings around that bound: from the pix_clk edge that takes a pixel word to
+the band-buffer write of its bytes (every write of 80 bands, 7,344 writes),
+and from an egress FIFO write to the dsi_clk edge that presents the word on an
+idle port (the first word of each burst). Bands are measured at widths 1920,
+1000, 56 and 44, with the first window at pixel 0, 384, 896 and 1792, and the
+narrow widths end their lines with a tail write. The script fails above LIMIT
+(20 by default), above INGRESS core_clk edges after the pix_clk cycle (9) or
+above EGRESS dsi_clk edges after the core_clk cycle (3). It measures 16, 9 and
+3 (2.98 dsi_clk cycles), and with limits of 5, 8 or 2 it is seen to fail. The
+kit cells come from the platform's Verilog models and the macros from
+tb/macros.
 
 Own checks
 ----------
@@ -948,9 +1082,15 @@ is tested on the ECO's final database and SPEF in ``build/flow``.
      - bad input
      - failing line
    * - ``make latency``
-     - first payload word at most 20 core_clk cycles after a band's last word
-     - a limit of 5 (the bound measured is 16)
-     - ``LATENCY FAIL: over the limit``
+     - first payload word at most 20 core_clk cycles after a band's last word,
+       a pixel word in the band buffer at most 1 pix_clk plus 9 core_clk
+       cycles after it is taken, and an egress word on an idle port at most
+       1 core_clk plus 3 dsi_clk cycles after its write
+     - a limit of 5 (the bound measured is 16), an ingress limit of 8 or an
+       egress limit of 2
+     - ``LATENCY FAIL: over the limit``, ``LATENCY FAIL: pixel word to band
+       buffer over the limit``, ``LATENCY FAIL: egress FIFO to DSI word port
+       over the limit``
    * - ``make reset-x``
      - no control output unknown from the end of a 216 ns reset
      - brg_status.v with the reset of irq_cause removed
@@ -1253,7 +1393,10 @@ band. The self-test runs the meeting of P and Q through the model (both end
 invalid, and only Q's row comes again, whole) and checks that a store that
 vouches for a dropped band is refused. With the model changed to keep a
 dropped band valid, both the self-test and ``gen_cases.py drop`` stop with
-``band 0 is stored valid while the panel holds other pixels``.
+``band 0 is stored valid while the panel holds other pixels``. It also checks
+the judgement of release 1.5: a frame that repeats one whose report has
+landed sends nothing, a frame after a report is compared with it, and a frame
+judged while the report of its row is awaited is sent whole.
 
 ``python3 model/gen_cases.py`` rewrites every case file, and
 ``python3 model/gen_cases.py NAME`` one of them.

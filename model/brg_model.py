@@ -324,6 +324,11 @@ class Bridge:
     undefined, so such a band must be invalid, which sends it whole in the next frame. This holds for every order in
     which a done report, its write-back and a drop of a later band of the same buffer can finish, and for tiles of
     two bands in one signature word, since a write-back only ever changes the tiles of its own band.
+
+    A band is judged against what is stored when its last word is written. A report that came before then counts
+    as stored, so by default every report lands before the next frame's band of its row is judged. A row whose
+    burst still waits for its report at that moment is named in the frame's "awaited" list, and its next band is
+    then judged invalid.
     """
 
     def __init__(self, slots=WINDOW_SLOTS):
@@ -339,6 +344,7 @@ class Bridge:
         self.te_polarity = 0
         self.te_both = 0
         self.bands = {}
+        self.awaited = set()
 
     @property
     def irq(self):
@@ -374,6 +380,7 @@ class Bridge:
         if self.pending:
             self.size, self.pending = self.pending, None
             self.bands = {}
+            self.awaited = set()
 
     def check_store(self, band):
         """Raises if a state that the band can be in vouches for tiles that the panel does not hold."""
@@ -387,7 +394,7 @@ class Bridge:
     def band_bursts(self, picture, band):
         """The distinct bursts that band can bring, one for each state that it can be in."""
         found = {}
-        for state in self.states(band):
+        for state in {INVALID} if band in self.awaited else self.states(band):
             dirty = [state is INVALID or not picture.same_tile(state, band, column) for column in range(picture.columns)]
             candidate = Burst(picture, band, windows(dirty, self.slots))
             found.setdefault(candidate.key(), candidate)
@@ -396,9 +403,10 @@ class Bridge:
     def frame(self, picture, disturbance=None):
         """Expectations for one frame, in band order, and the band states that it leaves.
 
-        disturbance: {"drop": bands, "hold_replaced": bands, "cut": band, "core_reset": band, "pixel_reset": band,
-        "abandon": band, "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
-        A pixel reset or a new pixel_sof in band b leaves band b and the bands after it as they were.
+        disturbance: {"drop": bands, "hold_replaced": bands, "awaited": bands, "cut": band, "core_reset": band,
+        "pixel_reset": band, "abandon": band, "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
+        A pixel reset or a new pixel_sof in band b leaves band b and the bands after it as they were. An awaited band's
+        burst still waits for its report when the next frame's band of the same row completes.
         """
         disturbance = disturbance or {}
         self.frame_start()
@@ -429,6 +437,7 @@ class Bridge:
                     expected.append(Expectation(EXACT, band, choices))
                 self.bands[band] = {INVALID} if band in disturbance.get("hold_replaced", ()) else {picture}
                 self.panel[band] = picture
+        self.awaited = set(disturbance.get("awaited", ()))
         if "core_reset" in disturbance:
             self.core_reset()
         for band in range(picture.bands):
@@ -593,6 +602,22 @@ def selftest():
         check("valid dropped band refused", False, True)
     except ValueError:
         pass
+
+    # A band is judged against the report of the band before it in its row when that report came first, and
+    # invalid while that burst still waits for it
+    bridge = Bridge()
+    bridge.config(config_word(512, 4, True))
+    first = Picture(512, 4, list(range(COLUMNS)))
+    bridge.frame(first)
+    check("identical frame after its report", bridge.frame(first), [])
+    second = Picture(512, 4, first.seeds, {(5, 1, 1): 0x40})
+    third = Picture(512, 4, first.seeds, {(263, 2, 0): 1})
+    bridge.frame(second)
+    check("report before the judgement", [e.alternatives[0].windows for e in bridge.frame(third)],
+          [[(0, 127), (256, 383)]])
+    bridge.frame(second, {"awaited": [0]})
+    check("burst awaited at the judgement", [e.alternatives[0].windows for e in bridge.frame(third)], [[(0, 511)]])
+    check("awaited band stored by its own report", bridge.frame(third), [])
 
     for failure in failures:
         print("FAIL", failure)

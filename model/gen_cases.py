@@ -390,6 +390,11 @@ def drop():
     burst_storm_steps(case)
     meeting_steps(case)
     ahead_steps(case)
+
+    # done reports against the judgement of the next band of their row
+    late_report_steps(case)
+    awaited_row_steps(case)
+    awaited_buffer_steps(case)
     return case
 
 
@@ -435,6 +440,8 @@ def resets():
     # core reset with nothing in flight
     case.step(None, action=CORE_RESET_IDLE, injects=[size])
     case.step(picture)
+
+    flush_wait_steps(case)
     return case
 
 
@@ -649,6 +656,115 @@ def ahead_steps(case):
         assert expected[0].kind == DROP and words_of(cuts[0].length) == 196
         expected[0].alternatives = cuts if kind == MEET_WINDOW else cuts[:1]
         case.step(picture)
+
+
+# Frames of 512 x 4 or 512 x 8 with 8 pix_clk of horizontal blanking. B and C differ from A in one byte of tile
+# column 0 and of column 2, in row 0. Where the port only has to drain and the reports land, the steps wait for
+# that instead of a long idle time, which leaves the same state.
+REPORT_WIDTH = 512
+REPORT_LINE = REPORT_WIDTH // 4 + 8
+
+
+def report_pictures(rng, height):
+    a_picture = Picture(REPORT_WIDTH, height, seeds_for(rng, height // BAND_LINES))
+    b_picture = changed(a_picture, pokes={(5, 1, 1): 0x40})
+    c_picture = changed(a_picture, pokes={(2 * TILE_PIXELS + 7, 2, 0): 0x01})
+    return a_picture, b_picture, c_picture
+
+
+def report_ending(case, c_picture):
+    """Two more frames of C. Only the last one compares the panel, which keeps the three tests on release 1.4's RTL
+    within the bench's limit of eight errors."""
+    frame = dict(line=REPORT_LINE, gap=0)
+    case.step(c_picture, checkpoint=False, **frame)
+    case.step(c_picture, **frame)
+
+
+def late_report_steps(case):
+    """Reports that land while the next band of their row is being written, one band per frame.
+
+    Frame 2 repeats frame 1 and completes about 1.7 us after frame 1's report, so it must send nothing. Frame 4
+    starts 4 pix_clk after frame 3, while frame 3's burst is still on the link, and completes about 5.8 us after
+    that burst's report. It is judged against B, so columns 0 and 2 are sent and the panel ends on C.
+    """
+    rng = random.Random(19)
+    a_picture, b_picture, c_picture = report_pictures(rng, BAND_LINES)
+    frame = dict(line=REPORT_LINE, gap=0)
+    case.step(a_picture, configs=[size_word(REPORT_WIDTH, BAND_LINES)], gap=8, wait=False, line=REPORT_LINE)
+    case.step(a_picture, vblank=40, **frame)
+    case.step(b_picture, wait=False, **frame)
+    expected = case.step(c_picture, vblank=4, **frame)
+    assert [entry.alternatives[0].windows for entry in expected] == [[(0, 127), (256, 383)]]
+    report_ending(case, c_picture)
+
+
+def awaited_row_steps(case):
+    """Frame 3's last word is held until 40 pix_clk after frame 4's last word, in the other buffer.
+
+    Frame 4's band completes while frame 3's burst still waits for its report, so it is sent whole.
+    """
+    rng = random.Random(20)
+    a_picture, b_picture, c_picture = report_pictures(rng, BAND_LINES)
+    frame = dict(line=REPORT_LINE, gap=0)
+    case.step(a_picture, configs=[size_word(REPORT_WIDTH, BAND_LINES)], gap=8, line=REPORT_LINE)
+    case.step(a_picture, **frame)
+    hold = words_of(case.bursts(b_picture, 0).length) - 1
+    case.step(b_picture, action=HOLD, params=(0, hold, 1, BAND_LINES * REPORT_LINE - 8 + 40),
+              disturbance={"awaited": [0]}, wait=False, **frame)
+    expected = case.step(c_picture, vblank=10, **frame)
+    assert expected[-1].alternatives[0].windows == [(0, REPORT_WIDTH - 1)]
+    report_ending(case, c_picture)
+
+
+def awaited_buffer_steps(case):
+    """The same in 512 x 8 frames, where row 0 always takes buffer 0.
+
+    The host takes all but the last two words of frame 3's row 0 and holds those in the egress FIFO until 3 us
+    after frame 4's row 0 has completed in the same buffer. The band was fully passed to the FIFO, so nothing is
+    dropped, and frame 4's row 0 is sent whole.
+    """
+    rng = random.Random(21)
+    a_picture, b_picture, c_picture = report_pictures(rng, 2 * BAND_LINES)
+    frame = dict(line=REPORT_LINE, gap=0)
+    case.step(a_picture, configs=[size_word(REPORT_WIDTH, 2 * BAND_LINES)], gap=8, line=REPORT_LINE)
+    case.step(a_picture, **frame)
+    hold = words_of(case.bursts(b_picture, 0).length) - 2
+    release = BAND_LINES * REPORT_LINE - 8 + round(3000 / PIX_NS)
+    case.step(b_picture, action=HOLD, params=(0, hold, 1, release), disturbance={"hold_replaced": [0], "awaited": [0]},
+              wait=False, **frame)
+    expected = case.step(c_picture, vblank=40, **frame)
+    assert expected[-1].alternatives[0].windows == [(0, REPORT_WIDTH - 1)]
+    report_ending(case, c_picture)
+
+
+# The core reset comes after word FLUSH_WORD of band 0's burst and ends on the first falling pix_clk edge after
+# 216 ns. The host takes the filler 20.6 us after that. FLUSH_BLANK places the next frame so that its band 0
+# completes 15.9 us after the reset ends, band 1 3.9 us later, and band 2's first word comes 0.7 us before the
+# filler is taken. Band 1's burst then leaves the band buffer about 0.1 us before band 3's first word would drop it.
+FLUSH_LINE = 256 // 4 + 8
+FLUSH_WORD = 50
+FLUSH_READY_LOW = round((216.0 + PIX_NS / 2 + 20600.0) / DSI_NS)
+FLUSH_BLANK = 80
+
+
+def flush_wait_steps(case):
+    """Bands that complete while the core waits for the flush acknowledge of a core reset.
+
+    Band 0 waits in buffer 0 until band 2's first word drops it, which raises irq_cause[1]. Band 1 is sent after
+    the acknowledge, ahead of bands 2 and 3, and the frame after sends band 0 whole.
+    """
+    rng = random.Random(22)
+    width, height = 256, 4 * BAND_LINES
+    size = size_word(width, height)
+    every_tile = [(band, column) for band in range(4) for column in range(2)]
+    picture = Picture(width, height, seeds_for(rng, 4))
+    case.step(picture, configs=[size], action=CORE_RESET_BURST, params=(0, FLUSH_WORD, FLUSH_READY_LOW),
+              disturbance={"core_reset": 0}, injects=[size], wait=False, line=FLUSH_LINE)
+    picture = changed(picture, every_tile, rng=rng)
+    expected = case.step(picture, vblank=FLUSH_BLANK, gap=0, disturbance={"drop": [0]}, line=FLUSH_LINE)
+    assert expected[0].kind == DROP and expected[0].band == 0
+    del expected[0]
+    case.step(picture, line=FLUSH_LINE)
 
 
 def short_line_steps(case):

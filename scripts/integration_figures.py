@@ -16,12 +16,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT = os.path.join(ROOT, "doc", "integration_figures.rst")
 HELPER = os.path.join(ROOT, "scripts", "integration_figures.tcl")
 RELEASES = {
+    "1.5": {"variant": "eco", "config": "brg", "patch": None},
     "1.4": {"variant": "eco2", "config": "brg_eco2", "patch": "eco/eco2/te_both.patch"},
     "1.3": {"variant": "eco", "config": "brg", "patch": None},
 }
-FINAL_ODB = "flow/results/asap7/brg/eco2/6_final.odb"
-REPORT = "signoff/brg_eco2/report.json"
-PATCH = "eco/eco2/te_both.patch"
+FINAL_ODB = "flow/results/asap7/brg/eco/6_final.odb"
+REPORT = "signoff/brg/report.json"
+PATCH = None
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("core_clk", "pix_clk", "dsi_clk")
 NUMBER = r"(-?\d+(?:\.\d+)?)"
@@ -681,8 +682,9 @@ def main():
     parser.add_argument("--run", required=True, help="run name, for example r14")
     parser.add_argument("--commit", required=True, help="commit that the run built")
     parser.add_argument("--output", default=OUTPUT, help="file to write (default doc/integration_figures.rst)")
-    parser.add_argument("--release", default="1.4", choices=sorted(RELEASES),
-                        help="1.4 reads the eco2 database and brg_eco2's report, 1.3 the eco database and brg's")
+    parser.add_argument("--release", default="1.5", choices=sorted(RELEASES),
+                        help="1.5 and 1.3 read the eco database and brg's report, 1.4 the eco2 database and "
+                             "brg_eco2's")
     args = parser.parse_args()
 
     global FINAL_ODB, REPORT, PATCH

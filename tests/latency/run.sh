@@ -1,10 +1,13 @@
 #!/bin/bash
-# Measures the latency bound of the interface specification on the RTL: run.sh [LIMIT]
+# Latency bound of the interface specification and the clock crossings around it, on the RTL: run.sh [LIMIT [INGRESS [EGRESS]]]
 set -u
 cd "$(dirname "$0")/../.."
 
 limit=${1:-20}
-folder=build/bench/latency
+# core_clk cycles after one pix_clk cycle, and dsi_clk cycles after one core_clk cycle
+ingress_limit=${2:-9}
+egress_limit=${3:-3}
+folder=${BRG_BUILD:-build}/bench/latency
 mkdir -p "$folder"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('${BRG_DESIGN:-design.json}'))['files']))") || exit 1
@@ -24,5 +27,5 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -W
   exit 1
 fi
 
-"$folder/obj/latency" +limit="$limit" | tee "$folder/run.log" | grep -v "^- "
+"$folder/obj/latency" +limit="$limit" +ingress_limit="$ingress_limit" +egress_limit="$egress_limit" | tee "$folder/run.log" | grep -v "^- "
 grep -q "^LATENCY PASS" "$folder/run.log"
