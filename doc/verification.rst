@@ -1034,8 +1034,11 @@ fails the test for the wrong band.
 On the release 1.5 RTL the sign-off coverage check gives the same figures with
 these steps and without them: lines 99.77% (880 of 882) and branches 99.16%
 (354 of 357), with the three branches listed under Coverage still not taken.
-Coverage alone therefore does not show these defects. The mutation check was
-not run with these steps.
+Coverage alone therefore does not show these defects. The mutation check,
+run with these steps on the release 1.5 RTL (commit cbe7ea5), passes with the
+three known survivors (Mutants that survive above): 5 (drop_pending_q), 24
+(update_q) and 107 (slot1_fill, numbered 108 before the window's new port
+moved its line).
 
 Latency
 -------
