@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work before design work began,
 by reading it through concrete cases. Each finding below was shown with a
 failing case, and the plan was fixed before the RTL was written. A second
 review added S1, verification added V1, R12 came with the TE polarity
-setting of release 1.2, and R13 with te_both in release 1.4. The last column names the test or run that covers
+setting of release 1.2, R13 with te_both in release 1.4, and V2 to V5 are
+defects of release 1.4 that release 1.5 mends. The last column names the test or run that covers
 each finding. The README says which of these runs have been made and which
 are still open.
 
@@ -254,7 +255,8 @@ Found in verification
 ---------------------
 
 The bench work found one ordering that had been reasoned about but never
-simulated. The design needed no change for it.
+simulated, which needed no change (V1), and four defects that needed one (V2
+to V5).
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +280,43 @@ simulated. The design needed no change for it.
        cycles before to 8 after Q's drop report inside the core (port offsets
        -6 to 6, ``tb/meeting_probe.sv``), P in row 1 and Q in row 0, which
        share signature word 1, and a burst start in the cycle of its drop.
+   * - V2
+     - A done report that lands while the next band of its row is being
+       written is not seen by that band's judgement, because the row's stored
+       signatures were fetched when the band started and its valid bit is
+       read when it completes. With one-band frames the panel keeps a changed
+       column for good, and an unchanged band is sent whole. Serious.
+     - The band is compared with the signatures stored when it completes: a
+       write-back of its row after the fetch shifts into the fetched copy, an
+       accepted report's hold register stands in until its write-back ends,
+       and valid-bit changes of the last three cycles are applied
+       (u_sigstore).
+     - Bench run ``drop``, steps 116 to 121 (verification, Done reports and
+       the judgement), failing on release 1.4's RTL.
+   * - V3
+     - A band that completes while an earlier band of its row still waits
+       for its done report, in the other buffer or in its own, is judged
+       against older signatures than the panel will hold. Serious.
+     - Such a band is judged invalid and sent whole (interface
+       specification, Tiles, bands and signatures).
+     - Bench run ``drop``, steps 122 to 127 (other buffer) and 128 to 133
+       (same buffer), failing on release 1.4's RTL.
+   * - V4
+     - Bands that complete while the core waits for a core reset's flush
+       acknowledge are retired unsent, without irq_cause[1], because the
+       window retired held bands whenever the egress was closed. Serious.
+     - The window retires bands only during a DSI reset's flush
+       (egress_flush); in a core reset's wait they are kept, and sent or
+       dropped by the usual rule.
+     - Bench run ``resets``, steps 26 to 28, failing on release 1.4's RTL.
+   * - V5
+     - The core_clk crossings into the pix_clk and dsi_clk synchronisers were
+       bounded by one destination period (13,468 and 8,000 ps), so a Gray
+       pointer that steps every core cycle could be read with mixed bits, and
+       the DSI side's restart after a core reset relied on the pointer's
+       return to zero arriving with the request's fall. Serious.
+     - Every pointer and handshake crossing is bounded by 900 ps, within its
+       source period (``constraints/brg_func.sdc``), and the egress write
+       pointer returns to zero a cycle before the flush request falls.
+     - Sign-off timing of run r26 (the max-delay paths at SS, TT and FF),
+       bench run ``resets`` (core reset flushes).

@@ -397,9 +397,9 @@ invalid, or its new signature differs from the one stored for the same tile.
 The stored signatures are those of the last done report of the band's row
 that was accepted before the band completed. A report stores them from the
 cycle it arrives, even while its write-back into the signature RAM is still
-running. A band whose row still has a burst waiting for its
-done report, in either buffer, is judged invalid and sent whole, because that
-burst may still change the panel.
+running. A band whose row still has a burst waiting for its done report, in
+either buffer, is judged invalid and sent whole, because that burst may still
+change the panel.
 
 For example, with one band to a frame, row 0 takes buffer 0 and buffer 1 in
 turn. If frame 3's burst ends while frame 4 is being written, frame 4 is
@@ -594,8 +594,8 @@ edge of its clock after its pin falls, its registers take their reset values
 on the third, and it leaves reset on the second rising edge after the pin
 rises. Each reset must be held low for at least 16 pix_clk, 240 core_clk and
 27 dsi_clk cycles (216 ns at the rated clocks), with all three clocks
-running, which covers the flush handshakes below. No port takes or presents a transfer while
-the logic behind it is in reset.
+running, which covers the flush handshakes below. No port takes or presents a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -618,10 +618,9 @@ the logic behind it is in reset.
        core writes nothing to the egress FIFO until that acknowledge has
        reached it. Bands that complete in the meantime wait, and are sent
        after the acknowledge or dropped as in Band buffer and drops. The
-       pixel port ignores words while the ingress
-       FIFO is being
-       flushed, and takes them again no later than the eighth rising edge of
-       pix_clk after core_rst_n rises.
+       pixel port ignores words while the ingress FIFO is being flushed, and
+       takes them again no later than the eighth rising edge of pix_clk after
+       core_rst_n rises.
    * - dsi_rst_n
      - Resets the DSI side: dsi_word_valid is low from the third rising edge
        of dsi_clk after dsi_rst_n falls until new data is ready, and the
@@ -720,8 +719,8 @@ nothing, whether it comes before or after Q's drop report, so P is sent whole
 in the next frame too. A report of P that comes before Q's completion stores P,
 unless its write-back is still running when Q completes, which abandons the
 write-back and leaves P's row invalid. When Q is of P's row, Q has been
-compared with P's signatures, and its own report later stores Q's. A write-back only replaces the lanes of its
-own band's tiles in each word, so a word shared with another band keeps that
+compared with P's signatures, and its own report later stores Q's. A
+write-back only replaces the lanes of its own band's tiles in each word, so a word shared with another band keeps that
 band's signatures. For example, with three bands to a frame, row 1 of one frame
 and row 0 of the next take the same buffer, and signature word 1 holds tiles 8
 to 14 of row 0 and tile 0 of row 1.

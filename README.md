@@ -148,13 +148,10 @@ this repository.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants on the head's RTL (`signoff/brg_eco2.toml`), the flow through global placement on release 1.3's sources with its checks (constraints, macros, supplies, spare groups, floorplan and scan targets), and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages, on release 1.3's sources in `build/base`; each stage is redone when its inputs' content changes. Placement places the spare groups right after global placement. `make eco` trims the clock delay chains and sizes the latest branch's clock buffers on the routed tree, repairs the routed database (sizing drivers for slew on the extracted wires), routes only the nets that the repairs changed and the kept nets whose wires touch a changed cell or its pin access (every other wire is kept, each pass in a session of its own, a pass that stops on a pin without an access point run again with that pin's nets reopened, failing if the last pass leaves a router violation), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation or core_clk's latest sink at SS is over 340 ps (such a round sizes the clock buffers again), failing after that |
-| `make eco2` | release 1.4's metal-only change on the timing ECO's final database |
-| `make signoff` | every stage from a clean checkout to `make eco2`'s database, then `signoff run signoff/brg_eco2.toml --record` and every own check on that database |
-| `make signoff-1.3` | every stage to the timing ECO's final database, then `signoff run signoff/brg.toml --record` and every own check on that database |
-| `make base-patch` | the reverse patch and digests that give release 1.3's sources (`eco/eco2/release-1.3.patch` and `.sha256`), from the working tree. Run it before committing a change to `rtl`, `tb`, `model`, `tests/cases`, `doc/interface.rst` or `design.json` |
-| `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, the clock tree measured on the final layout at SS, TT and FF, and the spare groups (`make spares`), on `make eco2`'s database unless `FINAL` names another |
+| `make test` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants on the RTL (`signoff/brg.toml`), the flow through global placement with its checks (constraints, macros, supplies, spare groups, floorplan and scan targets), and `signoff run --early` on the placed database |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages; each stage is redone when its inputs' content changes. Placement places the spare groups right after global placement. `make eco` trims the clock delay chains and sizes the latest branch's clock buffers on the routed tree, repairs the routed database (sizing drivers for slew on the extracted wires), routes only the nets that the repairs changed and the kept nets whose wires touch a changed cell or its pin access (every other wire is kept, each pass in a session of its own, a pass that stops on a pin without an access point run again with that pin's nets reopened, failing if the last pass leaves a router violation), writes the final GDS, and repeats repair and route up to three more times while its final extraction has a slew, capacitance or fanout violation or core_clk's latest sink at SS is over 340 ps (such a round sizes the clock buffers again), failing after that |
+| `make signoff` | every stage from a clean checkout to the timing ECO's final database, then `signoff run signoff/brg.toml --record` and every own check on that database |
+| `make own-checks` | latency, hold-cell area, SLVT share, four-state reset, scan shift, first-stage scan enable, scan-mode timing, the clock tree measured on the final layout at SS, TT and FF, and the spare groups (`make spares`), on the timing ECO's final database unless `FINAL` names another |
 | `make clock-report-trial` | the clock tree at the tree stage, on placement estimates |
 | `make handoff`, `make pins-table` | the hand-off views in `build/handoff/`, each read back, and the pin table `doc/pins_table.rst` |
 | `make picture` | the three pictures in `runs/` |
@@ -169,5 +166,5 @@ this repository.
 - `doc/design_review.rst`: review findings and the test or run for each
 - `doc/integration.rst`: hand-off views, clocks, pins, power, scan and spare cells
 - `doc/pins_table.rst`: pin, layer and offset of every pin, generated from the final database
-- `doc/release-1.4.rst`, `doc/release-1.3.rst`, `doc/release-1.2.rst`, `doc/release-1.1.rst`, `doc/release-1.0.rst`: each release, and what it leaves open
+- `doc/release-1.5.rst`, `doc/release-1.4.rst`, `doc/release-1.3.rst`, `doc/release-1.2.rst`, `doc/release-1.1.rst`, `doc/release-1.0.rst`: each release, and what it leaves open
 - `runs/`: the table of runs and a record of each run that decided something
