@@ -48,6 +48,10 @@ export FOOTPRINT_TCL = $(BRG_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BRG_FLOW_DIR)/floorplan_post.tcl
 export PDN_TCL = $(BRG_FLOW_DIR)/pdn.tcl
 export BRG_UTILIZATION = 0.53
+# The outline stays release 1.1's 341.28 x 170.64 um, which the SoC floorplan
+# and the pin table hold. Release 1.5's netlist alone would step the die up
+# by one 2.16 um grid (345.60 x 172.80 um) at 52.6%.
+export BRG_DIE_HEIGHT = 170.64
 export BRG_GROWTH = 1.15
 export BRG_CORE_MARGIN = 2.16
 export MACRO_ROWS_HALO_X = 1.08

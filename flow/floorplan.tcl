@@ -48,6 +48,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set macro_rows [expr {round($macro_height / $row_height)}]
   set tap_total [expr {($rows * (2.0 + $core_width / 120.0) + 8.0 * $macro_rows) * $tap_area}]
 }
+set planned_height $die_height
+
+# A fixed outline, when the config names one, replaces the planned one
+if {[info exists ::env(BRG_DIE_HEIGHT)] && $::env(BRG_DIE_HEIGHT) ne ""} {
+  set die_height $::env(BRG_DIE_HEIGHT)
+  set die_width [expr {2.0 * $die_height}]
+  set core_width [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  set rows [expr {round($core_height / $row_height)}]
+  set tap_total [expr {($rows * (2.0 + $core_width / 120.0) + 8.0 * $macro_rows) * $tap_area}]
+}
 set core_area [expr {$core_width * $core_height}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -56,6 +67,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 utl::info FLW 812 [format "Macros %.0f um2, scan netlist cells %.0f um2 (x %.2f), taps about %.0f um2." \
   $macro_area $cell_area $growth $tap_total]
-utl::info FLW 813 [format "Die %.3f x %.3f um, core %.3f x %.3f um, planned utilisation %.1f%%." \
+utl::info FLW 813 [format "Die %.3f x %.3f um, core %.3f x %.3f um, planned utilisation %.1f%% (the netlist alone gives a die %.3f um high)." \
   $die_width $die_height $core_width $core_height \
-  [expr {100.0 * ($macro_area + $growth * $cell_area + $tap_total) / $core_area}]]
+  [expr {100.0 * ($macro_area + $growth * $cell_area + $tap_total) / $core_area}] $planned_height]
