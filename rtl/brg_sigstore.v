@@ -168,11 +168,16 @@ module brg_sigstore (
   wire         result_accept = result_hit & band_result_sent & result_current;
   wire         result_reject = result_hit & ~result_accept;
 
-  // Jobs on the signature RAM, one at a time, a fetch first
+  // Jobs on the signature RAM, one at a time, a fetch first. A pending
+  // write-back starts only while its hold register keeps what the report
+  // accepted: a hold load or a configuration change in the same cycle ends the
+  // wait instead, as it aborts a running write-back.
   wire         job_idle = (job_q == IDLE);
   wire         start_fetch = job_idle & fetch_pending_q;
-  wire         start_write_back0 = job_idle & ~fetch_pending_q & write_back_pending_q[0];
-  wire         start_write_back1 = job_idle & ~fetch_pending_q & ~write_back_pending_q[0] & write_back_pending_q[1];
+  wire         write_back_ready0 = write_back_pending_q[0] & ~hold_load0 & ~config_advance;
+  wire         write_back_ready1 = write_back_pending_q[1] & ~hold_load1 & ~config_advance;
+  wire         start_write_back0 = job_idle & ~fetch_pending_q & write_back_ready0;
+  wire         start_write_back1 = job_idle & ~fetch_pending_q & ~write_back_ready0 & write_back_ready1;
   wire         job_hold_load = job_buffer_q ? hold_load1 : hold_load0;
   wire         write_back_abort = (job_q == WRITE_BACK) & (job_hold_load | config_advance);
   wire         write_back_step = (job_q == WRITE_BACK) & (step_q == 2'd3) & ~write_back_abort;
@@ -311,7 +316,7 @@ module brg_sigstore (
 
   // Job sequencer. A fetch reads one tile per cycle; a write-back spends four
   // cycles on each tile so that the next read sees the word just written.
-  wire [8:0]   start_row = fetch_pending_q ? band_row : (write_back_pending_q[0] ? hold_row0_q : hold_row1_q);
+  wire [8:0]   start_row = fetch_pending_q ? band_row : (write_back_ready0 ? hold_row0_q : hold_row1_q);
   // First tile of the band, 15 times the row, at most 4035 so twelve bits suffice
   wire [11:0]  start_tile = {start_row[7:0], 4'd0} - {3'd0, start_row};
   wire         fetch_issue = (job_q == FETCH) & (count_q < 5'd15);
