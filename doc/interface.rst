@@ -626,8 +626,9 @@ transfer while the logic behind it is in reset.
        of dsi_clk after dsi_rst_n falls until new data is ready, and the
        egress FIFO is flushed. The core abandons the band that it is sending
        and every band queued behind it, and sends no band that completes
-       before the flush handshake has ended. Each of these is marked invalid,
-       so it is sent whole in the next frame. None of them sets irq_cause[1].
+       with dirty tiles before the flush handshake has ended. Each of these
+       is marked invalid, so it is sent whole in the next frame. A band that
+       completes clean keeps its row valid. None of them sets irq_cause[1].
        Every band whose burst has not been reported done is marked invalid
        as well.
 
