@@ -313,7 +313,9 @@ and the resets run 0.15 s more.
        Last, three report steps in 512 x 4 and 512 x 8 frames, where a done
        report lands while the next band of its row is being written, or is
        still awaited when that band completes (Done reports and the judgement
-       below). They add 210 us.
+       below). They add 210 us. Then the report meetings in 256 x 8 frames,
+       where a done report lands within two cycles of the judgement of the
+       next band of its row. They add 164 us.
      - R2, the meeting rows of the interface specification, the formatter's
        cut branches, the judgement rule of release 1.5
    * - ``+test=dsi_reset``
@@ -1040,6 +1042,41 @@ three known survivors (Mutants that survive above): 5 (drop_pending_q), 24
 (update_q) and 107 (slot1_fill, numbered 108 before the window's new port
 moved its line).
 
+Drop steps 134 to 151 bring a done report within two cycles of the judgement
+of the next band of its row. In 256 x 8 frames, where row 0 always takes one
+buffer and row 1 the other, P changes one byte of tile column 0 and the host
+holds P's last word. Q, the next band of the row, changes one byte of column 1,
+and the bench takes P's word 3 to 7 core_clk cycles after Q's last pixel word
+(action REPORT_MEET, steps 137, 140, 143, 146 and 149 for row 0 and 138, 141,
+144, 147 and 150 for row 1). The cycles are counted from the first core_clk
+edge after the pix_clk edge that follows the one that takes Q's last word,
+since a pixel word crosses one pix_clk cycle later. Q may be sent as column 1
+or whole (model key ``raced``), and the next frame must send nothing for its
+row. The meeting probe, which now also prints where an accepted report lands
+against the judgement of its buffer, puts offsets 3 to 6 at 2 and 1 cycles
+before Q's judgement (crc_done in u_sigstore), in its cycle and 1 cycle after,
+at seeds 1 to 4. At offset 7 the report is no longer accepted. The steps add
+164 us to the drop run. In back-to-back bench runs at a load average near 12,
+the bench time (rtl_simulation_s) was 30.1 s without them and 32.3 s with
+them. Coverage and the mutation check give the figures above, with the same
+three survivors.
+
+On the head's RTL the drop run passes, and Q is sent as column 1 at offsets 3
+and 4 and whole from offset 5 on. With rtl/brg_sigstore.v of commit 45d6eec
+in a scratch copy the probe gives the same offsets, the drop run fails and the
+other eleven runs pass. At offset 5 the write-back started by P's report stores
+Q's signatures and marks the row valid while Q's burst is on the link, and Q's
+own report then clears the row, so the next frame sends it whole again. Row
+0's fault shows in step 144, and row 1's in step 146 behind the burst held in
+step 145::
+
+   test drop step 144: burst for band 0 where step 144 expected band 1
+   test drop step 144: burst for band 1 (3101 bytes) where none was expected
+   test drop step 146: burst for band 1 where step 146 expected band 0
+
+The five errors after these come from bursts out of step, up to the bench's
+limit of 8.
+
 Latency
 -------
 
@@ -1399,7 +1436,9 @@ dropped band valid, both the self-test and ``gen_cases.py drop`` stop with
 ``band 0 is stored valid while the panel holds other pixels``. It also checks
 the judgement of release 1.5: a frame that repeats one whose report has
 landed sends nothing, a frame after a report is compared with it, and a frame
-judged while the report of its row is awaited is sent whole.
+judged while the report of its row is awaited is sent whole. A frame whose
+report lands near its judgement (key ``raced``) may be sent either way, and its
+repeat sends nothing.
 
 ``python3 model/gen_cases.py`` rewrites every case file, and
 ``python3 model/gen_cases.py NAME`` one of them.

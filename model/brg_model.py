@@ -328,7 +328,8 @@ class Bridge:
     A band is judged against what is stored when its last word is written. A report that came before then counts
     as stored, so by default every report lands before the next frame's band of its row is judged. A row whose
     burst still waits for its report at that moment is named in the frame's "awaited" list, and its next band is
-    then judged invalid.
+    then judged invalid. A row whose report lands within a cycle or two of that judgement is named in the "raced"
+    list, and its next band may then be judged either way.
     """
 
     def __init__(self, slots=WINDOW_SLOTS):
@@ -345,6 +346,7 @@ class Bridge:
         self.te_both = 0
         self.bands = {}
         self.awaited = set()
+        self.raced = set()
 
     @property
     def irq(self):
@@ -381,6 +383,7 @@ class Bridge:
             self.size, self.pending = self.pending, None
             self.bands = {}
             self.awaited = set()
+            self.raced = set()
 
     def check_store(self, band):
         """Raises if a state that the band can be in vouches for tiles that the panel does not hold."""
@@ -394,7 +397,10 @@ class Bridge:
     def band_bursts(self, picture, band):
         """The distinct bursts that band can bring, one for each state that it can be in."""
         found = {}
-        for state in {INVALID} if band in self.awaited else self.states(band):
+        states = {INVALID} if band in self.awaited else self.states(band)
+        if band in self.raced:
+            states = states | {INVALID}
+        for state in states:
             dirty = [state is INVALID or not picture.same_tile(state, band, column) for column in range(picture.columns)]
             candidate = Burst(picture, band, windows(dirty, self.slots))
             found.setdefault(candidate.key(), candidate)
@@ -403,10 +409,11 @@ class Bridge:
     def frame(self, picture, disturbance=None):
         """Expectations for one frame, in band order, and the band states that it leaves.
 
-        disturbance: {"drop": bands, "hold_replaced": bands, "awaited": bands, "cut": band, "core_reset": band,
-        "pixel_reset": band, "abandon": band, "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
+        disturbance: {"drop": bands, "hold_replaced": bands, "awaited": bands, "raced": bands, "cut": band,
+        "core_reset": band, "pixel_reset": band, "abandon": band, "loose": reset mask (1 pixel, 2 core, 4 DSI)}.
         A pixel reset or a new pixel_sof in band b leaves band b and the bands after it as they were. An awaited band's
-        burst still waits for its report when the next frame's band of the same row completes.
+        burst still waits for its report when the next frame's band of the same row completes, and a raced band's
+        report comes so close to that moment that the band may be judged against it or invalid.
         """
         disturbance = disturbance or {}
         self.frame_start()
@@ -438,6 +445,7 @@ class Bridge:
                 self.bands[band] = {INVALID} if band in disturbance.get("hold_replaced", ()) else {picture}
                 self.panel[band] = picture
         self.awaited = set(disturbance.get("awaited", ()))
+        self.raced = set(disturbance.get("raced", ()))
         if "core_reset" in disturbance:
             self.core_reset()
         for band in range(picture.bands):
@@ -618,6 +626,10 @@ def selftest():
     bridge.frame(second, {"awaited": [0]})
     check("burst awaited at the judgement", [e.alternatives[0].windows for e in bridge.frame(third)], [[(0, 511)]])
     check("awaited band stored by its own report", bridge.frame(third), [])
+    bridge.frame(second, {"raced": [0]})
+    check("report raced by the judgement", [[b.windows for b in e.alternatives] for e in bridge.frame(third)],
+          [[[(0, 127), (256, 383)], [(0, 511)]]])
+    check("raced band stored by its own report", bridge.frame(third), [])
 
     for failure in failures:
         print("FAIL", failure)

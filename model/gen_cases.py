@@ -22,7 +22,7 @@ FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE, SHORT_WAIT = 1, 
 
 # actions
 (NONE, TE_SET, HOLD, DSI_CUT, CORE_RESET_BURST, PIXEL_RESET, RANDOM_RESET, CORE_RESET_IDLE, DSI_RESET_IDLE, ABANDON,
- LONG_LINES, SHORT_LINES, MEET, GRANT, TE_DECODE) = range(15)
+ LONG_LINES, SHORT_LINES, MEET, GRANT, TE_DECODE, REPORT_MEET) = range(16)
 
 # TE_DECODE: the TE edge is detected in the decode cycle of the word under test, or in the cycle after
 DECODE_CYCLE, AFTER_DECODE = 0, 1
@@ -395,6 +395,7 @@ def drop():
     late_report_steps(case)
     awaited_row_steps(case)
     awaited_buffer_steps(case)
+    raced_report_steps(case)
     return case
 
 
@@ -735,6 +736,55 @@ def awaited_buffer_steps(case):
     expected = case.step(c_picture, vblank=40, **frame)
     assert expected[-1].alternatives[0].windows == [(0, REPORT_WIDTH - 1)]
     report_ending(case, c_picture)
+
+
+# P's held last word is taken REPORT_OFFSETS core_clk cycles after Q's last pixel word, counted from the first
+# core_clk edge after the pix_clk edge that follows the one that takes that word, to the first core_clk edge after
+# the dsi_clk edge that takes P's word. On this RTL offset 5 brings P's report to the signature store in the cycle
+# in which Q's CRCs are done and Q is judged (tb/meeting_probe.sv, at seeds 1 to 4). Offsets 3 and 4 land two
+# cycles and one cycle before it, and Q is sent as column 1. From offset 5 on Q is sent whole.
+RACE_WIDTH = 256
+RACE_LINE = RACE_WIDTH // 4 + 8
+REPORT_OFFSETS = range(3, 8)
+
+
+def raced_report_steps(case):
+    """P's last word is held and taken near the judgement of Q, the next band of its row, in 256 x 8 frames.
+
+    Row 0 always takes one buffer and row 1 the other. P changes one byte of tile column 0 and Q one byte of column 1,
+    so Q is sent as column 1 when P's report comes first and whole when it comes later. Either way Q's own report
+    stores Q, and the frame after sends nothing for that row. Q of row 0 and P of row 1 share a frame.
+    """
+    rng = random.Random(23)
+    picture = Picture(RACE_WIDTH, 2 * BAND_LINES, seeds_for(rng, 2))
+    frame = dict(line=RACE_LINE)
+    case.step(picture, configs=[size_word(RACE_WIDTH, 2 * BAND_LINES), config_word(clear=0xF)], **frame)
+    case.step(picture, **frame)
+
+    def column_change(picture, row, column, index):
+        return changed(picture, pokes={(TILE_PIXELS * column + 3 + index, BAND_LINES * row + 1, index % 3): 0x10})
+
+    def raced(expected, row):
+        assert [[burst.windows for burst in entry.alternatives] for entry in expected if entry.band == row] \
+            == [[[(TILE_PIXELS, RACE_WIDTH - 1)], [(0, RACE_WIDTH - 1)]]]
+
+    def held_word(picture, row):
+        return words_of(case.bursts(picture, row).length) - 1
+
+    for index, offset in enumerate(REPORT_OFFSETS):
+        picture = column_change(picture, 0, 0, index)
+        case.step(picture, action=HOLD, params=(0, held_word(picture, 0), 1000, 0), disturbance={"raced": [0]},
+                  wait=False, **frame)
+
+        picture = column_change(picture, 0, 1, index)
+        picture = column_change(picture, 1, 0, index)
+        expected = case.step(picture, action=REPORT_MEET, params=(0, offset, 1, held_word(picture, 1)),
+                             disturbance={"raced": [1]}, wait=False, **frame)
+        raced(expected, 0)
+
+        picture = column_change(picture, 1, 1, index)
+        raced(case.step(picture, action=REPORT_MEET, params=(1, offset), **frame), 1)
+    case.step(picture, **frame)
 
 
 # The core reset comes after word FLUSH_WORD of band 0's burst and ends on the first falling pix_clk edge after

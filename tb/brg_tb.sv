@@ -21,7 +21,7 @@ module brg_tb;
                  SHORT_WAIT = 128;
   localparam int NONE = 0, TE_SET = 1, HOLD = 2, DSI_CUT = 3, CORE_RESET_BURST = 4, PIXEL_RESET = 5,
                  RANDOM_RESET = 6, CORE_RESET_IDLE = 7, DSI_RESET_IDLE = 8, ABANDON = 9, LONG_LINES = 10,
-                 SHORT_LINES = 11, MEET = 12, GRANT = 13, TE_DECODE = 14;
+                 SHORT_LINES = 11, MEET = 12, GRANT = 13, TE_DECODE = 14, REPORT_MEET = 15;
   localparam int EXACT = 0, CUT = 1, FILLER = 2, DROP = 3;
   localparam int ENDS_LAST = 0, ENDS_CUT = 1, ENDS_FILLER = 2;
   localparam int TRACK_IRQ = 1, DRAIN_FIGURE = 2;
@@ -34,6 +34,8 @@ module brg_tb;
   //   MEET_WINDOW_AHEAD       cycles ahead of the window meeting, and the held word
   localparam int MEET_DONE = 0, MEET_START = 1, MEET_BUILD = 2, MEET_START_AHEAD = 3, MEET_WINDOW = 4,
                  MEET_WINDOW_AHEAD = 5;
+  // REPORT_MEET takes Q's row, the offset in core_clk cycles at which P's held word is taken, and the row and word
+  // at which the next burst is held (word 0 for none)
 
   // a rejected configuration word: reserved bit 95, size write, enables and clears
   localparam logic [95:0] JUNK_WORD = {1'b1, 61'd0, 4'hF, 1'b1, 4'hF, 1'b1, 12'd4, 12'd32};
@@ -331,6 +333,10 @@ module brg_tb;
   bit meet_window_known = 0;
   int meet_window_hits = 0;
   int meet_window_trials = 0;
+
+  // report meetings
+  bit report_release_armed = 0;
+  real report_release_time = 0.0;
 
   // pixel port driver, one word per call
   task automatic pix_cycle(input logic valid, input logic [95:0] data, input logic sof, input logic eol, input logic cfg);
@@ -657,6 +663,7 @@ module brg_tb;
     logic [2:0] bytes = dsi_word_bytes;
     bit ready;
     bit exempt;
+    bit report_released = 0;
 
     if (previous_valid && !previous_ready && !dsi_reset_recent && dsi_rst_n) begin
       if (!valid) fail("dsi_word_valid fell before the word was taken");
@@ -678,6 +685,11 @@ module brg_tb;
       meet_release_armed = 0;
       hold_active = 0;
     end
+    if (report_release_armed && $realtime >= report_release_time - 0.001) begin
+      report_release_armed = 0;
+      report_released = 1;
+      hold_active = 0;
+    end
 
     ready = ready_choice();
     if (ready_low_cycles > 0) ready_low_cycles--;
@@ -687,6 +699,7 @@ module brg_tb;
     exempt = burst_core_reset || !dsi_rst_n || dsi_reset_recent;
     if (in_burst && ready && !valid && !exempt) fail($sformatf("no word presented inside a burst with ready high (word %0d)", burst_words));
 
+    if (report_released && !(valid && ready && last)) fail("the word released for the report meeting is not a held last word");
     if (valid && ready) begin
       if (meet_active && !meet_release_armed && meet_transfer_time < 0) meet_transfer_time = $realtime + DSI_PERIOD / 2.0;
       if (meet_grant > 0 && !hold_active) begin
@@ -923,6 +936,40 @@ module brg_tb;
     if (meet_start_trials > 0 && meet_start_hits == 0) fail("no burst started in the cycle of its drop");
     if (meet_window_trials > 0 && meet_window_hits == 0) fail("no second window started in the cycle of its drop");
   endfunction
+
+  // Report meetings. P's held last word is taken a set number of core_clk cycles after Q's last pixel word, so that
+  // P's done report reaches the core near Q's judgement. A pixel word crosses to core_clk one pix_clk cycle after
+  // the edge that takes it, so the offset counts from the first core_clk edge after that later pix_clk edge. Q's
+  // last line is delayed by up to 127 pix_clk cycles, so that a dsi_clk edge falls in the wanted core_clk cycle and
+  // neither pix_clk edge comes near a core_clk edge.
+  task automatic report_plan();
+    real now = $realtime;
+    int words = frame_width / 4;
+    int delay = -1;
+    real pixel_time = 0.0;
+    real due_edge = 0.0;
+    real transfer = 0.0;
+
+    if (!hold_active) fail("no word is held for the report meeting");
+    for (int candidate = 0; candidate < MEET_DELAYS && delay < 0; candidate++) begin
+      pixel_time = now + (real'(candidate + words) + 0.5) * PIX_PERIOD;
+      if (core_phase_of(pixel_time) < MEET_MARGIN || core_phase_of(pixel_time) > core_period - MEET_MARGIN
+          || core_phase_of(pixel_time + PIX_PERIOD) < MEET_MARGIN
+          || core_phase_of(pixel_time + PIX_PERIOD) > core_period - MEET_MARGIN) continue;
+      due_edge = core_edge_after(pixel_time + PIX_PERIOD) + real'(params[1]) * core_period;
+      transfer = dsi_phase + $ceil((due_edge - core_period + MEET_MARGIN - dsi_phase) / DSI_PERIOD) * DSI_PERIOD;
+      if (transfer <= due_edge - MEET_MARGIN && transfer - DSI_PERIOD / 2.0 > now + 1.0) delay = candidate;
+    end
+    if (delay < 0) begin
+      fail("no delay of Q's last line places the report meeting");
+      return;
+    end
+    report_release_time = transfer - DSI_PERIOD / 2.0;
+    report_release_armed = 1;
+    $display("report meeting of step %0d: offset %0d, last pixel word at %0.3f ns, held word taken at %0.3f ns",
+             step_index, params[1], pixel_time, transfer);
+    repeat (delay) pix_idle();
+  endtask
 
   // TE edges against the decode cycle of a TE write
   localparam int TE_REPEAT_MIN = 16;
@@ -1193,6 +1240,16 @@ module brg_tb;
         trigger_time = 1.0e12;
       end
 
+      if (action == REPORT_MEET && params[3] != 0) begin
+        trigger_kind = HOLD;
+        trigger_row = params[2];
+        trigger_count = params[3];
+        hold_release_step = step_index + 1000;
+        hold_release_pix = 0;
+        trigger_armed = 1;
+        trigger_time = 1.0e12;
+      end
+
       // a window meeting holds Q's own burst, two rows ahead of R
       if (action == MEET && (params[1] == MEET_WINDOW || params[1] == MEET_WINDOW_AHEAD)) begin
         trigger_kind = HOLD;
@@ -1234,6 +1291,7 @@ module brg_tb;
             if (action == ABANDON && y == params[0] && w == params[1]) disable frame_lines;
             if (trigger_armed && trigger_time > $realtime && y == 4 * trigger_row && w == 0) trigger_time = $realtime;
             if (action == MEET && params[0][y] && w == 0) meet_plan();
+            if (action == REPORT_MEET && y == 4 * params[0] + 3 && w == 0) report_plan();
             // R's third word fills its first band word, which drops Q. Ending the frame there leaves R incomplete,
             // so that only the drop report clears Q's row.
             if (action == MEET && params[0][y] && w == 3 && params[1] != MEET_BUILD) disable frame_lines;

@@ -1,4 +1,4 @@
-// Done and drop report offsets and full burst lists inside the core, for the drop run's meeting steps (by hand, not in CI)
+// Report offsets and full burst lists inside the core, for the drop run's meeting steps (by hand, not in CI)
 `timescale 1ns/1ps
 
 module meeting_probe;
@@ -11,6 +11,9 @@ module meeting_probe;
   longint done_cycle = -1000;
   longint drop_cycle = -1000;
   bit drop_waiting = 0;
+  longint complete_cycle [2] = '{-1000, -1000};
+  longint report_cycle [2] = '{-1000, -1000};
+  bit report_waiting [2] = '{0, 0};
 
   // Both strobes are read before the edge updates them, so each report counts at the edge after the one that
   // raised it, and the offset between them is exact.
@@ -32,6 +35,29 @@ module meeting_probe;
       end
     end
     if (drop_waiting && cycle - drop_cycle > WINDOW) drop_waiting = 0;
+
+    // an accepted done report against the judgement of the next band of its buffer
+    if (bench.dut.u_sigstore.crc_done) begin
+      int buffer = bench.dut.u_sigstore.band_buffer;
+      complete_cycle[buffer] = cycle;
+      if (report_waiting[buffer] && cycle - report_cycle[buffer] <= WINDOW) begin
+        $display("PROBE step %0d: report in buffer %0d %0d cycles after the judgement", bench.step_index, buffer,
+                 report_cycle[buffer] - cycle);
+        report_waiting[buffer] = 0;
+      end
+    end
+    if (bench.dut.u_sigstore.result_accept) begin
+      int buffer = bench.dut.u_sigstore.band_result_buffer;
+      report_cycle[buffer] = cycle;
+      report_waiting[buffer] = 1;
+      if (cycle - complete_cycle[buffer] <= WINDOW) begin
+        $display("PROBE step %0d: report in buffer %0d %0d cycles after the judgement", bench.step_index, buffer,
+                 cycle - complete_cycle[buffer]);
+        report_waiting[buffer] = 0;
+      end
+    end
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (report_waiting[buffer] && cycle - report_cycle[buffer] > WINDOW) report_waiting[buffer] = 0;
   end
 
   // full burst list
