@@ -5,8 +5,8 @@ The plan was reviewed against the statement of work before design work began,
 by reading it through concrete cases. Each finding below was shown with a
 failing case, and the plan was fixed before the RTL was written. A second
 review added S1, verification added V1, R12 came with the TE polarity
-setting of release 1.2, R13 with te_both in release 1.4, and V2 to V5 are
-defects of release 1.4 that release 1.5 mends. The last column names the test or run that covers
+setting of release 1.2, R13 with te_both in release 1.4, and V2 to V6 are
+defects that release 1.5 mends. The last column names the test or run that covers
 each finding. The README says which of these runs have been made and which
 are still open.
 
@@ -318,5 +318,18 @@ to V5).
      - Every pointer and handshake crossing is bounded by 900 ps, within its
        source period (``constraints/brg_func.sdc``), and the egress write
        pointer returns to zero a cycle before the flush request falls.
-     - Sign-off timing of run r26 (the max-delay paths at SS, TT and FF),
+     - Sign-off timing of run r28 (the max-delay paths at SS, TT and FF),
        bench run ``resets`` (core reset flushes).
+   * - V6
+     - A done report of band P accepted in the cycle in which Q, the next
+       band of P's buffer and row, is judged starts P's write-back in the
+       next cycle, the one that loads Q's signatures into the hold register.
+       The write-back then stores Q's signatures and marks the row valid
+       while Q's burst is still on the link, and Q's own report clears the
+       valid bit, so the next unchanged frame sends the row whole. Serious.
+     - A pending write-back starts only in a cycle in which its hold
+       register is not loaded and the configuration does not change, as a
+       running one is aborted then (u_sigstore).
+     - Bench run ``drop``, steps 134 to 151 (P's report swept from 2 cycles
+       before to 1 cycle after Q's judgement, both buffers), failing on the
+       RTL of commit 45d6eec.

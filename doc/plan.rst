@@ -377,11 +377,12 @@ integration notes (Port budgets) give the full set that the SoC works to.
 Floorplan and RTL freeze
 ------------------------
 
-The RTL is frozen at commit 35e83df for release 1.5. It mends the dirty
+The RTL is frozen at commit dea5ddf for release 1.5. It mends the dirty
 judgement (a band is compared with the signatures stored when it completes,
-and is sent whole while a burst of its row waits for its report), keeps the
-bands that complete during a core reset's flush wait, and clears the egress
-write pointer a cycle before the flush request falls. These changes add
+and is sent whole while a burst of its row waits for its report), starts a
+signature write-back only while its hold register still holds the reported
+band, keeps the bands that complete during a core reset's flush wait, and
+clears the egress write pointer a cycle before the flush request falls. These changes add
 logic, so release 1.5 is a new layout built by make from rtl/, with te_both
 in it. Release 1.4 brought te_both (configuration bit 36, commit 523f90d)
 in metal on release 1.3's layout (see Release 1.4 below), because some
