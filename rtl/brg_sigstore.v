@@ -70,6 +70,8 @@ module brg_sigstore (
   reg  [1:0]   kill_history_q;
   reg  [1:0]   set_history_q;
 
+  wire [479:0] reference;
+  wire         reference_valid;
   wire [255:0] bank_data0;
   wire [255:0] bank_data1;
   wire         complete_clk;
@@ -193,7 +195,7 @@ module brg_sigstore (
   wire         stored0 = same_row0 & write_back_busy0;
   wire         stored1 = same_row1 & write_back_busy1;
   wire         waiting = (same_row0 & ~write_back_busy0) | (same_row1 & ~write_back_busy1);
-  wire [479:0] reference = stored0 ? hold0_q : (stored1 ? hold1_q : old_q);
+  assign reference = stored0 ? hold0_q : (stored1 ? hold1_q : old_q);
 
   // The row's valid bit reaches row_valid_q three cycles after the event that
   // changes it, so events of this row in those cycles are applied here.
@@ -201,7 +203,7 @@ module brg_sigstore (
                         | ((takeover0 | takeover1) & ((band_complete_buffer ? hold_row1_q : hold_row0_q) == band_row));
   wire         set_now = write_back_done & (job_row == band_row);
   wire         row_valid = ~kill_now & ~(|kill_history_q) & (row_valid_q | (|set_history_q));
-  wire         reference_valid = ~waiting & ~(stored0 & stored1) & (stored0 | stored1 | row_valid);
+  assign reference_valid = ~waiting & ~(stored0 & stored1) & (stored0 | stored1 | row_valid);
 
   always @(posedge core_clk) begin
     if (core_rst) begin

@@ -43,11 +43,11 @@ reason = "scan flops are swapped in and stitched into eight chains after synthes
 # Chain 7 ends on a dsi_clk flop, whose scan_out is timed against core_clk
 # in func. The entry comes ahead of the others, since that flop also feeds a
 # synchroniser. Stitching by location picks the flop, so the name follows
-# the placement (u_dsi_reset_sync.sync_q in releases 1.3 and 1.4).
+# the placement (u_dsi_reset_sync.sync_q in releases 1.3 to 1.5).
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_egress.done_toggle_q"]
+from = ["u_dsi_reset_sync.sync_q"]
 to = ["scan_out"]
 reason = "the last flop of a scan chain drives scan_out, which is read only in scan shift"
 
