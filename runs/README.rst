@@ -260,3 +260,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - pass (126 of 630 windows); LVS pass; 0 router violations
      - 44,014 with 680 spares, 11 in use / 7,241
+   * - r28_release15 (with trials r26t and r27)
+     - dea5ddf (make signoff); release run at 9796c16
+     - release 1.5: one clean make signoff from an empty folder (3 h 11 min at 12 threads), a new layout at the release 1.1 outline; ECO round 0 left core_clk at 348.4 ps and two slew pins, the fix round sized ten clock buffers (333.1 ps); own sign-off failed crossings (chain 7's flop name) and make reset-x failed to build, both mended in 9796c16 (same synthesis netlist); release run SIGNOFF PASS (29 passed) and every own check passing there
+     - +0.004
+     - 0
+     - +0.0089 (FF, shift)
+     - 0
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 45,888 with 680 spares, none in use / 7,417

@@ -1,18 +1,18 @@
 name,figure,value
 brg,bench_drain_cycles,25627
-brg,cell_area_um2,7241.05
+brg,cell_area_um2,7417.44
 brg,core_area_um2,56043.2
 brg,die_area_um2,58236
 brg,excepted_endpoints,284
 brg,exceptions,29
-brg,hold_slack_ns,0.009812
+brg,hold_slack_ns,0.008857
 brg,max_delays_ns,37.368
 brg,period_ns,0.9
-brg,power_mw,70.571
-brg,setup_slack_ns,0.128905
-brg,synth_cells,35076
-brg,timed_endpoints,45342
-brg,wire_length_um,420847
+brg,power_mw,70.7071
+brg,setup_slack_ns,0.004308
+brg,synth_cells,37216
+brg,timed_endpoints,45370
+brg,wire_length_um,416413
 brg_eco1,bench_drain_cycles,25627
 brg_eco1,cell_area_um2,7093.29
 brg_eco1,core_area_um2,56043.2
