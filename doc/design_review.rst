@@ -85,10 +85,11 @@ Serious findings
        unrepaired.
      - The flow SDC holds only scan_mode and leaves scan_en free; the
        sign-off shift SDC holds both.
-     - The sign-off runs in r08, r15, r21, r23 and r25, mode shift, hold at
-       SS, TT and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6, +17.2 and
-       +10.0 ps; r23 and r25: +31.6, +17.2 and +9.8 ps); ``make
-       scan-timing`` on r08, r15, r21, r23 and r25 with scan_en free. The flow's constraints
+     - The sign-off runs in r08, r15, r21, r23, r25 and r28, mode shift,
+       hold at SS, TT and FF (r15: +24.2, +17.5 and +10.0 ps; r21: +31.6,
+       +17.2 and +10.0 ps; r23 and r25: +31.6, +17.2 and +9.8 ps; r28's
+       release run: +32.7, +16.9 and +8.9 ps); ``make scan-timing`` on r08,
+       r15, r21, r23, r25 and r28 with scan_en free. The flow's constraints
        (``constraints/brg_flow.sdc``) leave scan_en free.
    * - R9
      - The core tree at SS (clock mux, ICG, a 290 um reach) exceeds 350 ps
@@ -111,7 +112,9 @@ Serious findings
        again in r23 (release 1.3's build): that fix round took the core
        tree from 351.0 ps to 281.2-333.8 ps at SS with 52.6 ps of skew
        (220.0-262.2 ps at TT, 186.0-226.5 ps at FF), by ``make
-       clock-report`` in the run (``runs/r23_release13.rst``).
+       clock-report`` in the run (``runs/r23_release13.rst``). In r28
+       (release 1.5's new layout) the fix round took it from 348.4 ps to
+       272.6-333.1 ps at SS with 60.5 ps of skew (``runs/r28_release15.rst``).
    * - R10
      - The egress storage (core_clk) read into dsi_clk registers was not in
        the crossing list; timed as synchronous it fails by about 0.45 ns on
@@ -244,7 +247,8 @@ Second review
        on the 40 spare flops, whose clock pins their own group's ties hold
        low; with the script mended to leave those out (commit 25b76d9) it
        passes on r21's database with +31.6, +17.2 and +10.0 ps, and in
-       r23's own run, as committed, with +31.6, +17.2 and +9.8 ps.
+       r23's own run, as committed, with +31.6, +17.2 and +9.8 ps, and on
+       r28's database (release 1.5) with +32.7, +16.9 and +8.9 ps.
        These figures leave out hold into every synchroniser first stage,
        which ``brg_scan_free.sdc`` cuts. In capture a core_clk first stage
        fed from a pix_clk or dsi_clk flop can take the new value in the same

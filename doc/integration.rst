@@ -8,11 +8,10 @@ beyond the port specification in the interface document.
 The layout figures below are in generated tables. The pin table has a
 generator of its own (see Pins). Every other table is generated into
 ``doc/integration_figures.rst`` from one run's records and names that run.
-The tables describe release 1.4, the metal-only change on release 1.3's
-layout, and are now from run r25, the release 1.4 run (commit e822814,
-``runs/r25_release14.rst``), whose ``make signoff`` built the layout from an
-empty folder and ran release 1.4's sign-off and every own check on it. After another run they
-are brought up to date with one command::
+The tables describe release 1.5 and are from run r28 (commit dea5ddf,
+``runs/r28_release15.rst``), whose ``make signoff`` built the layout from an
+empty folder and ran the sign-off and every own check on it. After another
+run they are brought up to date with one command::
 
   python3 scripts/integration_figures.py --build BUILD --log LOG --run NAME --commit SHA
 
@@ -20,17 +19,17 @@ are brought up to date with one command::
 the output of its ``make signoff``. The script reads the make log (``make
 clock-report``, ``make hold-area``, ``make scan-timing``, ``make
 scan-shift`` and ``make spares``), the sign-off report
-``signoff/brg_eco2/report.json`` and release 1.4's final database
-``flow/results/asap7/brg/eco2/6_final.odb``, which it opens in an OpenROAD
-session of ``scripts/integration_figures.tcl``. With ``--release 1.3`` it
-reads release 1.3's database ``flow/results/asap7/brg/eco/6_final.odb`` and
-``signoff/brg/report.json`` instead, with the log of ``make signoff-1.3``.
-It will not mix runs. The database must be the one that the report read,
-the log must print the report's figures, and the spares in use must be the
-same in the log and in the database. A record that is missing stops it with
-a message that names the record, and nothing is written. For r25 the log is
-the output of the run's ``make signoff``. The figures in Hand-off views come
-from ``make handoff`` on run r25's final database.
+``signoff/brg/report.json`` and the final database
+``flow/results/asap7/brg/eco/6_final.odb``, which it opens in an OpenROAD
+session of ``scripts/integration_figures.tcl``. With ``--release 1.4`` it
+reads release 1.4's database ``flow/results/asap7/brg/eco2/6_final.odb``
+and ``signoff/brg_eco2/report.json`` instead, from a ``make signoff`` at
+commit e822814. It will not mix runs. The database must be the one that the
+report read, the log must print the report's figures, and the spares in use
+must be the same in the log and in the database. A record that is missing
+stops it with a message that names the record, and nothing is written. The
+figures in Hand-off views come from ``make handoff`` on run r28's final
+database.
 
 Hand-off views
 --------------
@@ -39,28 +38,23 @@ Hand-off views
 another folder) from a final database of the same build folder, with its
 SPEF and GDS, and reads each one back with the tool that uses it. It also
 needs the sign-off report of the run that read that database
-(``HANDOFF_SIGNOFF_REPORT=`` names another). By default these are release
-1.4's ``flow/results/asap7/brg/eco2/6_final.odb`` and
-``signoff/brg_eco2/report.json``. With ``FINAL`` set to release 1.3's
-folder (``FINAL=$PWD/build/flow/results/asap7/brg/eco``, run from the top
-of the checkout) it reads ``flow/results/asap7/brg/eco/6_final.odb`` and
-``signoff/brg/report.json``. It never starts a flow run, and without any of
-these files it stops and says so.
+(``HANDOFF_SIGNOFF_REPORT=`` names another). By default these are
+``flow/results/asap7/brg/eco/6_final.odb`` and ``signoff/brg/report.json``.
+It never starts a flow run, and without any of these files it stops and
+says so.
 
-``make handoff`` on run r25's final database (release 1.4), with the
-report of its ``make signoff``, run in the run's clone at commit e822814,
-passed every read-back: LEF and GDS (the
-same outline, 341.28 x 170.64 um, and 203 pins, supply pins on M9,
-obstructions on M1 to M8), the layout netlist (162,078 instances and
-44,710 nets, equal to the database's), func and shift timing equal to the
-sign-off report's within 0.01 ps (func SS setup +128.90 ps, hold +31.61
-ps), capture mode equal to the project's session on the database, the
-Liberty views of all 198 ports at each corner (margins on the arcs of 187
-ports), and the pin order (102 west, 72 east and 27 north pins,
+``make handoff`` on run r28's final database (release 1.5), with the
+report of the release run at commit 9796c16, passed every read-back: LEF
+and GDS (the same outline, 341.28 x 170.64 um, and 203 pins, supply pins
+on M9, obstructions on M1 to M8), the layout netlist (165,293 instances and
+46,549 nets, equal to the database's), func and shift timing equal to the
+sign-off report's within 0.01 ps (func SS setup +4.31 ps, hold +32.69 ps),
+capture mode equal to the project's session on the database, the Liberty
+views of all 198 ports at each corner (margins on the arcs of 187 ports),
+and the pin order (102 west, 72 east and 27 north pins,
 ``doc/pins_table.rst`` unchanged but for its header). The spare cells are
 in every view: the GDS, the layout netlist and the logical netlist
-``brg.v`` hold them, the eleven used ones as ordinary cells and the others
-with their ties, and the abstract covers them with the other cells'
+``brg.v`` hold them with their ties, and the abstract covers them with the other cells'
 obstructions. Where this section quotes the contents of a
 view as an example, the example is from release 1.1's views (run r15),
 whose form release 1.3 keeps.
@@ -504,8 +498,8 @@ port on the east edge, and the interrupt, panel, clock, reset and scan pins
 on the north edge. Supply pins are on M9 (see Power).
 
 The table below is generated from a final database by ``make pins-table``.
-It was last generated from run r25's final database (release 1.4), with
-the same pins as r15's, r16's, r21's and r23's.
+It was last generated from run r28's final database (release 1.5), with
+the same pins as r15's, r16's, r21's, r23's and r25's.
 
 .. include:: pins_table.rst
 
@@ -570,14 +564,12 @@ chain with an odd number of inversions returns the complement of what was
 shifted in, and one with an even number returns it unchanged. The lockup
 latches and the delay cells of the hold repair do not invert.
 
-Release 1.4's metal-only change stitched one more flop into chain 7, the
-spare flop that holds u_status.te_both_q (``spare_ingress1_sdfh_0``, an
-SDFHx1 of standard Vt, see Using a spare). It went in front of the nearest
-flop of one of the shortest chains, so the chains still differ by one flop
-at most. The extra flop adds an inversion, and chain 7 has changed polarity
-with it. In run r23 (release 1.3) it returned the pattern unchanged, and in
-run r25 (release 1.4) it returns the complement. A chain test written for release 1.3
-must be changed to expect the complement on scan_out[7].
+Release 1.5's layout is stitched afresh from its own placement, so its
+chains are not release 1.4's. The table gives each chain's length and
+whether it returns the pattern or its complement, and a chain test must take
+both from the table of the release that it tests. In release 1.4, the
+metal-only change put the spare flop of u_status.te_both_q on chain 7,
+which then returned the complement of what release 1.3's chain 7 returned.
 
 The chains are traced in the final database. Each trace starts at a
 scan_in pin and follows the net through buffers, delay cells and inverters
@@ -691,15 +683,16 @@ outputs are left open. Ten groups stand in front of the pin edges of the ten
 macros, and the other 30 lie among the registers of the units, in proportion
 to the logic around them.
 
-Release 1.4 used 11 of the spares, seven of group ingress1 and four of
-status0, for the te_both register and its interrupt logic (see Using a
-spare). The other 669, the 80 tie cells among them, are still as release
-1.3 placed them.
+Release 1.5's layout places all 680 spares afresh and uses none of them.
+Release 1.4 used 11 of release 1.3's spares, seven of group ingress1 and
+four of status0, for the te_both register and its interrupt logic, which
+release 1.5 holds in its own logic. Using a spare keeps that change as the
+worked example.
 
 .. figure:: ../runs/spares.png
 
    Spare groups (red, drawn 1 um larger than they are) on the final layout
-   of run r23 (release 1.3, before any spare was used), with the cells
+   of run r28 (release 1.5, no spare used), with the cells
    coloured pale by unit. The spares are FIRM from global placement on, so
    every later stage leaves them in place.
 
@@ -714,11 +707,11 @@ that the table names:
 Names follow ``spare_GROUP_KIND_INDEX``, for example ``spare_crc0_xor2_1``
 or ``spare_band0bank1_sdfh_0``, and the ties of a group drive the nets
 ``spare_GROUP_low_0`` and ``spare_GROUP_low_1``. ``make spares`` lists every
-group with its place and checks it against the plan on the final layout. On
-release 1.4's database the Makefile also passes it the patch
-(``BRG_SPARE_PATCH=eco/eco2/te_both.patch``). It then checks each used
-spare against the patch and lists it on a line of its own, and every other
-spare must still be tied and open.
+group with its place and checks it against the plan on the final layout,
+where every spare must be tied and open. Given a patch
+(``BRG_SPARE_PATCH=eco/eco2/te_both.patch``, as ``make signoff`` passed it
+on release 1.4's database at commit e822814), it checks each used spare
+against the patch and lists it on a line of its own.
 
 Using a spare
 ~~~~~~~~~~~~~

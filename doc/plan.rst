@@ -457,7 +457,7 @@ raises the planned utilisation from 53.0% to 53.4%.
 The die-area goal of 57,000 to 58,800 um2 admits only the chosen step. The
 core holds 616 rows.
 
-Release 1.5's netlist is larger (37,385 cells after synthesis), and the same
+Release 1.5's netlist is larger (37,216 cells after synthesis in r28), and the same
 sum reaches 80 steps. The flow therefore fixes the die at 170.64 um
 (BRG_DIE_HEIGHT in flow/config.mk), which keeps the outline, the pin offsets
 and the die-area goal, and the floorplan step reports a planned utilisation

@@ -9,20 +9,22 @@ block, `brg`, in ASAP7 at 1.11 GHz, with eight 256x256 SRAM macros (two
 ping-pong band buffers and the signature store) and two 64x64 two-clock
 register files (the ingress FIFO). Configuration bits select the polarity
 of the panel's tearing-effect input or take both of its edges, and 40
-groups of spare cells allow a late fix in metal only. Release 1.4 adds the
-both-edges bit (te_both) and makes it in metal on release 1.3's layout with
-eleven of those spares.
+groups of spare cells allow a late fix in metal only. Release 1.5 is a new
+layout from the RTL: it mends the dirty-tile judgement against done reports,
+the start of a signature write-back, and the bands that complete in a core
+reset's flush wait, bounds the clock crossings, and holds te_both in its own
+logic with every spare unused.
 
 ![routed layout](runs/layout.png)
 
-The picture is release 1.4's routed layout (run r25). `runs/spares.png`
-shows the spare groups on release 1.3's layout, before any was used, and
-`runs/eco2_change.png` the region that release 1.4 changed.
+The picture is release 1.5's routed layout (run r28). `runs/spares.png`
+shows its spare groups and `runs/placement.png` its placement by unit.
 
 ## Releases
 
 | release | what it is | state | rebuilt by |
 |---|---|---|---|
+| 1.5 | a new layout from the RTL of commit dea5ddf with the judgement, write-back, flush-wait and crossing mends (`doc/release-1.5.rst`, run r28) | SIGNOFF PASS in the release run at commit 9796c16 (29 passed), every own check passing there; r28's own sign-off failed crossings on a stale name and its four-state reset check failed to build, both mended in 9796c16 | `make signoff FLOW_CORES=12` at commit dea5ddf (run r28); at 9796c16 the synthesis netlist is r28's but for source attributes, and no full run was made there |
 | 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets rerouted on M1 to M5, no cell added, removed, moved or resized (`doc/release-1.4.rst`, run r25) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit e822814 |
 | 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches and sizing the clock again when the core clock's latest sink is late (`doc/release-1.3.rst`, run r23) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 72e1db2 |
 | 1.2 | release 1.1's layout with the TE polarity as a functional ECO (`doc/release-1.2.rst`, run r16) | not signed off: equiv leaves 33 CRC registers undecided (a `tool:` row of that release) | `make signoff FLOW_CORES=8` at commit ab2ad03 |
@@ -30,88 +32,93 @@ shows the spare groups on release 1.3's layout, before any was used, and
 | 1.0 | r09's layout (`doc/release-1.0.rst`) | not signed off | `make signoff` at commit ab5d91c |
 
 Each command runs in a fresh clone whose `build/` is an empty folder. At
-8 threads release 1.4 took 5 h 25 min: release 1.3's layout and timing ECO
-4 h 15 min, and the metal-only change with its sign-off and own checks 71
-min. The release run of the sign-off command (`signoff run
-signoff/NAME.toml --release`, with `brg_eco2` for release 1.4, `brg` for
-1.3 and `brg_eco1` for 1.2) in a checkout that has the locked limits
+12 threads release 1.5 took 3 h 11 min: 50 min to the routed base, 1 h 44
+min for the timing ECO with one fix round, 37 min for the sign-off and the
+own checks. The release run of the sign-off command (`signoff run
+signoff/brg.toml --release`) in a checkout that has the locked limits
 beside it, `make handoff` and `make pins-table` follow on the same
-database. At the head the flow stages always read release 1.3's sources,
-which make restores in `build/base` from the head's files and a reverse
-patch checked against release 1.3's digests.
+database. Release 1.4's metal-only stage (`flow/eco2.mk`,
+`flow/eco2*.tcl`, `eco/eco2/`, `scripts/base_*.sh`, `scripts/eco2_*` and
+`signoff/brg_eco2.toml`) stays in the tree but is outside the build and
+CI; `make signoff` at commit e822814 runs it.
 
 ## Targets and results
 
-Release 1.4's figures come from run r25 (commit e822814) and its release
-run (commit 59be3b5); release 1.3's from run r23 (commit 72e1db2).
+Release 1.5's figures come from run r28 (commit dea5ddf) and its release
+run at commit 9796c16; release 1.4's from run r25 (commit e822814).
 Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
-| target | specification | release 1.3 (r23) | release 1.4 (r25) | source |
+| target | specification | release 1.4 (r25) | release 1.5 (r28) | source |
 |---|---|---|---|---|
-| core_clk, setup | 0.900 ns | +128.9 ps at SS (func); +294.4 ps at TT, +334.2 ps at FF | +128.9 ps at SS (func); +294.8 ps at TT, +333.9 ps at FF | sign-off |
-| hold, all corners and modes | no violation | func and shift +31.6 ps (SS), +17.2 ps (TT), +9.8 ps (FF) | the same: +31.6, +17.2 and +9.8 ps | sign-off |
-| scan mode with scan_en free (shift and capture) | no violation | hold +31.6, +17.2 and +9.8 ps at SS, TT and FF; setup above +4.3 ns | the same | `make scan-timing` |
+| core_clk, setup | 0.900 ns | +128.9 ps at SS (func); +294.8 ps at TT, +333.9 ps at FF | +4.3 ps at SS (func); +251.5 ps at TT, +332.6 ps at FF | sign-off |
+| hold, all corners and modes | no violation | func and shift +31.6 ps (SS), +17.2 ps (TT), +9.8 ps (FF) | func +32.7 (SS), +16.9 (TT), +9.7 ps (FF); shift the same but +8.9 ps at FF | sign-off |
+| scan mode with scan_en free (shift and capture) | no violation | hold +31.6, +17.2 and +9.8 ps at SS, TT and FF; setup above +4.3 ns | no violation with the 34 synchroniser first stages masked, as ATPG must mask them (integration notes, Scan): hold +32.7, +16.9 and +8.9 ps at SS, TT and FF; setup above +4.4 ns | `make scan-timing` |
 | drain of a fully dirty band | at most 25,662 core cycles | 25,627 | 25,627 | bench run `workload` |
 | first payload word after a band's last word | at most 20 core cycles | 16 | 16 | `make latency` |
-| cells | about 50,000 (limit 70,000) | 35,076 after synthesis; 44,014 placed, of which 680 spares (43,334 without them) | 35,087 after synthesis of the release 1.4 RTL; the layout's 44,014 placed cells, no cell added | sign-off |
-| spare cells | none in the specification; the plan gives 40 groups, about 1 to 2% of the placed cells | 680 in 40 groups of 17 (1.5% of the placed cells), all passing `make spares` on the final layout | 11 in use as the patch lists them (7 of group ingress1, 4 of status0), 669 left | `make spares`, sign-off |
-| metal-only change | base layers, pins, pin order and outline kept; no cell added, removed, moved or resized; at most 40 nets rerouted (the plan, Release 1.4) | | 0 changes in the base layers, pins, pin order, outline and V0, V5 to V9, M6 to M9; 0 cells added, removed, moved or resized; 31 nets rerouted | sign-off (frozen, goals) |
-| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.9% (7,241 um2 of cells with 80 um2 of spares, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | the same | sign-off |
-| scan chains | eight, balanced | 8 chains of 1,258 to 1,259 flops, 2 lockup latches, all returning the pattern; the 40 spare flops on none | 8 chains, four of 1,259 and four of 1,258 flops, all returning the pattern; te_both's spare flop on chain 7, which now returns the complement | `make scan-shift` |
-| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.2-333.8 ps, 52.6 ps skew at SS (220.0-262.2 at TT, 186.0-226.5 at FF); pix 142.8-173.4 ps, 30.6 ps; dsi 150.2-183.4 ps, 33.2 ps | core 281.2-333.8 ps, 52.6 ps skew at SS (220.0-262.2 at TT, 185.9-226.5 at FF); pix and dsi as release 1.3 | `make clock-report` on the final layout |
-| clock-pin slew | at most 60 ps at TT | 39.9 ps | 39.9 ps | `make clock-report` and sign-off |
-| signal slew and capacitance | Liberty's and the SDC's limits | no violation at SS, TT or FF | no violation at SS, TT or FF | sign-off and the ECO's electrical check |
-| clock-domain crossings | every crossing synchronised or listed | pass | pass | sign-off |
-| hold buffers and delay cells | at most 10% of cell area | 5.97% (4,226 cells) | 5.97% (4,226 cells; the 11 used spares are not among them) | `make hold-area` |
-| SLVT cells | at most 32% | 12.12% (5,305 of 43,769 cells) | 12.12% (5,305 of 43,769 cells) | `make slvt` |
-| static IR drop | at most 3% per rail | 2.23% | 2.23% | sign-off |
-| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (no violation; 57,706 markers in stock rules, not judged; the deck ran on 126 of the die's 630 windows); pass | pass (no violation; 57,705 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
-| router violations | none | 0 after the ECO's last route pass | 0 after `make eco2`'s route | `make eco`, `make eco2` |
-| power |  | 70.6 mW on the workload | 70.6 mW on the workload | sign-off |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS: 27 checks pass; release run SIGNOFF PASS, 29 checks pass (lock and record among them) | SIGNOFF PASS brg_eco2: 28 checks pass; release run SIGNOFF PASS, 30 checks pass (lock and record among them) | sign-off |
+| crossings' latency | pixel word to band buffer at most 1 pix_clk + 9 core_clk; egress write to an idle DSI port at most 1 core_clk + 3 dsi_clk (interface specification) | | 1 pix_clk + 7 to 9 core_clk; 1 core_clk + 2.01 to 2.98 dsi_clk | `make latency` |
+| cells | about 50,000 (limit 70,000) | 35,087 after synthesis; the layout's 44,014 placed cells | 37,216 after synthesis (34,890 without buffers and ties); 45,888 placed, of which 680 spares | sign-off |
+| spare cells | none in the specification; the plan gives 40 groups, about 1 to 2% of the placed cells | 11 in use as the patch lists them, 669 left | 680 in 40 groups of 17 (1.5% of the placed cells), none in use, all passing `make spares` | `make spares`, sign-off |
+| utilisation, outline | 53%, 57,000 to 58,800 um2 | 53.9% planned; 341.28 x 170.64 um die (58,236 um2) | 53.9% planned, 54.2% final (7,417 um2 of cells, 22,812 um2 of macros, 56,043 um2 of core); 341.28 x 170.64 um die (58,236 um2) | sign-off |
+| scan chains | eight, balanced | 8 chains, four of 1,259 and four of 1,258 flops | 8 chains, two of 1,260 and six of 1,259 flops, 2 lockup latches, all returning the pattern | `make scan-shift` |
+| insertion delay, skew | at most 350 ps and 80 ps per domain | core 281.2-333.8 ps, 52.6 ps skew at SS | core 272.6-333.1 ps, 60.5 ps skew at SS (212.4-266.3 at TT, 179.9-230.7 at FF); pix 145.9-173.6 ps, 27.7 ps; dsi 163.9-191.9 ps, 28.0 ps | `make clock-report` on the final layout |
+| clock-pin slew | at most 60 ps at TT | 39.9 ps | 48.5 ps | `make clock-report` and sign-off |
+| signal slew and capacitance | Liberty's and the SDC's limits | no violation at SS, TT or FF | no violation at SS, TT or FF (worst slew 319.9 of 320 ps at SS) | sign-off and the ECO's electrical check |
+| clock-domain crossings | every crossing synchronised or listed | pass | pass, with every core_clk pointer and handshake crossing into pix_clk and dsi_clk bounded by 900 ps | sign-off |
+| hold buffers and delay cells | at most 10% of cell area | 5.97% (4,226 cells) | 6.04% (4,384 cells) | `make hold-area` |
+| SLVT cells | at most 32% | 12.12% (5,305 of 43,769 cells) | 11.59% (5,292 of 45,643 cells) | `make slvt` |
+| static IR drop | at most 3% per rail | 2.23% | 2.22% (VDD), 1.78% (VSS) | sign-off |
+| DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (57,705 markers in stock rules, not judged; 126 of 630 windows); pass | pass (no violation; 55,145 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
+| router violations | none | 0 after `make eco2`'s route | 0 after the ECO's last route pass | `make eco` |
+| power |  | 70.6 mW on the workload | 70.7 mW on the workload | sign-off |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS brg_eco2: 28 checks pass; release run SIGNOFF PASS, 30 checks pass | release run SIGNOFF PASS brg: 29 checks pass (lock and record among them) | sign-off |
 
 ## What is closed and what is open
 
-Closed in release 1.4 (run r25):
+Closed in release 1.5 (run r28, release run at commit 9796c16):
 
-- The RTL, reference model, bench and interface specification carry
-  te_both (commit 523f90d, the new RTL freeze). The bench passes every run,
-  with 99.77% line and 99.14% branch coverage and the same mutant
-  survivors as before (5, 24 and 108).
-- One `make signoff FLOW_CORES=8` from an empty folder rebuilt release 1.3's
-  layout from release 1.3's sources (final DEFs of the base and the timing
-  ECO byte for byte r23's), applied the logical patch
-  `eco/eco2/te_both.patch` with `make eco2` on eleven spares, routed 30 nets
-  on M2 to M5 with every other wire kept and 0 router violations, and gave
-  `SIGNOFF PASS brg_eco2: 28 passed` with every own check passing
-  (`runs/r25_release14.rst`).
-- frozen passed all 15 items (base layers, pins, pin order, outline, and
-  V0 and V5 to Pad unchanged), and the goals held: 0 cells added, removed,
-  moved or resized, and 31 nets rerouted against 40. equiv decided every
-  point against release 1.3's synthesis netlist with the same patch, and
-  rtl compared the layout with the release 1.4 RTL.
-- The new paths have +204.6 ps setup at SS and at least +33.9 ps hold at
-  FF, met by the spares and their wires alone. The new register's clock
-  arrives 0.3 ps after te_polarity_q's on the same leaf.
-- The release run passed with the locked limits compared, `make handoff`
-  passed every read-back on r25's database, and `make pins-table` changed
-  only the header of `doc/pins_table.rst`, so the pin order is release
-  1.1's (`doc/release-1.4.rst`).
+- The RTL mends the dirty-tile judgement: a band is compared with the
+  signatures stored when it completes, and a band whose row still waits
+  for a done report is sent whole. A signature write-back starts only
+  while its hold register still holds the reported band, so a report that
+  meets the next band's judgement no longer stores that band early. Bands
+  that complete during a core reset's flush wait are kept and sent or
+  dropped by the usual rule. The bench has a test for each that fails on
+  the RTL before the mend (verification, Done reports and the judgement).
+- Every core_clk pointer and handshake crossing into pix_clk and dsi_clk
+  is bounded by 900 ps, and `make latency` bounds the two crossings'
+  latency as the interface specification states them.
+- One `make signoff FLOW_CORES=12` from an empty folder built the layout
+  at the release 1.1 outline with 0 overflow, 0 router violations and
+  every own check but the four-state reset passing; the release run at
+  commit 9796c16 on that database gave `SIGNOFF PASS brg: 29 passed` with
+  the locked limits compared, and `make own-checks` there passed every
+  check, the four-state reset among them (`runs/r28_release15.rst`).
+- `make handoff` and `make pins-table` on r28's database: the pin order is
+  release 1.1's (`doc/release-1.5.rst`).
 
 Open:
 
-- The timing ECO's first session reads the routed base's SPEF with 297
-  clock and entry nets unannotated (their SPEF names clash with instance
-  names), so its clock sizing stops early; the fix round makes up for it
-  at the cost of about an hour and a half, but the names are not mended.
-  No base stage changed in release 1.4, so this waits for the next full
-  build.
-- Every ECO route pass still sweeps the whole die, 18 to 27 minutes at 8
-  threads in the timing ECO and 16.5 minutes for `make eco2`'s 30 nets.
-- Hold at FF is +9.8 ps, 0.2 ps under the 10 ps margin that the ECO's hold
-  repair aims at (sign-off's limit, no violation, is met).
-- Release 1.2 stays not signed off (its note); the equiv check, run again
-  with signoff 1.6d, leaves the same 33 registers undecided.
+- Setup at SS is met by 4.3 ps. The worst path, from u_pack.write_valid to
+  u_band_buffer.u_band0_bank2.address_q[4], runs through eight BUFx4 that
+  the ECO's slew repair stacked at one driver (about 270 ps), because each
+  repair step buffers the same driver while the slow pins lie at the far
+  end of its wire. The repair is not mended.
+- The timing ECO's first session reads the routed base's SPEF with clock
+  delay and entry nets unannotated (their SPEF names clash with instance
+  names), so its clock sizing misjudges the routed tree and a fix round of
+  about 50 minutes follows. The names are not mended.
+- Every ECO route pass still sweeps the whole die.
+- Hold at FF is +8.9 ps in shift and +9.7 ps in func, under the 10 ps
+  margin that the ECO's hold repair aims at (sign-off's limit, no
+  violation, is met).
+- r28's own `make signoff` did not pass: crossings failed on the chain-7
+  entry's flop name, which follows the placement, and `make reset-x`
+  failed to build under Icarus. Both are mended at 9796c16, whose
+  synthesis netlist is r28's but for source attributes; the full `make
+  signoff` has not been run at that commit.
+- Scan capture is timed with the 34 synchroniser first stages masked; a
+  capture into them is not timed and must be masked by ATPG.
+- Release 1.2 stays not signed off (its note).
 - The sign-off DRC deck runs on a sample of the die's windows (126 of
   630).
 - `lock` is not applicable in a clone that has no lock folder beside it;
@@ -122,22 +129,23 @@ Open:
   without the early view reads output hold better than the database, and
   the Liberty margins were fitted under the constraints' board model only
   (integration notes, Hand-off views).
-- The design synthesises to 35,087 cells, not the 50,000 that the statement
+- The design synthesises to 37,216 cells, not the 50,000 that the statement
   of work expects; no setting of WINDOW_SLOTS reaches it
   (`runs/r01_window_slots.rst`), and nothing was added to make up the size.
   The 680 spare cells are counted apart and never stand in for logic. The
   cell limit is 70,000.
 - Three branches stay uncovered: two argued unreachable and one reachable
   only in a single cycle of a DSI reset (verification, Coverage).
-- The rtl check of the sign-off command compares 93 of 32,779 points (CRC
+- The rtl check of the sign-off command compares 94 of 32,797 points (CRC
   registers) on 20,000 random cycles rather than by proof, as its note
   says.
-- The bench took 36.5 s in the release run and 42.0 s in r25's own
-  sign-off, against the 40 s that the sign-off command asks for; it runs
-  over that on a loaded machine.
-- Mutant 20 (`u_egress.used[0]` inverted) was proved equivalent in r24 and
-  r25, but was a survivor in one sign-off of the trial r24t that ran beside
-  a flow run. Its proof seems to run out of time under load.
+- The report-meeting steps of the bench aim at the judgement cycle by a
+  fixed offset; a change of the pipeline's latency by more than about two
+  cycles could move the sweep off it without a failure.
+- Mutant 20 (`u_egress.used[0]` inverted) was caught in r28's own
+  sign-off but survived in the release run, which ran beside the own
+  checks and the hand-off; its proof seems to run out of time under load.
+  The other survivors are 5, 24 and 107, as before.
 
 ## Using it
 
