@@ -347,6 +347,8 @@ class Bridge:
         self.bands = {}
         self.awaited = set()
         self.raced = set()
+        self.lost = None
+        self.frame_open = False
 
     @property
     def irq(self):
@@ -358,6 +360,9 @@ class Bridge:
     def config(self, word, in_frame=False):
         if word >> 96:
             raise ValueError(f"configuration word {word:#x} is wider than 96 bits")
+        if self.frame_open and not in_frame:
+            raise ValueError("configuration word after lost pixel words and before the next frame start, which the "
+                             "bridge may take as inside the frame")
         width, height = word & 0xFFF, word >> 12 & 0xFFF
         size_write, enable_write, te_write = word >> 24 & 1, word >> 29 & 1, word >> 35 & 1
         if word >> RESERVED_LOW or in_frame or (size_write and not legal_size(width, height)):
@@ -379,6 +384,7 @@ class Bridge:
             self.cause |= 1
 
     def frame_start(self):
+        self.frame_open = False
         if self.pending:
             self.size, self.pending = self.pending, None
             self.bands = {}
@@ -419,6 +425,13 @@ class Bridge:
         self.frame_start()
         if (picture.width, picture.height) != self.size:
             raise ValueError(f"frame {picture.width}x{picture.height} sent while the size is {self.size}")
+        if self.lost is not None:
+            for band in range(picture.bands):
+                for column in range(picture.columns):
+                    index = band * COLUMNS + column
+                    if picture.seeds[index] == self.lost.seeds[index]:
+                        raise ValueError(f"tile ({band}, {column}) keeps its seed after a frame with lost words")
+            self.lost = None
         expected = []
         cut_short = "pixel_reset" in disturbance or "abandon" in disturbance
         stop = disturbance.get("core_reset", disturbance.get("pixel_reset", disturbance.get("abandon", picture.bands)))
@@ -463,6 +476,22 @@ class Bridge:
             self.panel[band] = None
         if mask & 2:
             self.core_reset()
+
+    def lost_frame(self, picture):
+        """A frame that loses pixel words to a full ingress FIFO, which sets irq_cause[3].
+
+        A band may keep its old state, or end invalid, or end valid with whatever mix of the frame's words it got. Its
+        line count may also slip behind a lost pixel_eol, so the frame can still be in progress after its last word.
+        The next frame must therefore start before any configuration word, and must give every tile a new seed, so
+        that every tile is dirty whatever the band holds.
+        """
+        self.frame_start()
+        for band in range(picture.bands):
+            self.bands[band] = self.states(band) | {INVALID, picture}
+            self.panel[band] = None
+        self.cause |= 8
+        self.lost = picture
+        self.frame_open = True
 
     def whole_bursts(self, picture):
         """The bytes of each band of a frame, sent whole."""
@@ -630,6 +659,32 @@ def selftest():
     check("report raced by the judgement", [[b.windows for b in e.alternatives] for e in bridge.frame(third)],
           [[[(0, 127), (256, 383)], [(0, 511)]]])
     check("raced band stored by its own report", bridge.frame(third), [])
+
+    # words lost to a full ingress FIFO: cause 3 until a clear with bit 3, and a frame start before the next word
+    bridge = Bridge()
+    bridge.config(config_word(64, 4, True, enable=7))
+    first = Picture(64, 4, [1] * COLUMNS)
+    bridge.frame(first)
+    lost = Picture(64, 4, [2] * COLUMNS)
+    bridge.lost_frame(lost)
+    check("lost words raise cause 3", (bridge.cause, bridge.irq), (8, 0))
+    try:
+        bridge.config(config_word(clear=8))
+        check("word before the next frame start refused", False, True)
+    except ValueError:
+        pass
+    try:
+        bridge.frame(Picture(64, 4, [2] + [3] * (COLUMNS - 1)))
+        check("tile with the lost frame's seed refused", False, True)
+    except ValueError:
+        pass
+    after = Picture(64, 4, [3] * COLUMNS)
+    check("frame after lost words sent whole", [[b.windows for b in e.alternatives] for e in bridge.frame(after)],
+          [[[(0, 63)]]])
+    bridge.config(config_word(enable=0xF, clear=7))
+    check("clear without bit 3 keeps cause 3", (bridge.cause, bridge.irq), (8, 1))
+    bridge.config(config_word(clear=8))
+    check("clear with bit 3", (bridge.cause, bridge.irq), (0, 0))
 
     for failure in failures:
         print("FAIL", failure)

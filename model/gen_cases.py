@@ -22,7 +22,7 @@ FRAME, WAIT, CHECKPOINT, LOOSE, CHECK_IRQ, START_NOW, TE_PULSE, SHORT_WAIT = 1, 
 
 # actions
 (NONE, TE_SET, HOLD, DSI_CUT, CORE_RESET_BURST, PIXEL_RESET, RANDOM_RESET, CORE_RESET_IDLE, DSI_RESET_IDLE, ABANDON,
- LONG_LINES, SHORT_LINES, MEET, GRANT, TE_DECODE, REPORT_MEET) = range(16)
+ LONG_LINES, SHORT_LINES, MEET, GRANT, TE_DECODE, REPORT_MEET, SLOW_CORE) = range(17)
 
 # TE_DECODE: the TE edge is detected in the decode cycle of the word under test, or in the cycle after
 DECODE_CYCLE, AFTER_DECODE = 0, 1
@@ -93,7 +93,9 @@ class Case:
                 bridge.config(word)
 
         expected = []
-        if picture is not None and loose is not None:
+        if picture is not None and action == SLOW_CORE:
+            bridge.lost_frame(picture)
+        elif picture is not None and loose is not None:
             bridge.loose_frame(picture, loose)
         elif picture is not None:
             expected = bridge.frame(picture, disturbance)
@@ -103,6 +105,8 @@ class Case:
             for word in injects:
                 bridge.config(word)
 
+        if action == SLOW_CORE:
+            loose = 0
         flags = (FRAME if picture else 0) | (WAIT if wait else 0) | (LOOSE if loose is not None else 0)
         flags |= CHECK_IRQ if check_irq and wait else 0
         flags |= START_NOW if start_now else 0
@@ -913,6 +917,7 @@ def irq():
 
     te_polarity_steps(case, picture)
     te_both_steps(case, picture)
+    overflow_steps(case)
     return case
 
 
@@ -1055,6 +1060,48 @@ def te_both_steps(case, picture):
     assert case.te == 0 and bridge.cause == 0
     edge(1)
     edge(0)
+
+
+# Ingress FIFO overflow. The core side reads at most one word every other core_clk cycle, so at period P it reads
+# one word per 2P against one pixel word per pix_clk cycle, and the 64 entries fill once 2P > 13.468 ns. Each lost
+# word flips a toggle on pix_clk that reaches core_clk through two registers, and a core_clk period longer than
+# pix_clk's could let two flips pass between samples and cancel. At 10 ns, in the middle of that range, the FIFO
+# gains a third of a word per pixel word, fills after about 200 words of a frame sent back to back and then loses
+# about one word in three.
+OVERFLOW_PERIOD_PS = 10000
+OVERFLOW_WIDTH = 512
+FIFO_WORDS = 64
+
+
+def overflow_steps(case):
+    """Frames whose pixel words come with core_clk slowed, from a size that holds one band and causes cleared."""
+    bridge = case.bridge
+    rng = random.Random(14)
+    width = OVERFLOW_WIDTH
+    period_ns = OVERFLOW_PERIOD_PS / 1000
+    gain = 1 - PIX_NS / (2 * period_ns)
+    assert period_ns < PIX_NS and gain * width > 2 * FIFO_WORDS
+
+    def lost_frame(configs=()):
+        # lines back to back, and the frame after starts before any configuration word
+        case.step(Picture(width, 4, seeds_for(rng, 1)), configs=configs, action=SLOW_CORE,
+                  params=(OVERFLOW_PERIOD_PS,), line=width // 4)
+        after = Picture(width, 4, seeds_for(rng, 1))
+        case.step(after)
+        return after
+
+    # irq_cause[3] with its enable clear, then enabled, then cleared only by bit 3 of irq_clear
+    quick = dict(vblank=1, gap=1, short_wait=True)
+    picture = lost_frame([size_word(width, 4), config_word(enable=7, clear=bridge.cause)])
+    case.step(None, configs=[config_word(enable=0xF)], **quick)
+    case.step(None, configs=[config_word(clear=7)], **quick)
+    case.step(None, configs=[config_word(clear=8)], **quick)
+
+    # clear through a frame at the rated clock, then set again with the enable already on
+    case.step(changed(picture, [(0, 1)], rng=rng))
+    picture = lost_frame()
+    case.step(None, configs=[config_word(clear=8)], **quick)
+    case.step(picture)
 
 
 def random_case():

@@ -21,7 +21,7 @@ module brg_tb;
                  SHORT_WAIT = 128;
   localparam int NONE = 0, TE_SET = 1, HOLD = 2, DSI_CUT = 3, CORE_RESET_BURST = 4, PIXEL_RESET = 5,
                  RANDOM_RESET = 6, CORE_RESET_IDLE = 7, DSI_RESET_IDLE = 8, ABANDON = 9, LONG_LINES = 10,
-                 SHORT_LINES = 11, MEET = 12, GRANT = 13, TE_DECODE = 14, REPORT_MEET = 15;
+                 SHORT_LINES = 11, MEET = 12, GRANT = 13, TE_DECODE = 14, REPORT_MEET = 15, SLOW_CORE = 16;
   localparam int EXACT = 0, CUT = 1, FILLER = 2, DROP = 3;
   localparam int ENDS_LAST = 0, ENDS_CUT = 1, ENDS_FILLER = 2;
   localparam int TRACK_IRQ = 1, DRAIN_FIGURE = 2;
@@ -36,6 +36,7 @@ module brg_tb;
                  MEET_WINDOW_AHEAD = 5;
   // REPORT_MEET takes Q's row, the offset in core_clk cycles at which P's held word is taken, and the row and word
   // at which the next burst is held (word 0 for none)
+  // SLOW_CORE takes the core_clk period in ps for the pixel words of the frame
 
   // a rejected configuration word: reserved bit 95, size write, enables and clears
   localparam logic [95:0] JUNK_WORD = {1'b1, 61'd0, 4'hF, 1'b1, 4'hF, 1'b1, 12'd4, 12'd32};
@@ -98,6 +99,8 @@ module brg_tb;
   string case_folder = "tests/cases";
   int seed = 1;
   real core_period = 0.9;
+  real rated_core_period = 0.9;
+  bit core_period_changed = 0;
   int options = 0;
   int errors = 0;
   bit verbose = 0;
@@ -765,6 +768,19 @@ module brg_tb;
     end
   end
 
+  // The meeting and decode steps place events from core_phase and one fixed period, so they refuse to run once the
+  // period has changed, and the change is refused while a meeting is still to be judged.
+  function automatic void set_core_period(real period);
+    if (meet_active || report_release_armed) fail("core_clk period changed while a meeting is open");
+    if (options & DRAIN_FIGURE) fail("core_clk period changed in a run that measures the drain");
+    core_period_changed = 1;
+    core_period = period;
+  endfunction
+
+  function automatic void fixed_period_needed(string what);
+    if (core_period_changed) fail($sformatf("%s after a change of the core_clk period", what));
+  endfunction
+
   // meeting trials, where irq_cause[1] rises on a core_clk edge
   always @(posedge irq_cause[1])
     if (meet_active && meet_drop_time < 0) meet_drop_time = $realtime;
@@ -849,6 +865,7 @@ module brg_tb;
     real chosen_pixel = 0.0;
     real chosen_transfer = 0.0;
 
+    fixed_period_needed("meeting step");
     meet_close();
     meet_kind = params[1];
     if (!hold_active) fail("no word is held for the meeting");
@@ -950,6 +967,7 @@ module brg_tb;
     real due_edge = 0.0;
     real transfer = 0.0;
 
+    fixed_period_needed("report meeting");
     if (!hold_active) fail("no word is held for the report meeting");
     for (int candidate = 0; candidate < MEET_DELAYS && delay < 0; candidate++) begin
       pixel_time = now + (real'(candidate + words) + 0.5) * PIX_PERIOD;
@@ -1003,6 +1021,7 @@ module brg_tb;
     real calibration_pixel;
     real te_time;
 
+    fixed_period_needed("decode step");
     if (irq_cause[0] || irq_cause[2]) fail("irq_cause[0] or irq_cause[2] is set before the decode step");
     while (repeat_cycles < 2000 && magnitude(real'(repeat_cycles) * PIX_PERIOD
            - $floor(real'(repeat_cycles) * PIX_PERIOD / core_period + 0.5) * core_period) > TE_REPEAT_SLIP)
@@ -1270,6 +1289,12 @@ module brg_tb;
           end
         join_none
       end
+      // The clock generator takes the new period at its next half period. At the slow period the core cannot keep a
+      // burst at the full link rate, so the frame must hold one band, which completes only on its last word.
+      if (action == SLOW_CORE) begin
+        if (frame_height != 4) fail("a frame with core_clk slowed must hold one band");
+        set_core_period(real'(params[0]) / 1000.0);
+      end
       frame_pix = 0;
       begin : frame_lines
         for (int y = 0; y < frame_height; y++) begin
@@ -1313,6 +1338,12 @@ module brg_tb;
           end
         end
       end
+      // restored before the frame's last word is taken
+      if (action == SLOW_CORE) begin
+        set_core_period(rated_core_period);
+        $display("step %0d: core_clk at %0.3f ns for the frame's pixel words, %0.3f ns again from %0.3f ns", step_index,
+                 real'(params[0]) / 1000.0, rated_core_period, $realtime);
+      end
     end
 
     while (!random_done) pix_idle();
@@ -1340,6 +1371,7 @@ module brg_tb;
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    rated_core_period = core_period;
     verbose = $test$plusargs("verbose");
     ready_random = 32'h9E3779B9 ^ seed;
     event_random = 32'h7F4A7C15 ^ (seed * 32'h2545F491);
