@@ -206,7 +206,11 @@ Pixel port
 
 A word is taken on each rising edge of pix_clk with pixel_valid high. There is
 no ready signal, so the bridge takes every word that the stream sends once its
-pixel side is out of reset.
+pixel side is out of reset. The ingress FIFO holds 64 words and the core
+reads at most one of them every second core_clk cycle, so it keeps up with a
+word on every pix_clk edge only while the core_clk period is below half the
+pix_clk period. A word that arrives with the FIFO full is lost
+(irq_cause[3], Interrupts).
 
 A pixel word carries four pixels in link order. Byte j of the word, in
 pixel_data[8j+7:8j], is byte j of the twelve that the word adds to the line,

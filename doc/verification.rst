@@ -191,11 +191,15 @@ Runs
 
 Sizes are reduced wherever the full size adds nothing, and every run keeps the
 real clock periods (core_clk from ``+period_ns``, pix_clk 13.468 ns, dsi_clk
-8.000 ns). The clock phases at start come from ``+seed``. The twelve runs
-simulate about 3,625 us together, of which the drop run takes 783 us (319 us
-before its meeting steps and 573 us before its report steps), the resets run
-216 us (163 us before its flush steps) and the irq run 92 us (52 us before its
-TE polarity steps and 66 us before its te_both steps).
+8.000 ns), except the irq run in two of its last frames. There core_clk runs
+at 10 ns while the frame's pixel words are sent, because the ingress FIFO
+cannot fill at the rated clocks (Ingress FIFO overflow below). The clock
+phases at start come from ``+seed``. In the sign-off bench at commit 04b3a8c
+the twelve runs simulate 3,858 us together, of which the drop run takes 947 us
+(319 us before its meeting steps, 573 us before its report steps and 783 us
+before its report meetings), the resets run 216 us (163 us before its flush
+steps) and the irq run 161 us (52 us before its TE polarity steps, 66 us
+before its te_both steps and 92 us before its overflow steps).
 The sign-off bench check counts the runs' own CPU time (rtl_simulation_s)
 against a budget of 40 s, and that figure moves with the load of the machine
 by more than the meeting steps add. At commit 1d2ee01 it was 37.4 s in the run
@@ -211,7 +215,13 @@ The report and flush steps of release 1.5 add 263 us of simulated time. In
 back-to-back sign-off runs on the release 1.5 RTL, at load averages between 3
 and 11, the figure was 21.5 s and 23.2 s with them and 17.3 s and 22.9 s with
 the case files before them. Run alone, the drop run took about 0.9 s more
-and the resets run 0.15 s more.
+and the resets run 0.15 s more. At commit e17fa86, before the overflow steps,
+a bench-only run at a load average near 1 gave 39.1 s, with 0.72 s for the
+irq run. At commit 04b3a8c the run with coverage and mutants, at a load
+average near 11, gave 35.0 s, with 1.06 s for the irq run. A later bench-only
+run of the same bench and case files, at a load average near 12, gave 42.5 s,
+with 1.91 s for the irq run. The check notes a figure over 40 s, and does not
+fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +352,9 @@ and the resets run 0.15 s more.
      - TE high through the first reset, then each cause alone (TE edge, drop,
        rejected word) and all together, clearing one at a time, enables one at
        a time, and TE high through a core reset in mid-run. Then the TE
-       polarity steps (TE polarity below) and the te_both steps (TE both
-       edges below).
+       polarity steps (TE polarity below), the te_both steps (TE both
+       edges below) and the overflow steps, in which two 512 x 4 frames
+       lose pixel words to a full ingress FIFO (Ingress FIFO overflow below).
      - R7, R12, m4
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random sizes, tile changes, single-byte changes and dsi_word_ready
@@ -372,8 +383,11 @@ Where the specification leaves a point open, the bench takes the reading below.
   reach the core.
 * Configuration words are sent in horizontal or vertical blanking only, never
   between the pixel words of a line.
-* The ingress FIFO cannot fill with the clocks at their stated periods, so
-  irq_cause[3] is only checked to stay low.
+* The ingress FIFO cannot fill with the clocks at their stated periods. The
+  irq run's overflow steps fill it by running core_clk at 10 ns, outside its
+  rating, and take the outcome from the specification's rules as if the lost
+  words had never been sent. A lost pixel_eol then leaves the core a line
+  behind, so the frame may still be in progress after its last word.
 * te_in and core_rst_n each pass a two-register synchroniser on core_clk, so
   a te_in edge made together with the rise of core_rst_n is detected in the
   first cycle out of reset, where it is judged with the reset values of the
@@ -402,6 +416,26 @@ clock phases of the drop run, where each trial meets a different relation of
 the three clocks. Runs of the drop case with ``+seed=2`` to ``+seed=8``
 outside the sign-off bench also reached every offset and passed. Core and DSI
 resets are not placed against a drop.
+
+The overflow steps leave these points open:
+
+* irq_cause[3] is sticky, so the ports show that a word was lost, not how
+  many. A design that reports only the first lost word of a frame passes.
+  Scratch runs with a probe of u_ingress counted every lost word reported
+  (Ingress FIFO overflow below), but the probe is not part of any check.
+* By reasoning, a core_clk period longer than pix_clk's, or a stopped
+  core_clk, lets two flips of the overflow toggle pass between two samples
+  and cancel, so an even number of lost words can go unreported. The bench
+  runs only at 10 ns, where this cannot happen. A scratch run at 20 ns lost
+  278 words in a frame and reported 148.
+* Words are lost only in pixel words of a frame at one period and one width.
+  A configuration word lost to a full FIFO, a loss around a core or pixel
+  reset's flush, and a loss while irq_cause[3] is being cleared are not
+  tried.
+* The band of a slowed frame is loose, so its content and whether it is sent
+  are not checked. Only the frame after it is compared exactly.
+* The overflow steps have not been run at gate level (the sign-off gatesim
+  check).
 
 Mutants that survive
 --------------------
@@ -530,7 +564,8 @@ the bytes are checked there. The coverage report shows the branches reached:
    * - brg_formatter.v, ``window_cut`` in NEXT
      - window meeting two cycles earlier
 
-The three branches that are still not taken are listed below.
+The three branches that were still not taken at commit 79fee79 are listed
+below. The pixel_lost branch is taken from commit 04b3a8c on.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +586,10 @@ The three branches that are still not taken are listed below.
        reads a word every other core_clk cycle (1.8 ns) against one pixel
        word per 13.468 ns, and it is closed only around a flush, while the
        pixel side is closed too or can write a few words at most, far below
-       the 64 entries.
+       the 64 entries. The irq run's overflow steps reach it with core_clk at
+       10 ns (Ingress FIFO overflow below). At commit 04b3a8c the coverage
+       check reports lines at 100% (882 of 882) and branches at 99.44% (355
+       of 357), and names only the two other rows of this table.
    * - brg_window.v, ``drop_band_q``
      - the band dropped is the one in slot 1
      - Not reachable. A band waits in slot 1 only behind a band of the other
@@ -1077,6 +1115,173 @@ step 145::
 The five errors after these come from bursts out of step, up to the bench's
 limit of 8.
 
+Ingress FIFO overflow
+---------------------
+
+The pixel port has no ready signal, so a word that meets a full ingress FIFO
+is lost and sets irq_cause[3]. At the rated clocks the FIFO never fills, and
+until commit 04b3a8c the bench only checked that irq_cause[3] stayed low. A
+pixel-side toggle that never flipped (line 152 of brg_ingress.v replaced by an
+empty statement) passed every run.
+
+The core side reads at most one word every other core_clk cycle, and the FIFO
+holds 64 words. At a core_clk period P it reads one word per 2P against one
+pixel word per 13.468 ns, so the FIFO can fill only when P is above 6.734 ns.
+Each lost word flips a toggle on pix_clk, which reaches core_clk through two
+registers, and irq_cause[3] is set on each change seen there. Lost words come
+at most one per pix_clk cycle, so while P is below 13.468 ns a core_clk edge
+falls between any two flips and every one of them shows. With a longer period
+two flips can fall between samples and cancel. We take 10 ns, near the middle
+of that range. The FIFO then gains 1 - 13.468/20 = 0.33 words per pixel word,
+so with lines sent back to back it fills after about 200 words and then loses
+about one word in three. A 512 x 4 frame (512 words) loses about a hundred.
+
+In scratch runs with a probe that counted u_ingress.pixel_lost and the
+pulses of u_ingress.fifo_overflow (not part of the bench), each slowed frame
+of the irq run lost 107 words and reported 107, at seeds 1 to 5. The same
+probe at seed 1, with the case regenerated for other periods, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk period
+     - words lost in the frame
+     - lost words reported
+   * - 6.5 ns, 7.0 ns
+     - 0
+     - 0
+   * - 10 ns
+     - 107
+     - 107
+   * - 13 ns
+     - 186
+     - 186
+   * - 14 ns
+     - 205
+     - 205
+   * - 20 ns
+     - 278
+     - 148
+
+At 7.0 ns the FIFO gains only about 20 words over the frame. At 13 and
+14 ns no two flips happened to fall between the same two samples, but at
+20 ns, where two words in three are lost, they cancelled in pairs.
+
+The bench action SLOW_CORE sets core_clk to the step's period (in ps) just
+before the frame's first word, and the clock generator takes it at its next
+half period. The core then writes the egress FIFO more slowly than dsi_clk
+reads it, so a burst at that period would fail the full-rate check. The
+slowed frame therefore holds one band, which can only complete on the
+frame's last word, and the bench restores 0.9 ns as soon as it has driven
+that word, before the pixel side takes it. The FIFO is full at that point, so
+the core still has about 64 words to read, all at the rated clock. The bench
+fails a SLOW_CORE frame of more than four lines.
+
+A lost pixel_eol leaves the core a line behind, so the frame may still be in
+progress after its last word, and a configuration word would then be
+rejected. At seed 1 the first slowed frame ends that way (the probe showed
+u_ingress.frame_active_q still set at the next step) and brings no burst,
+and the second completes and is sent whole with whatever words its band got.
+The frame after each slowed frame therefore starts with pixel_sof before any
+configuration word, and gives every tile a new seed, so that its band is
+dirty in every column whatever the band holds, and its burst is exact.
+In the model, ``Bridge.lost_frame`` sets cause 3, leaves the band in any
+state with the panel unknown, and refuses both a configuration word before
+the next frame start and a next frame that keeps any tile's seed.
+
+Steps 135 to 144 of the irq run, at 512 x 4, come after its last decode step
+and are checked under TRACK_IRQ, so irq is compared with the causes on every
+core_clk cycle, slowed or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - what they drive
+     - expected
+   * - 135
+     - a size write, irq_enable 0111 and a clear of every cause, then a frame
+       with core_clk at 10 ns
+     - irq_cause 1000 and irq low
+   * - 136
+     - a frame with every tile new, started before any configuration word
+     - the band sent whole and the panel matches, irq_cause 1000
+   * - 137 to 139
+     - irq_enable 1111, a clear of bits 0 to 2, then a clear of bit 3
+     - irq high, still high with irq_cause 1000, then irq_cause 0000 and irq
+       low
+   * - 140
+     - a frame at the rated clock with tile column 1 changed
+     - column 1 alone, irq_cause 0000
+   * - 141 and 142
+     - a frame with core_clk at 10 ns and irq_enable 1111, then a frame
+       with every tile new
+     - irq_cause 1000 and irq high, then the band whole
+   * - 143 and 144
+     - a clear of bit 3, then a repeat of step 142's frame
+     - irq_cause 0000, and the repeat sends nothing
+
+The meeting, report-meeting and decode steps place events from core_phase and
+a fixed period, so after a period change each fails with ``... after a change
+of the core_clk period``. The change itself fails while a meeting is still
+open and in a run that measures the drain. In a scratch copy of the irq case
+with a decode step after the overflow steps, the guard fired, and the decode
+checks behind it also failed, with irq_cause[2] cleared 1.2 ns away from the
+predicted edge. A scratch case with the drain figure and a slowed frame
+failed with ``core_clk period changed in a run that measures the drain``.
+
+The steps end the irq run rather than form a run of their own, because the
+bench check allows twelve runs. A scratch clone with a thirteenth plusarg
+line failed the design check with ``bench/runs: 13 runs (at most 12)``.
+
+On a scratch clone of commit 04b3a8c with the toggle's line replaced by an
+empty statement, ``signoff run signoff/brg.toml -j 3 --only
+lock,design,bench`` fails the irq run at step 135 and passes the other eleven
+runs. Steps 0 to 134 of the irq run pass too, up to the error limit of 8::
+
+   test irq step 135: irq_cause 0000, expected 1000
+   test irq step 136: irq_cause 0000, expected 1000
+   test irq step 137: irq_cause 0000, expected 1000
+   test irq step 137: irq 0, expected 1
+
+Outside the sign-off bench the irq run passed at seeds 2 to 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the overflow steps
+     - commit 04b3a8c
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - irq run, simulated
+     - 92 us
+     - 161 us
+   * - line coverage
+     - 99.77% (880 of 882)
+     - 100% (882 of 882)
+   * - branch coverage
+     - 99.16% (354 of 357)
+     - 99.44% (355 of 357)
+   * - mutants caught, all modules
+     - 28 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+Before the overflow steps, the bench figures come from a bench-only run at
+commit e17fa86, and the coverage and mutant figures are those of the release
+1.5 RTL under Done reports and the judgement, which were not run again at
+that commit. The figures for commit 04b3a8c come from
+``signoff run signoff/brg.toml -j 3 --only lock,design,bench,coverage,mutants``
+at a load average near 11. Its survivors are 5 (drop_pending_q), 24
+(update_q) and 107 (slot1_fill), and also 20, the brg_egress.v mutant of
+``used[0]``, whose proof runs out of time under load (Own checks, after the
+table).
+No mutant of the draw lies in the overflow logic.
+
 Latency
 -------
 
@@ -1439,6 +1644,12 @@ landed sends nothing, a frame after a report is compared with it, and a frame
 judged while the report of its row is awaited is sent whole. A frame whose
 report lands near its judgement (key ``raced``) may be sent either way, and its
 repeat sends nothing.
+
+For the overflow steps the self-test checks that a frame with lost words
+raises cause 3 with its enable clear and irq low, that a configuration word
+before the next frame start and a next frame that keeps a tile's seed are
+both refused, that the frame after is sent whole, and that only a clear with
+bit 3 clears the cause.
 
 ``python3 model/gen_cases.py`` rewrites every case file, and
 ``python3 model/gen_cases.py NAME`` one of them.
