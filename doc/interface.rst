@@ -210,7 +210,10 @@ pixel side is out of reset. The ingress FIFO holds 64 words and the core
 reads at most one of them every second core_clk cycle, so it keeps up with a
 word on every pix_clk edge only while the core_clk period is below half the
 pix_clk period. A word that arrives with the FIFO full is lost
-(irq_cause[3], Interrupts).
+(irq_cause[3], Interrupts). Each lost word reaches the core as a change of
+level, so while the core_clk period is longer than pix_clk's, or core_clk is
+stopped, two lost words can cancel, and irq_cause[3] can stay clear after an
+even number of them.
 
 A pixel word carries four pixels in link order. Byte j of the word, in
 pixel_data[8j+7:8j], is byte j of the twelve that the word adds to the line,

@@ -96,6 +96,15 @@ Closed in release 1.5 (run r28, release run at commit 9796c16):
 - `make handoff` and `make pins-table` on r28's database: the pin order is
   release 1.1's (`doc/release-1.5.rst`).
 
+Closed after release 1.5, with no change to the RTL or the layout:
+
+- From commit 04b3a8c the bench fills the ingress FIFO: the irq run's
+  overflow steps run core_clk at 10 ns for two frames and check irq_cause[3]
+  and irq against the model, with the enable clear and set and through the
+  clears (verification, Ingress FIFO overflow). A pixel-side overflow
+  toggle that never flips fails the irq run at step 135, and the other
+  eleven runs pass on it.
+
 Open:
 
 - Setup at SS is met by 4.3 ps. The worst path, from u_pack.write_valid to
@@ -134,8 +143,14 @@ Open:
   (`runs/r01_window_slots.rst`), and nothing was added to make up the size.
   The 680 spare cells are counted apart and never stand in for logic. The
   cell limit is 70,000.
-- Three branches stay uncovered: two argued unreachable and one reachable
+- Two branches stay uncovered: one argued unreachable and one reachable
   only in a single cycle of a DSI reset (verification, Coverage).
+- irq_cause[3] reports each word lost to a full ingress FIFO as a change of
+  level. With core_clk slower than pix_clk, or stopped, two lost words can
+  cancel, so an even number of them can go unreported (interface
+  specification, Pixel port). A scratch run at 20 ns lost 278 words in a
+  frame and reported 148. The RTL is unchanged, and the bench runs the
+  overflow only at 10 ns, where every lost word shows.
 - The rtl check of the sign-off command compares 94 of 32,797 points (CRC
   registers) on 20,000 random cycles rather than by proof, as its note
   says.
