@@ -15,8 +15,11 @@ own sign-off failed crossings, because its chain-7 entry named the last
 flop of an earlier placement, and its four-state reset check did not build
 under Icarus, which rejects two wires used before their declarations.
 Commit 9796c16 mends both. Its synthesis netlist is r28's but for source
-attributes, so r28's database stands for it. No full ``make signoff`` was
-run at 9796c16.
+attributes, so r28's database stands for it. Run r29 then ran ``make
+signoff FLOW_CORES=12`` from an empty folder at commit e17fa86, whose flow
+inputs are those of 9796c16. It passed its own sign-off and every own
+check, and every figure that the sign-off records equals r28's
+(``runs/r29_rebuild.rst``).
 
 The release run was made in the working checkout at commit 9796c16 on
 r28's database, so that the locked limits are compared, with ``signoff run
@@ -27,7 +30,9 @@ signoff/brg.toml --release``. It ended with::
 and ``make own-checks`` on the same database passed every check: latency,
 hold-cell area, SLVT share, four-state reset, scan shift through the eight
 chains, first-stage scan enable, scan-mode timing and the clock tree at SS,
-TT and FF, and the spare groups.
+TT and FF, and the spare groups. A second release run, at commit 8ededbe
+on r29's database, with the bench's ingress FIFO overflow steps, ended the
+same way.
 
 Changes since release 1.4
 -------------------------

@@ -221,7 +221,8 @@ irq run. At commit 04b3a8c the run with coverage and mutants, at a load
 average near 11, gave 35.0 s, with 1.06 s for the irq run. A later bench-only
 run of the same bench and case files, at a load average near 12, gave 42.5 s,
 with 1.91 s for the irq run. The check notes a figure over 40 s, and does not
-fail on it.
+fail on it. The release run at commit 8ededbe, alone on the machine, gave
+41.8 s.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +435,11 @@ The overflow steps leave these points open:
   tried.
 * The band of a slowed frame is loose, so its content and whether it is sent
   are not checked. Only the frame after it is compared exactly.
-* The overflow steps have not been run at gate level (the sign-off gatesim
-  check).
+* The overflow steps are run at gate level only by the sign-off gatesim
+  check, without cell delays. In the release run at commit 8ededbe on run
+  r29's database it ran the irq run on the synthesis and final netlists,
+  with registers started at all ones and at three random states, and all
+  eight passed.
 
 Mutants that survive
 --------------------

@@ -269,3 +269,12 @@ named in the first column gives the cause, the fix and the figures.
      - 0
      - pass (126 of 630 windows); LVS pass; 0 router violations
      - 45,888 with 680 spares, none in use / 7,417
+   * - r29_rebuild
+     - e17fa86 (make signoff); release run at 8ededbe
+     - release 1.5 rebuilt after the mends of 9796c16: one clean make signoff from an empty folder (3 h 32 min at 12 threads), SIGNOFF PASS (27 passed) and every own check passing; every recorded figure equals r28's; release run SIGNOFF PASS (29 passed) with the irq run's overflow steps passing on RTL and both netlists
+     - +0.004
+     - 0
+     - +0.0089 (FF, shift)
+     - 0
+     - pass (126 of 630 windows); LVS pass; 0 router violations
+     - 45,888 with 680 spares, none in use / 7,417

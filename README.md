@@ -24,7 +24,7 @@ shows its spare groups and `runs/placement.png` its placement by unit.
 
 | release | what it is | state | rebuilt by |
 |---|---|---|---|
-| 1.5 | a new layout from the RTL of commit dea5ddf with the judgement, write-back, flush-wait and crossing mends (`doc/release-1.5.rst`, run r28) | SIGNOFF PASS in the release run at commit 9796c16 (29 passed), every own check passing there; r28's own sign-off failed crossings on a stale name and its four-state reset check failed to build, both mended in 9796c16 | `make signoff FLOW_CORES=12` at commit dea5ddf (run r28); at 9796c16 the synthesis netlist is r28's but for source attributes, and no full run was made there |
+| 1.5 | a new layout from the RTL of commit dea5ddf with the judgement, write-back, flush-wait and crossing mends (`doc/release-1.5.rst`, run r28) | SIGNOFF PASS in run r29's own sign-off at commit e17fa86 with every own check passing, and in the release runs at commits 9796c16 and 8ededbe (29 passed); r28's own sign-off failed crossings on a stale name and its four-state reset check failed to build, both mended in 9796c16 | `make signoff FLOW_CORES=12` at commit e17fa86 (run r29, the same figures as r28 at dea5ddf) |
 | 1.4 | te_both as a metal-only change on release 1.3's layout: eleven spares, 31 nets rerouted on M1 to M5, no cell added, removed, moved or resized (`doc/release-1.4.rst`, run r25) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit e822814 |
 | 1.3 | the TE polarity in the RTL, 40 spare cell groups, and release 1.1's flow with the ECO routing only the nets that a change touches and sizing the clock again when the core clock's latest sink is late (`doc/release-1.3.rst`, run r23) | SIGNOFF PASS, every own check passing, release run passing | `make signoff FLOW_CORES=8` at commit 72e1db2 |
 | 1.2 | release 1.1's layout with the TE polarity as a functional ECO (`doc/release-1.2.rst`, run r16) | not signed off: equiv leaves 33 CRC registers undecided (a `tool:` row of that release) | `make signoff FLOW_CORES=8` at commit ab2ad03 |
@@ -45,7 +45,9 @@ CI; `make signoff` at commit e822814 runs it.
 ## Targets and results
 
 Release 1.5's figures come from run r28 (commit dea5ddf) and its release
-run at commit 9796c16; release 1.4's from run r25 (commit e822814).
+run at commit 9796c16, and run r29 (commit e17fa86) and its release run at
+commit 8ededbe gave every one of them again; release 1.4's come from run r25
+(commit e822814).
 Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 
 | target | specification | release 1.4 (r25) | release 1.5 (r28) | source |
@@ -70,7 +72,7 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless stated.
 | DRC, LVS | no class of error beyond a stock block's; pins on their nets | pass (57,705 markers in stock rules, not judged; 126 of 630 windows); pass | pass (no violation; 55,145 markers in stock rules, not judged; 126 of 630 windows); pass | sign-off |
 | router violations | none | 0 after `make eco2`'s route | 0 after the ECO's last route pass | `make eco` |
 | power |  | 70.6 mW on the workload | 70.7 mW on the workload | sign-off |
-| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS brg_eco2: 28 checks pass; release run SIGNOFF PASS, 30 checks pass | release run SIGNOFF PASS brg: 29 checks pass (lock and record among them) | sign-off |
+| sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS brg_eco2: 28 checks pass; release run SIGNOFF PASS, 30 checks pass | release runs at 9796c16 and 8ededbe SIGNOFF PASS brg: 29 checks pass (lock and record among them) | sign-off |
 
 ## What is closed and what is open
 
@@ -98,12 +100,19 @@ Closed in release 1.5 (run r28, release run at commit 9796c16):
 
 Closed after release 1.5, with no change to the RTL or the layout:
 
+- Run r29, one `make signoff FLOW_CORES=12` from an empty folder at
+  commit e17fa86 (the flow's inputs of 9796c16), passed its own sign-off
+  (`SIGNOFF PASS brg: 27 passed`) and every own check, with every recorded
+  figure equal to r28's. The release run at commit 8ededbe on r29's
+  database gave `SIGNOFF PASS brg: 29 passed` (`runs/r29_rebuild.rst`).
+
 - From commit 04b3a8c the bench fills the ingress FIFO: the irq run's
   overflow steps run core_clk at 10 ns for two frames and check irq_cause[3]
   and irq against the model, with the enable clear and set and through the
   clears (verification, Ingress FIFO overflow). A pixel-side overflow
   toggle that never flips fails the irq run at step 135, and the other
-  eleven runs pass on it.
+  eleven runs pass on it. The release run at 8ededbe ran the steps on the
+  synthesis and final netlists too, and they passed.
 
 Open:
 
@@ -120,11 +129,9 @@ Open:
 - Hold at FF is +8.9 ps in shift and +9.7 ps in func, under the 10 ps
   margin that the ECO's hold repair aims at (sign-off's limit, no
   violation, is met).
-- r28's own `make signoff` did not pass: crossings failed on the chain-7
-  entry's flop name, which follows the placement, and `make reset-x`
-  failed to build under Icarus. Both are mended at 9796c16, whose
-  synthesis netlist is r28's but for source attributes; the full `make
-  signoff` has not been run at that commit.
+- The chain-7 crossing entry names the flop that the placement stitches
+  last (u_dsi_reset_sync.sync_q in r28 and r29), so a placement change
+  can make it stale, as it did in r28's own sign-off.
 - Scan capture is timed with the 34 synchroniser first stages masked; a
   capture into them is not timed and must be masked by ATPG.
 - Release 1.2 stays not signed off (its note).
@@ -154,6 +161,10 @@ Open:
 - The rtl check of the sign-off command compares 94 of 32,797 points (CRC
   registers) on 20,000 random cycles rather than by proof, as its note
   says.
+- The bench's runs took 42 s of CPU time in the release run at 8ededbe,
+  over the sign-off bench check's budget of 40 s, which the check notes
+  without failing; the figure moves with the machine's load by several
+  seconds (verification, Runs).
 - The report-meeting steps of the bench aim at the judgement cycle by a
   fixed offset; a change of the pipeline's latency by more than about two
   cycles could move the sweep off it without a failure.
